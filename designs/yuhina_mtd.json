@@ -1,0 +1,32 @@
+{
+  "top": "yuhina_mtd",
+  "files": ["rtl/common/*.sv", "rtl/beam/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "yuhina_mtd_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mtd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "mtd_beam"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/yuhina_mtd/config.mk", "sdc": ["sdc/yuhina_mtd_func.sdc"]},
+  "goal": {"figure": "bench_dwell_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["The reference paper on ultra-low-voltage cache fault tolerance, Architecture section (chunk-level fault map)"]}
+}

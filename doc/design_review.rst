@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below is a failing case that was shown on the plan, with the fix that the specification now carries and the bench run or flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The hop count was decremented only while non-zero, so a frame for ``u_beam1`` reached ``u_beam2`` and ``u_beam3`` still at zero and was executed there too.
+     - serious
+     - Every node decrements the 3-bit count and executes when the count it receives is zero. Broadcast is a separate bit.
+     - ``ring``: distinct values in all five nodes read back one by one, and a broadcast write
+   * - R2
+     - A node leaving reset inside a frame took a data byte as a command byte and stayed out of step for every later frame.
+     - serious
+     - Frames are separated by an idle cycle and start only after an idle cycle seen out of reset. A CRC-8 closes the frame, and a cut or failing frame is not executed, is passed on with its CRC inverted and is counted.
+     - ``ring`` and ``ring_reset``: a frame in the first ring cycle after the reset, a truncated frame, a CRC error, back-to-back frames
+   * - R3
+     - Functional accesses ran in the cycle before or after a change of ``A_BIST_EN``, so the first March write could be lost and logged as a failure.
+     - serious
+     - A hold two cycles ahead of the BIST enable clears each request flop, the BIST memory enable stays low around each change, and a reset clears the BIST memory enable one cycle before the BIST enable.
+     - an assertion in every SRAM wrapper, active in every run; ``bist_mid_dwell``
+   * - R4
+     - Patterns left in the hit banks by BIST voted as hits in the next pass, and the weights held the pattern.
+     - serious
+     - The top closes every open dwell with the aborted flag and marks both halves unwritten. Each partition drops samples until the weights are written again and the run bit is set, then waits for a tag 3.
+     - ``bist_mid_dwell``
+   * - R5
+     - A reset released one cycle apart in two partitions, a lost tag 3 or a silent beam left dwell numbering inverted for good or held the pass forever.
+     - serious
+     - Resets are synchronized once at the top and retimed into each partition. The top owns the dwell sequence and a written mask per half. A pass starts at a full mask or after a time-out. A partition with a tag error waits for the next tag 3.
+     - ``beam_faults``, ``core_reset``
+   * - R6
+     - With ``plot_ready`` low for two dwells, the stalled pass resumed on bank words that the next dwell of the same half had rewritten.
+     - serious
+     - Records never wait for ``plot_ready``. Opening a dwell in a half ends that half's running pass with the incomplete flag. The output FIFO keeps room for two closing reports.
+     - ``plot_stall``
+   * - R7
+     - Hits at residues 0 mod 4 in two banks and 2 mod 4 in the other two made 8,192 candidates, and a pass of 2.1 million cycles held the records back.
+     - serious
+     - Four velocity bins per cycle, at most 512 candidates a pass with the rest counted and flagged, and bank reads only in stepping cycles. The longest pass is 36,864 cycles plus output stalls.
+     - ``candidates``
+   * - R8
+     - The pass started on receipt of the last burst-3 records while bank 3 was still writing them, so three beams lost their vote at residue 511.
+     - moderate
+     - The written mask is set by the bank write of range 511, and the pass waits for a full mask and empty receive FIFOs.
+     - ``residue511``
+   * - R9
+     - March C- reads each word five times, so one stuck bit filled the fail list with one address, and the count could not tell one failing word from several.
+     - moderate
+     - Up to four distinct entries, a repeat ORs its lanes into its entry, the count is of failing reads, and the overflow bit is set only by a new address when the list is full.
+     - the fail-map test with a faulty memory model in ``tests/bist_faults``
+   * - R10
+     - A top region of 1.1 mm could not hold two unturned 784 um banks side by side, and stacked banks pointed one bank's pins at the other's body.
+     - moderate
+     - The banks are turned by 90 degrees in facing pairs with the coincidence engine between them, with TopMetal1 straps across their supply pins.
+     - the top's first global route (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Written-mask bits of dwell 0 survived into dwell 2 in the same half, so the pass started after burst 0 of dwell 2 and mixed it with bursts 1 to 3 of dwell 0.
+     - serious
+     - All 16 mask bits of a half are cleared when a dwell is opened in it, before its first record is written, and every dwell gets exactly one pass.
+     - ``beam_faults``: a beam that stops after burst 0 of a later dwell must show its bursts 1 to 3 as missing
+   * - S2
+     - With ``N_k`` below 512 the receiver either sent fewer samples, so every dwell was dropped, or padded the pulse, so the leading CFAR window of cell ``N_k - 1`` averaged padding and plain noise became a hit.
+     - serious
+     - Pulses are padded to 512 samples. The partition holds ``N_k`` per PRF, treats ``N_k - 1`` as the upper edge of the CFAR and forces hits to zero from cell ``N_k`` on.
+     - ``workload``, whose PRF intervals are all below 512 but one
+   * - S3
+     - Two aircraft three cells apart made six consecutive passing cells under the one-cell window and were merged into one plot.
+     - serious
+     - A cell passes only when some burst has a hit at the cell itself and at least three bursts have a hit within one cell. Consecutive passing cells are then merged.
+     - ``workload``, which holds two targets three cells apart on one beam
+   * - S4
+     - A record dropped under the BIST hold never returned its credit, so a beam ran out of credits after a few BIST runs.
+     - serious
+     - The top returns a credit for every record that leaves its receive FIFO, written or dropped.
+     - ``bist_mid_dwell``: several BIST runs with records in flight, then a complete dwell
+   * - S5
+     - A dwell in which no beam completed burst 3 never started its time-out, and was closed only when the dwell after next reused its half, after the next dwell's closing report.
+     - moderate
+     - Opening a dwell starts the other half's pass at once if it has not started.
+     - ``no_burst3``
+   * - S6
+     - An asynchronous ``rst_n`` during a weight access could corrupt a weight that the partition then used without a reload.
+     - moderate
+     - The contents of all memories are undefined after ``rst_n``. The run bit clears, and samples are dropped until the weights are written again and the run bit is set.
+     - ``core_reset``

@@ -1,0 +1,148 @@
+Yuhina-MTD implementation plan
+==============================
+
+Yuhina-MTD is the moving-target detector and range-velocity resolver for the four receive beams of an airport surveillance radar. Each beam has its own hardened partition, ``mtd_beam``, which stores a coherent burst of eight pulses, filters it with an eight-filter Doppler bank and detects targets with a log-magnitude cell-averaging CFAR. The top level, ``yuhina_mtd``, collects the detections of the four bursts of a dwell, each at its own PRF, finds targets that agree in three of four bursts over the unfolded range, resolves their velocity from the filter indices and sends 64-bit plot reports. A 72-bit bus of the neighbouring weather-channel processor crosses the block on three pipeline stages that the top owns.
+
+The process is IHP SG13G2, the core clock is 100 MHz, and the block is built with OpenROAD-flow-scripts. The ports, formats and registers are defined in the interface specification (``doc/interface.rst``). This document gives the structure, the clocking, the floorplan and the sizes and margins derived from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - memories
+   * - partition
+     - ``mtd_beam``
+     - ``u_beam0`` to ``u_beam3``
+     - two 1024x64 pulse stores, one 256x32 weight memory, one 64x64 CFAR window
+   * - top
+     - ``yuhina_mtd``
+     - one
+     - four 512x64 hit banks
+
+Every memory is the kit's single-port macro with a BIST port, ``RM_IHPSG13_1P_<words>x<bits>_c2_bm_bist``, 20 in all. Each macro sits behind a wrapper (``sram_<words>x<bits>``) that holds the request flops as the last stage before the macro pins and a capture register, loaded every cycle with nothing in front of it, on the read data. A read therefore returns its data three cycles after the request.
+
+Partition data flow
+-------------------
+
+Samples enter at the west edge and are registered there. The sample input checks each tag against the sample position in the dwell and writes accepted samples into the pulse stores: store A holds pulses 0 to 3 and store B pulses 4 to 7, each word holding two adjacent range cells of one pulse. A sample is written alone through the bit mask, and a write always wins its store's port.
+
+The Doppler engine works on range-cell pairs once pulse 7 of both cells is stored. For each filter and pulse it reads one store word and one weight and performs two complex multiply-accumulates that share the weight. With ``DOPPLER_TAPS = 2`` both run in the same cycle, so a pair takes 64 cycles and a range cell 32. The multipliers are pipelined over several register stages for 10 ns at the slow corner.
+
+Each filter output is reduced to an 8-bit log magnitude, and the eight values of a cell form one 64-bit word. The CFAR keeps the last 64 words in the 64x64 window memory as a circular buffer, updates running sums per filter with the cells that enter and leave the two reference windows, and compares each cell with the mean of its reference cells plus the threshold of the burst's PRF. It needs four reads and one write of the window memory per cell, well inside the 32 cycles available.
+
+The detection transmitter sends one 20-bit record per range cell to the top on a credit link. Four credits and a transmit FIFO of eight records decouple the partition from the top.
+
+Top data flow
+-------------
+
+Each beam's records enter a receive FIFO of four records, the depth that the credits bound. The hit bank writer owns the dwell sequence: it assigns a dwell number and a half of the hit banks when a beam starts a dwell, writes each record into bank ``k`` of its burst with the bit mask of the record's byte, and keeps a 16-bit written mask per half.
+
+When a half is complete, the coincidence engine steps the unfolded range one cell per cycle, with a residue counter ``u mod N_k`` beside each bank, reads all four banks in the same cycle and keeps a history of three residues per bank. A beam passes at a cell where some burst has a hit at the cell and at least three bursts have a hit within one cell. Runs of passing cells become candidates in a FIFO. The velocity resolver tests four velocity bins per cycle against the candidate's filter masks, and the plot output sends plots and closing reports through an output FIFO that always keeps room for two closing reports.
+
+The weather bus passes three register stages, ``u_wx_stage1`` to ``u_wx_stage3``, with no reset and no enable.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - logic
+   * - ``clk``
+     - ``clk``
+     - 10 ns (``func``, ``bist``), 40 ns (``shift``)
+     - all datapaths, BIST, configuration registers, weather pipeline
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - register ring nodes
+
+The clocks are asynchronous, and there are no generated clocks. Setup uncertainty is 0.3 ns on ``clk`` and 1.2 ns on ``ring_clk``, and hold uncertainty is 50 ps on both.
+
+``rst_n`` and ``ring_rst_n`` each pass one two-flop reset synchronizer at the top. The released reset is retimed by one flop beside each partition and by one flop for the top's own logic, so all five levels leave reset on the same edge. In test mode the synchronizers are bypassed and the resets follow the pins.
+
+The ring and ``clk`` domains meet only in the ring bridge of each node: a four-phase request and acknowledge pair, each bit through a two-flop synchronizer, with the address and data held stable while the request is high, and a ready bit that tells the ring node that the ``clk`` domain is out of reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 10 ns, ``ring_clk`` 40 ns
+     - normal operation, the main mode
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+     - scan shift
+   * - ``bist``
+     - 0
+     - 0
+     - ``clk`` 10 ns, ``ring_clk`` 40 ns
+     - all 20 macros under BIST at once, the worst static IR drop
+
+Sizes and margins
+-----------------
+
+**SRAM read.** At the slow corner the 1024x64 macro gives its data 7.3 ns after the clock edge and the 512x64 macro 6.4 ns (datasheet Liberty, so these are estimates until the extracted run). With the capture register's setup, the 0.3 ns uncertainty and 5% derating of the access time, a 1024-word read leaves about 1.9 ns of the 10 ns for the wire from the macro pin to the capture register and for clock skew. Every capture register is therefore placed at its macro's pins, and the macros may take their clock early from the tree.
+
+**Doppler time and the shortest pulse interval.** At two taps the engine needs 64 cycles for each of the 256 pairs, 16,384 cycles for a burst. It falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, and by at most 3,712 cycles when a coincidence pass holds the records back (4,096 stepping cycles less the 384 cycles that twelve buffered records cover). The engine finishes pair ``m`` about ``62 m + 64`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of at least 15,874 + 4,224 = 20,098 cycles, so the design accepts pulse intervals from 22,000 cycles on. At one tap the same derivation gives 36,458 cycles and a shortest interval of 39,000 cycles. Both are well inside the radar's shortest interval of 0.5 ms (50,000 cycles).
+
+**Dwell latency.** From the last sample of a dwell, the engine needs about 15,900 cycles to finish the burst, the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles plus the velocity search of the candidates left when stepping ends. With a few candidates the closing report leaves about 20,500 cycles after the last sample, against the specification's limit of 45,000.
+
+**Pass length.** A pass steps at most 4,096 cells and resolves at most 512 candidates at 64 cycles each, 36,864 cycles plus output stalls, far inside a dwell of 32 pulse intervals.
+
+**BIST time.** March C- takes 10N operations and the checkerboard 4N, one per cycle. With N = 1024 for the pulse stores, every engine finishes in 14,336 cycles plus a few cycles of hold and enable guard, about 14,400 cycles against the specification's limit of 25,000. The other macros finish earlier because their ports idle outside their address range.
+
+**Credits and FIFOs.** A partition produces one record every 32 cycles at most. Four credits cover the round trip of a record and its credit across the partition boundary (about six cycles) with room to spare, and the top's receive FIFOs of four records never overflow because the credits bound them.
+
+**Scan chains.** Each level has four chains of at most 700 flops, so each level may hold at most 2,800 scan flops. The capture registers of the SRAMs (224 flops in a partition, 256 at the top) stay off the chains.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, long side west to east. The four partitions are horizontal strips stacked north to south, ``u_beam0`` in the north, each touching the west edge, where its sample port enters, and ending at the top region, which runs the full height of the east side. Strips are separated by plain channels of at most 100 um. The weather bus runs in the channel between ``u_beam1`` and ``u_beam2``, with stage 1 at the channel's west end, stage 2 at mid-length and stage 3 in the top region near the east edge, where ``wx_out`` and the plot port leave. The ring enters and leaves at the north end of the top region and hops between the strips' east edges. ``clk``, ``rst_n`` and the test pins are on the south edge.
+
+Inside a strip the data flows west to east: sample input, the two pulse stores side by side, the Doppler engine beside the weight memory, the CFAR window memory, the CFAR logic and the east-edge ports. The macros lie along one long edge with their pin edge facing the logic.
+
+In the top region the four hit banks are turned by 90 degrees and placed in two facing pairs, one north and one south of the weather bus, with their pin edges facing the coincidence engine between them, and the detection receivers on the west side facing the strips. Turned, each bank is 191 um wide, so a pair with the engine needs about 0.8 mm of the top region's width.
+
+The first estimate of the outline, to be replaced at RTL freeze from 52% partition utilization, is 0.63 mm2 of macros and about 0.33 mm2 of cells per partition, about 1.85 mm2 a strip (3.5 mm by 0.53 mm), and a die of about 4.6 mm by 2.4 mm.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - routing layers
+     - Metal1 to TopMetal1
+     - Metal1 to TopMetal2
+   * - supply pins and straps
+     - TopMetal1 pins, Metal5 straps across the macros' Metal4 supply pins
+     - TopMetal2 grid over the die, joined to the partitions' TopMetal1 pins, TopMetal1 straps across the turned banks
+   * - static IR drop, ``func`` and ``bist``
+     - 2.0% per rail
+     - 1.0% per rail
+
+The drops of the two levels add, so the specification's 3% per rail is shared out as 2% inside a partition and 1% in the top grid. BIST tests all 20 macros at once, which makes ``bist`` the worst static mode.

@@ -1,0 +1,44 @@
+include = "signoff/yuhina_mtd.limits.toml"
+design = "designs/yuhina_mtd.json"
+patience = 8
+
+[files]
+synth = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/1_2_yosys.v"
+odb = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/6_final.odb"
+gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "mtd_beam"
+lef = "build/views/mtd_beam.lef"
+gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/base/6_final.gds"
+lib = { slow = "build/views/mtd_beam_slow.lib", typical = "build/views/mtd_beam_typ.lib", fast = "build/views/mtd_beam_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["sdc/yuhina_mtd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/yuhina_mtd_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/yuhina_mtd_bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the top's own outputs low"
