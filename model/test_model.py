@@ -1,0 +1,342 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import mtd_model as model
+
+
+# sample stream
+
+def test_xorshift_first_step():
+    assert model.xorshift32(1) == 270369
+    assert model.xorshift32(0) == 0
+
+
+def test_sine_table_points():
+    assert model.SINE[0] == 0
+    assert model.SINE[64] == 32767
+    assert model.SINE[128] == 0
+    assert model.SINE[192] == -32767
+    assert model.SINE[32] == 23170
+
+
+# log magnitude
+
+@pytest.mark.parametrize("mag, level", [
+    (0, 0),
+    (1, 8),
+    (2, 16),
+    (3, 21),
+    (16, 40),
+    (31, 47),
+    (24, 45),
+    (1000, 87),
+    (0x200000, 176),
+    (0x300000, 181),
+    (0x3FFFFF, 183),
+])
+def test_log_magnitude_table(mag, level):
+    assert model.log_magnitude(mag) == level
+
+
+def test_log_magnitude_sees_wrong_input():
+    assert model.log_magnitude(1000) != model.log_magnitude(999 + 32)
+    with pytest.raises(ValueError):
+        model.log_magnitude(1 << 22)
+
+
+# doppler
+
+def test_doppler_rounds_down():
+    samples_i = np.zeros((8, 512), dtype=np.int64)
+    samples_q = np.zeros((8, 512), dtype=np.int64)
+    samples_i[0, 0] = -1
+    samples_i[3, 1] = 3
+    samples_q[3, 1] = -2
+    weight_i = np.zeros((8, 8), dtype=np.int64)
+    weight_q = np.zeros((8, 8), dtype=np.int64)
+    weight_i[0, 0] = 1
+    weight_i[0, 3] = 16384
+    weight_q[0, 3] = 16384
+    y_i, y_q = model.doppler_filter(samples_i, samples_q, weight_i, weight_q)
+    assert y_i[0, 0] == -1
+    assert y_q[0, 0] == 0
+    # (3 - j2)(0.5 + j0.5) = 2.5 + j0.5
+    assert y_i[0, 1] == 2
+    assert y_q[0, 1] == 0
+    assert model.magnitude(y_i, y_q)[0, 0] == 1
+
+
+# cfar
+
+def flat_levels(value=10):
+    return np.full((8, 512), value, dtype=np.int64)
+
+
+def cfar_cell(levels, cell, prf_cells=100, threshold=24):
+    return model.cfar_hits(levels, prf_cells, threshold)[cell] & 1
+
+
+@pytest.mark.parametrize("cell, block, value, boundary", [
+    (0, range(2, 18), 20, 45),
+    (16, range(0, 15), 183, 35),
+    (17, range(0, 16), 20, 40),
+    (82, range(84, 100), 20, 40),
+    (83, range(85, 100), 183, 35),
+    (99, range(82, 98), 20, 45),
+])
+def test_cfar_edges(cell, block, value, boundary):
+    levels = flat_levels()
+    for r in block:
+        levels[0, r] = value
+    levels[0, cell] = boundary
+    assert cfar_cell(levels, cell) == 1
+    levels[0, cell] = boundary - 1
+    assert cfar_cell(levels, cell) == 0
+
+
+def test_cfar_never_hits_from_the_interval_on():
+    levels = flat_levels()
+    levels[0, 100] = 183
+    levels[0, 511] = 183
+    hits = model.cfar_hits(levels, 100, 24)
+    assert hits[100] == 0
+    assert hits[511] == 0
+
+
+def test_cfar_window_cells():
+    levels = flat_levels()
+    levels[0, 50] = 35
+    for r in (32, 49, 51, 68):
+        levels[0, r] = 183
+    assert cfar_cell(levels, 50) == 1
+    levels[0, 67] = 42
+    assert cfar_cell(levels, 50) == 0
+    levels[0, 67] = 10
+    levels[0, 33] = 42
+    assert cfar_cell(levels, 50) == 0
+
+
+def test_cfar_sees_wrong_interval():
+    levels = flat_levels()
+    levels[0, 83] = 35
+    for r in range(85, 101):
+        levels[0, r] = 20
+    assert cfar_cell(levels, 83, prf_cells=100) == 1
+    assert cfar_cell(levels, 83, prf_cells=101) == 0
+
+
+# coincidence
+
+def empty_banks():
+    return [[[0] * 512 for _ in range(4)] for _ in range(4)]
+
+
+def test_three_of_four_within_one_cell():
+    prf_cells = [100, 101, 102, 103]
+    banks = empty_banks()
+    banks[0][0][50] = 0x01
+    banks[1][0][48] = 0x02
+    banks[2][0][47] = 0x04
+    candidates = model.coincidence(banks, prf_cells, 400)
+    assert [(c.first, c.last) for c in candidates] == [(149, 150), (250, 251)]
+    candidate = candidates[1]
+    assert candidate.range_cell == 250
+    assert candidate.extent == 1
+    assert candidate.masks == [0x01, 0x02, 0x04, 0]
+    assert len(model.coincidence(banks, prf_cells, 200)) == 1
+
+
+def test_two_bursts_do_not_pass():
+    prf_cells = [100, 101, 102, 103]
+    banks = empty_banks()
+    banks[0][0][50] = 0x01
+    banks[1][0][48] = 0x02
+    assert model.coincidence(banks, prf_cells, 400) == []
+
+
+def test_centre_cell_needed():
+    prf_cells = [128, 128, 128, 128]
+    banks = empty_banks()
+    for k in range(4):
+        banks[k][1][10 if k < 2 else 12] = 0x10
+    assert model.coincidence(banks, prf_cells, 128) == []
+
+
+def test_neighbours_outside_the_range_read_zero():
+    prf_cells = [100, 100, 100, 100]
+    banks = empty_banks()
+    banks[0][2][0] = 0x80
+    banks[1][2][0] = 0x80
+    banks[2][2][99] = 0x80
+    assert model.coincidence(banks, prf_cells, 100) == []
+    candidates = model.coincidence(banks, prf_cells, 101)
+    assert [(c.beam, c.first, c.last) for c in candidates] == [(2, 99, 100)]
+
+
+def test_candidates_ending_together_in_beam_order():
+    prf_cells = [64, 64, 64, 64]
+    banks = empty_banks()
+    for b in (3, 1):
+        for k in range(3):
+            banks[k][b][20] = 0x01
+    candidates = model.coincidence(banks, prf_cells, 64)
+    assert [c.beam for c in candidates] == [1, 3]
+
+
+def test_coincidence_sees_wrong_interval():
+    banks = empty_banks()
+    banks[0][0][50] = 0x01
+    banks[1][0][48] = 0x02
+    banks[2][0][47] = 0x04
+    assert model.coincidence(banks, [100, 101, 103, 103], 400) != model.coincidence(banks, [100, 101, 102, 103], 400)
+
+
+# velocity
+
+def test_predicted_filter():
+    assert model.predicted_filter(5, 2048) == 1
+    assert model.predicted_filter(100, 1000) == 4
+    assert model.predicted_filter(255, 0xFFFF) == 7
+
+
+def test_lowest_bin_with_three_votes():
+    steps = [8192, 8192, 16384, 0]
+    masks = [1 << 5, 1 << 5, 1 << 2, 1 << 0]
+    assert model.resolve_velocity(masks, steps, 256) == (5, 0xF)
+    assert model.resolve_velocity(masks, steps, 5) is None
+
+
+def test_velocity_sees_wrong_steps():
+    masks = [1 << 5, 1 << 5, 1 << 2, 1 << 0]
+    assert model.resolve_velocity(masks, [8192, 8192, 16384, 0], 256) != model.resolve_velocity(masks, [8192, 8192, 8192, 0], 256)
+
+
+# reports
+
+def test_plot_packing():
+    word = model.pack_plot(2, 0x1234, 0xABC, 0x5A, 1, 0xF, 0x7, [1, 2, 3, 4], 0xF)
+    assert word == 0x42469578B5F78D1F
+
+
+def test_closing_packing():
+    word = model.pack_closing(0xBEEF, 0x2AA, 1, 0, 1, 0x8421, 0xFFF, 40, 1)
+    assert word == 0xDF77D5561087FFFF
+
+
+def test_packing_sees_swapped_fields():
+    good = model.pack_plot(2, 0x1234, 0xABC, 0x5A, 1, 0xF, 0x7, [1, 2, 3, 4], 0xF)
+    assert model.pack_plot(2, 0x1234, 0xABC, 0x5A, 1, 0xF, 0x7, [4, 3, 2, 1], 0xF) != good
+    assert model.decode_report(good)["filters"] == [1, 2, 3, 4]
+
+
+def test_unresolved_plot_fields():
+    candidate = model.Candidate(1, 10, 12, [0b0110, 0, 0b1000, 0b0001])
+    fields = model.decode_report(model.plot_report(candidate, 7, [0, 0, 0, 0], 256))
+    assert fields["resolved"] == 0
+    assert fields["velocity"] == 0
+    assert fields["votes"] == 0
+    assert fields["bursts"] == 0b1101
+    assert fields["filters"] == [1, 0, 3, 0]
+    assert fields["range"] == 11
+    assert fields["extent"] == 2
+
+
+# partition tags
+
+def quiet_partition():
+    registers = model.BeamRegisters()
+    registers.run = 1
+    registers.weights = [0] * 256
+    return model.Partition(registers)
+
+
+def feed(partition, tags):
+    bursts = []
+    for tag in tags:
+        records = partition.accept(tag, 0, 0)
+        if records is not None:
+            bursts.append(records[0][:2])
+    return bursts
+
+
+def dwell_tags():
+    return [model.nominal_tag(s) for s in range(model.DWELL_SAMPLES)]
+
+
+def test_partition_dwell_bit_and_bursts():
+    partition = quiet_partition()
+    assert feed(partition, [1, 2] + dwell_tags() + dwell_tags()) == [(0, k) for k in range(4)] + [(1, k) for k in range(4)]
+    assert partition.dropped_samples == 2
+
+
+def test_partition_misplaced_tag_drops_rest_of_dwell():
+    partition = quiet_partition()
+    tags = dwell_tags()
+    tags[8192 + 700] = 2
+    assert feed(partition, tags + dwell_tags()) == [(0, 0), (0, 1)] + [(1, k) for k in range(4)]
+    assert partition.tag_errors == 1
+
+
+# top dwell rules
+
+def records(bit, burst, hits=0):
+    return [(bit, burst, r, hits) for r in range(512)]
+
+
+def quiet_top():
+    registers = model.TopRegisters()
+    registers.unfold_cells = 64
+    return model.Top(registers)
+
+
+def test_full_mask_starts_the_pass():
+    top = quiet_top()
+    for k in range(4):
+        for b in range(4):
+            for record in records(0, k):
+                top.receive(b, record)
+    closing = model.decode_report(top.reports[-1])
+    assert closing["missing"] == 0
+    assert closing["early"] == 0
+    assert closing["last"] == 63
+
+
+def test_next_dwell_starts_a_waiting_pass():
+    top = quiet_top()
+    for k in range(2):
+        for b in range(4):
+            for record in records(0, k):
+                top.receive(b, record)
+    assert top.reports == []
+    top.receive(2, (1, 0, 0, 0))
+    closing = model.decode_report(top.reports[-1])
+    assert closing["dwell"] == 0
+    assert closing["missing"] == 0xFF00
+    assert closing["early"] == 1
+    assert top.dwells[1].half == 1
+    top.receive(0, (1, 0, 0, 0))
+    assert top.joined[0] is top.dwells[1]
+
+
+def test_timeout_after_burst3():
+    top = quiet_top()
+    for k in range(4):
+        for b in range(3):
+            for record in records(0, k):
+                top.receive(b, record)
+    assert top.reports == []
+    top.fire_timeouts()
+    assert model.decode_report(top.reports[-1])["missing"] == 0x8888
+
+
+def test_wrong_dwell_bit_is_a_link_error():
+    top = quiet_top()
+    top.receive(0, (0, 0, 0, 0))
+    top.receive(0, (1, 0, 1, 0))
+    top.receive(1, (0, 0, 1, 0))
+    assert top.link_errors == 2
