@@ -94,7 +94,115 @@ def workload():
     )
 
 
-CASES = [workload]
+# filters 1, 5, 3 and 7: bursts with equal steps never agree, so no bin gets three votes
+UNRESOLVED_STEPS = [48, 176, 112, 240]
+
+
+def candidates():
+    # with intervals that are multiples of 4 the two residue classes never meet at a centre cell,
+    # so bursts 2 and 3 use 66 cells and change class on every other fold
+    prf_cells = [64, 64, 66, 66]
+    targets = []
+    for beam in range(model.BEAMS):
+        for k in range(model.BURSTS):
+            offset = 0 if k < 2 else 2
+            for cell in range(offset, prf_cells[k], 4):
+                step = (40 + 24 * beam + 8 * k) % 256
+                if beam == 3:
+                    step = UNRESOLVED_STEPS[k]
+                targets.append(model.Target(beam, 0, k, cell, 2000, step))
+    return model.Case(
+        name="candidates",
+        dwells=1,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0xCAFE01, 0xCAFE02, 0xCAFE03, 0xCAFE04],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(prf_cells, [16, 16, 16, 16]),
+        targets=targets,
+    )
+
+
+def residue511():
+    prf_cells = [481, 455, 431, 512]
+    targets = []
+    for beam, unfolded in enumerate([511, 1535, 2559, 4095]):
+        targets += echoes(beam, 0, unfolded, 20.5 + 50 * beam, 2000, prf_cells, bursts=(0, 1, 3))
+    return model.Case(
+        name="residue511",
+        dwells=1,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0x51151101, 0x51151102, 0x51151103, 0x51151104],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(prf_cells, THRESHOLDS),
+        targets=targets,
+    )
+
+
+def control_word(sample, action, silence=0):
+    return (silence << 24) | (action << 16) | sample
+
+
+def sample_index(dwell, burst, pulse, cell):
+    return dwell * model.DWELL_SAMPLES + burst * model.BURST_SAMPLES + pulse * model.CELLS + cell
+
+
+def beam_faults():
+    reflectors = {
+        0: [(250, 33.3), (2700, 180.8)],
+        1: [(1111, 70.2), (3999, 12.6)],
+        2: [(64, 140.4), (2345, 222.2)],
+        3: [(900, 99.9), (3210, 45.5)],
+    }
+    targets = []
+    for dwell in range(3):
+        for beam, items in reflectors.items():
+            for unfolded, velocity in items:
+                targets += echoes(beam, dwell, unfolded + 3 * dwell, velocity, 2000, WORKLOAD_CELLS)
+
+    # beam 3 falls silent in burst 2 and comes back with the tag 3 of dwell 1, which the partition
+    # takes as a tag error, so it rejoins at dwell 2
+    silent_from = sample_index(0, 2, 2, 300)
+    silence = model.DWELL_SAMPLES // model.CELLS - silent_from // model.CELLS
+    controls = [
+        control_word(sample_index(0, 1, 3, 100), model.ACTION_TAG2),
+        control_word(sample_index(0, 2, 2, 200), model.ACTION_TAG3),
+        control_word(sample_index(0, 3, 4, 50), model.ACTION_TAG2),
+        control_word(silent_from, model.ACTION_SILENT, silence),
+    ]
+    return model.Case(
+        name="beam_faults",
+        dwells=3,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0xFA0170, 0xFA0171, 0xFA0172, 0xFA0173],
+        controls=controls,
+        ring_writes=ring_writes(WORKLOAD_CELLS, THRESHOLDS),
+        targets=targets,
+    )
+
+
+def no_burst3():
+    reflectors = [(700, 60.6), (1800, 160.1), (3500, 10.4), (2900, 240.8)]
+    targets = []
+    for dwell in range(2):
+        for beam, (unfolded, velocity) in enumerate(reflectors):
+            targets += echoes(beam, dwell, unfolded, velocity, 2000, WORKLOAD_CELLS)
+    controls = [control_word(sample_index(0, 2, 1 + beam, 77), model.ACTION_TAG2) for beam in range(model.BEAMS)]
+    return model.Case(
+        name="no_burst3",
+        dwells=2,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0xB3B3B301, 0xB3B3B302, 0xB3B3B303, 0xB3B3B304],
+        controls=controls,
+        ring_writes=ring_writes(WORKLOAD_CELLS, THRESHOLDS),
+        targets=targets,
+    )
+
+
+CASES = [workload, candidates, residue511, beam_faults, no_burst3]
 
 
 # files

@@ -340,3 +340,30 @@ def test_wrong_dwell_bit_is_a_link_error():
     top.receive(0, (1, 0, 1, 0))
     top.receive(1, (0, 0, 1, 0))
     assert top.link_errors == 2
+
+
+# generated cases
+
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
+
+
+def test_committed_cases_match_the_model():
+    import make_cases
+
+    for build in make_cases.CASES:
+        case = build()
+        reports, _ = model.run_case(case)
+        folder = make_cases.CASES_DIR / case.name
+        assert read_words(folder / "expect.hex") == reports, case.name
+        assert read_words(folder / "params.hex")[-1] == len(reports), case.name
+
+
+def test_expected_reports_see_a_changed_target():
+    import make_cases
+
+    case = make_cases.residue511()
+    reports, _ = model.run_case(case)
+    case.targets = [t for t in case.targets if not (t.beam == 2 and t.burst == 3)]
+    changed, _ = model.run_case(case)
+    assert len(changed) == len(reports) - 1
