@@ -1,0 +1,211 @@
+module hit_bank_writer (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic [3:0]       record_valid,
+    input  logic [3:0][19:0] record,
+    output logic [3:0]       record_take,
+
+    input  logic             bist_start,
+    input  logic             bist_busy,
+
+    input  logic             step,
+    input  logic [3:0][8:0]  read_addr,
+
+    output logic [3:0]       bank_valid,
+    output logic [3:0]       bank_write,
+    output logic [3:0][8:0]  bank_addr,
+    output logic [3:0][63:0] bank_data,
+    output logic [3:0][63:0] bank_mask,
+
+    output logic [1:0][15:0] written,
+    output logic [15:0]      dwell_next,
+    output logic             open_valid,
+    output logic             open_half,
+    output logic [15:0]      open_dwell,
+    output logic             last_burst_valid,
+    output logic             last_burst_half,
+
+    output logic             link_error,
+    output logic [2:0]       drop_count
+);
+
+    logic        newest_valid;
+    logic        newest_half;
+    logic [3:0]  joined;
+    logic [3:0]  joined_newest;
+    logic [3:0]  beam_half;
+    logic [3:0]  beam_dwell;
+
+    logic [3:0]       first_cell;
+    logic [3:0]       joins;
+    logic [3:0]       opens;
+    logic [3:0]       same_dwell;
+    logic [3:0]       want;
+    logic [3:0]       drop;
+    logic [3:0]       record_half;
+    logic [3:0][1:0]  burst;
+    logic [3:0][8:0]  range_cell;
+    logic [3:0][3:0]  bank_grant;
+    logic [3:0]       granted;
+    logic             opening;
+    logic [3:0]       opener;
+
+    // record decode per beam
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            burst[b] = record[b][18:17];
+            range_cell[b] = record[b][16:8];
+            first_cell[b] = burst[b] == 2'd0 && range_cell[b] == 9'd0;
+            joins[b] = first_cell[b] && newest_valid && !joined_newest[b];
+            opens[b] = first_cell[b] && !joins[b];
+            same_dwell[b] = joined[b] && record[b][19] == beam_dwell[b];
+            want[b] = record_valid[b] && !bist_busy && (first_cell[b] || same_dwell[b]);
+            drop[b] = record_valid[b] && (bist_busy || !(first_cell[b] || same_dwell[b]));
+            if (opens[b]) begin
+                record_half[b] = dwell_next[0];
+            end else if (joins[b]) begin
+                record_half[b] = newest_half;
+            end else begin
+                record_half[b] = beam_half[b];
+            end
+        end
+    end
+
+    // lowest beam first on each bank, and stepping reads win
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            bank_grant[k] = '0;
+            for (int b = 3; b >= 0; b--) begin
+                if (want[b] && burst[b] == k[1:0] && !step) begin
+                    bank_grant[k] = '0;
+                    bank_grant[k][b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // an opening record is taken alone so that every other record sees the new dwell
+    always_comb begin
+        opener = bank_grant[0] & opens;
+        opening = |opener;
+        granted = bank_grant[0] | bank_grant[1] | bank_grant[2] | bank_grant[3];
+        if (opening) begin
+            record_take = opener;
+        end else begin
+            record_take = granted | drop;
+        end
+    end
+
+    // bank requests
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            bank_valid[k] = step;
+            bank_write[k] = 1'b0;
+            bank_addr[k] = read_addr[k];
+            bank_data[k] = '0;
+            bank_mask[k] = '0;
+            for (int b = 0; b < 4; b++) begin
+                if (bank_grant[k][b] && record_take[b]) begin
+                    bank_valid[k] = 1'b1;
+                    bank_write[k] = 1'b1;
+                    bank_addr[k] = {record_half[b], range_cell[b][8:1]};
+                    bank_data[k] = {8{record[b][7:0]}};
+                    bank_mask[k] = 64'hff << {range_cell[b][0], 2'(b), 3'b000};
+                end
+            end
+        end
+    end
+
+    // dwell sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dwell_next <= '0;
+            newest_valid <= 1'b0;
+            newest_half <= 1'b0;
+            joined <= '0;
+            joined_newest <= '0;
+            beam_half <= '0;
+            beam_dwell <= '0;
+        end else if (bist_start) begin
+            newest_valid <= 1'b0;
+            joined <= '0;
+            joined_newest <= '0;
+        end else begin
+            for (int b = 0; b < 4; b++) begin
+                if (opener[b]) begin
+                    dwell_next <= dwell_next + 16'd1;
+                    newest_valid <= 1'b1;
+                    newest_half <= dwell_next[0];
+                    joined_newest <= 4'b0001 << b;
+                    for (int j = 0; j < 4; j++) begin
+                        if (beam_half[j] == dwell_next[0]) begin
+                            joined[j] <= 1'b0;
+                        end
+                    end
+                    joined[b] <= 1'b1;
+                    beam_half[b] <= dwell_next[0];
+                    beam_dwell[b] <= record[b][19];
+                end else if (record_take[b] && joins[b] && want[b]) begin
+                    joined_newest[b] <= 1'b1;
+                    joined[b] <= 1'b1;
+                    beam_half[b] <= newest_half;
+                    beam_dwell[b] <= record[b][19];
+                end
+            end
+        end
+    end
+
+    // written masks, cleared for the half of a new dwell before its first record
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written <= '0;
+        end else if (bist_start) begin
+            written <= '0;
+        end else begin
+            if (opening) begin
+                written[dwell_next[0]] <= '0;
+            end
+            for (int k = 0; k < 4; k++) begin
+                for (int b = 0; b < 4; b++) begin
+                    if (bank_grant[k][b] && record_take[b] && !opener[b]) begin
+                        if (range_cell[b] == 9'd0) begin
+                            written[record_half[b]][4 * k + b] <= 1'b0;
+                        end else if (range_cell[b] == 9'd511) begin
+                            written[record_half[b]][4 * k + b] <= 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // the opening is passed on in its own cycle, so that a start of bist in the next cycle sees the new dwell as open
+    assign open_valid = opening;
+    assign open_half = dwell_next[0];
+    assign open_dwell = dwell_next;
+
+    // events for the pass control and the counters
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_burst_valid <= 1'b0;
+            last_burst_half <= 1'b0;
+            link_error <= 1'b0;
+            drop_count <= '0;
+        end else begin
+            last_burst_valid <= 1'b0;
+            for (int b = 0; b < 4; b++) begin
+                if (bank_grant[3][b] && record_take[b] && range_cell[b] == 9'd511) begin
+                    last_burst_valid <= 1'b1;
+                    last_burst_half <= record_half[b];
+                end
+            end
+            link_error <= |(drop & record_take & ~{4{bist_busy}});
+            drop_count <= 3'(record_take[0] && drop[0])
+                        + 3'(record_take[1] && drop[1])
+                        + 3'(record_take[2] && drop[2])
+                        + 3'(record_take[3] && drop[3]);
+        end
+    end
+
+endmodule

@@ -1,0 +1,194 @@
+module top_registers (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic             reg_valid,
+    input  logic             reg_write,
+    input  logic [15:0]      reg_addr,
+    input  logic [31:0]      reg_wdata,
+    output logic             reg_done,
+    output logic [31:0]      reg_rdata,
+
+    input  logic [15:0]      decode_addr,
+    output logic             decode_mapped,
+    output logic             decode_memory,
+
+    output logic [3:0][9:0]  prf_cells,
+    output logic [12:0]      unfold_cells,
+    output logic [8:0]       velocity_bins,
+    output logic [3:0][15:0] velocity_step,
+
+    output logic             bist_start,
+    output logic             engine_start,
+    input  logic [4:0]       bist_done,
+    input  logic [4:0]       bist_fail,
+    output logic [2:0]       map_index,
+    input  logic [3:0][31:0] map_word,
+
+    input  logic [15:0]      dwell_next,
+    input  logic             link_error,
+    input  logic             cap_event,
+    input  logic             incomplete_event,
+    input  logic             overrun_event,
+    input  logic [2:0]       dropped_records,
+    input  logic [3:0]       dropped_candidates
+);
+
+    localparam logic [15:0] CONTROL = 16'h0010;
+    localparam logic [15:0] BIST_STATUS = 16'h0011;
+    localparam logic [15:0] STICKY = 16'h0012;
+    localparam logic [15:0] DWELL = 16'h0013;
+    localparam logic [15:0] RECORDS = 16'h0014;
+    localparam logic [15:0] CANDIDATES = 16'h0015;
+    localparam logic [15:0] UNFOLD = 16'h0024;
+    localparam logic [15:0] VELOCITY = 16'h0025;
+
+    function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] low, input logic [31:0] high);
+        if (value < low) begin
+            clamp = low;
+        end else if (value > high) begin
+            clamp = high;
+        end else begin
+            clamp = value;
+        end
+    endfunction
+
+    function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [3:0] increment);
+        logic [16:0] sum;
+        sum = {1'b0, value} + 17'(increment);
+        saturate_add = sum[16] ? 16'hffff : sum[15:0];
+    endfunction
+
+    // mapped addresses, decoded in the ring domain from a stable address
+    function automatic logic mapped(input logic [15:0] addr);
+        mapped = 1'b0;
+        if (addr[15:6] == 10'd0) begin
+            if (addr[5:3] == 3'b010) begin
+                mapped = addr[2:0] <= 3'd5;
+            end else if (addr[5:3] == 3'b100) begin
+                mapped = addr[2:0] <= 3'd5;
+            end else if (addr[5:3] == 3'b101) begin
+                mapped = addr[2:0] <= 3'd3;
+            end
+        end else if (addr[15:5] == 11'd2) begin
+            mapped = addr[2:0] <= 3'd4;
+        end
+    endfunction
+
+    assign decode_mapped = mapped(decode_addr);
+    assign decode_memory = 1'b0;
+
+    logic        write;
+    logic [4:0]  bist_settle;
+    logic        bist_running;
+    logic [3:0]  sticky;
+    logic [15:0] records_dropped;
+    logic [15:0] candidates_dropped;
+
+    assign write = reg_valid && reg_write;
+
+    // configuration
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 4; k++) begin
+                prf_cells[k] <= 10'd512;
+                velocity_step[k] <= 16'd0;
+            end
+            unfold_cells <= 13'd4096;
+            velocity_bins <= 9'd256;
+        end else if (write) begin
+            for (int k = 0; k < 4; k++) begin
+                if (reg_addr == 16'h0020 + 16'(k)) begin
+                    prf_cells[k] <= 10'(clamp(reg_wdata, 32'd64, 32'd512));
+                end
+                if (reg_addr == 16'h0028 + 16'(k)) begin
+                    velocity_step[k] <= reg_wdata[15:0];
+                end
+            end
+            if (reg_addr == UNFOLD) begin
+                unfold_cells <= 13'(clamp(reg_wdata, 32'd1, 32'd4096));
+            end
+            if (reg_addr == VELOCITY) begin
+                velocity_bins <= 9'(clamp(reg_wdata, 32'd1, 32'd256));
+            end
+        end
+    end
+
+    // bist start, one cycle later for the top's own engine because the partitions register it at their edge
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_start <= 1'b0;
+            engine_start <= 1'b0;
+            bist_running <= 1'b0;
+            bist_settle <= '0;
+        end else begin
+            bist_start <= write && reg_addr == CONTROL && reg_wdata[0] && !bist_running;
+            engine_start <= bist_start;
+            if (bist_start) begin
+                bist_running <= 1'b1;
+                bist_settle <= 5'd16;
+            end else if (bist_settle != 5'd0) begin
+                bist_settle <= bist_settle - 5'd1;
+            end else if (&bist_done) begin
+                bist_running <= 1'b0;
+            end
+        end
+    end
+
+    // sticky errors and counters; a clearing write loses to an event in the same cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sticky <= '0;
+            records_dropped <= '0;
+            candidates_dropped <= '0;
+        end else begin
+            if (write && reg_addr == STICKY) begin
+                sticky <= sticky & ~reg_wdata[3:0] | {overrun_event, incomplete_event, cap_event, link_error};
+            end else begin
+                sticky <= sticky | {overrun_event, incomplete_event, cap_event, link_error};
+            end
+            if (write && reg_addr == RECORDS) begin
+                records_dropped <= 16'(dropped_records);
+            end else begin
+                records_dropped <= saturate_add(records_dropped, 4'(dropped_records));
+            end
+            if (write && reg_addr == CANDIDATES) begin
+                candidates_dropped <= 16'(dropped_candidates);
+            end else begin
+                candidates_dropped <= saturate_add(candidates_dropped, dropped_candidates);
+            end
+        end
+    end
+
+    // read data, answered one cycle after the request
+    assign map_index = reg_addr[2:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_done <= 1'b0;
+            reg_rdata <= '0;
+        end else begin
+            reg_done <= reg_valid;
+            reg_rdata <= '0;
+            case (reg_addr)
+                BIST_STATUS: reg_rdata <= {21'd0, bist_running, bist_fail, bist_done};
+                STICKY: reg_rdata <= {28'd0, sticky};
+                DWELL: reg_rdata <= {16'd0, dwell_next};
+                RECORDS: reg_rdata <= {16'd0, records_dropped};
+                CANDIDATES: reg_rdata <= {16'd0, candidates_dropped};
+                UNFOLD: reg_rdata <= {19'd0, unfold_cells};
+                VELOCITY: reg_rdata <= {23'd0, velocity_bins};
+                default: begin
+                    if (reg_addr[15:2] == 14'h0008) begin
+                        reg_rdata <= {22'd0, prf_cells[reg_addr[1:0]]};
+                    end else if (reg_addr[15:2] == 14'h000a) begin
+                        reg_rdata <= {16'd0, velocity_step[reg_addr[1:0]]};
+                    end else if (reg_addr[15:5] == 11'd2 && reg_addr[2:0] <= 3'd4) begin
+                        reg_rdata <= map_word[reg_addr[4:3]];
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule
