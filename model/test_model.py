@@ -130,6 +130,23 @@ def test_cfar_sees_wrong_interval():
     assert cfar_cell(levels, 83, prf_cells=101) == 0
 
 
+def test_cfar_matches_plain_sums():
+    rng = np.random.default_rng(3)
+    levels = rng.integers(0, 184, size=(8, 512))
+    for prf_cells, threshold in ((64, 0), (200, 30), (431, 12), (512, 255)):
+        hits = model.cfar_hits(levels, prf_cells, threshold)
+        for r in range(512):
+            expected = 0
+            for f in range(8):
+                lag = [levels[f, c] for c in range(r - 17, r - 1) if 0 <= c < prf_cells]
+                lead = [levels[f, c] for c in range(r + 2, r + 18) if 0 <= c < prf_cells]
+                scale = 16 * ((len(lag) == 16) + (len(lead) == 16))
+                total = sum(lag) * (len(lag) == 16) + sum(lead) * (len(lead) == 16)
+                if r < prf_cells and scale * levels[f, r] > total + scale * threshold:
+                    expected |= 1 << f
+            assert hits[r] == expected, (prf_cells, r)
+
+
 # coincidence
 
 def empty_banks():
@@ -194,6 +211,59 @@ def test_coincidence_sees_wrong_interval():
     banks[1][0][48] = 0x02
     banks[2][0][47] = 0x04
     assert model.coincidence(banks, [100, 101, 103, 103], 400) != model.coincidence(banks, [100, 101, 102, 103], 400)
+
+
+def test_mod4_pattern_needs_a_change_of_residue_class():
+    banks = empty_banks()
+    for k in range(4):
+        for q in range(0 if k < 2 else 2, 512, 4):
+            banks[k][0][q] = 0x01
+    assert model.coincidence(banks, [512, 512, 512, 512], 4096) == []
+    assert len(model.coincidence(banks, [512, 512, 510, 510], 4096)) > 500
+
+
+def plain_passes(banks, prf_cells, unfold_cells, beam, u):
+    def byte(k, v):
+        return banks[k][beam][v % prf_cells[k]] if 0 <= v < unfold_cells else 0
+
+    near = []
+    for k in range(4):
+        mask = 0
+        for v in (u - 1, u, u + 1):
+            mask |= byte(k, v)
+        near.append(mask)
+    return len([m for m in near if m]) >= 3 and any(byte(k, u) for k in range(4)), near
+
+
+def test_coincidence_matches_plain_rules():
+    rng = np.random.default_rng(7)
+    prf_cells = [67, 73, 64, 80]
+    banks = empty_banks()
+    for k in range(4):
+        for b in range(4):
+            for q in rng.choice(prf_cells[k], size=6, replace=False):
+                banks[k][b][int(q)] = int(rng.integers(1, 256))
+    unfold_cells = 900
+
+    expected = []
+    for b in range(4):
+        u = 0
+        while u < unfold_cells:
+            passes, masks = plain_passes(banks, prf_cells, unfold_cells, b, u)
+            if not passes:
+                u += 1
+                continue
+            first = u
+            while u + 1 < unfold_cells and plain_passes(banks, prf_cells, unfold_cells, b, u + 1)[0]:
+                u += 1
+                masks = [m | n for m, n in zip(masks, plain_passes(banks, prf_cells, unfold_cells, b, u)[1])]
+            expected.append((u, b, first, masks))
+            u += 1
+    expected.sort(key=lambda c: (c[0], c[1]))
+
+    found = [(c.last, c.beam, c.first, c.masks) for c in model.coincidence(banks, prf_cells, unfold_cells)]
+    assert len(found) > 5
+    assert found == expected
 
 
 # velocity
