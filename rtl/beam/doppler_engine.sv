@@ -1,0 +1,477 @@
+module doppler_engine #(
+    parameter int DOPPLER_TAPS = 2
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         abort,
+
+    input  logic         burst_ready,
+    input  logic [1:0]   ready_burst,
+    input  logic         ready_dwell,
+    input  logic [8:0]   ready_pairs,
+    input  logic [8:0]   valid_pairs,
+
+    input  logic         store_write_valid,
+    input  logic         store_write_store,
+    output logic         store_read_valid,
+    output logic         store_read_store,
+    output logic [9:0]   store_read_address,
+    input  logic [63:0]  store_a_data,
+    input  logic [63:0]  store_b_data,
+
+    output logic         engine_active,
+    output logic         engine_pending,
+    output logic [7:0]   engine_pair,
+
+    input  logic         ring_weight_valid,
+    input  logic         ring_weight_write,
+    input  logic [7:0]   ring_weight_address,
+    input  logic [31:0]  ring_weight_data,
+    output logic         weight_valid,
+    output logic         weight_write,
+    output logic [7:0]   weight_address,
+    output logic [31:0]  weight_data,
+    input  logic [31:0]  weight_rd_data,
+
+    output logic         pair_valid,
+    input  logic         pair_ready,
+    output logic [127:0] pair_levels,
+    output logic [7:0]   pair_index,
+    output logic [1:0]   pair_burst,
+    output logic         pair_dwell,
+    output logic         pair_void,
+    input  logic         pair_release
+);
+
+    localparam bit SINGLE = (DOPPLER_TAPS == 1);
+
+    typedef struct packed {
+        logic       valid;
+        logic [2:0] filter;
+        logic [2:0] pulse;
+        logic       parity;
+        logic       odd;
+    } token_t;
+
+    // burst hand-over
+    logic       pending;
+    logic [1:0] pending_burst;
+    logic       pending_dwell;
+    logic       active;
+    logic [1:0] burst;
+    logic       dwell;
+    logic [8:0] current_ready_pairs;
+    logic [8:0] current_valid_pairs;
+    logic       start_burst;
+
+    assign start_burst = !active && pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+            pending_burst <= 2'd0;
+            pending_dwell <= 1'b0;
+        end else if (abort) begin
+            pending <= 1'b0;
+        end else if (burst_ready) begin
+            pending <= 1'b1;
+            pending_burst <= ready_burst;
+            pending_dwell <= ready_dwell;
+        end else if (start_burst) begin
+            pending <= 1'b0;
+        end
+    end
+
+    // follow the pulse 7 progress while no newer burst has begun
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_ready_pairs <= 9'd0;
+            current_valid_pairs <= 9'd256;
+        end else if (start_burst || (active && !pending && !burst_ready)) begin
+            current_ready_pairs <= ready_pairs;
+            current_valid_pairs <= valid_pairs;
+        end else if (pending || burst_ready) begin
+            current_ready_pairs <= 9'd256;
+        end
+    end
+
+    // issue of store and weight reads
+    logic [7:0] pair;
+    logic [2:0] filter;
+    logic [2:0] pulse;
+    logic       pair_open;
+    logic [1:0] in_flight;
+    logic       issued_q;
+    logic       open_pair;
+    logic       issue;
+    logic       store_free;
+    logic       pair_end;
+    logic       burst_end;
+
+    assign store_free = !(store_write_valid && store_write_store == pulse[2]);
+    assign open_pair = active && !pair_open && {1'b0, pair} < current_ready_pairs
+                       && (in_flight < 2'd2 || pair_release);
+    assign issue = active && pair_open && store_free && !ring_weight_valid && !(SINGLE && issued_q);
+    assign pair_end = issue && filter == 3'd7 && pulse == 3'd7;
+    assign burst_end = pair_end && pair == 8'd255;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            burst <= 2'd0;
+            dwell <= 1'b0;
+            pair <= 8'd0;
+            filter <= 3'd0;
+            pulse <= 3'd0;
+            pair_open <= 1'b0;
+            issued_q <= 1'b0;
+        end else if (abort) begin
+            active <= 1'b0;
+            pair_open <= 1'b0;
+            issued_q <= 1'b0;
+        end else begin
+            issued_q <= issue;
+            if (start_burst) begin
+                active <= 1'b1;
+                burst <= pending_burst;
+                dwell <= pending_dwell;
+                pair <= 8'd0;
+                filter <= 3'd0;
+                pulse <= 3'd0;
+            end
+            if (open_pair) begin
+                pair_open <= 1'b1;
+            end
+            if (issue) begin
+                pulse <= pulse + 3'd1;
+                if (pulse == 3'd7) begin
+                    filter <= filter + 3'd1;
+                end
+            end
+            if (pair_end) begin
+                pair_open <= 1'b0;
+                pair <= pair + 8'd1;
+            end
+            if (burst_end) begin
+                active <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_flight <= 2'd0;
+        end else if (abort) begin
+            in_flight <= 2'd0;
+        end else if (open_pair && !pair_release) begin
+            in_flight <= in_flight + 2'd1;
+        end else if (pair_release && !open_pair) begin
+            in_flight <= in_flight - 2'd1;
+        end
+    end
+
+    assign engine_active = active;
+    assign engine_pending = pending;
+    assign engine_pair = pair;
+
+    // pair descriptors, one per pair parity
+    logic [7:0] descriptor_index [2];
+    logic [1:0] descriptor_burst [2];
+    logic       descriptor_dwell [2];
+    logic       descriptor_void [2];
+
+    always_ff @(posedge clk) begin
+        if (open_pair) begin
+            descriptor_index[pair[0]] <= pair;
+            descriptor_burst[pair[0]] <= burst;
+            descriptor_dwell[pair[0]] <= dwell;
+            descriptor_void[pair[0]] <= {1'b0, pair} >= current_valid_pairs;
+        end
+    end
+
+    assign store_read_valid = issue;
+    assign store_read_store = pulse[2];
+    assign store_read_address = {pulse[1:0], pair};
+
+    // the ring wins the weight port and the engine waits
+    assign weight_valid = ring_weight_valid || issue;
+    assign weight_write = ring_weight_valid && ring_weight_write;
+    assign weight_address = ring_weight_valid ? ring_weight_address : {burst, filter, pulse};
+    assign weight_data = ring_weight_data;
+
+    // tokens follow the reads: request flops, macro, capture register
+    token_t token_issue;
+    token_t token_request;
+    token_t token_macro;
+    token_t token_data;
+
+    always_comb begin
+        token_issue.valid = issue;
+        token_issue.filter = filter;
+        token_issue.pulse = pulse;
+        token_issue.parity = pair[0];
+        token_issue.odd = 1'b0;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_request <= '0;
+            token_macro <= '0;
+            token_data <= '0;
+        end else if (abort) begin
+            token_request <= '0;
+            token_macro <= '0;
+            token_data <= '0;
+        end else begin
+            token_request <= token_issue;
+            token_macro <= token_request;
+            token_data <= token_macro;
+        end
+    end
+
+    logic [63:0] store_word;
+
+    assign store_word = token_data.pulse[2] ? store_b_data : store_a_data;
+
+    // operand stage: samples go to the lanes, weights are pre-added once
+    logic [31:0]        lane_sample [DOPPLER_TAPS];
+    logic signed [15:0] weight_i;
+    logic signed [15:0] weight_q;
+    logic signed [16:0] weight_sum;
+    token_t             token_operand;
+
+    generate
+        if (SINGLE) begin : g_single
+            // one lane takes cell 2m, then cell 2m+1 from the held upper half
+            logic [31:0] held_sample;
+            token_t      held_token;
+
+            always_ff @(posedge clk) begin
+                if (token_data.valid) begin
+                    held_sample <= store_word[63:32];
+                    weight_i <= weight_rd_data[31:16];
+                    weight_q <= weight_rd_data[15:0];
+                    weight_sum <= 17'(signed'(weight_rd_data[31:16])) + 17'(signed'(weight_rd_data[15:0]));
+                end
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    held_token <= '0;
+                    token_operand <= '0;
+                end else if (abort) begin
+                    held_token <= '0;
+                    token_operand <= '0;
+                end else if (token_data.valid) begin
+                    held_token <= token_data;
+                    held_token.odd <= 1'b1;
+                    token_operand <= token_data;
+                end else begin
+                    held_token <= '0;
+                    token_operand <= held_token;
+                end
+            end
+
+            assign lane_sample[0] = token_data.valid ? store_word[31:0] : held_sample;
+        end else begin : g_double
+            always_ff @(posedge clk) begin
+                weight_i <= weight_rd_data[31:16];
+                weight_q <= weight_rd_data[15:0];
+                weight_sum <= 17'(signed'(weight_rd_data[31:16])) + 17'(signed'(weight_rd_data[15:0]));
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    token_operand <= '0;
+                end else if (abort) begin
+                    token_operand <= '0;
+                end else begin
+                    token_operand <= token_data;
+                end
+            end
+
+            assign lane_sample[0] = store_word[31:0];
+            assign lane_sample[1] = store_word[63:32];
+        end
+    endgenerate
+
+    // complex products, three stages
+    logic signed [32:0] product_i [DOPPLER_TAPS];
+    logic signed [32:0] product_q [DOPPLER_TAPS];
+
+    for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_lane
+        complex_multiplier u_multiplier (
+            .clk        (clk),
+            .sample     (lane_sample[lane]),
+            .weight_i   (weight_i),
+            .weight_q   (weight_q),
+            .weight_sum (weight_sum),
+            .product_i  (product_i[lane]),
+            .product_q  (product_q[lane])
+        );
+    end
+
+    token_t token_partial;
+    token_t token_product;
+    token_t token_sum;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_partial <= '0;
+            token_product <= '0;
+            token_sum <= '0;
+        end else if (abort) begin
+            token_partial <= '0;
+            token_product <= '0;
+            token_sum <= '0;
+        end else begin
+            token_partial <= token_operand;
+            token_product <= token_partial;
+            token_sum <= token_product;
+        end
+    end
+
+    // accumulators, one pair per cell
+    logic signed [35:0] accumulator_i [2];
+    logic signed [35:0] accumulator_q [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_accumulator
+        logic               enable;
+        logic signed [32:0] addend_i;
+        logic signed [32:0] addend_q;
+
+        if (SINGLE) begin : g_shared
+            assign enable = token_product.valid && token_product.odd == c;
+            assign addend_i = product_i[0];
+            assign addend_q = product_q[0];
+        end else begin : g_own
+            assign enable = token_product.valid;
+            assign addend_i = product_i[c];
+            assign addend_q = product_q[c];
+        end
+
+        always_ff @(posedge clk) begin
+            if (enable) begin
+                if (token_product.pulse == 3'd0) begin
+                    accumulator_i[c] <= 36'(addend_i);
+                    accumulator_q[c] <= 36'(addend_q);
+                end else begin
+                    accumulator_i[c] <= accumulator_i[c] + 36'(addend_i);
+                    accumulator_q[c] <= accumulator_q[c] + 36'(addend_q);
+                end
+            end
+        end
+    end
+
+    // magnitude |yi| + |yq| of y = acc >> 15
+    logic [21:0] magnitude [2];
+    logic [2:0]  magnitude_filter [2];
+    logic        magnitude_parity [2];
+    logic [1:0]  magnitude_pending;
+    logic [1:0]  magnitude_final;
+    logic        log_select;
+    logic        log_take;
+
+    assign magnitude_final[0] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || !token_sum.odd);
+    assign magnitude_final[1] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || token_sum.odd);
+    assign log_select = !magnitude_pending[0];
+    assign log_take = |magnitude_pending;
+
+    for (genvar c = 0; c < 2; c++) begin : g_magnitude
+        logic signed [20:0] value_i;
+        logic signed [20:0] value_q;
+
+        assign value_i = accumulator_i[c][35:15];
+        assign value_q = accumulator_q[c][35:15];
+
+        always_ff @(posedge clk) begin
+            if (magnitude_final[c]) begin
+                magnitude[c] <= 22'(value_i[20] ? -value_i : value_i) + 22'(value_q[20] ? -value_q : value_q);
+                magnitude_filter[c] <= token_sum.filter;
+                magnitude_parity[c] <= token_sum.parity;
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                magnitude_pending[c] <= 1'b0;
+            end else if (abort) begin
+                magnitude_pending[c] <= 1'b0;
+            end else if (magnitude_final[c]) begin
+                magnitude_pending[c] <= 1'b1;
+            end else if (log_take && log_select == c) begin
+                magnitude_pending[c] <= 1'b0;
+            end
+        end
+    end
+
+    // log magnitude, one cell per cycle
+    logic [21:0] log_input;
+    logic [2:0]  log_filter;
+    logic        log_cell;
+    logic        log_parity;
+    logic        log_valid;
+    logic [7:0]  level;
+
+    always_ff @(posedge clk) begin
+        if (log_take) begin
+            log_input <= magnitude[log_select];
+            log_filter <= magnitude_filter[log_select];
+            log_cell <= log_select;
+            log_parity <= magnitude_parity[log_select];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            log_valid <= 1'b0;
+        end else if (abort) begin
+            log_valid <= 1'b0;
+        end else begin
+            log_valid <= log_take;
+        end
+    end
+
+    log_magnitude u_log (
+        .magnitude (log_input),
+        .level     (level)
+    );
+
+    // assembly of the two cell words, filter 0 in the low byte
+    logic [7:0] assembly [2][8];
+    logic       assembly_full;
+    logic       assembly_parity;
+
+    always_ff @(posedge clk) begin
+        if (log_valid) begin
+            assembly[log_cell][log_filter] <= level;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            assembly_full <= 1'b0;
+            assembly_parity <= 1'b0;
+        end else if (abort) begin
+            assembly_full <= 1'b0;
+        end else if (log_valid && log_cell && log_filter == 3'd7) begin
+            assembly_full <= 1'b1;
+            assembly_parity <= log_parity;
+        end else if (pair_valid && pair_ready) begin
+            assembly_full <= 1'b0;
+        end
+    end
+
+    assign pair_valid = assembly_full;
+    assign pair_index = descriptor_index[assembly_parity];
+    assign pair_burst = descriptor_burst[assembly_parity];
+    assign pair_dwell = descriptor_dwell[assembly_parity];
+    assign pair_void = descriptor_void[assembly_parity];
+
+    for (genvar c = 0; c < 2; c++) begin : g_pair_word
+        for (genvar f = 0; f < 8; f++) begin : g_byte
+            assign pair_levels[64*c+8*f +: 8] = assembly[c][f];
+        end
+    end
+
+endmodule
