@@ -1,4 +1,6 @@
-module ring_node (
+module ring_node
+    import ring_pkg::*;
+(
     input  logic        ring_clk,
     input  logic        ring_rst_n,
 
@@ -21,5 +23,328 @@ module ring_node (
     input  logic        core_ready,
     input  logic        core_bist
 );
+
+    logic       valid_s1;
+    logic [7:0] data_s1;
+    logic       sampled;
+    logic       idle_before;
+    logic       in_frame;
+    logic [3:0] count;
+    logic       dropping;
+
+    logic       frame_start;
+    logic       member;
+    logic [3:0] position;
+    logic       frame_end;
+    logic       drop_begin;
+
+    logic       valid_s2;
+    logic [7:0] data_s2;
+    logic [3:0] pos_s2;
+    logic       valid_s3;
+    logic [7:0] data_s3;
+    logic [3:0] pos_s3;
+
+    // input capture
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            valid_s1 <= 1'b0;
+            data_s1 <= 8'h00;
+            sampled <= 1'b0;
+            idle_before <= 1'b0;
+        end else begin
+            valid_s1 <= in_valid;
+            data_s1 <= in_data;
+            sampled <= 1'b1;
+            idle_before <= sampled & ~valid_s1;
+        end
+    end
+
+    // framing
+    assign frame_start = valid_s1 & idle_before;
+    assign member = frame_start | (valid_s1 & in_frame);
+    assign position = frame_start ? 4'd0 : count;
+    assign frame_end = ~valid_s1 & in_frame;
+    assign drop_begin = valid_s1 & ~member & ~dropping;
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            in_frame <= 1'b0;
+            count <= 4'd0;
+            dropping <= 1'b0;
+        end else begin
+            if (frame_start) begin
+                in_frame <= 1'b1;
+            end else if (!valid_s1) begin
+                in_frame <= 1'b0;
+            end
+
+            if (frame_start) begin
+                count <= 4'd1;
+            end else if (member && count != 4'd15) begin
+                count <= count + 4'd1;
+            end
+
+            dropping <= valid_s1 & ~member;
+        end
+    end
+
+    // byte pipeline
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            valid_s2 <= 1'b0;
+            data_s2 <= 8'h00;
+            pos_s2 <= 4'd0;
+            valid_s3 <= 1'b0;
+            data_s3 <= 8'h00;
+            pos_s3 <= 4'd0;
+        end else begin
+            valid_s2 <= member;
+            data_s2 <= data_s1;
+            pos_s2 <= position;
+            valid_s3 <= valid_s2;
+            data_s3 <= data_s2;
+            pos_s3 <= pos_s2;
+        end
+    end
+
+    // incoming crc
+    logic [7:0] crc_in;
+    logic       crc_match;
+    logic       crc_bad;
+
+    assign crc_match = crc_in == data_s2;
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            crc_in <= 8'h00;
+            crc_bad <= 1'b0;
+        end else begin
+            if (valid_s2 && pos_s2 == 4'd0) begin
+                crc_in <= crc8_next(8'h00, data_s2);
+            end else if (valid_s2 && pos_s2 < 4'd8) begin
+                crc_in <= crc8_next(crc_in, data_s2);
+            end
+            crc_bad <= valid_s2 & (pos_s2 == 4'd8) & ~crc_match;
+        end
+    end
+
+    // decision on byte 0
+    // the low address byte is decoded from in_data in the cycle it arrives,
+    // because byte 0 leaves the node at that same edge to keep the four-cycle latency
+    logic [1:0]  op;
+    logic        broadcast;
+    logic        targeted;
+    logic        node_register;
+    logic        decide;
+    logic [3:0]  status;
+    logic        hand_over;
+
+    logic        read_held;
+    logic [31:0] read_buffer;
+
+    logic        frame_targeted;
+    logic [1:0]  frame_op;
+    logic [3:0]  frame_status;
+    logic        frame_node_register;
+    logic        frame_hand_over;
+    logic        frame_insert;
+    logic [15:0] frame_addr;
+    logic [31:0] frame_data;
+
+    assign op = data_s3[7:6];
+    assign broadcast = data_s3[5];
+    assign targeted = (data_s2[2:0] == 3'd0) | (op == OP_WRITE & broadcast);
+    assign decode_addr = {data_s1, in_data};
+    assign node_register = decode_addr == 16'h0000;
+    assign decide = valid_s3 & (pos_s3 == 4'd0);
+
+    always_comb begin
+        status = 4'b0000;
+        hand_over = 1'b0;
+        if (op == OP_RESERVED) begin
+            status[STATUS_BAD_ADDRESS] = 1'b1;
+        end else if (op == OP_FETCH) begin
+            status[STATUS_DONE] = read_held;
+            status[STATUS_NO_DATA] = ~read_held;
+        end else if (node_register) begin
+            status[STATUS_DONE] = 1'b1;
+        end else if (!decode_mapped) begin
+            status[STATUS_BAD_ADDRESS] = 1'b1;
+        end else if (!core_ready || core_pending || (decode_memory && core_bist)) begin
+            status[STATUS_BUSY] = 1'b1;
+        end else begin
+            status[STATUS_DONE] = 1'b1;
+            hand_over = 1'b1;
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            frame_targeted <= 1'b0;
+            frame_op <= OP_WRITE;
+            frame_status <= 4'b0000;
+            frame_node_register <= 1'b0;
+            frame_hand_over <= 1'b0;
+            frame_insert <= 1'b0;
+            frame_addr <= 16'h0000;
+        end else if (decide) begin
+            frame_targeted <= targeted;
+            frame_op <= op;
+            frame_status <= status;
+            frame_node_register <= node_register;
+            frame_hand_over <= hand_over;
+            frame_insert <= targeted & (op == OP_FETCH) & read_held;
+            frame_addr <= decode_addr;
+        end
+    end
+
+    // write data, or the read data that a fetch returns
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            frame_data <= 32'h0000_0000;
+        end else if (decide) begin
+            frame_data <= read_buffer;
+        end else if (valid_s2 && pos_s2[3:2] == 2'b01 && !frame_insert) begin
+            frame_data <= {frame_data[23:0], data_s2};
+        end
+    end
+
+    // output byte
+    logic [7:0] out_next;
+    logic [7:0] crc_out;
+
+    always_comb begin
+        out_next = data_s3;
+        case (pos_s3)
+            4'd0: begin
+                if (targeted) begin
+                    out_next = data_s3 | {4'b0000, status};
+                end
+            end
+            4'd1: begin
+                out_next = {data_s3[7:3], data_s3[2:0] - 3'd1};
+            end
+            4'd4: begin
+                if (frame_insert) begin
+                    out_next = frame_data[31:24];
+                end
+            end
+            4'd5: begin
+                if (frame_insert) begin
+                    out_next = frame_data[23:16];
+                end
+            end
+            4'd6: begin
+                if (frame_insert) begin
+                    out_next = frame_data[15:8];
+                end
+            end
+            4'd7: begin
+                if (frame_insert) begin
+                    out_next = frame_data[7:0];
+                end
+            end
+            4'd8: begin
+                out_next = crc_bad ? ~crc_out : crc_out;
+            end
+            default: begin
+                out_next = data_s3;
+            end
+        endcase
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            out_valid <= 1'b0;
+            out_data <= 8'h00;
+            crc_out <= 8'h00;
+        end else begin
+            out_valid <= valid_s3;
+            out_data <= out_next;
+            if (valid_s3 && pos_s3 == 4'd0) begin
+                crc_out <= crc8_next(8'h00, out_next);
+            end else if (valid_s3 && pos_s3 < 4'd8) begin
+                crc_out <= crc8_next(crc_out, out_next);
+            end
+        end
+    end
+
+    // execution at the end of a frame
+    logic        complete;
+    logic        execute;
+    logic        refused;
+    logic        clear_counts;
+    logic        read_node;
+    logic [31:0] node_status;
+    logic [7:0]  framing_errors;
+    logic [7:0]  crc_errors;
+    logic [7:0]  refused_frames;
+
+    assign complete = frame_end & (count == 4'd9) & valid_s2 & (pos_s2 == 4'd8) & crc_match;
+    assign execute = complete & frame_targeted;
+    assign refused = execute & frame_status[STATUS_BUSY];
+    assign clear_counts = execute & frame_status[STATUS_DONE] & frame_node_register & (frame_op == OP_WRITE);
+    assign read_node = execute & frame_status[STATUS_DONE] & frame_node_register & (frame_op == OP_READ);
+
+    assign node_status = {refused_frames, crc_errors, framing_errors, 5'b00000, read_held, core_pending, core_ready};
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            core_req <= 1'b0;
+            core_write <= 1'b0;
+            core_addr <= 16'h0000;
+            core_wdata <= 32'h0000_0000;
+        end else begin
+            core_req <= execute & frame_hand_over;
+            if (execute && frame_hand_over) begin
+                core_write <= frame_op == OP_WRITE;
+                core_addr <= frame_addr;
+                core_wdata <= frame_data;
+            end
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            read_held <= 1'b0;
+            read_buffer <= 32'h0000_0000;
+        end else if (read_node) begin
+            read_held <= 1'b1;
+            read_buffer <= node_status;
+        end else if (core_rsp_valid) begin
+            read_held <= 1'b1;
+            read_buffer <= core_rdata;
+        end else if (execute && frame_hand_over && frame_op == OP_READ) begin
+            read_held <= 1'b0;
+        end
+    end
+
+    // node counters
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            framing_errors <= 8'h00;
+            crc_errors <= 8'h00;
+            refused_frames <= 8'h00;
+        end else if (clear_counts) begin
+            framing_errors <= 8'h00;
+            crc_errors <= 8'h00;
+            refused_frames <= 8'h00;
+        end else begin
+            if ((frame_end && count != 4'd9) || drop_begin) begin
+                framing_errors <= saturate(framing_errors);
+            end
+            if (frame_end && count == 4'd9 && !crc_match) begin
+                crc_errors <= saturate(crc_errors);
+            end
+            if (refused) begin
+                refused_frames <= saturate(refused_frames);
+            end
+        end
+    end
+
+    function automatic logic [7:0] saturate(input logic [7:0] value);
+        return (value == 8'hff) ? value : value + 8'h01;
+    endfunction
 
 endmodule

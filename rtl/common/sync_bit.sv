@@ -5,4 +5,16 @@ module sync_bit (
     output logic q
 );
 
+    logic first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first <= 1'b0;
+            q <= 1'b0;
+        end else begin
+            first <= d;
+            q <= first;
+        end
+    end
+
 endmodule
