@@ -162,13 +162,14 @@ def beam_faults():
                 targets += echoes(beam, dwell, unfolded + 3 * dwell, velocity, 2000, WORKLOAD_CELLS)
 
     # beam 3 falls silent in burst 2 and comes back with the tag 3 of dwell 1, which the partition
-    # takes as a tag error, so it rejoins at dwell 2
+    # takes as a tag error, so it rejoins at dwell 2 with its dwell bit inverted; beam 2 stops after
+    # burst 0 of dwell 2, whose half still holds beam 2's complete dwell 0
     silent_from = sample_index(0, 2, 2, 300)
     silence = model.DWELL_SAMPLES // model.CELLS - silent_from // model.CELLS
     controls = [
         control_word(sample_index(0, 1, 3, 100), model.ACTION_TAG2),
         control_word(sample_index(0, 2, 2, 200), model.ACTION_TAG3),
-        control_word(sample_index(0, 3, 4, 50), model.ACTION_TAG2),
+        control_word(sample_index(2, 1, 2, 10), model.ACTION_SILENT),
         control_word(silent_from, model.ACTION_SILENT, silence),
     ]
     return model.Case(

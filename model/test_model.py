@@ -437,3 +437,34 @@ def test_expected_reports_see_a_changed_target():
     case.targets = [t for t in case.targets if not (t.beam == 2 and t.burst == 3)]
     changed, _ = model.run_case(case)
     assert len(changed) == len(reports) - 1
+
+
+def test_beam_faults_sees_a_stale_written_mask(monkeypatch):
+    import make_cases
+
+    case = make_cases.beam_faults()
+    reports, _ = model.run_case(case)
+
+    class StaleTop(model.Top):
+        def open_dwell(self):
+            previous = self.halves[self.next_number % 2]
+            dwell = super().open_dwell()
+            if previous is not None:
+                dwell.written = previous.written
+            return dwell
+
+    monkeypatch.setattr(model, "Top", StaleTop)
+    stale, _ = model.run_case(case)
+    assert stale != reports
+
+
+def test_lowest_beam_returning_after_a_lost_dwell_joins_the_old_dwell():
+    top = quiet_top()
+    for dwell, beams in ((0, range(4)), (1, range(1, 4))):
+        for k in range(4):
+            for b in beams:
+                for record in records(dwell, k):
+                    top.receive(b, record)
+        top.fire_timeouts()
+    with pytest.raises(model.TimingDependent):
+        top.receive(0, (0, 0, 0, 0))
