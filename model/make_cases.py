@@ -21,6 +21,9 @@ def window_weights():
         for f in range(model.FILTERS):
             for p in range(model.PULSES):
                 window = 0.54 - 0.46 * math.cos(2 * math.pi * p / (model.PULSES - 1))
+
+                # filter f is centred half a filter above f / 8 of a turn, so that it covers the
+                # phase steps of the velocity bins whose predicted filter is f
                 angle = -2 * math.pi * (f + 0.5) * p / model.FILTERS
                 weight_i = round(32767 * window * math.cos(angle))
                 weight_q = round(32767 * window * math.sin(angle))
@@ -29,6 +32,7 @@ def window_weights():
 
 
 def velocity_steps(prf_cells):
+    # a target's phase step per pulse grows with the pulse interval
     return [8 * n for n in prf_cells]
 
 
