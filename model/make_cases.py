@@ -246,6 +246,8 @@ def summary(case, top):
             f"{s['candidates']} candidates, {s['dropped']} dropped, {s['cells']} cells, "
             f"missing {s['missing']:04x}, early {s['early']}"
         )
+    for beam, partition in enumerate(top.partitions):
+        lines.append(f"  beam {beam}: {partition.tag_errors} tag errors, {partition.dropped_samples} dropped samples")
     return "\n".join(lines)
 
 

@@ -453,6 +453,7 @@ class Top:
         self.link_errors = 0
         self.reports = []
         self.dwells = []
+        self.partitions = []
 
     def open_dwell(self):
         half = self.next_number % 2
@@ -546,14 +547,15 @@ def run_case(case):
             raise ValueError("partition and top disagree on the PRF intervals")
 
     blocks = {}
-    for beam in range(BEAMS):
-        partition = Partition(beam_registers[beam])
+    partitions = [Partition(registers) for registers in beam_registers]
+    for beam, partition in enumerate(partitions):
         for s, tag, i, q in beam_stream(case, beam):
             records = partition.accept(tag, i, q)
             if records is not None:
                 blocks.setdefault(s // BURST_SAMPLES, {})[beam] = records
 
     top = Top(top_registers)
+    top.partitions = partitions
     for slot in sorted(blocks):
         senders = sorted(blocks[slot])
         for cell in range(CELLS):
