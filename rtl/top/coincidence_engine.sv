@@ -36,7 +36,7 @@ module coincidence_engine (
     output logic [3:0]       dropped_candidates
 );
 
-    localparam int CELL_DEPTH = 6;
+    localparam int CANDIDATE_DEPTH = 2;
     localparam logic [12:0] TIMEOUT_LAST = 13'd8191;
 
     function automatic logic [63:0] closing_word(
@@ -89,35 +89,32 @@ module coincidence_engine (
     logic       clear_pass;
     logic [3:0] aborted_count;
 
-    logic        step;
-    logic        steps_done;
-    logic        at_flush;
-    logic        allowed;
-    logic [12:0] step_index;
+    logic            step;
+    logic            steps_done;
+    logic            replay_hold;
+    logic            issue_flush;
+    logic [12:0]     issue_index;
+    logic            accept_flush;
+    logic [12:0]     accept_index;
     logic [3:0][8:0] prf_last;
     logic [3:0][8:0] residue;
+    logic [3:0][8:0] accept_residue;
 
     logic [2:0]      pipe_valid;
     logic [2:0]      pipe_zero;
     logic [2:0][3:0] pipe_lane;
 
-    logic [127:0]          cell_in;
-    logic [127:0]          cell_head;
-    logic [CELL_DEPTH-1:0] cell_filled;
-    logic [2:0]            cell_count;
-    logic                  cell_pop;
-
+    logic [127:0] arriving;
     logic [127:0] history0;
     logic [127:0] history1;
-    logic [12:0]  pop_index;
 
     logic [3:0][3:0][7:0] near;
+    logic [3:0][31:0]     cell_mask;
     logic [3:0]           passes;
-    logic                 eval_valid;
-    logic [3:0][31:0]     eval_mask;
-    logic [3:0]           eval_pass;
-    logic [11:0]          eval_cell;
-    logic                 eval_end;
+    logic                 evaluate;
+    logic [11:0]          evaluated_cell;
+    logic                 cell_accept;
+    logic                 replay;
 
     logic [3:0]        run_open;
     logic [3:0]        waiting;
@@ -125,7 +122,7 @@ module coincidence_engine (
     logic [3:0][11:0]  last_cell;
     logic [3:0][31:0]  beam_mask;
     logic [3:0]        closes;
-    logic              accept;
+    logic              conflict;
     logic              tracked_end;
 
     logic        drain;
@@ -135,17 +132,15 @@ module coincidence_engine (
     logic [11:0] range_middle;
     logic [11:0] span;
     logic [49:0] candidate_in;
-    logic [3:0]  candidate_filled;
+    logic [CANDIDATE_DEPTH-1:0] candidate_filled;
 
     logic        close_push_first;
     logic        close_push_second;
     logic [63:0] close_first;
     logic [63:0] close_second;
-    logic [1:0]       queue_filled;
-    logic [1:0][63:0] queue;
-    logic [1:0]       queue_filled_next;
-    logic [1:0][63:0] queue_next;
-    logic             queue_overrun;
+    logic        close_held;
+    logic [63:0] close_hold;
+    logic        close_overrun;
 
     // pass start and end
     always_comb begin
@@ -252,8 +247,8 @@ module coincidence_engine (
                 if (candidate_push) begin
                     run_taken <= run_taken + 10'd1;
                 end
-                if (accept) begin
-                    run_last <= eval_cell;
+                if (cell_accept && evaluate) begin
+                    run_last <= evaluated_cell;
                 end
             end
         end
@@ -261,47 +256,81 @@ module coincidence_engine (
 
     assign pass_dwell = run_dwell;
 
-    // stepper over the unfolded range
-    assign step = run_active && !steps_done && allowed;
-    assign read_valid = step && !at_flush;
+    // stepper over the unfolded range; a cell that the tracker refuses is read again
+    assign step = run_active && !steps_done && !replay_hold && !candidate_filled[CANDIDATE_DEPTH-1];
+    assign read_valid = step && !issue_flush;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             steps_done <= 1'b1;
-            at_flush <= 1'b0;
-            step_index <= '0;
-            allowed <= 1'b0;
+            replay_hold <= 1'b0;
+            issue_flush <= 1'b0;
+            issue_index <= '0;
+            accept_flush <= 1'b0;
+            accept_index <= '0;
             prf_last <= '0;
         end else begin
             for (int k = 0; k < 4; k++) begin
                 prf_last[k] <= 9'(prf_cells[k] - 10'd1);
             end
-            allowed <= 4'(cell_count) + 4'(pipe_valid[0]) + 4'(pipe_valid[1]) + 4'(pipe_valid[2]) + 4'(step)
-                       <= 4'(CELL_DEPTH - 1);
+
             if (clear_pass) begin
                 steps_done <= !start;
-                at_flush <= 1'b0;
-                step_index <= '0;
+                issue_flush <= 1'b0;
+                issue_index <= '0;
+            end else if (replay) begin
+                steps_done <= 1'b0;
+                issue_flush <= accept_flush;
+                issue_index <= accept_index;
             end else if (step) begin
-                if (at_flush) begin
+                if (issue_flush) begin
                     steps_done <= 1'b1;
                 end else begin
-                    step_index <= step_index + 13'd1;
-                    at_flush <= step_index + 13'd1 == unfold_cells;
+                    issue_index <= issue_index + 13'd1;
+                    issue_flush <= issue_index + 13'd1 == unfold_cells;
                 end
+            end
+
+            if (clear_pass) begin
+                replay_hold <= 1'b0;
+            end else if (replay) begin
+                replay_hold <= 1'b1;
+            end else if (!(|waiting)) begin
+                replay_hold <= 1'b0;
+            end
+
+            if (clear_pass) begin
+                accept_flush <= 1'b0;
+                accept_index <= '0;
+            end else if (cell_accept) begin
+                accept_flush <= accept_index + 13'd1 == unfold_cells;
+                accept_index <= accept_index + 13'd1;
             end
         end
     end
 
-    // one residue counter beside each bank
+    // residue counters beside each bank, and a copy at the tracker's position for a replay
     for (genvar k = 0; k < 4; k++) begin : gen_bank
         residue_counter u_residue (
-            .clk     (clk),
-            .rst_n   (rst_n),
-            .clear   (clear_pass),
-            .advance (read_valid),
-            .last    (prf_last[k]),
-            .residue (residue[k])
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .clear      (clear_pass),
+            .load       (replay),
+            .load_value (accept_residue[k]),
+            .advance    (read_valid),
+            .last       (prf_last[k]),
+            .residue    (residue[k])
+        );
+
+        residue_counter u_accept_residue (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .clear      (clear_pass),
+            .load       (1'b0),
+            .load_value (9'd0),
+            .advance    (cell_accept && !accept_flush),
+            .last       (prf_last[k]),
+            .residue    (accept_residue[k])
         );
 
         assign read_addr[k] = {run_half, residue[k][8:1]};
@@ -311,7 +340,7 @@ module coincidence_engine (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= '0;
-        end else if (clear_pass) begin
+        end else if (clear_pass || replay) begin
             pipe_valid <= '0;
         end else begin
             pipe_valid <= {pipe_valid[1:0], step};
@@ -319,7 +348,7 @@ module coincidence_engine (
     end
 
     always_ff @(posedge clk) begin
-        pipe_zero <= {pipe_zero[1:0], at_flush};
+        pipe_zero <= {pipe_zero[1:0], issue_flush};
         for (int k = 0; k < 4; k++) begin
             pipe_lane[0][k] <= residue[k][0];
         end
@@ -327,119 +356,80 @@ module coincidence_engine (
         pipe_lane[2] <= pipe_lane[1];
     end
 
-    // byte select at the capture registers, unwritten bytes read as no hit
+    // byte select behind the capture registers, unwritten bytes read as no hit
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             for (int b = 0; b < 4; b++) begin
                 if (pipe_lane[2][k]) begin
-                    cell_in[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
+                    arriving[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
                 end else begin
-                    cell_in[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
+                    arriving[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
                 end
                 if (!run_written[4 * k + b] || pipe_zero[2]) begin
-                    cell_in[32 * k + 8 * b +: 8] = 8'd0;
+                    arriving[32 * k + 8 * b +: 8] = 8'd0;
                 end
             end
         end
     end
 
-    shift_fifo #(
-        .WIDTH (128),
-        .DEPTH (CELL_DEPTH)
-    ) u_cell_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .clear     (clear_pass),
-        .push      (pipe_valid[2]),
-        .push_data (cell_in),
-        .pop       (cell_pop),
-        .head      (cell_head),
-        .filled    (cell_filled)
-    );
-
-    assign cell_count = 3'($countones(cell_filled));
-
-    // near, centre and passes of the cell before the head
+    // near, centre and passes of the cell before the arriving one
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             logic [3:0] seen;
             logic       centre;
             centre = 1'b0;
             for (int k = 0; k < 4; k++) begin
-                near[k][b] = cell_head[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
+                near[k][b] = arriving[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
                 seen[k] = |near[k][b];
                 centre = centre | (|history0[32 * k + 8 * b +: 8]);
+                cell_mask[b][8 * k +: 8] = near[k][b];
             end
             passes[b] = centre && ((seen[0] && seen[1] && seen[2])
                                 || (seen[0] && seen[1] && seen[3])
                                 || (seen[0] && seen[2] && seen[3])
                                 || (seen[1] && seen[2] && seen[3]));
         end
-    end
-
-    assign cell_pop = cell_filled[0] && (!eval_valid || accept);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            eval_valid <= 1'b0;
-            pop_index <= '0;
-            history0 <= '0;
-            history1 <= '0;
-        end else if (clear_pass) begin
-            eval_valid <= 1'b0;
-            pop_index <= '0;
-            history0 <= '0;
-            history1 <= '0;
-        end else if (cell_pop) begin
-            eval_valid <= pop_index != 13'd0;
-            pop_index <= pop_index + 13'd1;
-            history0 <= cell_head;
-            history1 <= history0;
-        end else if (accept) begin
-            eval_valid <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (cell_pop) begin
-            eval_pass <= passes;
-            eval_cell <= 12'(pop_index - 13'd1);
-            eval_end <= pop_index == unfold_cells;
-            for (int b = 0; b < 4; b++) begin
-                for (int k = 0; k < 4; k++) begin
-                    eval_mask[b][8 * k +: 8] <= near[k][b];
-                end
-            end
-        end
+        evaluate = pipe_valid[2] && accept_index != 13'd0;
+        evaluated_cell = 12'(accept_index - 13'd1);
     end
 
     // candidate runs; a cell that closes a run waits until every earlier candidate has left
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            closes[b] = (run_open[b] && !eval_pass[b]) || (eval_pass[b] && eval_end);
+            closes[b] = (run_open[b] && !passes[b]) || (passes[b] && accept_flush);
         end
-        accept = eval_valid && !((|waiting) && ((|closes) || (|(eval_pass & waiting))));
+        conflict = evaluate && (|waiting) && ((|closes) || (|(passes & waiting)));
+        cell_accept = pipe_valid[2] && !conflict && !clear_pass;
+        replay = pipe_valid[2] && conflict && !clear_pass;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            history0 <= '0;
+            history1 <= '0;
             run_open <= '0;
             waiting <= '0;
             tracked_end <= 1'b0;
         end else if (clear_pass) begin
+            history0 <= '0;
+            history1 <= '0;
             run_open <= '0;
             waiting <= '0;
             tracked_end <= 1'b0;
         end else begin
+            if (cell_accept) begin
+                history0 <= arriving;
+                history1 <= history0;
+            end
             if (drain) begin
                 waiting[drain_beam] <= 1'b0;
             end
-            if (accept) begin
-                tracked_end <= eval_end;
+            if (cell_accept && evaluate) begin
+                tracked_end <= accept_flush;
                 for (int b = 0; b < 4; b++) begin
-                    if (eval_pass[b]) begin
-                        run_open[b] <= !eval_end;
-                        waiting[b] <= eval_end;
+                    if (passes[b]) begin
+                        run_open[b] <= !accept_flush;
+                        waiting[b] <= accept_flush;
                     end else if (run_open[b]) begin
                         run_open[b] <= 1'b0;
                         waiting[b] <= 1'b1;
@@ -450,15 +440,15 @@ module coincidence_engine (
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (cell_accept && evaluate) begin
             for (int b = 0; b < 4; b++) begin
-                if (eval_pass[b]) begin
-                    last_cell[b] <= eval_cell;
+                if (passes[b]) begin
+                    last_cell[b] <= evaluated_cell;
                     if (run_open[b]) begin
-                        beam_mask[b] <= beam_mask[b] | eval_mask[b];
+                        beam_mask[b] <= beam_mask[b] | cell_mask[b];
                     end else begin
-                        first_cell[b] <= eval_cell;
-                        beam_mask[b] <= eval_mask[b];
+                        first_cell[b] <= evaluated_cell;
+                        beam_mask[b] <= cell_mask[b];
                     end
                 end
             end
@@ -474,7 +464,7 @@ module coincidence_engine (
             end
         end
         cap_reached = run_taken == 10'd512;
-        drain = (|waiting) && (!candidate_filled[3] || cap_reached) && !clear_pass;
+        drain = (|waiting) && (!candidate_filled[CANDIDATE_DEPTH-1] || cap_reached) && !clear_pass;
         candidate_push = drain && !cap_reached;
         range_middle = 12'(({1'b0, first_cell[drain_beam]} + {1'b0, last_cell[drain_beam]}) >> 1);
         span = last_cell[drain_beam] - first_cell[drain_beam];
@@ -483,7 +473,7 @@ module coincidence_engine (
 
     shift_fifo #(
         .WIDTH (50),
-        .DEPTH (4)
+        .DEPTH (CANDIDATE_DEPTH)
     ) u_candidate_fifo (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -525,52 +515,42 @@ module coincidence_engine (
         end
     end
 
+    // a closing report that finds no room waits in the hold register; a further one is lost
+    assign closing_valid = close_held || close_push_first;
+    assign closing = close_held ? close_hold : close_first;
+
     always_comb begin
-        queue_next = queue;
-        queue_filled_next = queue_filled;
-        queue_overrun = 1'b0;
-        if (closing_taken) begin
-            queue_next[0] = queue[1];
-            queue_filled_next = {1'b0, queue_filled[1]};
-        end
-        if (close_push_first) begin
-            if (!queue_filled_next[0]) begin
-                queue_next[0] = close_first;
-                queue_filled_next[0] = 1'b1;
-            end else if (!queue_filled_next[1]) begin
-                queue_next[1] = close_first;
-                queue_filled_next[1] = 1'b1;
-            end else begin
-                queue_overrun = 1'b1;
-            end
-        end
-        if (close_push_second) begin
-            if (!queue_filled_next[0]) begin
-                queue_next[0] = close_second;
-                queue_filled_next[0] = 1'b1;
-            end else if (!queue_filled_next[1]) begin
-                queue_next[1] = close_second;
-                queue_filled_next[1] = 1'b1;
-            end else begin
-                queue_overrun = 1'b1;
-            end
+        close_overrun = 1'b0;
+        if (close_held) begin
+            close_overrun = (close_push_first && !closing_taken) || close_push_second;
+        end else if (closing_taken) begin
+            close_overrun = 1'b0;
+        end else begin
+            close_overrun = close_push_second;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_filled <= '0;
+            close_held <= 1'b0;
+        end else if (close_held) begin
+            close_held <= !closing_taken || close_push_first;
         end else begin
-            queue_filled <= queue_filled_next;
+            close_held <= (close_push_first && !closing_taken) || close_push_second;
         end
     end
 
     always_ff @(posedge clk) begin
-        queue <= queue_next;
+        if (close_held) begin
+            if (closing_taken) begin
+                close_hold <= close_first;
+            end
+        end else if (close_push_first && !closing_taken) begin
+            close_hold <= close_first;
+        end else if (close_push_second) begin
+            close_hold <= close_second;
+        end
     end
-
-    assign closing_valid = queue_filled[0];
-    assign closing = queue[0];
 
     // error events
     always_ff @(posedge clk or negedge rst_n) begin
@@ -582,7 +562,7 @@ module coincidence_engine (
         end else begin
             cap_event <= drain && cap_reached;
             incomplete_event <= (stop && !complete) || (bist_start && (|pending));
-            overrun_event <= queue_overrun;
+            overrun_event <= close_overrun;
             if (stop && !complete) begin
                 dropped_candidates <= aborted_count;
             end else begin

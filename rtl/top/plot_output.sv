@@ -15,7 +15,7 @@ module plot_output (
     output logic [63:0] plot_data
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 3;
 
     logic [DEPTH-1:0] filled;
     logic [63:0]      push_data;

@@ -17,8 +17,6 @@ module velocity_resolver (
     input  logic             plot_taken
 );
 
-    logic [3:0][15:0] step_triple;
-
     logic                 searching;
     logic [1:0]           beam;
     logic [11:0]          range_cell;
@@ -37,13 +35,6 @@ module velocity_resolver (
 
     logic [3:0]      burst_mask;
     logic [3:0][2:0] lowest_filter;
-
-    // three steps precomputed for the lane start values
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) begin
-            step_triple[k] <= velocity_step[k] + {velocity_step[k][14:0], 1'b0};
-        end
-    end
 
     // four bins per cycle, lane i holds (base + i) * S_k modulo 2^16
     always_comb begin
@@ -116,7 +107,7 @@ module velocity_resolver (
                 product[k][0] <= '0;
                 product[k][1] <= velocity_step[k];
                 product[k][2] <= {velocity_step[k][14:0], 1'b0};
-                product[k][3] <= step_triple[k];
+                product[k][3] <= velocity_step[k] + {velocity_step[k][14:0], 1'b0};
             end
             base <= '0;
             remaining <= {1'b0, velocity_bins};
