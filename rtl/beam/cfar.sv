@@ -47,7 +47,7 @@ module cfar (
         end
     end
 
-    // steps: one per arriving current_cell c, then 17 flush steps, each evaluating r = c - 17
+    // steps: one per arriving cell c, then 17 flush steps, each evaluating r = c - 17
     logic [2:0]  step_cycle;
     logic        step_busy;
     logic        half;
@@ -112,7 +112,7 @@ module cfar (
         end
     end
 
-    // burst settings, taken at current_cell 0
+    // burst settings, taken at cell 0
     logic [1:0]  burst;
     logic        dwell;
     logic [7:0]  threshold;
@@ -138,7 +138,7 @@ module cfar (
         end
     end
 
-    // window accesses: four reads, then the write of the arriving current_cell
+    // window accesses: four reads, then the write of the arriving cell
     logic [5:0] lag_near;
     logic [5:0] lag_far;
     logic [5:0] lead_far;
@@ -218,7 +218,8 @@ module cfar (
         end
     end
 
-    // detection of the current_cell under test, its level comes from the capture register
+    // detection of the cell under test, whose level comes from the capture register;
+    // the side flags are taken in cycle 0, after a void pair has lowered the limit
     logic [9:0] tested_cell;
     logic       evaluate;
     logic       in_range;
@@ -227,10 +228,15 @@ module cfar (
     logic [7:0] hits;
 
     assign tested_cell = under_test;
-    assign evaluate = step_busy && step_cycle == 3'd6 && current_cell >= 10'd17;
-    assign in_range = tested_cell < limit;
-    assign lag_complete = tested_cell >= 10'd17;
-    assign lead_complete = 11'(tested_cell) + 11'd18 <= 11'(limit);
+
+    always_ff @(posedge clk) begin
+        if (step_busy && step_cycle == 3'd0) begin
+            evaluate <= current_cell >= 10'd17;
+            in_range <= tested_cell < limit;
+            lag_complete <= tested_cell >= 10'd17;
+            lead_complete <= 11'(tested_cell) + 11'd18 <= 11'(limit);
+        end
+    end
 
     for (genvar f = 0; f < 8; f++) begin : g_detect
         logic [11:0] first_sum;
@@ -253,8 +259,8 @@ module cfar (
         end else if (abort) begin
             record_valid <= 1'b0;
         end else begin
-            record_valid <= evaluate;
-            if (evaluate) begin
+            record_valid <= step_busy && step_cycle == 3'd6 && evaluate;
+            if (step_busy && step_cycle == 3'd6) begin
                 record_data <= {dwell, burst, tested_cell[8:0], hits};
             end
         end

@@ -43,7 +43,7 @@ module sample_input (
         data_q <= smp_data;
     end
 
-    // position in the dwell: burst, pulse, range range_cell
+    // position in the dwell: burst, pulse, range cell
     logic [13:0] position;
     logic [2:0]  pulse;
     logic [8:0]  range_cell;
