@@ -26,7 +26,19 @@ module cfar (
     output logic [19:0]  record_data
 );
 
-    // input pair buffer
+    // steps: one per arriving cell c, then 17 flush steps, each evaluating r = c - 17
+    logic [4:0]  step_cycle;
+    logic        step_busy;
+    logic        half;
+    logic        flushing;
+    logic [9:0]  flush_cell;
+    logic [9:0]  current_cell;
+    logic        arrival;
+    logic        step_start;
+    logic        step_done;
+    logic        filter_update;
+    logic        filter_evaluate;
+
     logic [63:0] buffer_level [2];
     logic [7:0]  buffer_index;
     logic [1:0]  buffer_burst;
@@ -34,8 +46,15 @@ module cfar (
     logic        buffer_void;
     logic        buffer_full;
 
+    assign arrival = !flushing;
+    assign current_cell = flushing ? flush_cell : {1'b0, buffer_index, half};
+    assign step_start = !step_busy && record_space && (flushing || buffer_full);
+    assign step_done = step_busy && step_cycle == 5'd17;
+    assign filter_update = step_busy && step_cycle >= 5'd8 && step_cycle <= 5'd15;
+    assign filter_evaluate = step_busy && step_cycle >= 5'd9 && step_cycle <= 5'd16;
     assign pair_ready = !buffer_full;
 
+    // input pair buffer; the word of the arriving cell is shifted out a filter at a time
     always_ff @(posedge clk) begin
         if (pair_valid && pair_ready) begin
             buffer_level[0] <= pair_levels[63:0];
@@ -44,30 +63,16 @@ module cfar (
             buffer_burst <= pair_burst;
             buffer_dwell <= pair_dwell;
             buffer_void <= pair_void;
+        end else if (filter_update && arrival) begin
+            buffer_level[half] <= buffer_level[half] >> 8;
         end
     end
-
-    // steps: one per arriving cell c, then 17 flush steps, each evaluating r = c - 17
-    logic [2:0]  step_cycle;
-    logic        step_busy;
-    logic        half;
-    logic        flushing;
-    logic [9:0]  current_cell;
-    logic        step_start;
-    logic        step_done;
-    logic        arrival;
-    logic [9:0]  flush_cell;
-
-    assign arrival = !flushing;
-    assign step_start = !step_busy && record_space && (flushing || buffer_full);
-    assign step_done = step_busy && step_cycle == 3'd7;
-    assign current_cell = flushing ? flush_cell : {1'b0, buffer_index, half};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_full <= 1'b0;
             step_busy <= 1'b0;
-            step_cycle <= 3'd0;
+            step_cycle <= 5'd0;
             half <= 1'b0;
             flushing <= 1'b0;
             flush_cell <= 10'd512;
@@ -75,7 +80,7 @@ module cfar (
         end else if (abort) begin
             buffer_full <= 1'b0;
             step_busy <= 1'b0;
-            step_cycle <= 3'd0;
+            step_cycle <= 5'd0;
             half <= 1'b0;
             flushing <= 1'b0;
             pair_release <= 1'b0;
@@ -88,7 +93,7 @@ module cfar (
                 step_busy <= 1'b1;
             end
             if (step_busy) begin
-                step_cycle <= step_cycle + 3'd1;
+                step_cycle <= step_done ? 5'd0 : step_cycle + 5'd1;
             end
             if (step_done) begin
                 step_busy <= 1'b0;
@@ -138,7 +143,7 @@ module cfar (
         end
     end
 
-    // window accesses: four reads, then the write of the arriving cell
+    // window accesses: the write of the arriving cell, then four reads
     logic [5:0] lag_near;
     logic [5:0] lag_far;
     logic [5:0] lead_far;
@@ -155,26 +160,25 @@ module cfar (
         window_address = current_cell[5:0];
         if (step_busy) begin
             case (step_cycle)
-                3'd0: begin
+                5'd0: begin
+                    window_valid = arrival;
+                    window_write = 1'b1;
+                end
+                5'd1: begin
                     window_valid = 1'b1;
                     window_address = lag_near;
                 end
-                3'd1: begin
+                5'd2: begin
                     window_valid = 1'b1;
                     window_address = lag_far;
                 end
-                3'd2: begin
+                5'd3: begin
                     window_valid = arrival;
                     window_address = lead_far;
                 end
-                3'd3: begin
+                5'd4: begin
                     window_valid = 1'b1;
                     window_address = under_test[5:0];
-                end
-                3'd4: begin
-                    window_valid = arrival;
-                    window_write = 1'b1;
-                    window_address = current_cell[5:0];
                 end
                 default: begin
                     window_valid = 1'b0;
@@ -185,71 +189,111 @@ module cfar (
 
     assign window_data = buffer_level[half];
 
-    // running sums per filter
-    logic [11:0] lag_sum [8];
-    logic [11:0] lead_sum [8];
+    // read words, held and shifted out a filter at a time
+    logic [63:0] entering_lag;
+    logic [63:0] leaving_lag;
+    logic [63:0] leaving_lead;
+    logic [63:0] tested_level;
+
+    always_ff @(posedge clk) begin
+        if (step_cycle == 5'd4) begin
+            entering_lag <= window_rd_data;
+        end else if (filter_update) begin
+            entering_lag <= entering_lag >> 8;
+        end
+        if (step_cycle == 5'd5) begin
+            leaving_lag <= window_rd_data;
+        end else if (filter_update) begin
+            leaving_lag <= leaving_lag >> 8;
+        end
+        if (step_cycle == 5'd6) begin
+            leaving_lead <= window_rd_data;
+        end else if (filter_update) begin
+            leaving_lead <= leaving_lead >> 8;
+        end
+        if (step_cycle == 5'd7) begin
+            tested_level <= window_rd_data;
+        end else if (filter_update) begin
+            tested_level <= tested_level >> 8;
+        end
+    end
+
+    // running sums, eight entries each, rotated by one filter per update cycle
     logic        add_lag;
     logic        remove_lag;
     logic        remove_lead;
+    logic [11:0] lag_sum [8];
+    logic [11:0] lead_sum [8];
+    logic [11:0] lag_next;
+    logic [11:0] lead_next;
 
     assign add_lag = current_cell >= 10'd19;
     assign remove_lag = current_cell >= 10'd35;
     assign remove_lead = current_cell >= 10'd16;
 
-    for (genvar f = 0; f < 8; f++) begin : g_sum
-        logic [7:0] read_level;
-        logic [7:0] new_level;
-
-        assign read_level = window_rd_data[8*f +: 8];
-        assign new_level = buffer_level[half][8*f +: 8];
-
-        always_ff @(posedge clk) begin
-            if (burst_start) begin
-                lag_sum[f] <= 12'd0;
-                lead_sum[f] <= 12'd0;
-            end else if (step_busy) begin
-                case (step_cycle)
-                    3'd3: if (add_lag) lag_sum[f] <= lag_sum[f] + 12'(read_level);
-                    3'd4: if (remove_lag) lag_sum[f] <= lag_sum[f] - 12'(read_level);
-                    3'd5: if (arrival) lead_sum[f] <= lead_sum[f] + 12'(new_level) - (remove_lead ? 12'(read_level) : 12'd0);
-                    default: ;
-                endcase
-            end
-        end
-    end
-
-    // detection of the cell under test, whose level comes from the capture register;
-    // the side flags are taken in cycle 0, after a void pair has lowered the limit
-    logic [9:0] tested_cell;
-    logic       evaluate;
-    logic       in_range;
-    logic       lag_complete;
-    logic       lead_complete;
-    logic [7:0] hits;
-
-    assign tested_cell = under_test;
+    assign lag_next = lag_sum[0]
+                      + (add_lag ? 12'(entering_lag[7:0]) : 12'd0)
+                      - (remove_lag ? 12'(leaving_lag[7:0]) : 12'd0);
+    assign lead_next = lead_sum[0]
+                       + (arrival ? 12'(buffer_level[half][7:0]) : 12'd0)
+                       - (arrival && remove_lead ? 12'(leaving_lead[7:0]) : 12'd0);
 
     always_ff @(posedge clk) begin
-        if (step_busy && step_cycle == 3'd0) begin
-            evaluate <= current_cell >= 10'd17;
-            in_range <= tested_cell < limit;
-            lag_complete <= tested_cell >= 10'd17;
-            lead_complete <= 11'(tested_cell) + 11'd18 <= 11'(limit);
+        if (burst_start) begin
+            for (int f = 0; f < 8; f++) begin
+                lag_sum[f] <= 12'd0;
+                lead_sum[f] <= 12'd0;
+            end
+        end else if (filter_update) begin
+            for (int f = 0; f < 7; f++) begin
+                lag_sum[f] <= lag_sum[f+1];
+                lead_sum[f] <= lead_sum[f+1];
+            end
+            lag_sum[7] <= lag_next;
+            lead_sum[7] <= lead_next;
         end
     end
 
-    for (genvar f = 0; f < 8; f++) begin : g_detect
-        logic [11:0] first_sum;
-        logic [11:0] second_sum;
-        logic [13:0] reference;
-        logic [13:0] scaled_level;
+    // detection of one filter per cycle; the side flags are taken in cycle 0,
+    // after a void pair has lowered the limit
+    logic        evaluate;
+    logic        in_range;
+    logic        lag_complete;
+    logic        lead_complete;
+    logic [11:0] evaluated_lag;
+    logic [11:0] evaluated_lead;
+    logic [7:0]  evaluated_level;
+    logic [7:0]  hits;
 
-        // one complete side counts twice, which matches 16 * L against the side alone
-        assign first_sum = lag_complete ? lag_sum[f] : lead_sum[f];
-        assign second_sum = lead_complete ? lead_sum[f] : lag_sum[f];
-        assign reference = 14'(first_sum) + 14'(second_sum) + {1'b0, threshold, 5'd0};
-        assign scaled_level = {1'b0, window_rd_data[8*f +: 8], 5'd0};
-        assign hits[f] = in_range && (lag_complete || lead_complete) && scaled_level > reference;
+    always_ff @(posedge clk) begin
+        if (step_busy && step_cycle == 5'd0) begin
+            evaluate <= current_cell >= 10'd17;
+            in_range <= under_test < limit;
+            lag_complete <= under_test >= 10'd17;
+            lead_complete <= 11'(under_test) + 11'd18 <= 11'(limit);
+        end
+        if (filter_update) begin
+            evaluated_lag <= lag_next;
+            evaluated_lead <= lead_next;
+            evaluated_level <= tested_level[7:0];
+        end
+    end
+
+    logic [11:0] first_sum;
+    logic [11:0] second_sum;
+    logic [13:0] reference;
+    logic        hit;
+
+    // one complete side counts twice, which matches 16 * L against the side alone
+    assign first_sum = lag_complete ? evaluated_lag : evaluated_lead;
+    assign second_sum = lead_complete ? evaluated_lead : evaluated_lag;
+    assign reference = 14'(first_sum) + 14'(second_sum) + {1'b0, threshold, 5'd0};
+    assign hit = in_range && (lag_complete || lead_complete) && {1'b0, evaluated_level, 5'd0} > reference;
+
+    always_ff @(posedge clk) begin
+        if (filter_evaluate) begin
+            hits <= {hit, hits[7:1]};
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -259,9 +303,9 @@ module cfar (
         end else if (abort) begin
             record_valid <= 1'b0;
         end else begin
-            record_valid <= step_busy && step_cycle == 3'd6 && evaluate;
-            if (step_busy && step_cycle == 3'd6) begin
-                record_data <= {dwell, burst, tested_cell[8:0], hits};
+            record_valid <= step_done && evaluate;
+            if (step_done) begin
+                record_data <= {dwell, burst, under_test[8:0], hits};
             end
         end
     end
