@@ -201,7 +201,7 @@ The partition ``mtd_beam`` is instantiated four times as ``u_beam0`` to ``u_beam
      - 1, 1, 4, 4
      - test
 
-Every partition input is captured by a register at the partition edge, and every output is driven from a register.
+Every partition input is captured by a register at the partition edge, and every output is driven from a register, with one exception: the ring node decodes the low address byte from ``ring_in_data`` in the cycle in which it arrives, so that the status of the frame is known when its command byte leaves four cycles after it came in. The ring period of 40 ns leaves ample room for that path.
 
 Samples
 -------
@@ -455,7 +455,9 @@ Every node decrements the hop count by one (modulo 8) in the frame that it passe
 
 A node starts a frame only on a valid byte that follows a cycle without valid that it saw after leaving reset. It executes the frame only when exactly nine bytes arrived and the CRC is correct. A frame of fewer or more than nine bytes, or with a wrong CRC, is not executed and is counted. Such a frame is still passed on, with its CRC byte inverted when the node saw a wrong CRC, so that every later node and the host see the error. Bytes that arrive without a frame start that the node saw (for example a frame that was already under way when the node left reset) are dropped and counted.
 
-A write is posted: the node hands the address and data to its ``clk`` domain and answers done. A read is a request frame, answered done once the node has handed the address over, followed by a fetch frame, which carries back in bytes 4 to 7 the data of the last completed read. A fetch before the read has completed returns no data. At most one request is outstanding per node; a read or write while one is outstanding is answered busy. Registers of the ring domain (address 0x0000) need no hand-over and are read and written at once.
+The status bits are ORed in before the node has checked the length and the CRC of the frame, so they mean nothing in a frame that leaves with an inverted CRC or a wrong length.
+
+A write is posted: the node hands the address and data to its ``clk`` domain and answers done. A read is a request frame, answered done once the node has handed the address over, followed by a fetch frame, which carries back in bytes 4 to 7 the data of the last completed read. A fetch before the read has completed returns no data. At most one request is outstanding per node; a read or write while one is outstanding is answered busy. A fetch ignores the address and the broadcast bit, answers done when it returns data and no data otherwise, and leaves the held data in place; the next read replaces it. Registers of the ring domain (address 0x0000) need no hand-over and are read and written at once, even while a request is outstanding or the ``clk`` domain is in reset; a read of them loads the held data at once. Bad address takes priority over busy. Weight reads and writes are both refused busy while BIST runs.
 
 Node registers, at every node:
 
@@ -467,7 +469,7 @@ Node registers, at every node:
      - bits
    * - 0x0000
      - node status (ring domain)
-     - 0 ``clk`` domain out of reset, 1 request outstanding, 2 read data held, 15:8 framing error count, 23:16 CRC error count, 31:24 refused frame count; a write clears the counts
+     - 0 ``clk`` domain out of reset, 1 request outstanding, 2 read data held, 15:8 framing error count (frames of other than nine bytes, and each run of bytes dropped for a frame start the node did not see), 23:16 CRC error count (nine-byte frames), 31:24 refused frame count (busy answers); a write clears the counts
 
 Top registers (hop count 0):
 
