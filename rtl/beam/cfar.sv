@@ -227,16 +227,20 @@ module cfar (
     logic [11:0] lag_next;
     logic [11:0] lead_next;
 
-    assign add_lag = current_cell >= 10'd19;
-    assign remove_lag = current_cell >= 10'd35;
-    assign remove_lead = current_cell >= 10'd16;
+    always_ff @(posedge clk) begin
+        if (step_busy && step_cycle == 5'd0) begin
+            add_lag <= current_cell >= 10'd19;
+            remove_lag <= current_cell >= 10'd35;
+            remove_lead <= arrival && current_cell >= 10'd16;
+        end
+    end
 
     assign lag_next = lag_sum[0]
                       + (add_lag ? 12'(entering_lag[7:0]) : 12'd0)
                       - (remove_lag ? 12'(leaving_lag[7:0]) : 12'd0);
     assign lead_next = lead_sum[0]
                        + (arrival ? 12'(buffer_level[half][7:0]) : 12'd0)
-                       - (arrival && remove_lead ? 12'(leaving_lead[7:0]) : 12'd0);
+                       - (remove_lead ? 12'(leaving_lead[7:0]) : 12'd0);
 
     always_ff @(posedge clk) begin
         if (burst_start) begin

@@ -1,8 +1,12 @@
 module complex_multiplier (
     input  logic               clk,
     input  logic        [31:0] sample,
-    input  logic signed [15:0] weight_i,
-    input  logic signed [15:0] weight_q,
+    input  logic        [7:0]  weight_i_one,
+    input  logic        [7:0]  weight_i_two,
+    input  logic        [7:0]  weight_i_negate,
+    input  logic        [7:0]  weight_q_one,
+    input  logic        [7:0]  weight_q_two,
+    input  logic        [7:0]  weight_q_negate,
     input  logic signed [16:0] weight_sum,
     output logic signed [32:0] product_i,
     output logic signed [32:0] product_q
@@ -10,13 +14,27 @@ module complex_multiplier (
 
     // three products instead of four:
     // i = xi * (wi + wq) - wq * (xi + xq), q = xi * (wi + wq) + wi * (xq - xi)
-    logic signed [15:0] sample_i;
+    logic [7:0]         sample_i_one;
+    logic [7:0]         sample_i_two;
+    logic [7:0]         sample_i_negate;
+    logic [7:0]         encoded_one;
+    logic [7:0]         encoded_two;
+    logic [7:0]         encoded_negate;
     logic signed [16:0] sample_sum;
     logic signed [16:0] sample_difference;
 
-    // pre-adds
+    booth_encoder u_encoder (
+        .value  (sample[31:16]),
+        .one    (encoded_one),
+        .two    (encoded_two),
+        .negate (encoded_negate)
+    );
+
+    // pre-adds and digits
     always_ff @(posedge clk) begin
-        sample_i <= sample[31:16];
+        sample_i_one <= encoded_one;
+        sample_i_two <= encoded_two;
+        sample_i_negate <= encoded_negate;
         sample_sum <= 17'(signed'(sample[31:16])) + 17'(signed'(sample[15:0]));
         sample_difference <= 17'(signed'(sample[15:0])) - 17'(signed'(sample[31:16]));
     end
@@ -32,7 +50,9 @@ module complex_multiplier (
     booth_multiplier u_common (
         .clk          (clk),
         .multiplicand (weight_sum),
-        .multiplier   (sample_i),
+        .digit_one    (sample_i_one),
+        .digit_two    (sample_i_two),
+        .digit_negate (sample_i_negate),
         .low_part     (common_low),
         .high_part    (common_high)
     );
@@ -40,7 +60,9 @@ module complex_multiplier (
     booth_multiplier u_real (
         .clk          (clk),
         .multiplicand (sample_sum),
-        .multiplier   (weight_q),
+        .digit_one    (weight_q_one),
+        .digit_two    (weight_q_two),
+        .digit_negate (weight_q_negate),
         .low_part     (real_low),
         .high_part    (real_high)
     );
@@ -48,7 +70,9 @@ module complex_multiplier (
     booth_multiplier u_imaginary (
         .clk          (clk),
         .multiplicand (sample_difference),
-        .multiplier   (weight_i),
+        .digit_one    (weight_i_one),
+        .digit_two    (weight_i_two),
+        .digit_negate (weight_i_negate),
         .low_part     (imaginary_low),
         .high_part    (imaginary_high)
     );

@@ -235,10 +235,50 @@ module doppler_engine #(
 
     // operand stage: samples go to the lanes, weights are pre-added once
     logic [31:0]        lane_sample [DOPPLER_TAPS];
-    logic signed [15:0] weight_i;
-    logic signed [15:0] weight_q;
+    logic [7:0]         weight_i_one;
+    logic [7:0]         weight_i_two;
+    logic [7:0]         weight_i_negate;
+    logic [7:0]         weight_q_one;
+    logic [7:0]         weight_q_two;
+    logic [7:0]         weight_q_negate;
     logic signed [16:0] weight_sum;
+    logic [7:0]         encoded_i_one;
+    logic [7:0]         encoded_i_two;
+    logic [7:0]         encoded_i_negate;
+    logic [7:0]         encoded_q_one;
+    logic [7:0]         encoded_q_two;
+    logic [7:0]         encoded_q_negate;
+    logic               weight_load;
     token_t             token_operand;
+
+    booth_encoder u_weight_i_encoder (
+        .value  (weight_rd_data[31:16]),
+        .one    (encoded_i_one),
+        .two    (encoded_i_two),
+        .negate (encoded_i_negate)
+    );
+
+    booth_encoder u_weight_q_encoder (
+        .value  (weight_rd_data[15:0]),
+        .one    (encoded_q_one),
+        .two    (encoded_q_two),
+        .negate (encoded_q_negate)
+    );
+
+    // at one tap the weight is held for the second cell
+    assign weight_load = !SINGLE || token_data.valid;
+
+    always_ff @(posedge clk) begin
+        if (weight_load) begin
+            weight_i_one <= encoded_i_one;
+            weight_i_two <= encoded_i_two;
+            weight_i_negate <= encoded_i_negate;
+            weight_q_one <= encoded_q_one;
+            weight_q_two <= encoded_q_two;
+            weight_q_negate <= encoded_q_negate;
+            weight_sum <= 17'(signed'(weight_rd_data[31:16])) + 17'(signed'(weight_rd_data[15:0]));
+        end
+    end
 
     generate
         if (SINGLE) begin : g_single
@@ -249,9 +289,6 @@ module doppler_engine #(
             always_ff @(posedge clk) begin
                 if (token_data.valid) begin
                     held_sample <= store_word[63:32];
-                    weight_i <= weight_rd_data[31:16];
-                    weight_q <= weight_rd_data[15:0];
-                    weight_sum <= 17'(signed'(weight_rd_data[31:16])) + 17'(signed'(weight_rd_data[15:0]));
                 end
             end
 
@@ -274,12 +311,6 @@ module doppler_engine #(
 
             assign lane_sample[0] = token_data.valid ? store_word[31:0] : held_sample;
         end else begin : g_double
-            always_ff @(posedge clk) begin
-                weight_i <= weight_rd_data[31:16];
-                weight_q <= weight_rd_data[15:0];
-                weight_sum <= 17'(signed'(weight_rd_data[31:16])) + 17'(signed'(weight_rd_data[15:0]));
-            end
-
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     token_operand <= '0;
@@ -301,13 +332,17 @@ module doppler_engine #(
 
     for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_lane
         complex_multiplier u_multiplier (
-            .clk        (clk),
-            .sample     (lane_sample[lane]),
-            .weight_i   (weight_i),
-            .weight_q   (weight_q),
-            .weight_sum (weight_sum),
-            .product_i  (product_i[lane]),
-            .product_q  (product_q[lane])
+            .clk             (clk),
+            .sample          (lane_sample[lane]),
+            .weight_i_one    (weight_i_one),
+            .weight_i_two    (weight_i_two),
+            .weight_i_negate (weight_i_negate),
+            .weight_q_one    (weight_q_one),
+            .weight_q_two    (weight_q_two),
+            .weight_q_negate (weight_q_negate),
+            .weight_sum      (weight_sum),
+            .product_i       (product_i[lane]),
+            .product_q       (product_q[lane])
         );
     end
 
