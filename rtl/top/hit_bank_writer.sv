@@ -180,19 +180,20 @@ module hit_bank_writer (
         end
     end
 
-    // the opening is passed on in its own cycle, so that a start of bist in the next cycle sees the new dwell as open
-    assign open_valid = opening;
-    assign open_half = dwell_next[0];
-    assign open_dwell = dwell_next;
-
-    // events for the pass control and the counters
+    // events for the pass control and the counters, one cycle after the write
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            open_valid <= 1'b0;
+            open_half <= 1'b0;
+            open_dwell <= '0;
             last_burst_valid <= 1'b0;
             last_burst_half <= 1'b0;
             link_error <= 1'b0;
             drop_count <= '0;
         end else begin
+            open_valid <= opening;
+            open_half <= dwell_next[0];
+            open_dwell <= dwell_next;
             last_burst_valid <= 1'b0;
             for (int b = 0; b < 4; b++) begin
                 if (bank_grant[3][b] && record_take[b] && range_cell[b] == 9'd511) begin

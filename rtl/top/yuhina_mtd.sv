@@ -336,7 +336,8 @@ module yuhina_mtd (
         );
     end
 
-    assign bist_busy = engine_start || sequencer_running;
+    // records are refused from the partitions' start on, so that no dwell opens in the cycle before the engine starts
+    assign bist_busy = bist_start || engine_start || sequencer_running;
 
     hit_bank_writer u_writer (
         .clk              (clk),
