@@ -1,0 +1,12 @@
+# port budgets against the built tree
+# The flow drops the SDC after clock tree synthesis, so it is read again by its own name. With
+# the tree built, at_mean_arrival gives each port delay its reference register.
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

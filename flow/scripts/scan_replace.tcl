@@ -1,0 +1,51 @@
+set keep {}
+
+# memory capture registers stay plain flops
+# A scan mux in front of a capture register would sit in the macro's read path, so every flop
+# whose D pin hangs straight on a macro output is kept out of the replacement.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                dict set keep [[$load getInst] getName] capture
+            }
+        }
+    }
+}
+
+# crossing endpoints stay plain flops
+# The SDC bounds each crossing at these registers' pins, which a replaced cell would no longer
+# have. Leaving them out also keeps every chain off a synchronizer's first stage.
+proc crossing_registers {from to} {
+    set targets {}
+    foreach cell [all_registers -clock $to] {
+        dict set targets [get_full_name $cell] 1
+    }
+    set found {}
+    foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock $from -output_pins]] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $targets $name]} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+foreach name [concat [crossing_registers ring_clk clk] [crossing_registers clk ring_clk]] {
+    dict set keep $name crossing
+}
+
+set counts [dict create capture 0 crossing 0]
+dict for {name reason} $keep {
+    dict incr counts $reason
+    set_dont_touch [get_cells $name]
+}
+utl::info FLW 10 "kept off the scan chains: [dict get $counts capture] capture and [dict get $counts crossing] crossing registers"
+
+scan_replace
+
+dict for {name reason} $keep {
+    unset_dont_touch [get_cells $name]
+}

@@ -1,0 +1,79 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR := $(PROJECT_DIR)/flow/yuhina_mtd
+HOOKS_DIR := $(PROJECT_DIR)/flow/scripts
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = yuhina_mtd
+export DESIGN_NICKNAME = yuhina_mtd
+export NUM_CORES ?= 3
+
+# hit banks and the partition's placed views
+BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(VIEWS_DIR)/mtd_beam.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(VIEWS_DIR)/mtd_beam_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(VIEWS_DIR)/mtd_beam_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(VIEWS_DIR)/mtd_beam_typ.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# synthesis
+# The partition is a black box here, so the top synthesizes without waiting for its views.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/beam/*.sv)) \
+	$(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES = mtd_beam
+export SDC_FILE = $(PROJECT_DIR)/sdc/yuhina_mtd_func.sdc
+export TIMING_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+# The partition's memory wrappers are read with the rest of the RTL, so their macros are known here too.
+SRAMS = $(BANK) RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# Four strips of 3697.44 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
+# and below, and a top region of about 1.1 mm east of them.
+export DIE_AREA ?= 0 0 4858.08 2611.98
+export CORE_AREA ?= 10.08 11.34 4848.0 2600.64
+export MAKE_TRACKS = $(HOOKS_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(HOOKS_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 16
+export SCAN_MAX_LENGTH = 700
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/layer_adjustments.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# reports
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,70 @@
+# core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ring clock
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift
+# The tester pulses both clocks in phase, so chain hops between the two domains are timed as
+# synchronous paths here.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# south edge: scan chains
+set scan_in [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 10.0 $scan_in
+set_input_delay {*}$core -min 0.0 $scan_in
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# west edge: beam samples
+set samples [get_ports {beam*_tag[*] beam*_data[*]}]
+set_input_delay {*}$core -max 4.5 $samples
+set_input_delay {*}$core -min 0.0 $samples
+
+# weather bus, west in and east out
+set_input_delay {*}$core -max 5.0 [get_ports {wx_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {wx_in[*]}]
+set_output_delay {*}$core -max 5.0 [get_ports {wx_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {wx_out[*]}]
+
+# east edge: plot reports
+set plot_out [get_ports {plot_valid plot_data[*]}]
+set_output_delay {*}$core -max 4.0 $plot_out
+set_output_delay {*}$core -min 0.0 $plot_out
+set_input_delay {*}$core -max 4.0 [get_ports plot_ready]
+set_input_delay {*}$core -min 0.0 [get_ports plot_ready]
+
+# north edge: register ring
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 16.0 $ring_in
+set_input_delay {*}$ring -min 0.0 $ring_in
+set_output_delay {*}$ring -max 16.0 $ring_out
+set_output_delay {*}$ring -min 0.0 $ring_out
+
+# asynchronous resets
+# In test mode the resets bypass their synchronizers and go straight to the retiming flops, so each
+# port is bounded to one core period to its loads, with no hold relation.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
