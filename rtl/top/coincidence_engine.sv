@@ -163,7 +163,7 @@ module coincidence_engine (
 
     assign resolver_flush = stop && !complete;
 
-    // pending dwells and the time-out after the last burst
+    // pending dwells and time-out
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
@@ -256,7 +256,8 @@ module coincidence_engine (
 
     assign pass_dwell = run_dwell;
 
-    // stepper over the unfolded range; a cell that the tracker refuses is read again
+    // stepper
+    // a refused cell and the reads behind it are dropped and issued again from the accepted cell, so no cell buffer is needed
     assign step = run_active && !steps_done && !replay_hold && !candidate_filled[CANDIDATE_DEPTH-1];
     assign read_valid = step && !issue_flush;
 
@@ -309,7 +310,8 @@ module coincidence_engine (
         end
     end
 
-    // residue counters beside each bank, and a copy at the tracker's position for a replay
+    // residue counters beside each bank
+    // the second copy follows the accepted cell and restores the first one on a replay
     for (genvar k = 0; k < 4; k++) begin : gen_bank
         residue_counter u_residue (
             .clk        (clk),
@@ -336,7 +338,7 @@ module coincidence_engine (
         assign read_addr[k] = {run_half, residue[k][8:1]};
     end
 
-    // read latency of the banks
+    // bank read latency
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_valid <= '0;
@@ -356,7 +358,7 @@ module coincidence_engine (
         pipe_lane[2] <= pipe_lane[1];
     end
 
-    // byte select behind the capture registers, unwritten bytes read as no hit
+    // byte select and written mask
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             for (int b = 0; b < 4; b++) begin
@@ -372,7 +374,7 @@ module coincidence_engine (
         end
     end
 
-    // near, centre and passes of the cell before the arriving one
+    // near, centre and passes
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             logic [3:0] seen;
@@ -393,7 +395,8 @@ module coincidence_engine (
         evaluated_cell = 12'(accept_index - 13'd1);
     end
 
-    // candidate runs; a cell that closes a run waits until every earlier candidate has left
+    // candidate runs
+    // a cell that closes a run waits until every earlier candidate has left, which keeps the end-cell and beam order
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             closes[b] = (run_open[b] && !passes[b]) || (passes[b] && accept_flush);
@@ -455,7 +458,7 @@ module coincidence_engine (
         end
     end
 
-    // candidates leave in beam order, the ones over the cap are dropped
+    // drain and cap
     always_comb begin
         drain_beam = 2'd0;
         for (int b = 3; b >= 0; b--) begin
@@ -487,7 +490,7 @@ module coincidence_engine (
 
     assign candidate_valid = candidate_filled[0];
 
-    // closing reports, the pass first and then a dwell that never got one
+    // closing reports
     always_comb begin
         close_push_first = 1'b0;
         close_push_second = 1'b0;
@@ -515,7 +518,7 @@ module coincidence_engine (
         end
     end
 
-    // a closing report that finds no room waits in the hold register; a further one is lost
+    // a closing report that finds no room waits in the hold register, and a further one is lost
     assign closing_valid = close_held || close_push_first;
     assign closing = close_held ? close_hold : close_first;
 

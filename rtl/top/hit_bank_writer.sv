@@ -72,7 +72,7 @@ module hit_bank_writer (
         end
     end
 
-    // lowest beam first on each bank, and stepping reads win
+    // bank arbitration
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             bank_grant[k] = '0;
@@ -156,7 +156,7 @@ module hit_bank_writer (
         end
     end
 
-    // written masks, cleared for the half of a new dwell before its first record
+    // written masks
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             written <= '0;
@@ -180,7 +180,7 @@ module hit_bank_writer (
         end
     end
 
-    // events for the pass control and the counters, one cycle after the write
+    // events, one cycle after the write
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_valid <= 1'b0;

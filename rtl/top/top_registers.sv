@@ -59,7 +59,7 @@ module top_registers (
         saturate_add = sum[16] ? 16'hffff : sum[15:0];
     endfunction
 
-    // mapped addresses, decoded in the ring domain from a stable address
+    // address decode for the ring node
     function automatic logic mapped(input logic [15:0] addr);
         mapped = 1'b0;
         if (addr[15:6] == 10'd0) begin
@@ -114,7 +114,8 @@ module top_registers (
         end
     end
 
-    // bist start, one cycle later for the top's own engine because the partitions register it at their edge
+    // bist start
+    // the top's own engine starts one cycle later because the partitions register bist_start at their edge
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_start <= 1'b0;
@@ -135,7 +136,8 @@ module top_registers (
         end
     end
 
-    // sticky errors and counters; a clearing write loses to an event in the same cycle
+    // sticky errors and counters
+    // an event in the cycle of a clearing write is kept
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sticky <= '0;
@@ -160,7 +162,7 @@ module top_registers (
         end
     end
 
-    // read data, answered one cycle after the request
+    // read data
     assign map_index = reg_addr[2:0];
 
     always_ff @(posedge clk or negedge rst_n) begin

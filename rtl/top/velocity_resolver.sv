@@ -36,7 +36,8 @@ module velocity_resolver (
     logic [3:0]      burst_mask;
     logic [3:0][2:0] lowest_filter;
 
-    // four bins per cycle, lane i holds (base + i) * S_k modulo 2^16
+    // four bins per cycle
+    // lane i holds (base + i) * S_k modulo 2^16, so no multiplier is needed
     always_comb begin
         for (int i = 0; i < 4; i++) begin
             for (int k = 0; k < 4; k++) begin
@@ -59,7 +60,7 @@ module velocity_resolver (
         exhausted = remaining <= 10'd4;
     end
 
-    // lowest filter of each burst for unresolved plots
+    // lowest filter per burst
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             burst_mask[k] = |filter_mask[k];

@@ -142,7 +142,7 @@ module yuhina_mtd (
     logic        reg_done;
     logic [31:0] reg_rdata;
 
-    // resets: one synchronizer per domain, then one retiming flop per level
+    // resets
     reset_sync u_core_reset_sync (
         .clk        (clk),
         .rst_n      (rst_n),
