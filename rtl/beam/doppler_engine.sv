@@ -367,8 +367,8 @@ module doppler_engine #(
     end
 
     // accumulators, one pair per cell
-    logic signed [35:0] accumulator_i [2];
-    logic signed [35:0] accumulator_q [2];
+    logic signed [20:0] scaled_i [2];
+    logic signed [20:0] scaled_q [2];
 
     for (genvar c = 0; c < 2; c++) begin : g_accumulator
         logic               enable;
@@ -385,57 +385,72 @@ module doppler_engine #(
             assign addend_q = product_q[c];
         end
 
-        always_ff @(posedge clk) begin
-            if (enable) begin
-                if (token_product.pulse == 3'd0) begin
-                    accumulator_i[c] <= 36'(addend_i);
-                    accumulator_q[c] <= 36'(addend_q);
-                end else begin
-                    accumulator_i[c] <= accumulator_i[c] + 36'(addend_i);
-                    accumulator_q[c] <= accumulator_q[c] + 36'(addend_q);
-                end
-            end
-        end
+        accumulator u_accumulator_i (
+            .clk    (clk),
+            .enable (enable),
+            .first  (token_product.pulse == 3'd0),
+            .addend (addend_i),
+            .scaled (scaled_i[c])
+        );
+
+        accumulator u_accumulator_q (
+            .clk    (clk),
+            .enable (enable),
+            .first  (token_product.pulse == 3'd0),
+            .addend (addend_q),
+            .scaled (scaled_q[c])
+        );
     end
 
-    // magnitude |yi| + |yq| of y = acc >> 15
-    logic [21:0] magnitude [2];
-    logic [2:0]  magnitude_filter [2];
-    logic        magnitude_parity [2];
-    logic [1:0]  magnitude_pending;
-    logic [1:0]  magnitude_final;
-    logic        log_select;
-    logic        log_take;
+    // filter outputs y = acc >> 15, then the magnitude |yi| + |yq|
+    logic signed [20:0] output_i [2];
+    logic signed [20:0] output_q [2];
+    logic [2:0]         output_filter [2];
+    logic               output_parity [2];
+    logic [1:0]         output_final;
+    logic [1:0]         output_ready;
+    logic [21:0]        magnitude [2];
+    logic [2:0]         magnitude_filter [2];
+    logic               magnitude_parity [2];
+    logic [1:0]         magnitude_pending;
+    logic               log_select;
+    logic               log_take;
 
-    assign magnitude_final[0] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || !token_sum.odd);
-    assign magnitude_final[1] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || token_sum.odd);
+    assign output_final[0] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || !token_sum.odd);
+    assign output_final[1] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || token_sum.odd);
     assign log_select = !magnitude_pending[0];
     assign log_take = |magnitude_pending;
 
     for (genvar c = 0; c < 2; c++) begin : g_magnitude
-        logic signed [20:0] value_i;
-        logic signed [20:0] value_q;
-
-        assign value_i = accumulator_i[c][35:15];
-        assign value_q = accumulator_q[c][35:15];
-
         always_ff @(posedge clk) begin
-            if (magnitude_final[c]) begin
-                magnitude[c] <= 22'(value_i[20] ? -value_i : value_i) + 22'(value_q[20] ? -value_q : value_q);
-                magnitude_filter[c] <= token_sum.filter;
-                magnitude_parity[c] <= token_sum.parity;
+            if (output_final[c]) begin
+                output_i[c] <= scaled_i[c];
+                output_q[c] <= scaled_q[c];
+                output_filter[c] <= token_sum.filter;
+                output_parity[c] <= token_sum.parity;
+            end
+            if (output_ready[c]) begin
+                magnitude[c] <= 22'(output_i[c][20] ? -output_i[c] : output_i[c])
+                                + 22'(output_q[c][20] ? -output_q[c] : output_q[c]);
+                magnitude_filter[c] <= output_filter[c];
+                magnitude_parity[c] <= output_parity[c];
             end
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                output_ready[c] <= 1'b0;
                 magnitude_pending[c] <= 1'b0;
             end else if (abort) begin
+                output_ready[c] <= 1'b0;
                 magnitude_pending[c] <= 1'b0;
-            end else if (magnitude_final[c]) begin
-                magnitude_pending[c] <= 1'b1;
-            end else if (log_take && log_select == c) begin
-                magnitude_pending[c] <= 1'b0;
+            end else begin
+                output_ready[c] <= output_final[c];
+                if (output_ready[c]) begin
+                    magnitude_pending[c] <= 1'b1;
+                end else if (log_take && log_select == c) begin
+                    magnitude_pending[c] <= 1'b0;
+                end
             end
         end
     end
