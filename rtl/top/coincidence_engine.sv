@@ -5,7 +5,7 @@ module coincidence_engine (
     input  logic [3:0][9:0]  prf_cells,
     input  logic [12:0]      unfold_cells,
 
-    input  logic [1:0][15:0] written,
+    input  logic [31:0]      written,
     input  logic             open_valid,
     input  logic             open_half,
     input  logic [15:0]      open_dwell,
@@ -71,7 +71,7 @@ module coincidence_engine (
     logic [11:0] run_last;
 
     logic [1:0]       pending;
-    logic [1:0][15:0] pending_dwell;
+    logic [15:0]      pending_dwell [2];
     logic [1:0]       start_request;
     logic             timer_armed;
     logic             timer_half;
@@ -96,9 +96,10 @@ module coincidence_engine (
     logic [12:0]     issue_index;
     logic            accept_flush;
     logic [12:0]     accept_index;
-    logic [3:0][8:0] prf_last;
-    logic [3:0][8:0] residue;
-    logic [3:0][8:0] accept_residue;
+    logic [8:0]      prf_last [4];
+    logic [8:0]      residue [4];
+    logic [8:0]      accept_residue [4];
+    logic [3:0]      residue_lane;
 
     logic [2:0]      pipe_valid;
     logic [2:0]      pipe_zero;
@@ -108,8 +109,8 @@ module coincidence_engine (
     logic [127:0] history0;
     logic [127:0] history1;
 
-    logic [3:0][3:0][7:0] near;
-    logic [3:0][31:0]     cell_mask;
+    logic [127:0]         near;
+    logic [127:0]         cell_mask;
     logic [3:0]           passes;
     logic                 evaluate;
     logic [11:0]          evaluated_cell;
@@ -118,9 +119,9 @@ module coincidence_engine (
 
     logic [3:0]        run_open;
     logic [3:0]        waiting;
-    logic [3:0][11:0]  first_cell;
-    logic [3:0][11:0]  last_cell;
-    logic [3:0][31:0]  beam_mask;
+    logic [11:0]       first_cell [4];
+    logic [11:0]       last_cell [4];
+    logic [31:0]       beam_mask [4];
     logic [3:0]        closes;
     logic              conflict;
     logic              tracked_end;
@@ -146,7 +147,7 @@ module coincidence_engine (
     always_comb begin
         timer_fire = timer_armed && timer_count == TIMEOUT_LAST;
         for (int h = 0; h < 2; h++) begin
-            full_ready[h] = pending[h] && written[h] == 16'hffff && receivers_empty;
+            full_ready[h] = pending[h] && written[16 * h +: 16] == 16'hffff && receivers_empty;
             early_cause[h] = start_request[h]
                           || (timer_fire && timer_half == h[0])
                           || (open_valid && open_half != h[0]);
@@ -167,7 +168,6 @@ module coincidence_engine (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
-            pending_dwell <= '0;
             start_request <= '0;
             timer_armed <= 1'b0;
             timer_half <= 1'b0;
@@ -227,7 +227,7 @@ module coincidence_engine (
                 run_active <= 1'b1;
                 run_half <= start_half;
                 run_dwell <= pending_dwell[start_half];
-                run_written <= written[start_half];
+                run_written <= written[16 * start_half +: 16];
                 run_early <= !full_ready[start_half];
                 run_plots <= '0;
                 run_cap <= 1'b0;
@@ -269,12 +269,7 @@ module coincidence_engine (
             issue_index <= '0;
             accept_flush <= 1'b0;
             accept_index <= '0;
-            prf_last <= '0;
         end else begin
-            for (int k = 0; k < 4; k++) begin
-                prf_last[k] <= 9'(prf_cells[k] - 10'd1);
-            end
-
             if (clear_pass) begin
                 steps_done <= !start;
                 issue_flush <= 1'b0;
@@ -335,7 +330,26 @@ module coincidence_engine (
             .residue    (accept_residue[k])
         );
 
+        always_ff @(posedge clk) begin
+            prf_last[k] <= 9'(prf_cells[k] - 10'd1);
+        end
+
         assign read_addr[k] = {run_half, residue[k][8:1]};
+        assign residue_lane[k] = residue[k][0];
+
+        // byte select and written mask
+        always_comb begin
+            for (int b = 0; b < 4; b++) begin
+                if (pipe_lane[2][k]) begin
+                    arriving[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
+                end else begin
+                    arriving[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
+                end
+                if (!run_written[4 * k + b] || pipe_zero[2]) begin
+                    arriving[32 * k + 8 * b +: 8] = 8'd0;
+                end
+            end
+        end
     end
 
     // bank read latency
@@ -351,27 +365,9 @@ module coincidence_engine (
 
     always_ff @(posedge clk) begin
         pipe_zero <= {pipe_zero[1:0], issue_flush};
-        for (int k = 0; k < 4; k++) begin
-            pipe_lane[0][k] <= residue[k][0];
-        end
+        pipe_lane[0] <= residue_lane;
         pipe_lane[1] <= pipe_lane[0];
         pipe_lane[2] <= pipe_lane[1];
-    end
-
-    // byte select and written mask
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
-            for (int b = 0; b < 4; b++) begin
-                if (pipe_lane[2][k]) begin
-                    arriving[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
-                end else begin
-                    arriving[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
-                end
-                if (!run_written[4 * k + b] || pipe_zero[2]) begin
-                    arriving[32 * k + 8 * b +: 8] = 8'd0;
-                end
-            end
-        end
     end
 
     // near, centre and passes
@@ -381,10 +377,10 @@ module coincidence_engine (
             logic       centre;
             centre = 1'b0;
             for (int k = 0; k < 4; k++) begin
-                near[k][b] = arriving[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
-                seen[k] = |near[k][b];
+                near[32 * k + 8 * b +: 8] = arriving[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
+                seen[k] = |near[32 * k + 8 * b +: 8];
                 centre = centre | (|history0[32 * k + 8 * b +: 8]);
-                cell_mask[b][8 * k +: 8] = near[k][b];
+                cell_mask[32 * b + 8 * k +: 8] = near[32 * k + 8 * b +: 8];
             end
             passes[b] = centre && ((seen[0] && seen[1] && seen[2])
                                 || (seen[0] && seen[1] && seen[3])
@@ -448,10 +444,10 @@ module coincidence_engine (
                 if (passes[b]) begin
                     last_cell[b] <= evaluated_cell;
                     if (run_open[b]) begin
-                        beam_mask[b] <= beam_mask[b] | cell_mask[b];
+                        beam_mask[b] <= beam_mask[b] | cell_mask[32 * b +: 32];
                     end else begin
                         first_cell[b] <= evaluated_cell;
-                        beam_mask[b] <= cell_mask[b];
+                        beam_mask[b] <= cell_mask[32 * b +: 32];
                     end
                 end
             end
@@ -503,7 +499,7 @@ module coincidence_engine (
         if (bist_start) begin
             for (int h = 0; h < 2; h++) begin
                 if (pending[h]) begin
-                    close_second = closing_word(pending_dwell[h], 10'd0, 1'b1, 1'b0, 1'b1, ~written[h],
+                    close_second = closing_word(pending_dwell[h], 10'd0, 1'b1, 1'b0, 1'b1, ~written[16 * h +: 16],
                                                 12'd0, 5'd0, 1'b0);
                 end
             end

@@ -18,7 +18,7 @@ module hit_bank_writer (
     output logic [3:0][63:0] bank_data,
     output logic [3:0][63:0] bank_mask,
 
-    output logic [1:0][15:0] written,
+    output logic [31:0]      written,
     output logic [15:0]      dwell_next,
     output logic             open_valid,
     output logic             open_half,
@@ -37,29 +37,37 @@ module hit_bank_writer (
     logic [3:0]  beam_half;
     logic [3:0]  beam_dwell;
 
-    logic [3:0]       first_cell;
-    logic [3:0]       joins;
-    logic [3:0]       opens;
-    logic [3:0]       same_dwell;
-    logic [3:0]       want;
-    logic [3:0]       drop;
-    logic [3:0]       record_half;
-    logic [3:0][1:0]  burst;
-    logic [3:0][8:0]  range_cell;
-    logic [3:0][3:0]  bank_grant;
-    logic [3:0]       granted;
-    logic             opening;
-    logic [3:0]       opener;
+    logic [3:0]  first_cell;
+    logic [3:0]  joins;
+    logic [3:0]  opens;
+    logic [3:0]  same_dwell;
+    logic [3:0]  want;
+    logic [3:0]  drop;
+    logic [3:0]  record_half;
+    logic [3:0]  record_dwell;
+    logic [1:0]  burst [4];
+    logic [8:0]  range_cell [4];
+    logic [7:0]  hits [4];
+    logic [15:0] bank_grant;
+    logic [3:0]  granted;
+    logic        opening;
+    logic [3:0]  opener;
+    logic [31:0] written_bits;
 
     // record decode per beam
+    for (genvar b = 0; b < 4; b++) begin : gen_decode
+        assign record_dwell[b] = record[b][19];
+        assign burst[b] = record[b][18:17];
+        assign range_cell[b] = record[b][16:8];
+        assign hits[b] = record[b][7:0];
+    end
+
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            burst[b] = record[b][18:17];
-            range_cell[b] = record[b][16:8];
             first_cell[b] = burst[b] == 2'd0 && range_cell[b] == 9'd0;
             joins[b] = first_cell[b] && newest_valid && !joined_newest[b];
             opens[b] = first_cell[b] && !joins[b];
-            same_dwell[b] = joined[b] && record[b][19] == beam_dwell[b];
+            same_dwell[b] = joined[b] && record_dwell[b] == beam_dwell[b];
             want[b] = record_valid[b] && !bist_busy && (first_cell[b] || same_dwell[b]);
             drop[b] = record_valid[b] && (bist_busy || !(first_cell[b] || same_dwell[b]));
             if (opens[b]) begin
@@ -73,13 +81,13 @@ module hit_bank_writer (
     end
 
     // bank arbitration
+    // stepping reads win, then the lowest beam; bit 4 * k + b grants bank k to beam b
     always_comb begin
+        bank_grant = '0;
         for (int k = 0; k < 4; k++) begin
-            bank_grant[k] = '0;
             for (int b = 3; b >= 0; b--) begin
                 if (want[b] && burst[b] == k[1:0] && !step) begin
-                    bank_grant[k] = '0;
-                    bank_grant[k][b] = 1'b1;
+                    bank_grant[4 * k +: 4] = 4'b0001 << b;
                 end
             end
         end
@@ -87,9 +95,9 @@ module hit_bank_writer (
 
     // an opening record is taken alone so that every other record sees the new dwell
     always_comb begin
-        opener = bank_grant[0] & opens;
+        opener = bank_grant[3:0] & opens;
         opening = |opener;
-        granted = bank_grant[0] | bank_grant[1] | bank_grant[2] | bank_grant[3];
+        granted = bank_grant[3:0] | bank_grant[7:4] | bank_grant[11:8] | bank_grant[15:12];
         if (opening) begin
             record_take = opener;
         end else begin
@@ -98,19 +106,23 @@ module hit_bank_writer (
     end
 
     // bank requests
-    always_comb begin
-        for (int k = 0; k < 4; k++) begin
+    for (genvar k = 0; k < 4; k++) begin : gen_request
+        logic [3:0] writer;
+
+        assign writer = bank_grant[4 * k +: 4] & record_take;
+
+        always_comb begin
             bank_valid[k] = step;
             bank_write[k] = 1'b0;
             bank_addr[k] = read_addr[k];
             bank_data[k] = '0;
             bank_mask[k] = '0;
             for (int b = 0; b < 4; b++) begin
-                if (bank_grant[k][b] && record_take[b]) begin
+                if (writer[b]) begin
                     bank_valid[k] = 1'b1;
                     bank_write[k] = 1'b1;
                     bank_addr[k] = {record_half[b], range_cell[b][8:1]};
-                    bank_data[k] = {8{record[b][7:0]}};
+                    bank_data[k] = {8{hits[b]}};
                     bank_mask[k] = 64'hff << {range_cell[b][0], 2'(b), 3'b000};
                 end
             end
@@ -145,40 +157,42 @@ module hit_bank_writer (
                     end
                     joined[b] <= 1'b1;
                     beam_half[b] <= dwell_next[0];
-                    beam_dwell[b] <= record[b][19];
+                    beam_dwell[b] <= record_dwell[b];
                 end else if (record_take[b] && joins[b] && want[b]) begin
                     joined_newest[b] <= 1'b1;
                     joined[b] <= 1'b1;
                     beam_half[b] <= newest_half;
-                    beam_dwell[b] <= record[b][19];
+                    beam_dwell[b] <= record_dwell[b];
                 end
             end
         end
     end
 
-    // written masks
+    // written masks, bit 16 * half + 4 * k + b
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            written <= '0;
+            written_bits <= '0;
         end else if (bist_start) begin
-            written <= '0;
+            written_bits <= '0;
         end else begin
             if (opening) begin
-                written[dwell_next[0]] <= '0;
+                written_bits[16 * dwell_next[0] +: 16] <= '0;
             end
             for (int k = 0; k < 4; k++) begin
                 for (int b = 0; b < 4; b++) begin
-                    if (bank_grant[k][b] && record_take[b] && !opener[b]) begin
+                    if (bank_grant[4 * k + b] && record_take[b] && !opener[b]) begin
                         if (range_cell[b] == 9'd0) begin
-                            written[record_half[b]][4 * k + b] <= 1'b0;
+                            written_bits[16 * record_half[b] + 4 * k + b] <= 1'b0;
                         end else if (range_cell[b] == 9'd511) begin
-                            written[record_half[b]][4 * k + b] <= 1'b1;
+                            written_bits[16 * record_half[b] + 4 * k + b] <= 1'b1;
                         end
                     end
                 end
             end
         end
     end
+
+    assign written = written_bits;
 
     // events, one cycle after the write
     always_ff @(posedge clk or negedge rst_n) begin
@@ -196,7 +210,7 @@ module hit_bank_writer (
             open_dwell <= dwell_next;
             last_burst_valid <= 1'b0;
             for (int b = 0; b < 4; b++) begin
-                if (bank_grant[3][b] && record_take[b] && range_cell[b] == 9'd511) begin
+                if (bank_grant[12 + b] && record_take[b] && range_cell[b] == 9'd511) begin
                     last_burst_valid <= 1'b1;
                     last_burst_half <= record_half[b];
                 end

@@ -17,24 +17,31 @@ module velocity_resolver (
     input  logic             plot_taken
 );
 
-    logic                 searching;
-    logic [1:0]           beam;
-    logic [11:0]          range_cell;
-    logic [3:0]           extent;
-    logic [3:0][7:0]      filter_mask;
-    logic [7:0]           base;
-    logic [9:0]           remaining;
-    logic [3:0][3:0][15:0] product;
+    logic        searching;
+    logic [1:0]  beam;
+    logic [11:0] range_cell;
+    logic [3:0]  extent;
+    logic [7:0]  base;
+    logic [9:0]  remaining;
+    logic [15:0] step_size [4];
+    logic [7:0]  filter_mask [4];
+    logic [15:0] product [4][4];
 
-    logic [3:0][3:0][2:0] predicted;
-    logic [3:0][3:0]      vote;
-    logic [3:0]           hit;
-    logic                 found;
-    logic [1:0]           found_lane;
-    logic                 exhausted;
+    logic [2:0]  predicted [4][4];
+    logic [15:0] vote;
+    logic [3:0]  hit;
+    logic        found;
+    logic [1:0]  found_lane;
+    logic        exhausted;
 
-    logic [3:0]      burst_mask;
-    logic [3:0][2:0] lowest_filter;
+    logic [3:0]  burst_mask;
+    logic [2:0]  lowest_filter [4];
+    logic [11:0] found_filters;
+    logic [11:0] lowest_filters;
+
+    for (genvar k = 0; k < 4; k++) begin : gen_step
+        assign step_size[k] = velocity_step[k];
+    end
 
     // four bins per cycle
     // lane i holds (base + i) * S_k modulo 2^16, so no multiplier is needed
@@ -42,13 +49,13 @@ module velocity_resolver (
         for (int i = 0; i < 4; i++) begin
             for (int k = 0; k < 4; k++) begin
                 predicted[i][k] = product[k][i][15:13];
-                vote[i][k] = filter_mask[k][predicted[i][k]];
+                vote[4 * i + k] = filter_mask[k][predicted[i][k]];
             end
             hit[i] = remaining > 10'(i)
-                  && ((vote[i][0] && vote[i][1] && vote[i][2])
-                   || (vote[i][0] && vote[i][1] && vote[i][3])
-                   || (vote[i][0] && vote[i][2] && vote[i][3])
-                   || (vote[i][1] && vote[i][2] && vote[i][3]));
+                  && ((vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 2])
+                   || (vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 3])
+                   || (vote[4 * i] && vote[4 * i + 2] && vote[4 * i + 3])
+                   || (vote[4 * i + 1] && vote[4 * i + 2] && vote[4 * i + 3]));
         end
         found = |hit;
         found_lane = 2'd0;
@@ -58,6 +65,7 @@ module velocity_resolver (
             end
         end
         exhausted = remaining <= 10'd4;
+        found_filters = {predicted[found_lane][3], predicted[found_lane][2], predicted[found_lane][1], predicted[found_lane][0]};
     end
 
     // lowest filter per burst
@@ -71,6 +79,7 @@ module velocity_resolver (
                 end
             end
         end
+        lowest_filters = {lowest_filter[3], lowest_filter[2], lowest_filter[1], lowest_filter[0]};
     end
 
     assign candidate_take = candidate_valid && !busy && !flush;
@@ -106,16 +115,16 @@ module velocity_resolver (
             for (int k = 0; k < 4; k++) begin
                 filter_mask[k] <= candidate[8 * k +: 8];
                 product[k][0] <= '0;
-                product[k][1] <= velocity_step[k];
-                product[k][2] <= {velocity_step[k][14:0], 1'b0};
-                product[k][3] <= velocity_step[k] + {velocity_step[k][14:0], 1'b0};
+                product[k][1] <= step_size[k];
+                product[k][2] <= {step_size[k][14:0], 1'b0};
+                product[k][3] <= step_size[k] + {step_size[k][14:0], 1'b0};
             end
             base <= '0;
             remaining <= {1'b0, velocity_bins};
         end else if (searching && !found) begin
             for (int k = 0; k < 4; k++) begin
                 for (int i = 0; i < 4; i++) begin
-                    product[k][i] <= product[k][i] + {velocity_step[k][13:0], 2'b00};
+                    product[k][i] <= product[k][i] + {step_size[k][13:0], 2'b00};
                 end
             end
             base <= base + 8'd4;
@@ -135,14 +144,13 @@ module velocity_resolver (
             if (found) begin
                 plot[32:25] <= base + 8'(found_lane);
                 plot[24] <= 1'b1;
-                plot[19:16] <= vote[found_lane];
-                plot[15:4] <= {predicted[found_lane][3], predicted[found_lane][2],
-                               predicted[found_lane][1], predicted[found_lane][0]};
+                plot[19:16] <= vote[4 * found_lane +: 4];
+                plot[15:4] <= found_filters;
             end else begin
                 plot[32:25] <= 8'd0;
                 plot[24] <= 1'b0;
                 plot[19:16] <= 4'd0;
-                plot[15:4] <= {lowest_filter[3], lowest_filter[2], lowest_filter[1], lowest_filter[0]};
+                plot[15:4] <= lowest_filters;
             end
         end
     end

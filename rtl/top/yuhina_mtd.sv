@@ -89,7 +89,7 @@ module yuhina_mtd (
     logic       engine_start;
     logic       bist_busy;
 
-    logic [1:0][15:0] written;
+    logic [31:0]      written;
     logic [15:0]      dwell_next;
     logic             open_valid;
     logic             open_half;
