@@ -9,8 +9,8 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/confi
 BEAM_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/base
 TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base
 
-.PHONY: synth-beam floorplan-beam place-beam cts-beam abstract-beam
-.PHONY: synth-top floorplan-top place-top groute-top
+.PHONY: synth-beam floorplan-beam place-beam cts-beam abstract-beam timing-beam
+.PHONY: synth-top floorplan-top place-top groute-top timing-top
 .PHONY: check-floorplan clean-beam clean-top
 
 # partition
@@ -26,29 +26,41 @@ place-beam:
 cts-beam:
 	$(ORFS_BEAM) cts
 
+# placed timing with the committed constraints, both corners
+timing-beam:
+	$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
+		REPORT_SOURCE=3_place
+
 # The partition's views come from its placed database, one corner per session.
-abstract-beam: place-beam
+abstract-beam: $(VIEWS)/mtd_beam.lef
+
+$(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/3_place.odb
 	for corner in slow fast typ; do \
 		$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 			ABSTRACT_SOURCE=3_place VIEWS_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
 	done
 
 # top
+# OpenSTA's netlist reader takes no parameter on a black box, so the default that synthesis
+# records on the four partition instances is dropped before the netlist is read.
 synth-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
+	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) synth
 
-floorplan-top: $(VIEWS)/mtd_beam.lef
+floorplan-top: $(VIEWS)/mtd_beam.lef synth-top
 	$(ORFS_TOP) floorplan
 
-place-top: $(VIEWS)/mtd_beam.lef
+place-top: floorplan-top
 	$(ORFS_TOP) place
 
-groute-top: $(VIEWS)/mtd_beam.lef
+groute-top: place-top
 	$(ORFS_TOP) cts
 	$(ORFS_TOP) grt
 
-$(VIEWS)/mtd_beam.lef:
-	$(MAKE) abstract-beam
+timing-top:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
+		REPORT_SOURCE=3_place
 
 # floorplan and scan targets of the placed levels
 check-floorplan:

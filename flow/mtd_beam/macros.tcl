@@ -33,12 +33,17 @@ foreach name $order {
     set widths [expr {$widths + [ord::dbu_to_microns [$master getWidth]]}]
 }
 set free [expr {$core_x1 - $core_x0 - $widths - 2 * $halo_x * ([llength $order] - 1)}]
+# Each corner is rounded outwards onto the placement grid, so no channel comes out under two halos.
 set x [expr {$core_x0 + 0.4 * $free}]
 foreach name $order {
-    set master [[$block findInst $name] getMaster]
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
     set macro_width [ord::dbu_to_microns [$master getWidth]]
     set macro_height [ord::dbu_to_microns [$master getHeight]]
-    set y [expr {$core_y1 - $halo_y - $macro_height}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    set x [expr {ceil($x / 0.48) * 0.48}]
+    set y [expr {floor(($core_y1 - $halo_y - $macro_height) / 0.42) * 0.42}]
+    $inst setOrient R0
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
     set x [expr {$x + $macro_width + 2 * $halo_x}]
 }

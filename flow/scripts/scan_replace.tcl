@@ -2,11 +2,11 @@ set keep {}
 
 # memory capture registers stay plain flops
 # A scan mux in front of a capture register would sit in the macro's read path, so every flop
-# whose D pin hangs straight on a macro output is kept out of the replacement.
+# whose D pin hangs straight on a memory's read data pin is kept out of the replacement.
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
             if {[[$load getMTerm] getName] eq "D"} {
                 dict set keep [[$load getInst] getName] capture

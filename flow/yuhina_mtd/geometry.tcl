@@ -21,15 +21,15 @@ set strip_x1 [expr {$strip_x0 + $strip_width}]
 set edge_band 18.9
 set channel [expr {($core_y1 - $core_y0 - 2 * $edge_band - 4 * $strip_height) / 3}]
 
-# strip b counts from the north
-proc strip_y0 {b} {
-    global core_y1 edge_band strip_height channel
-    return [expr {$core_y1 - $edge_band - ($b + 1) * $strip_height - $b * $channel}]
+# lower edge of each strip, u_beam0 to the north
+set strip_y {}
+for {set b 0} {$b < 4} {incr b} {
+    lappend strip_y [expr {$core_y1 - $edge_band - ($b + 1) * $strip_height - $b * $channel}]
 }
 
 # the weather bus channel lies between u_beam1 and u_beam2
-set bus_y0 [expr {[strip_y0 1] - $channel}]
-set bus_y1 [strip_y0 1]
+set bus_y1 [lindex $strip_y 1]
+set bus_y0 [expr {$bus_y1 - $channel}]
 set bus_middle [expr {($bus_y0 + $bus_y1) / 2}]
 
 set region_x0 [expr {$strip_x1 + 20.16}]

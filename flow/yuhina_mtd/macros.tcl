@@ -1,9 +1,22 @@
 source [file dirname [info script]]/geometry.tcl
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
+# The location is the lower left corner of the turned outline, on the placement grid.
+proc place_fixed {block name x y orientation} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 5 "no instance $name"
+    }
+    set site_x [expr {round($x / 0.48) * 0.48}]
+    set site_y [expr {round($y / 0.42) * 0.42}]
+    $inst setOrient $orientation
+    $inst setLocation [ord::microns_to_dbu $site_x] [ord::microns_to_dbu $site_y]
+    $inst setPlacementStatus FIRM
+}
+
 # partitions, u_beam0 to the north
 for {set b 0} {$b < 4} {incr b} {
-    place_macro -macro_name u_beam$b -location [list $strip_x0 [strip_y0 $b]] -orientation R0
+    place_fixed $block u_beam$b $strip_x0 [lindex $strip_y $b] R0
 }
 
 # hit banks, turned and facing in pairs
@@ -37,5 +50,5 @@ set slots [list \
     [list $east_x $south_y R270]]
 foreach name $banks slot $slots {
     lassign $slot x y orientation
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    place_fixed $block $name $x $y $orientation
 }

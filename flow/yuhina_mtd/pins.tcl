@@ -2,7 +2,7 @@ source [file dirname [info script]]/geometry.tcl
 
 # west edge: each beam's samples beside its strip, the weather bus in its channel
 for {set b 0} {$b < 4} {incr b} {
-    set y0 [strip_y0 $b]
+    set y0 [lindex $strip_y $b]
     set_io_pin_constraint -region left:[expr {$y0 + 20}]-[expr {$y0 + $strip_height - 20}] \
         -pin_names [get_ports "beam${b}_tag\[*\] beam${b}_data\[*\]"]
 }

@@ -1,0 +1,15 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_SOURCE).odb $::env(REPORT_SOURCE).sdc
+
+# the committed constraints, read afresh on the placed netlist
+read_sdc $::env(TIMING_SDC)
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
