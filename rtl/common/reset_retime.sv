@@ -7,6 +7,8 @@ module reset_retime (
 
     logic retimed;
 
+    // one flop beside each level it feeds, so synthesis must not merge the copies
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             retimed <= 1'b0;

@@ -27,7 +27,9 @@ module sram_256x32 (
     logic [31:0]  mask_q;
     logic [31:0]  dout;
 
-    // request flops, the last stage before the macro pins
+    // request flops, the last stage before the macro pins; kept apart from the
+    // equal flops of other wrappers so that each stays beside its own macro
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             men_q <= 1'b0;
