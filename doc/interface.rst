@@ -233,10 +233,10 @@ The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` 
 
    * - ``DOPPLER_TAPS``
      - shortest pulse interval accepted
-   * - 2 (built)
-     - 22,000 ``clk`` cycles
-   * - 1
+   * - 1 (built)
      - 39,000 ``clk`` cycles
+   * - 2
+     - 22,000 ``clk`` cycles
 
 A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete.
 
