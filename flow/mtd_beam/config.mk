@@ -1,4 +1,4 @@
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 LEVEL_DIR := $(PROJECT_DIR)/flow/mtd_beam
 HOOKS_DIR := $(PROJECT_DIR)/flow/scripts
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -25,7 +25,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 # synthesis
 # Logic is mapped against the slow corner, where the 10 ns period is signed off.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/beam/*.sv))
-export SDC_FILE = $(PROJECT_DIR)/sdc/mtd_beam_func.sdc
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 export TIMING_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export LIB_FILES = $(SLOW_LIB_FILES)

@@ -1,17 +1,18 @@
 # chains stitched by placement onto the ports that the rtl declares
 # The stitcher numbers its chains from 0 and makes ports of its own, so the chains are built on
-# scratch ports first and then moved onto scan_in and scan_out from SCAN_FIRST_CHAIN on.
+# scratch ports first and then joined to scan_in and scan_out from SCAN_FIRST_CHAIN on, each through
+# a buffer of its own at the port.
 set block [ord::get_db_block]
 set first [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
 
 # tie cells that hold the scan outputs low in the rtl
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_out\[[expr {$first + $chain}]\]"] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set tie [$iterm getInst]
-            utl::info FLW 11 "scan_out\[[expr {$first + $chain}]\]: removing [$tie getName]"
-            odb::dbInst_destroy $tie
+            utl::info FLW 11 "scan_out\[[expr {$first + $chain}]\]: removing [[$iterm getInst] getName]"
+            odb::dbInst_destroy [$iterm getInst]
         }
     }
 }
@@ -38,21 +39,33 @@ report_dft_config
 report_dft_plan -verbose
 execute_dft_plan
 
-# move each chain onto its own port
-foreach direction {in out} {
-    for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-        set scratch [$block findBTerm "dft_scan_${direction}_$chain"]
-        if {$scratch eq "NULL"} {
-            utl::error FLW 12 "the stitcher made no chain $chain"
-        }
-        set port [$block findBTerm "scan_${direction}\[[expr {$first + $chain}]\]"]
-        set scratch_net [$scratch getNet]
-        set port_net [$port getNet]
-        foreach iterm [$scratch_net getITerms] {
-            $iterm disconnect
-            $iterm connect $port_net
-        }
-        odb::dbBTerm_destroy $scratch
-        odb::dbNet_destroy $scratch_net
+# A port buffer is placed at its pin and legalized with the rest.
+proc port_buffer {block master name input output port} {
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# join each chain to its ports
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port_in [$block findBTerm "scan_in\[[expr {$first + $chain}]\]"]
+    set port_out [$block findBTerm "scan_out\[[expr {$first + $chain}]\]"]
+    set scratch_in [$block findBTerm "dft_scan_in_$chain"]
+    set scratch_out [$block findBTerm "dft_scan_out_$chain"]
+    if {$scratch_in eq "NULL" || $scratch_out eq "NULL"} {
+        utl::error FLW 12 "the stitcher made no chain $chain"
     }
+
+    set head [$scratch_in getNet]
+    set tail [$scratch_out getNet]
+    odb::dbBTerm_destroy $scratch_in
+    odb::dbBTerm_destroy $scratch_out
+    port_buffer $block $buffer scan_in_buffer_[expr {$first + $chain}] [$port_in getNet] $head $port_in
+    port_buffer $block $buffer scan_out_buffer_[expr {$first + $chain}] $tail [$port_out getNet] $port_out
 }

@@ -1,4 +1,4 @@
-PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 LEVEL_DIR := $(PROJECT_DIR)/flow/yuhina_mtd
 HOOKS_DIR := $(PROJECT_DIR)/flow/scripts
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,7 +28,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/beam/*.sv)) \
 	$(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SYNTH_BLACKBOXES = mtd_beam
-export SDC_FILE = $(PROJECT_DIR)/sdc/yuhina_mtd_func.sdc
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 export TIMING_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 # The partition's memory wrappers are read with the rest of the RTL, so their macros are known here too.
@@ -54,7 +54,10 @@ export TAPCELL_TCL = $(HOOKS_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
+# Timing-driven placement stops in the resizer at the top (RSZ-2008, wire step options empty, on an
+# input port buffer), so the top is placed for wire length and repaired afterwards.
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 16
