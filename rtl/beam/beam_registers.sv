@@ -101,7 +101,7 @@ module beam_registers (
     // thresholds and intervals, clamped to 64..512
     logic [9:0] clamped_interval;
 
-    assign clamped_interval = (reg_wdata < 32'd64) ? 10'd64 : (reg_wdata > 32'd512) ? 10'd512 : reg_wdata[9:0];
+    assign clamped_interval = (reg_wdata[9:0] < 10'd64) ? 10'd64 : (reg_wdata[9:0] > 10'd512) ? 10'd512 : reg_wdata[9:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
