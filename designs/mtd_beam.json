@@ -1,21 +1,60 @@
 {
   "top": "mtd_beam",
-  "files": ["rtl/common/*.sv", "rtl/beam/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/beam/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "yuhina_mtd_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_beam0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=registers",
+      "+test=plot_stall",
+      "+test=candidates",
+      "+test=residue511",
+      "+test=beam_faults",
+      "+test=no_burst3",
+      "+test=bist_mid_dwell"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mtd_model.py",
@@ -25,7 +64,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mtd_beam/config.mk", "sdc": ["sdc/mtd_beam_func.sdc"]},
-  "goal": {"figure": "bench_dwell_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mtd_beam/config.mk",
+    "sdc": [
+      "sdc/mtd_beam_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dwell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,20 +1,59 @@
 {
   "top": "yuhina_mtd",
-  "files": ["rtl/common/*.sv", "rtl/beam/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/beam/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "yuhina_mtd_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=registers",
+      "+test=plot_stall",
+      "+test=candidates",
+      "+test=residue511",
+      "+test=beam_faults",
+      "+test=no_burst3",
+      "+test=bist_mid_dwell"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mtd_model.py",
@@ -26,7 +65,20 @@
     "mtd_beam"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/yuhina_mtd/config.mk", "sdc": ["sdc/yuhina_mtd_func.sdc"]},
-  "goal": {"figure": "bench_dwell_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["The reference paper on ultra-low-voltage cache fault tolerance, Architecture section (chunk-level fault map)"]}
+  "flow": {
+    "config": "flow/yuhina_mtd/config.mk",
+    "sdc": [
+      "sdc/yuhina_mtd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dwell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The reference paper on ultra-low-voltage cache fault tolerance, Architecture section (chunk-level fault map)"
+    ]
+  }
 }
