@@ -366,92 +366,101 @@ module doppler_engine #(
         end
     end
 
-    // accumulators, one pair per cell
-    logic signed [20:0] scaled_i [2];
-    logic signed [20:0] scaled_q [2];
+    // accumulators: at two taps lane l keeps cell 2m+l, at one tap lane 0 keeps both cells
+    localparam int LANE_CELLS = 2 / DOPPLER_TAPS;
 
-    for (genvar c = 0; c < 2; c++) begin : g_accumulator
-        logic               enable;
-        logic signed [32:0] addend_i;
-        logic signed [32:0] addend_q;
+    logic signed [20:0] scaled_i [DOPPLER_TAPS];
+    logic signed [20:0] scaled_q [DOPPLER_TAPS];
+    logic               product_cell;
+    logic               sum_cell;
 
-        if (SINGLE) begin : g_shared
-            assign enable = token_product.valid && token_product.odd == c;
-            assign addend_i = product_i[0];
-            assign addend_q = product_q[0];
-        end else begin : g_own
-            assign enable = token_product.valid;
-            assign addend_i = product_i[c];
-            assign addend_q = product_q[c];
-        end
+    assign product_cell = SINGLE && token_product.odd;
+    assign sum_cell = SINGLE && token_sum.odd;
 
-        accumulator u_accumulator_i (
-            .clk    (clk),
-            .enable (enable),
-            .first  (token_product.pulse == 3'd0),
-            .addend (addend_i),
-            .scaled (scaled_i[c])
+    for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_accumulator
+        accumulator #(
+            .CELLS (LANE_CELLS)
+        ) u_accumulator_i (
+            .clk           (clk),
+            .enable        (token_product.valid),
+            .first         (token_product.pulse == 3'd0),
+            .select        (product_cell),
+            .addend        (product_i[lane]),
+            .output_select (sum_cell),
+            .scaled        (scaled_i[lane])
         );
 
-        accumulator u_accumulator_q (
-            .clk    (clk),
-            .enable (enable),
-            .first  (token_product.pulse == 3'd0),
-            .addend (addend_q),
-            .scaled (scaled_q[c])
+        accumulator #(
+            .CELLS (LANE_CELLS)
+        ) u_accumulator_q (
+            .clk           (clk),
+            .enable        (token_product.valid),
+            .first         (token_product.pulse == 3'd0),
+            .select        (product_cell),
+            .addend        (product_q[lane]),
+            .output_select (sum_cell),
+            .scaled        (scaled_q[lane])
         );
     end
 
     // filter outputs y = acc >> 15, then the magnitude |yi| + |yq|
-    logic signed [20:0] output_i [2];
-    logic signed [20:0] output_q [2];
-    logic [2:0]         output_filter [2];
-    logic               output_parity [2];
-    logic [1:0]         output_final;
-    logic [1:0]         output_ready;
-    logic [21:0]        magnitude [2];
-    logic [2:0]         magnitude_filter [2];
-    logic               magnitude_parity [2];
-    logic [1:0]         magnitude_pending;
+    logic signed [20:0] output_i [DOPPLER_TAPS];
+    logic signed [20:0] output_q [DOPPLER_TAPS];
+    logic [2:0]         output_filter [DOPPLER_TAPS];
+    logic               output_parity [DOPPLER_TAPS];
+    logic               output_cell [DOPPLER_TAPS];
+    logic               output_final;
+    logic               output_ready;
+    logic [21:0]        magnitude [DOPPLER_TAPS];
+    logic [2:0]         magnitude_filter [DOPPLER_TAPS];
+    logic               magnitude_parity [DOPPLER_TAPS];
+    logic               magnitude_cell [DOPPLER_TAPS];
+    logic [DOPPLER_TAPS-1:0] magnitude_pending;
     logic               log_select;
     logic               log_take;
 
-    assign output_final[0] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || !token_sum.odd);
-    assign output_final[1] = token_sum.valid && token_sum.pulse == 3'd7 && (!SINGLE || token_sum.odd);
-    assign log_select = !magnitude_pending[0];
+    assign output_final = token_sum.valid && token_sum.pulse == 3'd7;
+    assign log_select = (DOPPLER_TAPS == 2) && !magnitude_pending[0];
     assign log_take = |magnitude_pending;
 
-    for (genvar c = 0; c < 2; c++) begin : g_magnitude
+    for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_magnitude
         always_ff @(posedge clk) begin
-            if (output_final[c]) begin
-                output_i[c] <= scaled_i[c];
-                output_q[c] <= scaled_q[c];
-                output_filter[c] <= token_sum.filter;
-                output_parity[c] <= token_sum.parity;
+            if (output_final) begin
+                output_i[lane] <= scaled_i[lane];
+                output_q[lane] <= scaled_q[lane];
+                output_filter[lane] <= token_sum.filter;
+                output_parity[lane] <= token_sum.parity;
+                output_cell[lane] <= SINGLE ? token_sum.odd : 1'(lane);
             end
-            if (output_ready[c]) begin
-                magnitude[c] <= 22'(output_i[c][20] ? -output_i[c] : output_i[c])
-                                + 22'(output_q[c][20] ? -output_q[c] : output_q[c]);
-                magnitude_filter[c] <= output_filter[c];
-                magnitude_parity[c] <= output_parity[c];
+            if (output_ready) begin
+                magnitude[lane] <= 22'(output_i[lane][20] ? -output_i[lane] : output_i[lane])
+                                   + 22'(output_q[lane][20] ? -output_q[lane] : output_q[lane]);
+                magnitude_filter[lane] <= output_filter[lane];
+                magnitude_parity[lane] <= output_parity[lane];
+                magnitude_cell[lane] <= output_cell[lane];
             end
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                output_ready[c] <= 1'b0;
-                magnitude_pending[c] <= 1'b0;
+                magnitude_pending[lane] <= 1'b0;
             end else if (abort) begin
-                output_ready[c] <= 1'b0;
-                magnitude_pending[c] <= 1'b0;
-            end else begin
-                output_ready[c] <= output_final[c];
-                if (output_ready[c]) begin
-                    magnitude_pending[c] <= 1'b1;
-                end else if (log_take && log_select == c) begin
-                    magnitude_pending[c] <= 1'b0;
-                end
+                magnitude_pending[lane] <= 1'b0;
+            end else if (output_ready) begin
+                magnitude_pending[lane] <= 1'b1;
+            end else if (log_take && log_select == 1'(lane)) begin
+                magnitude_pending[lane] <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_ready <= 1'b0;
+        end else if (abort) begin
+            output_ready <= 1'b0;
+        end else begin
+            output_ready <= output_final;
         end
     end
 
@@ -467,7 +476,7 @@ module doppler_engine #(
         if (log_take) begin
             log_input <= magnitude[log_select];
             log_filter <= magnitude_filter[log_select];
-            log_cell <= log_select;
+            log_cell <= magnitude_cell[log_select];
             log_parity <= magnitude_parity[log_select];
         end
     end
