@@ -24,9 +24,6 @@ module ring_bridge (
 );
 
     logic        request;
-    logic        held_write;
-    logic [15:0] held_addr;
-    logic [31:0] held_wdata;
     logic        ack_ring;
     logic        active_ring;
 
@@ -45,16 +42,6 @@ module ring_bridge (
             request <= 1'b1;
         end else if (ack_ring) begin
             request <= 1'b0;
-        end
-    end
-
-    // the held request has no reset, so that a ring reset cannot change it
-    // while the clk side may still be taking it over
-    always_ff @(posedge ring_clk) begin
-        if (core_req) begin
-            held_write <= core_write;
-            held_addr <= core_addr;
-            held_wdata <= core_wdata;
         end
     end
 
@@ -89,7 +76,7 @@ module ring_bridge (
     // read_data is a qualified crossing: it is loaded one clk cycle before ack rises
     // and holds until the next request, which the ring side issues only after ack has fallen
     assign core_pending = request | active_ring | ack_ring;
-    assign core_rsp_valid = request & ack_ring & ~held_write;
+    assign core_rsp_valid = request & ack_ring & ~core_write;
     assign core_rdata = read_data;
 
     // clk side
@@ -110,8 +97,8 @@ module ring_bridge (
         end
     end
 
-    // held_write, held_addr and held_wdata are a qualified crossing: they are
-    // stable from before request rises until ack has come back to the ring side
+    // core_write, core_addr and core_wdata are a qualified crossing: the ring
+    // node holds them from before request rises until ack has come back to it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
@@ -125,9 +112,9 @@ module ring_bridge (
             if (!active && request_core) begin
                 active <= 1'b1;
                 reg_valid <= 1'b1;
-                reg_write <= held_write;
-                reg_addr <= held_addr;
-                reg_wdata <= held_wdata;
+                reg_write <= core_write;
+                reg_addr <= core_addr;
+                reg_wdata <= core_wdata;
             end else if (active && !ack && reg_done) begin
                 ack <= 1'b1;
             end else if (ack && !request_core) begin

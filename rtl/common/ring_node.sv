@@ -139,6 +139,7 @@ module ring_node
     logic        decide;
     logic [3:0]  status;
     logic        hand_over;
+    logic        fetch_insert;
 
     logic        read_held;
     logic [31:0] read_buffer;
@@ -149,8 +150,6 @@ module ring_node
     logic        frame_node_register;
     logic        frame_hand_over;
     logic        frame_insert;
-    logic [15:0] frame_addr;
-    logic [31:0] frame_data;
 
     assign op = data_s3[7:6];
     assign broadcast = data_s3[5];
@@ -187,28 +186,17 @@ module ring_node
             frame_node_register <= 1'b0;
             frame_hand_over <= 1'b0;
             frame_insert <= 1'b0;
-            frame_addr <= 16'h0000;
         end else if (decide) begin
             frame_targeted <= targeted;
             frame_op <= op;
             frame_status <= status;
             frame_node_register <= node_register;
             frame_hand_over <= hand_over;
-            frame_insert <= targeted & (op == OP_FETCH) & read_held;
-            frame_addr <= decode_addr;
+            frame_insert <= fetch_insert;
         end
     end
 
-    // write data, or the read data that a fetch returns
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-        if (!ring_rst_n) begin
-            frame_data <= 32'h0000_0000;
-        end else if (decide) begin
-            frame_data <= read_buffer;
-        end else if (valid_s2 && pos_s2[3:2] == 2'b01 && !frame_insert) begin
-            frame_data <= {frame_data[23:0], data_s2};
-        end
-    end
+    assign fetch_insert = targeted & (op == OP_FETCH) & read_held;
 
     // output byte
     logic [7:0] out_next;
@@ -227,22 +215,22 @@ module ring_node
             end
             4'd4: begin
                 if (frame_insert) begin
-                    out_next = frame_data[31:24];
+                    out_next = read_buffer[31:24];
                 end
             end
             4'd5: begin
                 if (frame_insert) begin
-                    out_next = frame_data[23:16];
+                    out_next = read_buffer[23:16];
                 end
             end
             4'd6: begin
                 if (frame_insert) begin
-                    out_next = frame_data[15:8];
+                    out_next = read_buffer[15:8];
                 end
             end
             4'd7: begin
                 if (frame_insert) begin
-                    out_next = frame_data[7:0];
+                    out_next = read_buffer[7:0];
                 end
             end
             4'd8: begin
@@ -292,29 +280,48 @@ module ring_node
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             core_req <= 1'b0;
-            core_write <= 1'b0;
-            core_addr <= 16'h0000;
-            core_wdata <= 32'h0000_0000;
         end else begin
             core_req <= execute & frame_hand_over;
-            if (execute && frame_hand_over) begin
-                core_write <= frame_op == OP_WRITE;
-                core_addr <= frame_addr;
-                core_wdata <= frame_data;
-            end
         end
     end
+
+    // request fields, loaded only while no request is outstanding
+    // they have no reset, so that a ring reset cannot change them while the
+    // clk side may still be taking them over
+    always_ff @(posedge ring_clk) begin
+        if (decide && hand_over) begin
+            core_write <= op == OP_WRITE;
+            core_addr <= decode_addr;
+        end
+        if (frame_hand_over && valid_s2 && pos_s2[3:2] == 2'b01) begin
+            core_wdata <= {core_wdata[23:0], data_s2};
+        end
+    end
+
+    // read buffer
+    // a fetch sends its data bytes straight from the buffer, so a read that
+    // completes while they leave is loaded after the last one; the bridge keeps
+    // its read data until the next request, which cannot come before that
+    logic rsp_hold;
+    logic rsp_due;
+
+    assign rsp_hold = (decide & fetch_insert) | (frame_insert & valid_s3 & ~pos_s3[3]);
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             read_held <= 1'b0;
             read_buffer <= 32'h0000_0000;
+            rsp_due <= 1'b0;
         end else if (read_node) begin
             read_held <= 1'b1;
             read_buffer <= node_status;
-        end else if (core_rsp_valid) begin
+            rsp_due <= 1'b0;
+        end else if ((core_rsp_valid || rsp_due) && !rsp_hold) begin
             read_held <= 1'b1;
             read_buffer <= core_rdata;
+            rsp_due <= 1'b0;
+        end else if (core_rsp_valid) begin
+            rsp_due <= 1'b1;
         end else if (execute && frame_hand_over && frame_op == OP_READ) begin
             read_held <= 1'b0;
         end
