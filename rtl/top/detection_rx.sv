@@ -12,23 +12,19 @@ module detection_rx (
     output logic        empty
 );
 
-    logic        input_valid;
-    logic [19:0] input_data;
+    logic        arrived;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0]  filled;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // input registers at the partition edge
+    // records go straight into the fifo, and the one that arrived in the last
+    // cycle stays hidden, so the fifo entry serves as the input register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_valid <= 1'b0;
+            arrived <= 1'b0;
         end else begin
-            input_valid <= det_valid;
+            arrived <= det_valid;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        input_data <= det_data;
     end
 
     // four entries, one for each credit of the partition
@@ -39,22 +35,22 @@ module detection_rx (
         .clk       (clk),
         .rst_n     (rst_n),
         .clear     (1'b0),
-        .push      (input_valid),
-        .push_data (input_data),
+        .push      (det_valid),
+        .push_data (det_data),
         .pop       (record_take),
         .head      (record),
         .filled    (filled)
     );
 
-    assign record_valid = filled[0];
-    assign empty = !filled[0] && !input_valid;
+    assign record_valid = filled[0] && !(arrived && !filled[1]);
+    assign empty = !filled[0];
 
     // one credit for every record that leaves, written or dropped
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             det_credit <= 1'b0;
         end else begin
-            det_credit <= record_take && filled[0];
+            det_credit <= record_take && record_valid;
         end
     end
 
