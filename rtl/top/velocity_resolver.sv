@@ -25,7 +25,11 @@ module velocity_resolver (
     logic [9:0]  remaining;
     logic [15:0] step_size [4];
     logic [7:0]  filter_mask [4];
-    logic [15:0] product [4][4];
+    logic [15:0] product [4];
+    logic [15:0] next_product [4];
+    logic [2:0]  lane_high [4][3];
+    logic [2:0]  first_high [4][3];
+    logic [2:0]  next_high [4][3];
 
     logic [2:0]  predicted [4][4];
     logic [15:0] vote;
@@ -38,17 +42,34 @@ module velocity_resolver (
     logic [2:0]  lowest_filter [4];
     logic [11:0] found_filters;
     logic [11:0] lowest_filters;
+    logic        resolved;
+    logic [7:0]  velocity;
+    logic [3:0]  vote_mask;
+    logic [11:0] filters;
 
     for (genvar k = 0; k < 4; k++) begin : gen_step
         assign step_size[k] = velocity_step[k];
     end
 
     // four bins per cycle
-    // lane i holds (base + i) * S_k modulo 2^16, so no multiplier is needed
+    // product holds base * S_k modulo 2^16, so no multiplier is needed; of the other three
+    // lanes only the predicted filter is kept, computed a cycle ahead
     always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            next_product[k] = product[k] + {step_size[k][13:0], 2'b00};
+            for (int i = 1; i < 4; i++) begin
+                first_high[k][i - 1] = 3'((16'(i) * step_size[k]) >> 13);
+                next_high[k][i - 1] = 3'((product[k] + 16'(i + 4) * step_size[k]) >> 13);
+            end
+        end
+        for (int k = 0; k < 4; k++) begin
+            predicted[0][k] = product[k][15:13];
+            for (int i = 1; i < 4; i++) begin
+                predicted[i][k] = lane_high[k][i - 1];
+            end
+        end
         for (int i = 0; i < 4; i++) begin
             for (int k = 0; k < 4; k++) begin
-                predicted[i][k] = product[k][i][15:13];
                 vote[4 * i + k] = filter_mask[k][predicted[i][k]];
             end
             hit[i] = remaining > 10'(i)
@@ -114,17 +135,18 @@ module velocity_resolver (
             extent <= candidate[35:32];
             for (int k = 0; k < 4; k++) begin
                 filter_mask[k] <= candidate[8 * k +: 8];
-                product[k][0] <= '0;
-                product[k][1] <= step_size[k];
-                product[k][2] <= {step_size[k][14:0], 1'b0};
-                product[k][3] <= step_size[k] + {step_size[k][14:0], 1'b0};
+                product[k] <= '0;
+                for (int i = 0; i < 3; i++) begin
+                    lane_high[k][i] <= first_high[k][i];
+                end
             end
             base <= '0;
             remaining <= {1'b0, velocity_bins};
         end else if (searching && !found) begin
             for (int k = 0; k < 4; k++) begin
-                for (int i = 0; i < 4; i++) begin
-                    product[k][i] <= product[k][i] + {step_size[k][13:0], 2'b00};
+                product[k] <= next_product[k];
+                for (int i = 0; i < 3; i++) begin
+                    lane_high[k][i] <= next_high[k][i];
                 end
             end
             base <= base + 8'd4;
@@ -133,26 +155,22 @@ module velocity_resolver (
     end
 
     // plot report
+    // the candidate fields hold until the plot is taken, so only the search result is registered
     always_ff @(posedge clk) begin
         if (searching && (found || exhausted)) begin
-            plot[63] <= 1'b0;
-            plot[62:61] <= beam;
-            plot[60:45] <= dwell;
-            plot[44:33] <= range_cell;
-            plot[23:20] <= burst_mask;
-            plot[3:0] <= extent;
+            resolved <= found;
             if (found) begin
-                plot[32:25] <= base + 8'(found_lane);
-                plot[24] <= 1'b1;
-                plot[19:16] <= vote[4 * found_lane +: 4];
-                plot[15:4] <= found_filters;
+                velocity <= base + 8'(found_lane);
+                vote_mask <= vote[4 * found_lane +: 4];
+                filters <= found_filters;
             end else begin
-                plot[32:25] <= 8'd0;
-                plot[24] <= 1'b0;
-                plot[19:16] <= 4'd0;
-                plot[15:4] <= lowest_filters;
+                velocity <= 8'd0;
+                vote_mask <= 4'd0;
+                filters <= lowest_filters;
             end
         end
     end
+
+    assign plot = {1'b0, beam, dwell, range_cell, velocity, resolved, burst_mask, vote_mask, filters, extent};
 
 endmodule
