@@ -2,13 +2,13 @@ module coincidence_engine (
     input  logic             clk,
     input  logic             rst_n,
 
-    input  logic [3:0][9:0]  prf_cells,
+    input  logic [3:0][8:0]  prf_last,
     input  logic [12:0]      unfold_cells,
 
     input  logic [31:0]      written,
     input  logic             open_valid,
     input  logic             open_half,
-    input  logic [15:0]      open_dwell,
+    input  logic [15:0]      dwell_next,
     input  logic             last_burst_valid,
     input  logic             last_burst_half,
     input  logic             receivers_empty,
@@ -61,7 +61,6 @@ module coincidence_engine (
 
     logic        run_active;
     logic        run_half;
-    logic [15:0] run_dwell;
     logic [15:0] run_written;
     logic        run_early;
     logic [9:0]  run_plots;
@@ -71,7 +70,6 @@ module coincidence_engine (
     logic [11:0] run_last;
 
     logic [1:0]       pending;
-    logic [15:0]      pending_dwell [2];
     logic [1:0]       start_request;
     logic             timer_armed;
     logic             timer_half;
@@ -96,14 +94,11 @@ module coincidence_engine (
     logic [12:0]     issue_index;
     logic            accept_flush;
     logic [12:0]     accept_index;
-    logic [8:0]      prf_last [4];
     logic [8:0]      residue [4];
     logic [8:0]      accept_residue [4];
-    logic [3:0]      residue_lane;
 
     logic [2:0]      pipe_valid;
     logic [2:0]      pipe_zero;
-    logic [2:0][3:0] pipe_lane;
 
     logic [127:0] arriving;
     logic [127:0] history0;
@@ -164,6 +159,16 @@ module coincidence_engine (
 
     assign resolver_flush = stop && !complete;
 
+    // dwell number of each half
+    // a dwell always lives in the half of its number's parity, so the number follows from the
+    // writer's next dwell number; a dwell being opened counts from the cycle after open_valid
+    logic [15:0] newest;
+    logic [15:0] dwell_of [2];
+
+    assign newest = dwell_next - 16'd1 - 16'(open_valid);
+    assign dwell_of[0] = newest[0] ? newest - 16'd1 : newest;
+    assign dwell_of[1] = newest[0] ? newest : newest - 16'd1;
+
     // pending dwells and time-out
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -200,7 +205,6 @@ module coincidence_engine (
             end
             if (open_valid) begin
                 pending[open_half] <= 1'b1;
-                pending_dwell[open_half] <= open_dwell;
                 start_request[open_half] <= 1'b0;
                 if (timer_half == open_half) begin
                     timer_armed <= 1'b0;
@@ -214,7 +218,6 @@ module coincidence_engine (
         if (!rst_n) begin
             run_active <= 1'b0;
             run_half <= 1'b0;
-            run_dwell <= '0;
             run_written <= '0;
             run_early <= 1'b0;
             run_plots <= '0;
@@ -226,7 +229,6 @@ module coincidence_engine (
             if (start) begin
                 run_active <= 1'b1;
                 run_half <= start_half;
-                run_dwell <= pending_dwell[start_half];
                 run_written <= written[16 * start_half +: 16];
                 run_early <= !full_ready[start_half];
                 run_plots <= '0;
@@ -254,7 +256,7 @@ module coincidence_engine (
         end
     end
 
-    assign pass_dwell = run_dwell;
+    assign pass_dwell = dwell_of[run_half];
 
     // stepper
     // a refused cell and the reads behind it are dropped and issued again from the accepted cell, so no cell buffer is needed
@@ -330,17 +332,12 @@ module coincidence_engine (
             .residue    (accept_residue[k])
         );
 
-        always_ff @(posedge clk) begin
-            prf_last[k] <= 9'(prf_cells[k] - 10'd1);
-        end
-
         assign read_addr[k] = {run_half, residue[k][8:1]};
-        assign residue_lane[k] = residue[k][0];
 
         // byte select and written mask
         always_comb begin
             for (int b = 0; b < 4; b++) begin
-                if (pipe_lane[2][k]) begin
+                if (accept_residue[k][0]) begin
                     arriving[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
                 end else begin
                     arriving[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
@@ -365,9 +362,6 @@ module coincidence_engine (
 
     always_ff @(posedge clk) begin
         pipe_zero <= {pipe_zero[1:0], issue_flush};
-        pipe_lane[0] <= residue_lane;
-        pipe_lane[1] <= pipe_lane[0];
-        pipe_lane[2] <= pipe_lane[1];
     end
 
     // near, centre and passes
@@ -490,7 +484,7 @@ module coincidence_engine (
     always_comb begin
         close_push_first = 1'b0;
         close_push_second = 1'b0;
-        close_first = closing_word(run_dwell, run_plots, !complete, run_cap, bist_start && !complete, ~run_written,
+        close_first = closing_word(dwell_of[run_half], run_plots, !complete, run_cap, bist_start && !complete, ~run_written,
                                    run_last, saturate_add(run_dropped, complete ? 4'd0 : aborted_count), run_early);
         close_second = '0;
         if (stop) begin
@@ -499,7 +493,7 @@ module coincidence_engine (
         if (bist_start) begin
             for (int h = 0; h < 2; h++) begin
                 if (pending[h]) begin
-                    close_second = closing_word(pending_dwell[h], 10'd0, 1'b1, 1'b0, 1'b1, ~written[16 * h +: 16],
+                    close_second = closing_word(dwell_of[h], 10'd0, 1'b1, 1'b0, 1'b1, ~written[16 * h +: 16],
                                                 12'd0, 5'd0, 1'b0);
                 end
             end

@@ -22,7 +22,6 @@ module hit_bank_writer (
     output logic [15:0]      dwell_next,
     output logic             open_valid,
     output logic             open_half,
-    output logic [15:0]      open_dwell,
     output logic             last_burst_valid,
     output logic             last_burst_half,
 
@@ -199,7 +198,6 @@ module hit_bank_writer (
         if (!rst_n) begin
             open_valid <= 1'b0;
             open_half <= 1'b0;
-            open_dwell <= '0;
             last_burst_valid <= 1'b0;
             last_burst_half <= 1'b0;
             link_error <= 1'b0;
@@ -207,7 +205,6 @@ module hit_bank_writer (
         end else begin
             open_valid <= opening;
             open_half <= dwell_next[0];
-            open_dwell <= dwell_next;
             last_burst_valid <= 1'b0;
             for (int b = 0; b < 4; b++) begin
                 if (bank_grant[12 + b] && record_take[b] && range_cell[b] == 9'd511) begin

@@ -13,7 +13,7 @@ module top_registers (
     output logic             decode_mapped,
     output logic             decode_memory,
 
-    output logic [3:0][9:0]  prf_cells,
+    output logic [3:0][8:0]  prf_last,
     output logic [12:0]      unfold_cells,
     output logic [8:0]       velocity_bins,
     output logic [3:0][15:0] velocity_step,
@@ -53,6 +53,17 @@ module top_registers (
         end
     endfunction
 
+    // N_k clamped to 64 to 512, less one, with the decrement beside the compares
+    function automatic logic [8:0] last_residue(input logic [31:0] value);
+        if (value < 32'd64) begin
+            last_residue = 9'd63;
+        end else if (value > 32'd512) begin
+            last_residue = 9'd511;
+        end else begin
+            last_residue = 9'(value[9:0] - 10'd1);
+        end
+    endfunction
+
     function automatic logic [15:0] saturate_add(input logic [15:0] value, input logic [3:0] increment);
         logic [16:0] sum;
         sum = {1'b0, value} + 17'(increment);
@@ -88,10 +99,11 @@ module top_registers (
     assign write = reg_valid && reg_write;
 
     // configuration
+    // N_k is kept as N_k - 1, the last residue, which is what the engine compares against
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < 4; k++) begin
-                prf_cells[k] <= 10'd512;
+                prf_last[k] <= 9'd511;
                 velocity_step[k] <= 16'd0;
             end
             unfold_cells <= 13'd4096;
@@ -99,7 +111,7 @@ module top_registers (
         end else if (write) begin
             for (int k = 0; k < 4; k++) begin
                 if (reg_addr == 16'h0020 + 16'(k)) begin
-                    prf_cells[k] <= 10'(clamp(reg_wdata, 32'd64, 32'd512));
+                    prf_last[k] <= last_residue(reg_wdata);
                 end
                 if (reg_addr == 16'h0028 + 16'(k)) begin
                     velocity_step[k] <= reg_wdata[15:0];
@@ -182,7 +194,7 @@ module top_registers (
                 VELOCITY: reg_rdata <= {23'd0, velocity_bins};
                 default: begin
                     if (reg_addr[15:2] == 14'h0008) begin
-                        reg_rdata <= {22'd0, prf_cells[reg_addr[1:0]]};
+                        reg_rdata <= {22'd0, 10'(prf_last[reg_addr[1:0]]) + 10'd1};
                     end else if (reg_addr[15:2] == 14'h000a) begin
                         reg_rdata <= {16'd0, velocity_step[reg_addr[1:0]]};
                     end else if (reg_addr[15:5] == 11'd2 && reg_addr[2:0] <= 3'd4) begin

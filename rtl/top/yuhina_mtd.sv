@@ -93,13 +93,12 @@ module yuhina_mtd (
     logic [15:0]      dwell_next;
     logic             open_valid;
     logic             open_half;
-    logic [15:0]      open_dwell;
     logic             last_burst_valid;
     logic             last_burst_half;
     logic             link_error;
     logic [2:0]       dropped_records;
 
-    logic [3:0][9:0]  prf_cells;
+    logic [3:0][8:0]  prf_last;
     logic [12:0]      unfold_cells;
     logic [8:0]       velocity_bins;
     logic [3:0][15:0] velocity_step;
@@ -358,7 +357,6 @@ module yuhina_mtd (
         .dwell_next       (dwell_next),
         .open_valid       (open_valid),
         .open_half        (open_half),
-        .open_dwell       (open_dwell),
         .last_burst_valid (last_burst_valid),
         .last_burst_half  (last_burst_half),
         .link_error       (link_error),
@@ -445,12 +443,12 @@ module yuhina_mtd (
     coincidence_engine u_engine (
         .clk                (clk),
         .rst_n              (top_rst_n),
-        .prf_cells          (prf_cells),
+        .prf_last           (prf_last),
         .unfold_cells       (unfold_cells),
         .written            (written),
         .open_valid         (open_valid),
         .open_half          (open_half),
-        .open_dwell         (open_dwell),
+        .dwell_next         (dwell_next),
         .last_burst_valid   (last_burst_valid),
         .last_burst_half    (last_burst_half),
         .receivers_empty    (&receiver_empty),
@@ -611,7 +609,7 @@ module yuhina_mtd (
         .decode_addr        (decode_addr),
         .decode_mapped      (decode_mapped),
         .decode_memory      (decode_memory),
-        .prf_cells          (prf_cells),
+        .prf_last           (prf_last),
         .unfold_cells       (unfold_cells),
         .velocity_bins      (velocity_bins),
         .velocity_step      (velocity_step),
