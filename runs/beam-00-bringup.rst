@@ -53,3 +53,17 @@ loads, 86.75 ns of slew at the slow corner. With ``set_case_analysis 0`` on ``sc
 treats the net as a constant and leaves it alone, and the shift paths get no hold repair. The flow
 now reads its own constraints, which source the functional mode and then release ``scan_en`` as an
 idle scan input. Sign-off still reads the committed mode files, where the case analysis stays.
+
+Chains joined to the declared ports
+-----------------------------------
+
+The stitch hook first moved every pin of the stitcher's scratch nets onto the declared ports' nets.
+At the chain's end the scratch port sits on the last flop's functional output net, so its loads
+were moved too and the net was destroyed. The database then could not be written as DEF, which the
+early sign-off run needs::
+
+   Error: basic_string: construction from null is not valid
+
+The hook now removes only the scratch ports and joins each chain to its declared ports through a
+buffer of its own placed at the pin, which also gives every scan port the buffer that sign-off asks
+for. The partition then wrote its DEF, and the four chains traced from ``scan_in`` to ``scan_out``.

@@ -75,14 +75,18 @@ def read(odb, path):
 
 
 def utilization(block):
+    """Cells, taps and macros over the core; at the top, over the core outside the partitions."""
     core = block.getCoreArea()
+    free = core.dx() * core.dy()
     used = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            continue
-        used += master.getWidth() * master.getHeight()
-    return 100.0 * used / (core.dx() * core.dy())
+        area = master.getWidth() * master.getHeight()
+        if master.getName() in LEVELS:
+            free -= area
+        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
+            used += area
+    return 100.0 * used / free
 
 
 def pin_edge(inst):

@@ -33,3 +33,67 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the outputs low"
+
+# Partition port budgets, derived from the top's: samples come straight from the top's west pins,
+# the other ports are registered at both ends with each period split between the partition, the
+# top's wiring and the register at the other end.
+[[timing.port]]
+name = ["smp_tag", "smp_data"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["det_credit", "bist_start"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["det_valid", "det_data", "bist_done", "bist_fail"]
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = ["ring_out_valid", "ring_out_data"]
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 12.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "bist"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

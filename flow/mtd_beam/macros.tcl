@@ -21,7 +21,7 @@ set order [concat \
     [macros_of $block *_256x32_*] \
     [macros_of $block *_64x64_*]]
 if {[llength $order] != 4} {
-    utl::error FLW 1 "expected store A, store B, weights and CFAR window, found: $order"
+    utl::error FLW 101 "expected store A, store B, weights and CFAR window, found: $order"
 }
 
 # one row along the north edge, pins facing south

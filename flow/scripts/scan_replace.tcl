@@ -42,7 +42,7 @@ dict for {name reason} $keep {
     dict incr counts $reason
     set_dont_touch [get_cells $name]
 }
-utl::info FLW 10 "kept off the scan chains: [dict get $counts capture] capture and [dict get $counts crossing] crossing registers"
+utl::info FLW 110 "kept off the scan chains: [dict get $counts capture] capture and [dict get $counts crossing] crossing registers"
 
 scan_replace
 

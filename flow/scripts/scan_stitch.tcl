@@ -11,7 +11,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_out\[[expr {$first + $chain}]\]"] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            utl::info FLW 11 "scan_out\[[expr {$first + $chain}]\]: removing [[$iterm getInst] getName]"
+            utl::info FLW 111 "scan_out\[[expr {$first + $chain}]\]: removing [[$iterm getInst] getName]"
             odb::dbInst_destroy [$iterm getInst]
         }
     }
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set length [expr {($flops + $::env(SCAN_CHAINS) - 1) / $::env(SCAN_CHAINS)}]
 if {$length > $::env(SCAN_MAX_LENGTH)} {
-    utl::warn FLW 13 "$flops scan flops make chains of $length, over the limit of $::env(SCAN_MAX_LENGTH)"
+    utl::warn FLW 113 "$flops scan flops make chains of $length, over the limit of $::env(SCAN_MAX_LENGTH)"
 }
 
 set_dft_config -max_length $length -max_chains $::env(SCAN_CHAINS) \
@@ -59,7 +59,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set scratch_in [$block findBTerm "dft_scan_in_$chain"]
     set scratch_out [$block findBTerm "dft_scan_out_$chain"]
     if {$scratch_in eq "NULL" || $scratch_out eq "NULL"} {
-        utl::error FLW 12 "the stitcher made no chain $chain"
+        utl::error FLW 112 "the stitcher made no chain $chain"
+    }
+
+    # the database's record of the chain names its ends, which the DEF writer follows
+    foreach record [[$block getDft] getScanChains] {
+        if {[$record getName] eq "chain_$chain"} {
+            $record setScanIn $port_in
+            $record setScanOut $port_out
+        }
     }
 
     set head [$scratch_in getNet]

@@ -58,6 +58,11 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # input port buffer), so the top is placed for wire length and repaired afterwards.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
+
+# The detailed placement optimizer stops on the top ("bad optional access" in its vertical swaps)
+# after a legal placement, so the top keeps the legalized placement without it.
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/post_place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 16

@@ -5,7 +5,7 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 proc place_fixed {block name x y orientation} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        utl::error FLW 5 "no instance $name"
+        utl::error FLW 105 "no instance $name"
     }
     set site_x [expr {round($x / 0.48) * 0.48}]
     set site_y [expr {round($y / 0.42) * 0.42}]
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -dictionary $banks]
 if {[llength $banks] != 4} {
-    utl::error FLW 2 "expected four hit banks, found: $banks"
+    utl::error FLW 102 "expected four hit banks, found: $banks"
 }
 set slots [list \
     [list $west_x $north_y R90] \

@@ -25,7 +25,7 @@ dict for {stage box} $boxes {
         }
     }
     if {$count == 0} {
-        utl::error FLW 3 "no cells found for $stage"
+        utl::error FLW 103 "no cells found for $stage"
     }
-    utl::info FLW 4 "$stage: $count cells in [join $box { }]"
+    utl::info FLW 104 "$stage: $count cells in [join $box { }]"
 }
