@@ -8,8 +8,10 @@ module complex_multiplier (
     input  logic        [7:0]  weight_q_two,
     input  logic        [7:0]  weight_q_negate,
     input  logic signed [16:0] weight_sum,
-    output logic signed [32:0] product_i,
-    output logic signed [32:0] product_q
+    output logic signed [25:0] product_i_low,
+    output logic signed [25:0] product_i_high,
+    output logic signed [25:0] product_q_low,
+    output logic signed [25:0] product_q_high
 );
 
     // three products instead of four:
@@ -77,10 +79,12 @@ module complex_multiplier (
         .high_part    (imaginary_high)
     );
 
-    // final sums
+    // the products stay in two parts, low + (high << 8), for the accumulators
     always_ff @(posedge clk) begin
-        product_i <= 33'(common_low) + (33'(common_high) <<< 8) - 33'(real_low) - (33'(real_high) <<< 8);
-        product_q <= 33'(common_low) + (33'(common_high) <<< 8) + 33'(imaginary_low) + (33'(imaginary_high) <<< 8);
+        product_i_low <= 26'(common_low) - 26'(real_low);
+        product_i_high <= 26'(common_high) - 26'(real_high);
+        product_q_low <= 26'(common_low) + 26'(imaginary_low);
+        product_q_high <= 26'(common_high) + 26'(imaginary_high);
     end
 
 endmodule

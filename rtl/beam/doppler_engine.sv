@@ -327,8 +327,10 @@ module doppler_engine #(
     endgenerate
 
     // complex products, three stages
-    logic signed [32:0] product_i [DOPPLER_TAPS];
-    logic signed [32:0] product_q [DOPPLER_TAPS];
+    logic signed [25:0] product_i_low [DOPPLER_TAPS];
+    logic signed [25:0] product_i_high [DOPPLER_TAPS];
+    logic signed [25:0] product_q_low [DOPPLER_TAPS];
+    logic signed [25:0] product_q_high [DOPPLER_TAPS];
 
     for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_lane
         complex_multiplier u_multiplier (
@@ -341,8 +343,10 @@ module doppler_engine #(
             .weight_q_two    (weight_q_two),
             .weight_q_negate (weight_q_negate),
             .weight_sum      (weight_sum),
-            .product_i       (product_i[lane]),
-            .product_q       (product_q[lane])
+            .product_i_low   (product_i_low[lane]),
+            .product_i_high  (product_i_high[lane]),
+            .product_q_low   (product_q_low[lane]),
+            .product_q_high  (product_q_high[lane])
         );
     end
 
@@ -385,7 +389,8 @@ module doppler_engine #(
             .enable        (token_product.valid),
             .first         (token_product.pulse == 3'd0),
             .select        (product_cell),
-            .addend        (product_i[lane]),
+            .addend_low    (product_i_low[lane]),
+            .addend_high   (product_i_high[lane]),
             .output_select (sum_cell),
             .scaled        (scaled_i[lane])
         );
@@ -397,7 +402,8 @@ module doppler_engine #(
             .enable        (token_product.valid),
             .first         (token_product.pulse == 3'd0),
             .select        (product_cell),
-            .addend        (product_q[lane]),
+            .addend_low    (product_q_low[lane]),
+            .addend_high   (product_q_high[lane]),
             .output_select (sum_cell),
             .scaled        (scaled_q[lane])
         );
