@@ -224,7 +224,7 @@ A beam delivers at most one sample per ``clk`` cycle. The tag gives the meaning 
 
 Inside a dwell the samples are numbered ``s = 0`` to ``16383``: burst ``k = s / 4096``, pulse ``p = (s / 512) mod 8`` and range cell ``r = s mod 512``. Sample 0 carries tag 3, samples 4096, 8192 and 12288 carry tag 2, and every other sample tag 1. A pulse is always 512 samples. When the PRF interval ``N_k`` is shorter than 512 cells, the receiver pads each pulse of that burst to 512 samples, and the partition forces the hits of cells ``N_k`` to 511 to zero.
 
-A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. Samples that arrive before the first tag 3 after a reset, after BIST or after a tag error, or while the run bit is clear, are dropped and counted as dropped samples. Bursts that were completely received before a tag error are processed and sent normally.
+A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples unless they carry tag 3. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When the tag error falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored carry no hits.
 
 The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps.
 
@@ -309,7 +309,7 @@ Hit banks
 
 Hit bank ``k`` (one 512x64 memory) holds burst ``k`` of two dwells, one in each *half*. The record of beam ``b``, burst ``k``, range ``r`` is written into bank ``k`` at address ``{half, r[8:1]}``, into the byte at bit ``32 * r[0] + 8 * b``, using the bit mask of that byte.
 
-The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet. If it has, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of the beam goes to the half of the dwell that the beam joined, and must carry the same dwell bit as the beam's burst 0, range 0 record; a record that does not, or that arrives from a beam that has joined no dwell, is dropped and counted as a link error.
+The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet and no record of burst 1, 2 or 3 has been written into that dwell. Otherwise, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. A beam that missed a whole dwell therefore joins the next one and is never left a dwell behind. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of the beam goes to the half of the dwell that the beam joined, and must carry the same dwell bit as the beam's burst 0, range 0 record; a record that does not, or that arrives from a beam that has joined no dwell, is dropped and counted as a link error.
 
 When a dwell is opened in a half:
 
@@ -339,7 +339,7 @@ The engine steps the unfolded range ``u`` from 0 to ``UNFOLD_CELLS - 1``, one ce
    centre_b(u)  = some burst k has B_kb(q_k(u)) != 0
    passes_b(u)  = within_b(u) >= 3 and centre_b(u)
 
-Consecutive passing cells of one beam form one *candidate*, which ends at the first cell that does not pass or at the end of the range. The candidate carries, for each burst, the filter mask ``M_k`` = OR of ``near_kb(u)`` over its cells, its first and last cell ``u_first`` and ``u_last``, its range ``(u_first + u_last) / 2`` rounded down, and its extent ``min(u_last - u_first, 15)``. Candidates that end at the same cell enter the candidate FIFO in beam order. A pass takes at most 512 candidates; the ones after that are counted as dropped, and the closing report carries the candidate cap flag. The stepper stalls while the candidate FIFO is full.
+Consecutive passing cells of one beam form one *candidate*, which ends at the first cell that does not pass or at the end of the range. The candidate carries, for each burst, the filter mask ``M_k`` = OR of ``near_kb(u)`` over its cells, its first and last cell ``u_first`` and ``u_last``, its range ``(u_first + u_last) / 2`` rounded down, and its extent ``min(u_last - u_first, 15)``. Candidates that end at the same cell enter the candidate FIFO in beam order. A pass takes at most 512 candidates; the ones after that are counted as dropped, and the closing report carries the candidate cap flag when at least one candidate was dropped for the cap. The stepper stalls while the candidate FIFO is full.
 
 Velocity
 --------
@@ -437,7 +437,7 @@ A frame is nine bytes in consecutive cycles:
    * - 8
      - CRC-8 over bytes 0 to 7: polynomial 0x07, initial value 0, most significant bit first, no final inversion
 
-Every node decrements the hop count by one (modulo 8) in the frame that it passes on. A node executes a frame whose received hop count is zero, so hop count 0 addresses the top node and 1 to 4 address ``u_beam0`` to ``u_beam3``. A write with the broadcast bit set is executed by every node whatever its hop count; the broadcast bit is ignored for reads and fetches. Each executing node ORs its status into bits 3:0 and recomputes the CRC of the frame that it passes on.
+Every node decrements the hop count by one (modulo 8) in the frame that it passes on. A node executes a frame whose received hop count is zero, so hop count 0 addresses the top node and 1 to 4 address ``u_beam0`` to ``u_beam3``. A write with the broadcast bit set is executed by every partition node whatever its hop count, and passed on unexecuted by the top node, whose registers share addresses with the partitions'. The broadcast bit is ignored for reads and fetches. Each executing node ORs its status into bits 3:0 and recomputes the CRC of the frame that it passes on.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +598,7 @@ Partition registers (hop count 1 to 4):
      - undefined
      - 31:0 word ``a`` of the weight memory, ``a = {k, f, p}``
 
-A write outside a register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256) is clamped to the nearest end of the range. Unused bits read 0.
+A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256) is clamped to the nearest end of the range. Unused bits read 0. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
 
 Fail map
 --------
