@@ -11,8 +11,8 @@ module accumulator #(
     output logic signed [20:0] scaled
 );
 
-    // the addend is low + (high << 8); the carry out of the low half reaches
-    // the high half one step later, so that neither adder is longer than 20 bits
+    // the addend is low + (high << 8), and the carry out of the low half reaches
+    // the high half one step later, so that no adder is longer than 20 bits
     logic [17:0] low [CELLS];
     logic [17:0] high [CELLS];
     logic [1:0]  carry [CELLS];

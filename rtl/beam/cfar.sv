@@ -54,7 +54,7 @@ module cfar (
     assign filter_evaluate = step_busy && step_cycle >= 5'd9 && step_cycle <= 5'd16;
     assign pair_ready = !buffer_full;
 
-    // input pair buffer; the word of the arriving cell is shifted out a filter at a time
+    // input pair buffer, the arriving cell shifted out a filter at a time
     always_ff @(posedge clk) begin
         if (pair_valid && pair_ready) begin
             buffer_level[0] <= pair_levels[63:0];
@@ -258,7 +258,7 @@ module cfar (
         end
     end
 
-    // detection of one filter per cycle; the side flags are taken in cycle 0,
+    // detection of one filter per cycle, with side flags taken in cycle 0
     // after a void pair has lowered the limit
     logic        evaluate;
     logic        in_range;

@@ -233,7 +233,7 @@ module doppler_engine #(
 
     assign store_word = token_data.pulse[2] ? store_b_data : store_a_data;
 
-    // operand stage: samples go to the lanes, weights are pre-added once
+    // operand stage, weights pre-added and encoded once for both lanes
     logic [31:0]        lane_sample [DOPPLER_TAPS];
     logic [7:0]         weight_i_one;
     logic [7:0]         weight_i_two;

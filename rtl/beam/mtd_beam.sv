@@ -31,7 +31,7 @@ module mtd_beam #(
     // scan chains are stitched by the flow
     assign scan_out = 4'd0;
 
-    // bist start at the edge; it also clears the run bit and flushes the datapath
+    // bist start at the edge, which also clears the run bit and flushes the datapath
     logic bist_start_q;
     logic abort;
 

@@ -27,7 +27,7 @@ module pulse_store (
     output logic [63:0] store_mask
 );
 
-    // writes win the port; the engine only reads a store that is not being written
+    // writes win the port, and the engine only reads a store that is not being written
     logic write_a;
     logic write_b;
 
