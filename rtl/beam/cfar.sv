@@ -189,33 +189,22 @@ module cfar (
 
     assign window_data = buffer_level[half];
 
-    // read words, held and shifted out a filter at a time
+    // read words, rotated by a byte every cycle; each is loaded turned back by
+    // the cycles left until cycle 8, so that filter 0 is at the bottom then
     logic [63:0] entering_lag;
     logic [63:0] leaving_lag;
     logic [63:0] leaving_lead;
     logic [63:0] tested_level;
 
     always_ff @(posedge clk) begin
-        if (step_cycle == 5'd4) begin
-            entering_lag <= window_rd_data;
-        end else if (filter_update) begin
-            entering_lag <= entering_lag >> 8;
-        end
-        if (step_cycle == 5'd5) begin
-            leaving_lag <= window_rd_data;
-        end else if (filter_update) begin
-            leaving_lag <= leaving_lag >> 8;
-        end
-        if (step_cycle == 5'd6) begin
-            leaving_lead <= window_rd_data;
-        end else if (filter_update) begin
-            leaving_lead <= leaving_lead >> 8;
-        end
-        if (step_cycle == 5'd7) begin
-            tested_level <= window_rd_data;
-        end else if (filter_update) begin
-            tested_level <= tested_level >> 8;
-        end
+        entering_lag <= (step_cycle == 5'd4) ? {window_rd_data[39:0], window_rd_data[63:40]}
+                                             : {entering_lag[7:0], entering_lag[63:8]};
+        leaving_lag <= (step_cycle == 5'd5) ? {window_rd_data[47:0], window_rd_data[63:48]}
+                                            : {leaving_lag[7:0], leaving_lag[63:8]};
+        leaving_lead <= (step_cycle == 5'd6) ? {window_rd_data[55:0], window_rd_data[63:56]}
+                                             : {leaving_lead[7:0], leaving_lead[63:8]};
+        tested_level <= (step_cycle == 5'd7) ? window_rd_data
+                                             : {tested_level[7:0], tested_level[63:8]};
     end
 
     // running sums, eight entries each, rotated by one filter per update cycle
