@@ -54,9 +54,11 @@ floorplan-top: $(VIEWS)/mtd_beam.lef synth-top
 place-top: floorplan-top
 	$(ORFS_TOP) place
 
+# The first global route proves pin access at the turned banks, so it runs without the flow's
+# repair after routing.
 groute-top: place-top
 	$(ORFS_TOP) cts
-	$(ORFS_TOP) grt
+	$(ORFS_TOP) grt SKIP_INCREMENTAL_REPAIR=1
 
 timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \

@@ -42,3 +42,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the top's own outputs low"
+
+# The chains idle outside shift, but their ends still toggle with the functional flops, so they
+# keep half a core period on each side.
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "bist"]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,7 @@
+run,level,rtl,stage reached,setup wns ns,setup tns ns,hold wns ns,overflow,drc,cell area um2,utilization pct,record
+beam-00,mtd_beam,throwaway netlist,global placement (stopped),,,,,not run,,,beam-00-bringup.rst
+beam-01,mtd_beam,07f33c3,detailed placement,0.873,0.000,-0.671,not run,not run,456699,53.1,beam-01.rst
+beam-02,mtd_beam,f894007,detailed placement,0.552,0.000,-0.675,not run,not run,470947,53.8,beam-02.rst
+beam-03,mtd_beam,0c8e95e,detailed placement,0.485,0.000,-0.673,not run,not run,471082,53.8,beam-03.rst
+top-00,yuhina_mtd,256877d,global placement (stopped),,,,,not run,,,top-00-bringup.rst
+top-01,yuhina_mtd,0c8e95e,detailed placement with setup repair,-0.921,-15.395,-0.242,,not run,401030,25.2,top-01.rst
