@@ -1,6 +1,8 @@
 module ring_node
     import ring_pkg::*;
-(
+#(
+    parameter bit EXECUTE_BROADCAST = 1'b1
+) (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
 
@@ -136,6 +138,7 @@ module ring_node
     logic        broadcast;
     logic        targeted;
     logic        node_register;
+    logic        broadcast_write;
     logic        decide;
     logic [3:0]  status;
     logic        hand_over;
@@ -153,7 +156,15 @@ module ring_node
 
     assign op = data_s3[7:6];
     assign broadcast = data_s3[5];
-    assign targeted = (data_s2[2:0] == 3'd0) | (op == OP_WRITE & broadcast);
+    assign broadcast_write = (op == OP_WRITE) & broadcast;
+
+    // the top's registers share addresses with the partitions', so the top
+    // passes a broadcast write on without executing it, whatever its hop count
+    if (EXECUTE_BROADCAST) begin : gen_broadcast
+        assign targeted = (data_s2[2:0] == 3'd0) | broadcast_write;
+    end else begin : gen_no_broadcast
+        assign targeted = (data_s2[2:0] == 3'd0) & ~broadcast_write;
+    end
     assign decode_addr = {data_s1, in_data};
     assign node_register = decode_addr == 16'h0000;
     assign decide = valid_s3 & (pos_s3 == 4'd0);

@@ -31,6 +31,7 @@ module hit_bank_writer (
 
     logic        newest_valid;
     logic        newest_half;
+    logic        newest_later;
     logic [3:0]  joined;
     logic [3:0]  joined_newest;
     logic [3:0]  beam_half;
@@ -51,6 +52,7 @@ module hit_bank_writer (
     logic [3:0]  granted;
     logic        opening;
     logic [3:0]  opener;
+    logic        later_write;
     logic [31:0] written_bits;
 
     // record decode per beam
@@ -64,7 +66,7 @@ module hit_bank_writer (
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             first_cell[b] = burst[b] == 2'd0 && range_cell[b] == 9'd0;
-            joins[b] = first_cell[b] && newest_valid && !joined_newest[b];
+            joins[b] = first_cell[b] && newest_valid && !joined_newest[b] && !newest_later;
             opens[b] = first_cell[b] && !joins[b];
             same_dwell[b] = joined[b] && record_dwell[b] == beam_dwell[b];
             want[b] = record_valid[b] && !bist_busy && (first_cell[b] || same_dwell[b]);
@@ -128,26 +130,44 @@ module hit_bank_writer (
         end
     end
 
+    // a beam joins the newest dwell only until a burst 1 to 3 record is written into it
+    always_comb begin
+        later_write = 1'b0;
+        for (int k = 1; k < 4; k++) begin
+            for (int b = 0; b < 4; b++) begin
+                if (bank_grant[4 * k + b] && record_take[b] && beam_half[b] == newest_half) begin
+                    later_write = 1'b1;
+                end
+            end
+        end
+    end
+
     // dwell sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dwell_next <= '0;
             newest_valid <= 1'b0;
             newest_half <= 1'b0;
+            newest_later <= 1'b0;
             joined <= '0;
             joined_newest <= '0;
             beam_half <= '0;
             beam_dwell <= '0;
         end else if (bist_start) begin
             newest_valid <= 1'b0;
+            newest_later <= 1'b0;
             joined <= '0;
             joined_newest <= '0;
         end else begin
+            if (later_write) begin
+                newest_later <= 1'b1;
+            end
             for (int b = 0; b < 4; b++) begin
                 if (opener[b]) begin
                     dwell_next <= dwell_next + 16'd1;
                     newest_valid <= 1'b1;
                     newest_half <= dwell_next[0];
+                    newest_later <= 1'b0;
                     joined_newest <= 4'b0001 << b;
                     for (int j = 0; j < 4; j++) begin
                         if (beam_half[j] == dwell_next[0]) begin

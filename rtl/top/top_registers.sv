@@ -5,7 +5,9 @@ module top_registers (
     input  logic             reg_valid,
     input  logic             reg_write,
     input  logic [15:0]      reg_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]      reg_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic             reg_done,
     output logic [31:0]      reg_rdata,
 
@@ -43,7 +45,7 @@ module top_registers (
     localparam logic [15:0] UNFOLD = 16'h0024;
     localparam logic [15:0] VELOCITY = 16'h0025;
 
-    function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] low, input logic [31:0] high);
+    function automatic logic [12:0] clamp(input logic [12:0] value, input logic [12:0] low, input logic [12:0] high);
         if (value < low) begin
             clamp = low;
         end else if (value > high) begin
@@ -54,13 +56,13 @@ module top_registers (
     endfunction
 
     // N_k clamped to 64 to 512, less one, with the decrement beside the compares
-    function automatic logic [8:0] last_residue(input logic [31:0] value);
-        if (value < 32'd64) begin
+    function automatic logic [8:0] last_residue(input logic [9:0] value);
+        if (value < 10'd64) begin
             last_residue = 9'd63;
-        end else if (value > 32'd512) begin
+        end else if (value > 10'd512) begin
             last_residue = 9'd511;
         end else begin
-            last_residue = 9'(value[9:0] - 10'd1);
+            last_residue = 9'(value - 10'd1);
         end
     endfunction
 
@@ -111,17 +113,17 @@ module top_registers (
         end else if (write) begin
             for (int k = 0; k < 4; k++) begin
                 if (reg_addr == 16'h0020 + 16'(k)) begin
-                    prf_last[k] <= last_residue(reg_wdata);
+                    prf_last[k] <= last_residue(reg_wdata[9:0]);
                 end
                 if (reg_addr == 16'h0028 + 16'(k)) begin
                     velocity_step[k] <= reg_wdata[15:0];
                 end
             end
             if (reg_addr == UNFOLD) begin
-                unfold_cells <= 13'(clamp(reg_wdata, 32'd1, 32'd4096));
+                unfold_cells <= clamp(reg_wdata[12:0], 13'd1, 13'd4096);
             end
             if (reg_addr == VELOCITY) begin
-                velocity_bins <= 9'(clamp(reg_wdata, 32'd1, 32'd256));
+                velocity_bins <= 9'(clamp(13'(reg_wdata[8:0]), 13'd1, 13'd256));
             end
         end
     end

@@ -553,7 +553,9 @@ module yuhina_mtd (
     end
 
     // register ring node, bridge and registers of the top
-    ring_node u_node (
+    ring_node #(
+        .EXECUTE_BROADCAST (1'b0)
+    ) u_node (
         .ring_clk       (ring_clk),
         .ring_rst_n     (top_ring_rst_n),
         .in_valid       (ring_in_valid),
