@@ -43,7 +43,7 @@ def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256):
     for address, word in enumerate(window_weights()):
         writes.append((model.BROADCAST, 0x0100 + address, word))
 
-    # partition intervals per node, because a broadcast would also reach the top's unfold and velocity registers
+    # partition intervals, then the top's configuration
     for node in range(1, model.BEAMS + 1):
         for k in range(model.BURSTS):
             writes.append((node, 0x0024 + k, prf_cells[k]))
@@ -55,7 +55,7 @@ def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256):
     for k, step in enumerate(velocity_steps(prf_cells)):
         writes.append((0, 0x0028 + k, step))
 
-    # run bits per node, because address 0x0010 of the top starts BIST
+    # run bits
     for node in range(1, model.BEAMS + 1):
         writes.append((node, 0x0010, 1))
     return writes
@@ -207,7 +207,29 @@ def no_burst3():
     )
 
 
-CASES = [workload, candidates, residue511, beam_faults, no_burst3]
+def rejoin():
+    # beam 0 sends nothing in dwell 0 and comes back as the lowest beam at dwell 1,
+    # whose first records reach the top in the same cycles as the other beams'
+    reflectors = [(321, 70.7), (2500, 190.3), (1400, 25.9), (3800, 120.1)]
+    targets = []
+    for dwell in range(2):
+        for beam, (unfolded, velocity) in enumerate(reflectors):
+            targets += echoes(beam, dwell, unfolded + 4 * dwell, velocity, 2000, WORKLOAD_CELLS)
+    silence = model.DWELL_SAMPLES // model.CELLS
+    controls = [control_word(0, model.ACTION_SILENT, silence), 0, 0, 0]
+    return model.Case(
+        name="rejoin",
+        dwells=2,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0x4E101, 0x4E102, 0x4E103, 0x4E104],
+        controls=controls,
+        ring_writes=ring_writes(WORKLOAD_CELLS, THRESHOLDS),
+        targets=targets,
+    )
+
+
+CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin]
 
 
 # files

@@ -135,7 +135,7 @@ def apply_ring_writes(writes):
     nodes = [top] + beams
     for node, address, data in writes:
         if node == BROADCAST:
-            for target in nodes:
+            for target in beams:
                 target.write(address, data)
         else:
             nodes[node].write(address, data)
@@ -230,7 +230,11 @@ def log_magnitude(mag):
 # cfar
 
 def cfar_hits(levels, prf_cells, threshold):
-    """Levels are [filter][cell]; returns the hit byte of every cell."""
+    """Levels are [filter][cell]; returns the hit byte of every cell.
+
+    Cells from prf_cells on are outside the range. A burst cut short in pulse 7 passes the
+    stored cells as prf_cells, which can leave a cell without a complete side; it never hits.
+    """
     levels = np.asarray(levels, dtype=np.int64)
     running = np.zeros((FILTERS, CELLS + 1), dtype=np.int64)
     running[:, 1:] = np.cumsum(levels, axis=1)
@@ -252,18 +256,19 @@ def cfar_hits(levels, prf_cells, threshold):
         elif lead_complete:
             detect = 16 * level > sum_lead + 16 * threshold
         else:
-            raise ValueError("cell without a complete side")
+            continue
 
         hits[r] = sum(1 << f for f in range(FILTERS) if detect[f])
     return hits
 
 
-def detect_burst(samples_i, samples_q, registers, burst):
+def detect_burst(samples_i, samples_q, registers, burst, stored_cells=CELLS):
     weight_i, weight_q = registers.weight_matrices(burst)
     y_i, y_q = doppler_filter(samples_i, samples_q, weight_i, weight_q)
     mags = magnitude(y_i, y_q)
     levels = [[log_magnitude(m) for m in row] for row in mags]
-    return cfar_hits(levels, registers.prf_cells[burst], registers.thresholds[burst])
+    limit = min(registers.prf_cells[burst], stored_cells)
+    return cfar_hits(levels, limit, registers.thresholds[burst])
 
 
 # partition
@@ -285,8 +290,10 @@ class Partition:
         if tag == TAG_IDLE:
             return None
         if not self.registers.run:
-            self.dropped_samples += 1
-            return None
+            records = self.leave()
+            if tag != TAG_DWELL:
+                self.dropped_samples += 1
+            return records
 
         if not self.in_dwell:
             if tag != TAG_DWELL:
@@ -299,8 +306,7 @@ class Partition:
             self.position = 0
         elif tag != nominal_tag(self.position):
             self.tag_errors += 1
-            self.in_dwell = False
-            return None
+            return self.leave()
 
         within = self.position % BURST_SAMPLES
         self.samples_i[within // CELLS, within % CELLS] = i
@@ -312,7 +318,25 @@ class Partition:
         burst = self.position // BURST_SAMPLES - 1
         if self.position == DWELL_SAMPLES:
             self.in_dwell = False
-        hits = detect_burst(self.samples_i, self.samples_q, self.registers, burst)
+        return self.records(burst, CELLS)
+
+    def leave(self):
+        """Ends an open dwell; a burst that the Doppler engine has started is still completed."""
+        if not self.in_dwell:
+            return None
+        self.in_dwell = False
+        within = self.position % BURST_SAMPLES
+        if within // CELLS != PULSES - 1:
+            return None
+
+        # the engine starts a burst once the first pair of pulse 7 is stored
+        stored_pairs = (within % CELLS) // 2
+        if stored_pairs == 0:
+            return None
+        return self.records(self.position // BURST_SAMPLES, 2 * stored_pairs)
+
+    def records(self, burst, stored_cells):
+        hits = detect_burst(self.samples_i, self.samples_q, self.registers, burst, stored_cells)
         return [(self.dwell_bit, burst, r, hits[r]) for r in range(CELLS)]
 
 
@@ -437,6 +461,7 @@ class Dwell:
     half: int
     written: int = 0
     state: str = "waiting"
+    later_bursts: bool = False
     burst3_written: bool = False
     summary: dict = field(default_factory=dict)
 
@@ -472,8 +497,9 @@ class Top:
         return dwell
 
     def join(self, beam):
-        if self.newest is not None and self.joined[beam] is not self.newest:
-            self.joined[beam] = self.newest
+        newest = self.newest
+        if newest is not None and self.joined[beam] is not newest and not newest.later_bursts:
+            self.joined[beam] = newest
         else:
             self.joined[beam] = self.open_dwell()
 
@@ -490,6 +516,8 @@ class Top:
             raise TimingDependent(f"beam {beam} writes half {dwell.half} after the pass of dwell {dwell.number} started")
 
         self.banks[burst, dwell.half, beam, cell] = hits
+        if burst:
+            dwell.later_bursts = True
         bit_index = BURSTS * burst + beam
         if cell == 0:
             dwell.written &= ~(1 << bit_index)

@@ -352,6 +352,76 @@ def test_partition_misplaced_tag_drops_rest_of_dwell():
     assert partition.tag_errors == 1
 
 
+def test_tag3_where_tag2_is_due_is_a_tag_error():
+    partition = quiet_partition()
+    tags = dwell_tags()
+    tags[4096] = 3
+    assert feed(partition, tags) == [(0, 0)]
+    assert partition.tag_errors == 1
+    assert partition.dropped_samples == 4096 * 3 - 1
+
+
+def test_samples_between_dwells_are_dropped_samples():
+    partition = quiet_partition()
+    tags = dwell_tags()
+    tags[100] = 2
+    feed(partition, tags + [1, 2, 1] + dwell_tags()[:10])
+    assert partition.tag_errors == 1
+    assert partition.dropped_samples == 16384 - 101 + 3
+    assert partition.in_dwell
+
+
+def test_clearing_run_ends_the_dwell_without_a_tag_error():
+    partition = quiet_partition()
+    tags = dwell_tags()
+    feed(partition, tags[:5000])
+    partition.registers.run = 0
+    feed(partition, [1, 1, 3])
+    partition.registers.run = 1
+    assert feed(partition, tags[5003:]) == []
+    assert partition.tag_errors == 0
+    assert partition.dropped_samples == 2 + 16384 - 5003
+    assert not partition.in_dwell
+
+
+def cut_burst(partition, error_cell, echo_cell):
+    """Sends burst 0 up to a tag error at error_cell of pulse 7, with an echo at echo_cell."""
+    partition.registers.thresholds = [0] * 4
+    partition.registers.weights = [0x7FFF0000] * 256
+    tags = dwell_tags()
+    tags[7 * 512 + error_cell] = 2
+    records = []
+    for s, tag in enumerate(tags[:7 * 512 + error_cell + 1]):
+        block = partition.accept(tag, 1000 if s % 512 == echo_cell else 0, 0)
+        if block is not None:
+            records += block
+    return records
+
+
+def test_tag_error_in_pulse7_completes_the_started_burst():
+    partition = quiet_partition()
+    records = cut_burst(partition, 101, 40)
+    assert partition.tag_errors == 1
+    assert [r[2] for r in records] == list(range(512))
+    assert records[40][3] != 0
+    assert all(r[3] == 0 for r in records[100:])
+
+
+@pytest.mark.parametrize("cell, burst_sent", [(1, False), (2, True)])
+def test_burst_counts_as_started_from_its_first_pair(cell, burst_sent):
+    partition = quiet_partition()
+    tags = dwell_tags()
+    tags[7 * 512 + cell] = 2
+    assert feed(partition, tags[:7 * 512 + cell + 1]) == ([(0, 0)] if burst_sent else [])
+
+
+def test_cut_burst_sees_a_pair_without_pulse7(monkeypatch):
+    assert cut_burst(quiet_partition(), 101, 100)[100][3] == 0
+    original = model.Partition.records
+    monkeypatch.setattr(model.Partition, "records", lambda self, burst, stored: original(self, burst, model.CELLS))
+    assert cut_burst(quiet_partition(), 101, 100)[100][3] != 0
+
+
 # top dwell rules
 
 def records(bit, burst, hits=0):
@@ -458,13 +528,123 @@ def test_beam_faults_sees_a_stale_written_mask(monkeypatch):
     assert stale != reports
 
 
-def test_lowest_beam_returning_after_a_lost_dwell_joins_the_old_dwell():
-    top = quiet_top()
+class OldJoinTop(model.Top):
+    """Joins the newest dwell whenever the beam has not joined it, as before the join rule."""
+
+    def join(self, beam):
+        if self.newest is not None and self.joined[beam] is not self.newest:
+            self.joined[beam] = self.newest
+        else:
+            self.joined[beam] = self.open_dwell()
+
+
+def lost_dwell(top):
     for dwell, beams in ((0, range(4)), (1, range(1, 4))):
         for k in range(4):
             for b in beams:
                 for record in records(dwell, k):
                     top.receive(b, record)
         top.fire_timeouts()
+    top.receive(0, (0, 0, 0, 0))
+
+
+def test_lowest_beam_returning_after_a_lost_dwell_opens_the_next_dwell():
+    top = quiet_top()
+    lost_dwell(top)
+    assert len(top.dwells) == 3
+    assert top.joined[0] is top.dwells[2]
+    assert top.dwells[2].half == 0
+    top.receive(1, (0, 0, 0, 0))
+    assert top.joined[1] is top.dwells[2]
+
+
+def test_join_rule_sees_the_old_join():
     with pytest.raises(model.TimingDependent):
-        top.receive(0, (0, 0, 0, 0))
+        lost_dwell(OldJoinTop(quiet_top().registers))
+
+
+def test_beam_joins_before_burst1_and_not_after():
+    top = quiet_top()
+    for b in (1, 2):
+        top.receive(b, (0, 0, 0, 0))
+    top.receive(0, (0, 0, 0, 0))
+    assert len(top.dwells) == 1
+    top.receive(1, (0, 1, 0, 0))
+    top.receive(3, (0, 0, 0, 0))
+    assert len(top.dwells) == 2
+    assert top.joined[3] is top.dwells[1]
+
+
+def test_rejoin_case_sees_the_old_join(monkeypatch):
+    import make_cases
+
+    case = make_cases.rejoin()
+    reports, top = model.run_case(case)
+    assert [model.decode_report(r)["missing"] for r in reports if r >> 63] == [0x1111, 0]
+    assert {model.decode_report(r)["beam"] for r in reports[4:] if not r >> 63} == {0, 1, 2, 3}
+    monkeypatch.setattr(model, "Top", OldJoinTop)
+    with pytest.raises(model.TimingDependent):
+        model.run_case(case)
+
+
+# register writes
+
+def test_register_takes_the_field_then_clamps():
+    top = model.TopRegisters()
+    top.write(0x0021, 0xFFFF_FC00 | 100)
+    top.write(0x0022, 0x400 | 20)
+    top.write(0x0024, 0x2000 | 4095)
+    top.write(0x0025, 0x200)
+    top.write(0x0029, 0x1_2345)
+    assert top.prf_cells == [512, 100, 64, 512]
+    assert top.unfold_cells == 4095
+    assert top.vel_bins == 1
+    assert top.vel_steps[1] == 0x2345
+    beam = model.BeamRegisters()
+    beam.write(0x0025, 0x800 | 300)
+    beam.write(0x0026, 1000)
+    assert beam.prf_cells == [512, 300, 512, 512]
+
+
+def whole_word_clamp(self, address, data):
+    if 0x0020 <= address <= 0x0023:
+        self.prf_cells[address - 0x0020] = model.clamp(data, 64, 512)
+
+
+def test_field_rule_sees_a_whole_word_clamp(monkeypatch):
+    monkeypatch.setattr(model.TopRegisters, "write", whole_word_clamp)
+    top = model.TopRegisters()
+    top.write(0x0021, 0xFFFF_FC00 | 100)
+    assert top.prf_cells[1] != 100
+
+
+# broadcast writes
+
+def test_broadcast_write_skips_the_top():
+    top, beams = model.apply_ring_writes([
+        (model.BROADCAST, 0x0010, 1),
+        (model.BROADCAST, 0x0024, 200),
+        (0, 0x0025, 77),
+        (2, 0x0020, 9),
+    ])
+    assert top.unfold_cells == 4096
+    assert top.vel_bins == 77
+    assert [b.run for b in beams] == [1, 1, 1, 1]
+    assert [b.prf_cells[0] for b in beams] == [200] * 4
+    assert [b.thresholds[0] for b in beams] == [24, 9, 24, 24]
+
+
+def test_broadcast_rule_sees_a_top_that_executes_it(monkeypatch):
+    def execute_everywhere(writes):
+        top = model.TopRegisters()
+        beams = [model.BeamRegisters() for _ in range(model.BEAMS)]
+        for node, address, data in writes:
+            for target in ([top] + beams if node == model.BROADCAST else [([top] + beams)[node]]):
+                target.write(address, data)
+        return top, beams
+
+    monkeypatch.setattr(model, "apply_ring_writes", execute_everywhere)
+    top, _ = model.apply_ring_writes([(model.BROADCAST, 0x0024, 200)])
+    assert top.unfold_cells != 4096
+    with pytest.raises(NotImplementedError):
+        model.apply_ring_writes([(model.BROADCAST, 0x0010, 1)])
