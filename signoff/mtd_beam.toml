@@ -16,6 +16,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# the bench stands the partition inside the top, whose hit banks need their model
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/mtd_beam_func.sdc"]
