@@ -224,7 +224,7 @@ A beam delivers at most one sample per ``clk`` cycle. The tag gives the meaning 
 
 Inside a dwell the samples are numbered ``s = 0`` to ``16383``: burst ``k = s / 4096``, pulse ``p = (s / 512) mod 8`` and range cell ``r = s mod 512``. Sample 0 carries tag 3, samples 4096, 8192 and 12288 carry tag 2, and every other sample tag 1. A pulse is always 512 samples. When the PRF interval ``N_k`` is shorter than 512 cells, the receiver pads each pulse of that burst to 512 samples, and the partition forces the hits of cells ``N_k`` to 511 to zero.
 
-A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples unless they carry tag 3. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When the tag error falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored carry no hits.
+A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When the tag error falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored carry no hits.
 
 The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps.
 
@@ -349,7 +349,7 @@ For each candidate the resolver searches the velocity bins ``v = 0`` to ``VEL_BI
 Plot and closing reports
 ------------------------
 
-A report is transferred in each cycle in which ``plot_valid`` and ``plot_ready`` are both high. ``plot_data`` and ``plot_valid`` hold while ``plot_ready`` is low. Reports leave in this order: the plots of a pass in candidate order, then the closing report of its dwell; dwells are closed in the order in which they were opened. The output FIFO always keeps room for two closing reports.
+A report is transferred in each cycle in which ``plot_valid`` and ``plot_ready`` are both high. ``plot_data`` and ``plot_valid`` hold while ``plot_ready`` is low. Reports leave in this order: the plots of a pass in candidate order, then the closing report of its dwell; dwells are closed in the order in which they were opened. The output FIFO holds three reports and always keeps room for two closing reports, so a plot enters it only when it is empty.
 
 Plot report (type 0):
 
@@ -405,7 +405,7 @@ Closing report (type 1):
    * - 5:1
      - dropped candidates
    * - 0
-     - early start: the pass started by the time-out or by the next dwell, not by a full mask
+     - early start: the written mask was not full when the pass started (it was started by the time-out or by the next dwell)
 
 When BIST starts, every open dwell is closed at once with the aborted and incomplete flags, in dwell order, and both halves are marked unwritten.
 
