@@ -1,5 +1,5 @@
 module mtd_beam #(
-    parameter int DOPPLER_TAPS = 2
+    parameter int DOPPLER_TAPS = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
