@@ -27,17 +27,22 @@ cts-beam:
 	$(ORFS_BEAM) cts
 
 # placed timing with the committed constraints, both corners
-timing-beam:
-	$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
-		REPORT_SOURCE=3_place
+REPORT_SOURCE ?= 3_place
 
-# The partition's views come from its placed database, one corner per session.
+timing-beam:
+	$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
+		REPORT_SOURCE=$(REPORT_SOURCE)
+
+# The partition's views come from its database after the tree, or from the placed one with
+# ABSTRACT_SOURCE=3_place, one corner per session.
 abstract-beam: $(VIEWS)/mtd_beam.lef
 
-$(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/3_place.odb
+ABSTRACT_SOURCE ?= 4_cts
+
+$(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typ; do \
 		$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-			ABSTRACT_SOURCE=3_place VIEWS_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
+			ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
 	done
 
 # top
@@ -61,8 +66,8 @@ groute-top: place-top
 	$(ORFS_TOP) grt SKIP_INCREMENTAL_REPAIR=1
 
 timing-top:
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing \
-		REPORT_SOURCE=3_place
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
+		REPORT_SOURCE=$(REPORT_SOURCE)
 
 # floorplan and scan targets of the placed levels
 check-floorplan:

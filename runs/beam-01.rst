@@ -8,11 +8,12 @@ Outline
 -------
 
 Synthesis gave 32,300 cells and 1,061,768 um2 with the macros. Removing the 7,662 buffers that ABC
-left and replacing 3,222 flops by scan flops brought the cells to 437,996 um2 and then 484,000 um2.
-With the four macros (627,870 um2) the total is 1,062,000 um2, and 52% utilization asks for a core
-of 2,043,000 um2. The strip keeps the plan's height for the tallest macro (336.46 um), two halos of
-20 um and a band of logic rows below, so the core is 3677.28 x 555.66 um (147 rows), and the
-partition outline is 3697.44 x 578.34 um with 10.08 um and 11.34 um margins for pin access.
+left, with a tie cell for every flop without a reset, left 388,303 um2 of cells, and replacing 3,222
+flops by scan flops brought them to 434,563 um2. With the four macros (627,870 um2) the total is
+1,062,433 um2, and 52% utilization asks for a core of 2,043,140 um2. The strip keeps the plan's
+height for the tallest macro (336.46 um), two halos of 20 um and a band of logic rows below, so the
+core is 3677.28 x 555.66 um (147 rows), and the partition outline is 3697.44 x 578.34 um with 10.08
+um and 11.34 um margins for pin access.
 
 Figures
 -------

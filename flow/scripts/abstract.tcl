@@ -5,7 +5,38 @@ source $::env(SCRIPTS_DIR)/load.tcl
 proc set_driving_cell {args} {}
 
 load_design $::env(ABSTRACT_SOURCE).odb $::env(ABSTRACT_SOURCE).sdc
+set stage [lindex [find_sdc_file $::env(ABSTRACT_SOURCE).odb] 0]
+
+# root buffer on each clock before the tree
+# A placed partition has no tree yet, so its clock pins would show the top every clock sink
+# at once (9.3 pF on clk). A root buffer at each clock pin stands in for the tree's, in this
+# session only, so the top builds its tree against one buffer input.
+set block [ord::get_db_block]
+set root [[ord::get_db] findMaster sg13g2_buf_16]
+foreach clock [get_clocks *] {
+    foreach port [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$stage >= 4 || [llength [$net getITerms]] < 2} continue
+        set tree [odb::dbNet_create $block [$net getName]_root]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $tree
+        }
+        set buffer [odb::dbInst_create $block $root [$net getName]_root_buffer]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $tree
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$pin xMin] [$pin yMax]
+        $buffer setPlacementStatus PLACED
+    }
+}
 estimate_parasitics -placement
+
+# With the tree built, the view carries its latency in every arc.
+if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
 
 # one corner per session
 # With several corners loaded, every view gets the slow corner's clock-to-output.

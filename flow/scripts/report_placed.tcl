@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_SOURCE).odb $::env(REPORT_SOURCE).sdc
 
 # the functional constraints as sign-off reads them, afresh on the placed netlist
+set ::clock_tree_built [expr {[lindex [find_sdc_file $::env(REPORT_SOURCE).odb] 0] >= 4}]
 read_sdc $::env(PROJECT_DIR)/sdc/$::env(DESIGN_NAME)_func.sdc
 estimate_parasitics -placement
 

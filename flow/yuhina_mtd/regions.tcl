@@ -29,3 +29,27 @@ dict for {stage box} $boxes {
     }
     utl::info FLW 104 "$stage: $count cells in [join $box { }]"
 }
+
+# channels and bands beside the strips
+# A top cell left in a channel or a band can only reach a cell in another channel straight across a
+# partition, where no layer below TopMetal2 is free. Soft blockages keep the placer out of them,
+# except where the weather stages sit, and leave room for the tree's and the repairs' buffers.
+proc soft_blockage {block x0 y0 x1 y1} {
+    if {$x1 <= $x0 || $y1 <= $y0} return
+    set blockage [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    $blockage setSoft
+}
+set gaps [list \
+    [list [expr {[lindex $strip_y 0] + $strip_height}] $core_y1] \
+    [list [expr {[lindex $strip_y 1] + $strip_height}] [lindex $strip_y 0]] \
+    [list [expr {[lindex $strip_y 3] + $strip_height}] [lindex $strip_y 2]] \
+    [list $core_y0 [lindex $strip_y 3]]]
+foreach gap $gaps {
+    lassign $gap y0 y1
+    soft_blockage $block $strip_x0 $y0 $strip_x1 $y1
+}
+lassign [dict get $boxes u_wx_stage1] - - stage1_x1 -
+lassign [dict get $boxes u_wx_stage2] stage2_x0 - stage2_x1 -
+soft_blockage $block $stage1_x1 $bus_y0 $stage2_x0 $bus_y1
+soft_blockage $block $stage2_x1 $bus_y0 $strip_x1 $bus_y1
