@@ -238,7 +238,7 @@ The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` 
    * - 2
      - 22,000 ``clk`` cycles
 
-A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete.
+A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented for every such write, up to 512 in a burst, and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete.
 
 Doppler filter
 --------------
@@ -281,7 +281,7 @@ For each filter and each range cell ``r`` of burst ``k``, the reference cells ar
    * - ``r >= N_k``
      - never
 
-``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side. The comparisons are exact integer comparisons.
+``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side. The comparisons are exact integer comparisons. The partition takes ``T_k`` and ``N_k`` at cell 0 of each burst, so a write applies from the next burst on.
 
 Detection link
 --------------
@@ -302,7 +302,7 @@ The partition sends one record per range cell, for cells 0 to 511 of every burst
    * - 7:0
      - hits, bit ``f`` for filter ``f``
 
-A record is transferred in each cycle in which ``det_valid`` is high. The partition starts with four credits after ``rst_n``, spends one for each record and gets one back for each cycle in which ``det_credit`` is high. It never sends without a credit. The top returns a credit for every record that leaves its receive FIFO, whether the record was written into a hit bank or dropped. Credits are never reset except by ``rst_n``, which resets both ends together. A record that the partition cannot send waits in its transmit FIFO, and the CFAR and Doppler engine stall behind it.
+A record is transferred in each cycle in which ``det_valid`` is high. The partition starts with four credits after ``rst_n``, spends one for each record and gets one back for each cycle in which ``det_credit`` is high. It never sends without a credit. Its credit count saturates at 7. The top returns a credit for every record that leaves its receive FIFO, whether the record was written into a hit bank or dropped. Credits are never reset except by ``rst_n``, which resets both ends together. A record that the partition cannot send waits in its transmit FIFO, and the CFAR and Doppler engine stall behind it.
 
 Hit banks
 ---------
@@ -556,7 +556,7 @@ Partition registers (hop count 1 to 4):
      - status
      - R
      - 0
-     - 0 run, 1 in a dwell, 3:2 burst being received, 4 BIST done, 5 BIST fail, 6 BIST running
+     - 0 run, 1 in a dwell, 3:2 burst being received (the last one when no dwell is open), 4 BIST done, 5 BIST fail, 6 BIST running
    * - 0x0012
      - sticky errors
      - R, write 1 to clear
@@ -614,6 +614,8 @@ Each macro has a fail map of five words at ``0x0040 + 8m``. A chunk is a byte la
      - 7:0 failing reads (saturating), 15:8 OR of all failing lane masks, 18:16 number of entries (0 to 4), 31 overflow
    * - +1 to +4, entry 0 to 3
      - 9:0 address, 23:16 lane mask, 31 entry valid
+   * - +5 to +7
+     - not mapped
 
 A failing read is a read whose data differs from the expected data in at least one bit; its lane mask has bit ``j`` set when byte lane ``j`` differs. A failure at an address that is already listed ORs its lane mask into that entry. A failure at a new address makes a new entry while fewer than four are listed, and otherwise sets the overflow bit. A clear overflow bit therefore means that the entries name every failing word. The fail map is cleared when BIST starts and by ``rst_n``.
 
@@ -638,7 +640,7 @@ A write of 1 to bit 0 of the top's control register starts the BIST engine of th
 
 Two cycles before a macro's BIST enable rises, the engine raises a hold that stops every functional access to its macros. Samples, records and weight writes that arrive under the hold are dropped and counted, or refused busy. The BIST memory enable is low in the cycle before and after each change of the BIST enable, and the hold is released one cycle after the BIST enable falls. A ``rst_n`` during BIST clears the BIST memory enable first and the BIST enable one cycle later.
 
-When BIST starts, each partition clears its run bit and drops samples until the weights are written again and the run bit is set; it then waits for a tag 3. The top closes every open dwell with the aborted flag and marks both halves unwritten. Records that arrive during BIST are dropped, and their credits are returned.
+When BIST starts, each partition clears its run bit, discards the burst in progress in its Doppler engine, CFAR and transmit FIFO without sending it, and drops samples until the weights are written again and the run bit is set; it then waits for a tag 3. The top closes every open dwell with the aborted flag and marks both halves unwritten. Records that arrive during BIST are dropped, and their credits are returned.
 
 ``bist_done`` rises when the partition's engine finishes and stays high until the next start or reset; ``bist_fail`` is high with it when any of its macros failed.
 
