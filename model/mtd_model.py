@@ -291,8 +291,7 @@ class Partition:
             return None
         if not self.registers.run:
             records = self.leave()
-            if tag != TAG_DWELL:
-                self.dropped_samples += 1
+            self.dropped_samples += 1
             return records
 
         if not self.in_dwell:
@@ -487,7 +486,7 @@ class Top:
             raise TimingDependent(f"dwell {previous.number} still owns half {half}")
         other = self.halves[1 - half]
         if other is not None and other.state == "waiting":
-            self.run_pass(other, early=True)
+            self.run_pass(other)
 
         dwell = Dwell(self.next_number, half)
         self.next_number = (self.next_number + 1) & 0xFFFF
@@ -526,14 +525,14 @@ class Top:
             if burst == 3:
                 dwell.burst3_written = True
         if dwell.written == 0xFFFF:
-            self.run_pass(dwell, early=False)
+            self.run_pass(dwell)
 
     def fire_timeouts(self):
         for dwell in self.dwells:
             if dwell.state == "waiting" and dwell.burst3_written:
-                self.run_pass(dwell, early=True)
+                self.run_pass(dwell)
 
-    def run_pass(self, dwell, early):
+    def run_pass(self, dwell):
         regs = self.registers
         bank_bytes = [[[0] * CELLS for _ in range(BEAMS)] for _ in range(BURSTS)]
         for k in range(BURSTS):
@@ -548,6 +547,7 @@ class Top:
             self.reports.append(plot_report(candidate, dwell.number, regs.vel_steps, regs.vel_bins))
 
         missing = ~dwell.written & 0xFFFF
+        early = missing != 0
         self.reports.append(pack_closing(dwell.number, len(accepted), 0, dropped > 0, 0, missing,
                                          regs.unfold_cells - 1, dropped, early))
         dwell.state = "done"

@@ -380,7 +380,7 @@ def test_clearing_run_ends_the_dwell_without_a_tag_error():
     partition.registers.run = 1
     assert feed(partition, tags[5003:]) == []
     assert partition.tag_errors == 0
-    assert partition.dropped_samples == 2 + 16384 - 5003
+    assert partition.dropped_samples == 3 + 16384 - 5003
     assert not partition.in_dwell
 
 

@@ -230,7 +230,7 @@ module coincidence_engine (
                 run_active <= 1'b1;
                 run_half <= start_half;
                 run_written <= written[16 * start_half +: 16];
-                run_early <= !full_ready[start_half];
+                run_early <= written[16 * start_half +: 16] != 16'hffff;
                 run_plots <= '0;
                 run_cap <= 1'b0;
                 run_dropped <= '0;
