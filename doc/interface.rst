@@ -224,7 +224,7 @@ A beam delivers at most one sample per ``clk`` cycle. The tag gives the meaning 
 
 Inside a dwell the samples are numbered ``s = 0`` to ``16383``: burst ``k = s / 4096``, pulse ``p = (s / 512) mod 8`` and range cell ``r = s mod 512``. Sample 0 carries tag 3, samples 4096, 8192 and 12288 carry tag 2, and every other sample tag 1. A pulse is always 512 samples. When the PRF interval ``N_k`` is shorter than 512 cells, the receiver pads each pulse of that burst to 512 samples, and the partition forces the hits of cells ``N_k`` to 511 to zero.
 
-A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When the tag error falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored carry no hits.
+A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When a tag error or the clearing of the run bit falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored are treated as outside the range, like cells from ``N_k`` on. They carry no hits, and the stored cells next to them use only their complete side in the CFAR.
 
 The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps.
 
@@ -309,7 +309,7 @@ Hit banks
 
 Hit bank ``k`` (one 512x64 memory) holds burst ``k`` of two dwells, one in each *half*. The record of beam ``b``, burst ``k``, range ``r`` is written into bank ``k`` at address ``{half, r[8:1]}``, into the byte at bit ``32 * r[0] + 8 * b``, using the bit mask of that byte.
 
-The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet and no record of burst 1, 2 or 3 has been written into that dwell. Otherwise, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. A beam that missed a whole dwell therefore joins the next one and is never left a dwell behind. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of the beam goes to the half of the dwell that the beam joined, and must carry the same dwell bit as the beam's burst 0, range 0 record; a record that does not, or that arrives from a beam that has joined no dwell, is dropped and counted as a link error.
+The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet and no record of burst 1, 2 or 3 was written into that dwell in an earlier cycle. Otherwise, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. A beam that missed a whole dwell therefore joins the next one and is never left a dwell behind. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of the beam goes to the half of the dwell that the beam joined, and must carry the same dwell bit as the beam's burst 0, range 0 record; a record that does not, or that arrives from a beam that has joined no dwell, is dropped and counted as a link error.
 
 When a dwell is opened in a half:
 
