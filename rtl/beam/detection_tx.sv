@@ -24,17 +24,17 @@ module detection_tx (
     end
 
     // transmit fifo
-    logic [19:0] entry [8];
-    logic [2:0]  write_pointer;
-    logic [2:0]  read_pointer;
-    logic [3:0]  count;
-    logic [3:0]  count_next;
+    logic [19:0] entry [4];
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic [2:0]  count;
+    logic [2:0]  count_next;
     logic [2:0]  credits;
     logic        send;
 
-    assign send = !abort && count != 4'd0 && credits != 3'd0;
-    assign count_next = count + 4'(record_valid) - 4'(send);
-    assign record_space = count_next < 4'd8;
+    assign send = !abort && count != 3'd0 && credits != 3'd0;
+    assign count_next = count + 3'(record_valid) - 3'(send);
+    assign record_space = count_next < 3'd4;
 
     always_ff @(posedge clk) begin
         if (record_valid) begin
@@ -44,19 +44,19 @@ module detection_tx (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
-            count <= 4'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            count <= 3'd0;
         end else if (abort) begin
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
-            count <= 4'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            count <= 3'd0;
         end else begin
             if (record_valid) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 2'd1;
             end
             if (send) begin
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + 2'd1;
             end
             count <= count_next;
         end
