@@ -167,6 +167,8 @@ module beam_registers (
     );
 
     // requests that wait: fail map words and weights
+    logic answered;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
@@ -202,12 +204,9 @@ module beam_registers (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept && select_weight) begin
-            weight_address <= reg_addr[7:0];
-            weight_data <= reg_wdata;
-        end
-    end
+    // the bridge holds the address and data until the request is answered
+    assign weight_address = reg_addr[7:0];
+    assign weight_data = reg_wdata;
 
     // answers
     logic [31:0] read_value;
@@ -224,19 +223,26 @@ module beam_registers (
         if (select_interval) read_value = {22'd0, intervals[10*reg_addr[1:0] +: 10]};
     end
 
+    // the bridge takes the answer in the cycle of reg_done, so the data needs no register;
+    // a waiting read is answered in its last wait cycle, before the weight capture
+    // register can be reloaded by an engine read
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            reg_done <= 1'b0;
-            reg_rdata <= 32'd0;
+            answered <= 1'b0;
         end else begin
-            reg_done <= 1'b0;
-            if (accept && !(select_map && !reg_write) && !(select_weight && !reg_write)) begin
-                reg_done <= 1'b1;
-                reg_rdata <= reg_write ? 32'd0 : read_value;
-            end else if (busy && wait_count == 2'd0) begin
-                reg_done <= 1'b1;
-                reg_rdata <= wait_weight ? weight_rd_data : map_words[32*map_macro +: 32];
-            end
+            answered <= accept && !(select_map && !reg_write) && !(select_weight && !reg_write);
+        end
+    end
+
+    assign reg_done = answered || (busy && wait_count == 2'd0);
+
+    always_comb begin
+        if (busy) begin
+            reg_rdata = wait_weight ? weight_rd_data : map_words[32*map_macro +: 32];
+        end else if (reg_write) begin
+            reg_rdata = 32'd0;
+        end else begin
+            reg_rdata = read_value;
         end
     end
 
