@@ -3,9 +3,13 @@ module cfar (
     input  logic         rst_n,
     input  logic         abort,
 
+    input  logic         level_valid,
+    input  logic [5:0]   level_cell,
+    input  logic [2:0]   level_filter,
+    input  logic [7:0]   level_value,
+
     input  logic         pair_valid,
     output logic         pair_ready,
-    input  logic [127:0] pair_levels,
     input  logic [7:0]   pair_index,
     input  logic [1:0]   pair_burst,
     input  logic         pair_dwell,
@@ -19,6 +23,7 @@ module cfar (
     output logic         window_write,
     output logic [5:0]   window_address,
     output logic [63:0]  window_data,
+    output logic [63:0]  window_mask,
     input  logic [63:0]  window_rd_data,
 
     input  logic         record_space,
@@ -38,8 +43,8 @@ module cfar (
     logic        step_done;
     logic        filter_update;
     logic        filter_evaluate;
+    logic        restart;
 
-    logic [63:0] buffer_level [2];
     logic [7:0]  buffer_index;
     logic [1:0]  buffer_burst;
     logic        buffer_dwell;
@@ -54,17 +59,18 @@ module cfar (
     assign filter_evaluate = step_busy && step_cycle >= 5'd9 && step_cycle <= 5'd16;
     assign pair_ready = !buffer_full;
 
-    // input pair buffer, the arriving cell shifted out a filter at a time
+    // a level write takes the window port, and a step that loses one of its
+    // reads starts again; writes come in pairs at least eight cycles apart,
+    // so the second attempt always finds the five free cycles it needs
+    assign restart = level_valid && step_busy && step_cycle <= 5'd4;
+
+    // descriptor of the pair whose levels are in the window
     always_ff @(posedge clk) begin
         if (pair_valid && pair_ready) begin
-            buffer_level[0] <= pair_levels[63:0];
-            buffer_level[1] <= pair_levels[127:64];
             buffer_index <= pair_index;
             buffer_burst <= pair_burst;
             buffer_dwell <= pair_dwell;
             buffer_void <= pair_void;
-        end else if (filter_update && arrival) begin
-            buffer_level[half] <= buffer_level[half] >> 8;
         end
     end
 
@@ -93,7 +99,7 @@ module cfar (
                 step_busy <= 1'b1;
             end
             if (step_busy) begin
-                step_cycle <= step_done ? 5'd0 : step_cycle + 5'd1;
+                step_cycle <= (step_done || restart) ? 5'd0 : step_cycle + 5'd1;
             end
             if (step_done) begin
                 step_busy <= 1'b0;
@@ -143,7 +149,9 @@ module cfar (
         end
     end
 
-    // window accesses: the write of the arriving cell, then four reads
+    // window reads: the arriving cell, then the four cells of the sums and the test
+    logic       step_read;
+    logic [5:0] step_address;
     logic [5:0] lag_near;
     logic [5:0] lag_far;
     logic [5:0] lead_far;
@@ -155,48 +163,61 @@ module cfar (
     assign under_test = current_cell - 10'd17;
 
     always_comb begin
-        window_valid = 1'b0;
-        window_write = 1'b0;
-        window_address = current_cell[5:0];
+        step_read = 1'b0;
+        step_address = current_cell[5:0];
         if (step_busy) begin
             case (step_cycle)
                 5'd0: begin
-                    window_valid = arrival;
-                    window_write = 1'b1;
+                    step_read = arrival;
                 end
                 5'd1: begin
-                    window_valid = 1'b1;
-                    window_address = lag_near;
+                    step_read = 1'b1;
+                    step_address = lag_near;
                 end
                 5'd2: begin
-                    window_valid = 1'b1;
-                    window_address = lag_far;
+                    step_read = 1'b1;
+                    step_address = lag_far;
                 end
                 5'd3: begin
-                    window_valid = arrival;
-                    window_address = lead_far;
+                    step_read = arrival;
+                    step_address = lead_far;
                 end
                 5'd4: begin
-                    window_valid = 1'b1;
-                    window_address = under_test[5:0];
+                    step_read = 1'b1;
+                    step_address = under_test[5:0];
                 end
                 default: begin
-                    window_valid = 1'b0;
+                    step_read = 1'b0;
                 end
             endcase
         end
     end
 
-    assign window_data = buffer_level[half];
+    // level writes through the byte mask of their filter
+    logic [7:0] level_lane;
+
+    assign level_lane = 8'd1 << level_filter;
+
+    assign window_valid = level_valid || step_read;
+    assign window_write = level_valid;
+    assign window_address = level_valid ? level_cell : step_address;
+    assign window_data = {8{level_value}};
+
+    for (genvar f = 0; f < 8; f++) begin : g_lane_mask
+        assign window_mask[8*f +: 8] = {8{level_lane[f]}};
+    end
 
     // read words, rotated by a byte every cycle; each is loaded turned back by
     // the cycles left until cycle 8, so that filter 0 is at the bottom then
+    logic [63:0] arriving_level;
     logic [63:0] entering_lag;
     logic [63:0] leaving_lag;
     logic [63:0] leaving_lead;
     logic [63:0] tested_level;
 
     always_ff @(posedge clk) begin
+        arriving_level <= (step_cycle == 5'd3) ? {window_rd_data[31:0], window_rd_data[63:32]}
+                                               : {arriving_level[7:0], arriving_level[63:8]};
         entering_lag <= (step_cycle == 5'd4) ? {window_rd_data[39:0], window_rd_data[63:40]}
                                              : {entering_lag[7:0], entering_lag[63:8]};
         leaving_lag <= (step_cycle == 5'd5) ? {window_rd_data[47:0], window_rd_data[63:48]}
@@ -228,7 +249,7 @@ module cfar (
                       + (add_lag ? 12'(entering_lag[7:0]) : 12'd0)
                       - (remove_lag ? 12'(leaving_lag[7:0]) : 12'd0);
     assign lead_next = lead_sum[0]
-                       + (arrival ? 12'(buffer_level[half][7:0]) : 12'd0)
+                       + (arrival ? 12'(arriving_level[7:0]) : 12'd0)
                        - (remove_lead ? 12'(leaving_lead[7:0]) : 12'd0);
 
     always_ff @(posedge clk) begin

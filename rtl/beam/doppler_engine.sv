@@ -33,9 +33,13 @@ module doppler_engine #(
     output logic [31:0]  weight_data,
     input  logic [31:0]  weight_rd_data,
 
+    output logic         level_valid,
+    output logic [5:0]   level_cell,
+    output logic [2:0]   level_filter,
+    output logic [7:0]   level_value,
+
     output logic         pair_valid,
     input  logic         pair_ready,
-    output logic [127:0] pair_levels,
     output logic [7:0]   pair_index,
     output logic [1:0]   pair_burst,
     output logic         pair_dwell,
@@ -502,41 +506,34 @@ module doppler_engine #(
         .level     (level)
     );
 
-    // assembly of the two cell words, filter 0 in the low byte
-    logic [7:0] assembly [2][8];
-    logic       assembly_full;
-    logic       assembly_parity;
+    // levels go straight into the cfar window, one byte per cycle
+    logic pair_written;
+    logic written_parity;
 
-    always_ff @(posedge clk) begin
-        if (log_valid) begin
-            assembly[log_cell][log_filter] <= level;
-        end
-    end
+    assign level_valid = log_valid;
+    assign level_cell = {descriptor_index[log_parity][4:0], log_cell};
+    assign level_filter = log_filter;
+    assign level_value = level;
 
+    // the pair is complete once its last byte is written
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            assembly_full <= 1'b0;
-            assembly_parity <= 1'b0;
+            pair_written <= 1'b0;
+            written_parity <= 1'b0;
         end else if (abort) begin
-            assembly_full <= 1'b0;
+            pair_written <= 1'b0;
         end else if (log_valid && log_cell && log_filter == 3'd7) begin
-            assembly_full <= 1'b1;
-            assembly_parity <= log_parity;
+            pair_written <= 1'b1;
+            written_parity <= log_parity;
         end else if (pair_valid && pair_ready) begin
-            assembly_full <= 1'b0;
+            pair_written <= 1'b0;
         end
     end
 
-    assign pair_valid = assembly_full;
-    assign pair_index = descriptor_index[assembly_parity];
-    assign pair_burst = descriptor_burst[assembly_parity];
-    assign pair_dwell = descriptor_dwell[assembly_parity];
-    assign pair_void = descriptor_void[assembly_parity];
-
-    for (genvar c = 0; c < 2; c++) begin : g_pair_word
-        for (genvar f = 0; f < 8; f++) begin : g_byte
-            assign pair_levels[64*c+8*f +: 8] = assembly[c][f];
-        end
-    end
+    assign pair_valid = pair_written;
+    assign pair_index = descriptor_index[written_parity];
+    assign pair_burst = descriptor_burst[written_parity];
+    assign pair_dwell = descriptor_dwell[written_parity];
+    assign pair_void = descriptor_void[written_parity];
 
 endmodule

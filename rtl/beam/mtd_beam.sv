@@ -280,6 +280,7 @@ module mtd_beam #(
     logic        window_write;
     logic [5:0]  window_address;
     logic [63:0] window_data;
+    logic [63:0] window_mask;
     logic [63:0] window_rd_data;
 
     logic        window_bist_en;
@@ -298,7 +299,7 @@ module mtd_beam #(
         .req_write (window_write),
         .req_addr  (window_address),
         .req_data  (window_data),
-        .req_mask  ({64{1'b1}}),
+        .req_mask  (window_mask),
         .rd_data   (window_rd_data),
         .bist_en   (window_bist_en),
         .bist_men  (window_bist_men),
@@ -518,9 +519,12 @@ module mtd_beam #(
     );
 
     // doppler bank
+    logic         level_valid;
+    logic [5:0]   level_cell;
+    logic [2:0]   level_filter;
+    logic [7:0]   level_value;
     logic         pair_valid;
     logic         pair_ready;
-    logic [127:0] pair_levels;
     logic [7:0]   pair_index;
     logic [1:0]   pair_burst;
     logic         pair_dwell;
@@ -557,9 +561,12 @@ module mtd_beam #(
         .weight_address      (weight_address),
         .weight_data         (weight_data),
         .weight_rd_data      (weight_rd_data),
+        .level_valid         (level_valid),
+        .level_cell          (level_cell),
+        .level_filter        (level_filter),
+        .level_value         (level_value),
         .pair_valid          (pair_valid),
         .pair_ready          (pair_ready),
-        .pair_levels         (pair_levels),
         .pair_index          (pair_index),
         .pair_burst          (pair_burst),
         .pair_dwell          (pair_dwell),
@@ -576,9 +583,12 @@ module mtd_beam #(
         .clk            (clk),
         .rst_n          (rst_n),
         .abort          (abort),
+        .level_valid    (level_valid),
+        .level_cell     (level_cell),
+        .level_filter   (level_filter),
+        .level_value    (level_value),
         .pair_valid     (pair_valid),
         .pair_ready     (pair_ready),
-        .pair_levels    (pair_levels),
         .pair_index     (pair_index),
         .pair_burst     (pair_burst),
         .pair_dwell     (pair_dwell),
@@ -590,6 +600,7 @@ module mtd_beam #(
         .window_write   (window_write),
         .window_address (window_address),
         .window_data    (window_data),
+        .window_mask    (window_mask),
         .window_rd_data (window_rd_data),
         .record_space   (record_space),
         .record_valid   (record_valid),
