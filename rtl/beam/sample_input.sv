@@ -94,9 +94,11 @@ module sample_input (
             dwell_seen <= 1'b1;
             dwell <= dwell_seen ? !dwell : 1'b0;
         end else if (accept) begin
-            position <= position + 14'd1;
+            // the last sample keeps its position, so that the status shows burst 3
             if (position == 14'h3fff) begin
                 in_dwell <= 1'b0;
+            end else begin
+                position <= position + 14'd1;
             end
         end else if (leave) begin
             in_dwell <= 1'b0;
