@@ -223,9 +223,9 @@ module beam_registers (
         if (select_interval) read_value = {22'd0, intervals[10*reg_addr[1:0] +: 10]};
     end
 
-    // the bridge takes the answer in the cycle of reg_done, so the data needs no register;
-    // a waiting read is answered in its last wait cycle, before the weight capture
-    // register can be reloaded by an engine read
+    // the bridge takes the answer in the cycle of reg_done, so the data needs no register.
+    // A waiting read is answered in its last wait cycle, before an engine read can
+    // reload the weight capture register.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             answered <= 1'b0;

@@ -59,9 +59,9 @@ module cfar (
     assign filter_evaluate = step_busy && step_cycle >= 5'd9 && step_cycle <= 5'd16;
     assign pair_ready = !buffer_full;
 
-    // a level write takes the window port, and a step that loses one of its
-    // reads starts again; writes come in pairs at least eight cycles apart,
-    // so the second attempt always finds the five free cycles it needs
+    // a level write takes the window port, and a step that loses one of its reads
+    // starts again. Writes come in pairs at least eight cycles apart, so the second
+    // attempt always finds the five free cycles that it needs.
     assign restart = level_valid && step_busy && step_cycle <= 5'd4;
 
     // descriptor of the pair whose levels are in the window
