@@ -33,9 +33,9 @@ Samples enter at the west edge and are registered there. The sample input checks
 
 The Doppler engine works on range-cell pairs once pulse 7 of both cells is stored. For each filter and pulse it reads one store word and one weight and performs two complex multiply-accumulates that share the weight. The parameter ``DOPPLER_TAPS`` sets how many of them run in one cycle. The partition is built with one tap, so a pair takes 128 cycles and a range cell 64; the first synthesis gave about 17,300 cells at one tap and 20,800 at two (yosys with the slow Liberty, before buffering), and one tap is the nearer to the planned 15,000. The multipliers are pipelined over several register stages for 10 ns at the slow corner.
 
-Each filter output is reduced to an 8-bit log magnitude, and the eight values of a cell form one 64-bit word. The CFAR keeps the last 64 words in the 64x64 window memory as a circular buffer, updates running sums per filter with the cells that enter and leave the two reference windows, and compares each cell with the mean of its reference cells plus the threshold of the burst's PRF. It needs four reads and one write of the window memory per cell, well inside the 64 cycles available at one tap.
+Each filter output is reduced to an 8-bit log magnitude and written straight into the 64x64 window memory, one byte per filter through the bit mask, so the eight values of a cell form one 64-bit word there. The window memory holds the last 64 cells as a circular buffer. The CFAR updates running sums per filter with the cells that enter and leave the two reference windows, and compares each cell with the mean of its reference cells plus the threshold of the burst's PRF. A cell costs eight byte writes and five reads of the window memory, 13 accesses in the 64 cycles available at one tap. A Doppler write wins the port, and a CFAR step that loses one of its reads starts again.
 
-The detection transmitter sends one 20-bit record per range cell to the top on a credit link. Four credits and a transmit FIFO of eight records decouple the partition from the top.
+The detection transmitter sends one 20-bit record per range cell to the top on a credit link. Four credits and a transmit FIFO of four records decouple the partition from the top.
 
 Top data flow
 -------------
@@ -103,7 +103,7 @@ Sizes and margins
 
 **SRAM read.** At the slow corner the 1024x64 macro gives its data 7.3 ns after the clock edge and the 512x64 macro 6.4 ns (datasheet Liberty, so these are estimates until the extracted run). With the capture register's setup, the 0.3 ns uncertainty and 5% derating of the access time, a 1024-word read leaves about 1.9 ns of the 10 ns for the wire from the macro pin to the capture register and for clock skew. Every capture register is therefore placed at its macro's pins, and the macros may take their clock early from the tree.
 
-**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst. It falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, and by at most 3,712 cycles when a coincidence pass holds the records back (4,096 stepping cycles less the 384 cycles that the buffered records cover). The engine finishes pair ``m`` about ``126 m + 128`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of at least 32,258 + 4,224 = 36,482 cycles, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives 20,098 cycles and a shortest interval of 22,000 cycles. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
+**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst. It falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, and by at most 3,584 cycles when a coincidence pass holds the records back (4,096 stepping cycles less the 512 cycles that the eight buffered records cover). The engine finishes pair ``m`` about ``126 m + 128`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of at least 32,258 + 4,096 = 36,354 cycles, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives 20,098 cycles and a shortest interval of 22,000 cycles. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
 
 **Dwell latency.** From the last sample of a dwell, the engine needs about 31,800 cycles to finish the burst, the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles plus the velocity search of the candidates left when stepping ends. With a few candidates the closing report leaves about 36,500 cycles after the last sample, against the specification's limit of 45,000.
 
