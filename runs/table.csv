@@ -7,3 +7,5 @@ top-00,yuhina_mtd,256877d,global placement (stopped),,,,,not run,,,top-00-bringu
 top-01,yuhina_mtd,0c8e95e,detailed placement with setup repair,-0.921,-15.395,-0.242,,not run,401030,25.2,top-01.rst
 beam-03-cts,mtd_beam,0c8e95e,clock tree with repair,0.737,0.000,0.018,not run,not run,,,beam-03-cts.rst
 top-01-groute,yuhina_mtd,0c8e95e,global route (congestion),,,,1027 (Metal2 over the strips; 0 in the top region),not run,,,top-01-groute.rst
+beam-05,mtd_beam,8915413,detailed placement,1.485,0.000,-0.673,not run,not run,376100,52.5,beam-05.rst
+beam-05-cts,mtd_beam,8915413,clock tree with repair,1.441,0.000,0.019,not run,not run,414451,54.6,beam-05.rst

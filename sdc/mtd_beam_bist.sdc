@@ -55,9 +55,9 @@ set_input_delay {*}$ring -max 12.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
 
 # scan chains, idle in this mode
-set_input_delay {*}$core -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # clock domain crossings

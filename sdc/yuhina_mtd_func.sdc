@@ -54,9 +54,9 @@ set_output_delay {*}$ring -max 16.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 
 # south edge: scan chains, idle in this mode
-set_input_delay {*}$core -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets

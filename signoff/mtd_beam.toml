@@ -79,12 +79,12 @@ input_ns = [0.0, 12.0]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func", "bist"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func", "bist"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]

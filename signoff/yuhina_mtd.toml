@@ -44,13 +44,13 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties the top's own outputs low"
 
 # The chains idle outside shift, but their ends still toggle with the functional flops, so they
-# keep half a core period on each side.
+# keep a budget that the wiring to the south edge can meet.
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func", "bist"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func", "bist"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 2.0]

@@ -39,10 +39,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# Four strips of 3697.44 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
+# Four strips of 3458.88 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
 # and below, and a top region of about 1.1 mm east of them.
-export DIE_AREA ?= 0 0 4858.08 2611.98
-export CORE_AREA ?= 10.08 11.34 4848.0 2600.64
+export DIE_AREA ?= 0 0 4619.52 2611.98
+export CORE_AREA ?= 10.08 11.34 4609.44 2600.64
 export MAKE_TRACKS = $(HOOKS_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
