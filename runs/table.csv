@@ -9,3 +9,4 @@ beam-03-cts,mtd_beam,0c8e95e,clock tree with repair,0.737,0.000,0.018,not run,no
 top-01-groute,yuhina_mtd,0c8e95e,global route (congestion),,,,1027 (Metal2 over the strips; 0 in the top region),not run,,,top-01-groute.rst
 beam-05,mtd_beam,8915413,detailed placement,1.485,0.000,-0.673,not run,not run,376100,52.5,beam-05.rst
 beam-05-cts,mtd_beam,8915413,clock tree with repair,1.441,0.000,0.019,not run,not run,414451,54.6,beam-05.rst
+top-02,yuhina_mtd,43d42cf,global route (congestion) after clock tree with repair,0.001,0.000,-0.423,790 (Metal2 over the strips; 0 in the top region),not run,,24.2,top-02.rst
