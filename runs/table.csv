@@ -10,3 +10,5 @@ top-01-groute,yuhina_mtd,0c8e95e,global route (congestion),,,,1027 (Metal2 over 
 beam-05,mtd_beam,8915413,detailed placement,1.485,0.000,-0.673,not run,not run,376100,52.5,beam-05.rst
 beam-05-cts,mtd_beam,8915413,clock tree with repair,1.441,0.000,0.019,not run,not run,414451,54.6,beam-05.rst
 top-02,yuhina_mtd,43d42cf,global route (congestion) after clock tree with repair,0.001,0.000,-0.423,790 (Metal2 over the strips; 0 in the top region),not run,,24.2,top-02.rst
+beam-06,mtd_beam,e98092c,detailed placement,1.465,0.000,-0.753,not run,not run,341494,50.7,beam-06.rst
+beam-06-cts,mtd_beam,e98092c,clock tree with repair,1.165,0.000,0.038,not run,not run,376873,52.6,beam-06.rst

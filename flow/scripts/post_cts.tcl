@@ -6,6 +6,10 @@ read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Hold buffers in front of the memories left their data pins above the macros' 0.6 ns slew limit,
+# so slew and load are repaired again before legalizing.
+repair_design_helper
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -15,6 +15,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# memory request registers stay plain flops
+# A scan mux in front of the register that drives a macro's address, data, mask or enable pin would
+# sit on that functional path too, so those registers are kept out as well.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                dict set keep [[$driver getInst] getName] request
+            }
+        }
+    }
+}
+
 # crossing endpoints stay plain flops
 # The SDC bounds each crossing at these registers' pins, which a replaced cell would no longer
 # have. Leaving them out also keeps every chain off a synchronizer's first stage.
@@ -37,12 +53,12 @@ foreach name [concat [crossing_registers ring_clk clk] [crossing_registers clk r
     dict set keep $name crossing
 }
 
-set counts [dict create capture 0 crossing 0]
+set counts [dict create capture 0 request 0 crossing 0]
 dict for {name reason} $keep {
     dict incr counts $reason
     set_dont_touch [get_cells $name]
 }
-utl::info FLW 110 "kept off the scan chains: [dict get $counts capture] capture and [dict get $counts crossing] crossing registers"
+utl::info FLW 110 "kept off the scan chains: [dict get $counts capture] capture, [dict get $counts request] request and [dict get $counts crossing] crossing registers"
 
 scan_replace
 
