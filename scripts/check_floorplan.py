@@ -353,21 +353,22 @@ def check_scan(report, block, level):
         report.check(0 < count <= CHAIN_MAX, f"{level}: chain {chain} length", f"{count} flops, at most {CHAIN_MAX}")
 
 
-def results(build, level):
-    return os.path.join(build, level, "results", "ihp-sg13g2", level, "base")
+def results(build, level, variant):
+    return os.path.join(build, level, "results", "ihp-sg13g2", level, variant)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--variant", default="base", help="the flow variant whose results are checked")
     args = parser.parse_args()
 
     try:
         import odb
     except ImportError:
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--build", args.build,
-                   "--flow", args.flow]
+                   "--flow", args.flow, "--variant", args.variant]
         return subprocess.call(command)
 
     report = Report()
@@ -378,7 +379,7 @@ def main():
             continue
         config = settings(config_path)
         halo = float(config.get("MACRO_PLACE_HALO", "0").split()[0])
-        folder = results(args.build, level)
+        folder = results(args.build, level, args.variant)
         floorplan = os.path.join(folder, "2_floorplan.odb")
         placed = os.path.join(folder, "3_place.odb")
         if level == "mtd_beam":
