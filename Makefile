@@ -39,6 +39,9 @@ abstract-beam: $(VIEWS)/mtd_beam.lef
 
 ABSTRACT_SOURCE ?= 4_cts
 
+$(BEAM_RESULTS)/%.odb:
+	$(ORFS_BEAM) $@
+
 $(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typ; do \
 		$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
