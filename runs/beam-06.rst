@@ -59,3 +59,7 @@ Misses
   them. The tree hook now repairs slew and load again after the timing repair, and the tree step run
   again left no slew, load or fanout miss, with the same setup and hold slack (+1.165 ns, +0.038 ns)
   and ten more cells.
+* The placed database left 4,192 supply pins of repair, port and scan buffers unconnected, because
+  the flow joins new cells to the supplies only at its final report. A hook after detailed placement
+  (and the tree and repair hooks) now runs ``global_connect``; detailed placement run again on this
+  database left none, and ``scripts/check_supply.tcl`` passed on it.

@@ -49,6 +49,7 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supply_connect.tcl
 export SCAN_CHAINS = 4
 export SCAN_MAX_LENGTH = 700
 

@@ -12,5 +12,6 @@ repair_timing_helper
 repair_design_helper
 detailed_placement
 check_placement -verbose
+global_connect
 report_worst_slack -max
 report_worst_slack -min

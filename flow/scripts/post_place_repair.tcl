@@ -5,3 +5,4 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
+global_connect
