@@ -146,3 +146,36 @@ Power grid
      - 1.0% per rail
 
 The drops of the two levels add, so the specification's 3% per rail is shared out as 2% inside a partition and 1% in the top grid. BIST tests all 20 macros at once, which makes ``bist`` the worst static mode.
+
+Partition port budgets
+----------------------
+
+The partition's port budgets are derived from the top's and count from the mean clock arrival at the registers, like the top's. Minimum delays are 0 ns, inputs are driven by ``sg13g2_buf_4`` and outputs carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - derivation
+   * - ``smp_tag``, ``smp_data`` in
+     - 5.0 ns
+     - the top's 4.5 ns outside, plus 0.5 ns for the top's port buffer and the short column to the strip
+   * - ``det_credit``, ``bist_start`` in; ``det_valid``, ``det_data``, ``bist_done``, ``bist_fail`` out
+     - 7.0 ns
+     - registered at both ends: of the 10 ns, 3.0 ns go to the register at the other end, 4.0 ns to the top's wiring (up to about 1.5 mm to the receivers) and 3.0 ns to the partition
+   * - ``rst_n`` in
+     - 3.0 ns
+     - driven by the retiming flop beside the partition: 1.0 ns launch and 2.0 ns wiring, which leaves 7 ns for the partition's reset tree
+   * - ring in and out
+     - 30.0 ns
+     - of the 40 ns ring period, 10 ns go to the previous node, 20 ns to the hop's wiring through the channels and 10 ns to the partition
+   * - ``ring_rst_n`` in
+     - 12.0 ns
+     - 30% of the ring period, as for ``rst_n``
+   * - ``scan_en``, ``scan_in`` in; ``scan_out`` out (``shift``)
+     - 15.0 ns
+     - the top's 10 ns plus 5 ns from the south edge to the strip's east edge (up to 2.6 mm)
+   * - ``scan_in``, ``scan_out`` (``func``, ``bist``)
+     - 4.0 ns (2.0 ns at the top)
+     - the ports are idle, but the chain ends toggle with functional flops, so they keep a budget
