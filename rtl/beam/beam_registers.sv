@@ -103,16 +103,19 @@ module beam_registers (
 
     assign clamped_interval = (reg_wdata[9:0] < 10'd64) ? 10'd64 : (reg_wdata[9:0] > 10'd512) ? 10'd512 : reg_wdata[9:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            thresholds <= {4{8'd24}};
-            intervals <= {4{10'd512}};
-        end else begin
-            if (write_threshold) begin
-                thresholds[8*reg_addr[1:0] +: 8] <= reg_wdata[7:0];
-            end
-            if (write_interval) begin
-                intervals[10*reg_addr[1:0] +: 10] <= clamped_interval;
+    // one register per prf, each with its own write enable
+    for (genvar k = 0; k < 4; k++) begin : gen_prf
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                thresholds[8*k +: 8] <= 8'd24;
+                intervals[10*k +: 10] <= 10'd512;
+            end else begin
+                if (write_threshold && reg_addr[1:0] == 2'(k)) begin
+                    thresholds[8*k +: 8] <= reg_wdata[7:0];
+                end
+                if (write_interval && reg_addr[1:0] == 2'(k)) begin
+                    intervals[10*k +: 10] <= clamped_interval;
+                end
             end
         end
     end
