@@ -81,3 +81,5 @@ clean-beam:
 
 clean-top:
 	$(ORFS_TOP) clean_all
+
+include checks.mk
