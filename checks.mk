@@ -28,7 +28,10 @@ function-beam:
 early-beam: place-beam
 	signoff run signoff/mtd_beam.toml --early $(BEAM_RESULTS)/3_place.odb --out $(CHECKS)/early_beam
 
-early-top: synth-top
+# the top's netlist alone, since its floorplan needs the partition's views
+early-top:
+	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
+	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/yuhina_mtd.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECKS)/early_top
 
 supply-beam: place-beam
