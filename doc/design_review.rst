@@ -108,3 +108,36 @@ Second review
      - moderate
      - The contents of all memories are undefined after ``rst_n``. The run bit clears, and samples are dropped until the weights are written again and the run bit is set.
      - ``core_reset``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - A beam that missed a whole dwell and came back as the lowest beam joined the old dwell, whose pass had already run, and stayed one dwell behind for good.
+     - serious
+     - A beam joins the newest dwell only while no record of burst 1 to 3 has been written into it; otherwise it opens a new dwell.
+     - ``no_burst3``, which runs the ``rejoin`` case after its own
+   * - I2
+     - The top's register map overlaps the partitions', so a broadcast write of the partitions' run bit at 0x0010 started BIST at the top, and broadcast thresholds overwrote the top's PRF intervals.
+     - serious
+     - The top node passes broadcast writes on without executing them.
+     - ``ring``: a broadcast write reaches every partition and not the top
+   * - I3
+     - A field written with bits above its width was clamped as a whole word at the top and as a field in the partitions, so the same write gave 512 at one node and 64 at another.
+     - minor
+     - Every register takes its field's bits first and then clamps.
+     - ``registers``
+   * - I4
+     - Scan multiplexers in front of the SRAM request flops would sit on the macros' address and control paths, and with them the chains held up to 829 flops.
+     - moderate
+     - The request and capture flops of all 20 macros and the three weather stages stay off the chains, and the RTL was cut to 2,532 scan flops in a partition and 2,597 at the top.
+     - the floorplan and scan check (chains of 612 and 621 flops)
