@@ -13,3 +13,5 @@ top-02,yuhina_mtd,43d42cf,global route (congestion) after clock tree with repair
 beam-06,mtd_beam,e98092c,detailed placement,1.465,0.000,-0.753,not run,not run,341494,50.7,beam-06.rst
 beam-06-cts,mtd_beam,e98092c,clock tree with repair,1.165,0.000,0.038,not run,not run,376873,52.6,beam-06.rst
 top-03,yuhina_mtd,e98092c,global route (congestion) after clock tree with repair,-1.258,-209.124,-0.131,632 (Metal2 over the strips; 0 in the top region),not run,367309,24.8,top-03.rst
+beam-07,mtd_beam,c5680be,detailed placement,1.178,0.000,-0.720,not run,not run,342526,52.9,beam-07.rst
+beam-07-cts,mtd_beam,c5680be,clock tree with repair,0.929,0.000,0.051,not run,not run,378277,54.9,beam-07.rst

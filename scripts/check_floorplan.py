@@ -22,8 +22,8 @@ LEVELS = {
         "first_chain": 0,
         "sides": {
             "west": ["smp_tag*", "smp_data*"],
-            "east": ["det_*", "ring_in_*", "ring_out_*", "bist_*", "test_mode", "scan_*"],
-            "south": ["clk", "rst_n", "ring_clk", "ring_rst_n"],
+            "east": ["det_*", "ring_in_*", "ring_out_*", "bist_*", "test_mode", "scan_*",
+                     "clk", "rst_n", "ring_clk", "ring_rst_n"],
         },
     },
     "yuhina_mtd": {
@@ -224,13 +224,13 @@ def check_pins(report, block, level):
 
     if level == "mtd_beam":
         die = block.getDieArea()
-        middle = (die.xMin() + die.xMax()) / 2
-        for name in ("clk", "ring_clk"):
+        middle = (die.yMin() + die.yMax()) / 2
+        for name in ("clk", "ring_clk", "rst_n", "ring_rst_n"):
             bterm = block.findBTerm(name)
             box = bterm.getBPins()[0].getBoxes()[0]
-            offset = abs((box.xMin() + box.xMax()) / 2 - middle) / die.dx()
-            report.check(offset <= CLOCK_PIN_SPREAD, f"mtd_beam: {name} at mid-length of the south edge",
-                         f"{100 * offset:.1f}% of the length off the middle")
+            offset = abs((box.yMin() + box.yMax()) / 2 - middle) / die.dy()
+            report.check(offset <= CLOCK_PIN_SPREAD, f"mtd_beam: {name} at mid-height of the east edge",
+                         f"{100 * offset:.1f}% of the height off the middle")
 
 
 def check_layers(report, block, config, level):

@@ -39,10 +39,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# Four strips of 3458.88 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
-# and below, and a top region of about 1.1 mm east of them.
-export DIE_AREA ?= 0 0 4619.52 2611.98
-export CORE_AREA ?= 10.08 11.34 4609.44 2600.64
+# Four strips of 3321.60 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
+# and below set the height. The width is twice that, and the top region east of the strips takes
+# the rest, 1.84 mm, of which the banks, the engine and the receivers need about 1.1 mm.
+export DIE_AREA ?= 0 0 5223.84 2611.98
+export CORE_AREA ?= 10.08 11.34 5213.76 2600.64
 export MAKE_TRACKS = $(HOOKS_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
