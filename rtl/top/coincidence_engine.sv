@@ -29,6 +29,7 @@ module coincidence_engine (
     output logic             closing_valid,
     output logic [63:0]      closing,
     input  logic             closing_taken,
+    input  logic             closing_full,
 
     output logic             cap_event,
     output logic             incomplete_event,
@@ -97,15 +98,19 @@ module coincidence_engine (
     logic [8:0]      residue [4];
     logic [8:0]      accept_residue [4];
 
-    logic [2:0]      pipe_valid;
+    logic [3:0]      pipe_valid;
     logic [2:0]      pipe_zero;
+    logic [2:0]      pipe_odd [4];
 
     logic [127:0] arriving;
     logic [127:0] history0;
     logic [127:0] history1;
+    logic [127:0] history2;
+    logic         history_clear;
 
     logic [127:0]         near;
     logic [127:0]         cell_mask;
+    logic [3:0]           passes_next;
     logic [3:0]           passes;
     logic                 evaluate;
     logic [11:0]          evaluated_cell;
@@ -125,9 +130,11 @@ module coincidence_engine (
     logic [1:0]  drain_beam;
     logic        cap_reached;
     logic        candidate_push;
-    logic [11:0] range_middle;
+    logic [57:0] candidate_in;
+    logic [57:0] candidate_head;
+    logic [11:0] head_first;
+    logic [11:0] head_last;
     logic [11:0] span;
-    logic [49:0] candidate_in;
     logic [CANDIDATE_DEPTH-1:0] candidate_filled;
 
     logic        close_push_first;
@@ -335,9 +342,14 @@ module coincidence_engine (
         assign read_addr[k] = {run_half, residue[k][8:1]};
 
         // byte select and written mask
+        // the odd-cell select travels with the read, because the accepted cell may still trail it
+        always_ff @(posedge clk) begin
+            pipe_odd[k] <= {pipe_odd[k][1:0], residue[k][0]};
+        end
+
         always_comb begin
             for (int b = 0; b < 4; b++) begin
-                if (accept_residue[k][0]) begin
+                if (pipe_odd[k][2]) begin
                     arriving[32 * k + 8 * b +: 8] = read_data[k][32 + 8 * b +: 8];
                 end else begin
                     arriving[32 * k + 8 * b +: 8] = read_data[k][8 * b +: 8];
@@ -356,7 +368,7 @@ module coincidence_engine (
         end else if (clear_pass || replay) begin
             pipe_valid <= '0;
         end else begin
-            pipe_valid <= {pipe_valid[1:0], step};
+            pipe_valid <= {pipe_valid[2:0], step};
         end
     end
 
@@ -365,6 +377,8 @@ module coincidence_engine (
     end
 
     // near, centre and passes
+    // passes are found as the cell arrives and used a cycle later, when the histories already hold
+    // the arriving cell; the decision then drives only registered control
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             logic [3:0] seen;
@@ -374,15 +388,19 @@ module coincidence_engine (
                 near[32 * k + 8 * b +: 8] = arriving[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
                 seen[k] = |near[32 * k + 8 * b +: 8];
                 centre = centre | (|history0[32 * k + 8 * b +: 8]);
-                cell_mask[32 * b + 8 * k +: 8] = near[32 * k + 8 * b +: 8];
+                cell_mask[32 * b + 8 * k +: 8] = history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8] | history2[32 * k + 8 * b +: 8];
             end
-            passes[b] = centre && ((seen[0] && seen[1] && seen[2])
-                                || (seen[0] && seen[1] && seen[3])
-                                || (seen[0] && seen[2] && seen[3])
-                                || (seen[1] && seen[2] && seen[3]));
+            passes_next[b] = centre && ((seen[0] && seen[1] && seen[2])
+                                     || (seen[0] && seen[1] && seen[3])
+                                     || (seen[0] && seen[2] && seen[3])
+                                     || (seen[1] && seen[2] && seen[3]));
         end
-        evaluate = pipe_valid[2] && accept_index != 13'd0;
+        evaluate = pipe_valid[3] && accept_index != 13'd0;
         evaluated_cell = 12'(accept_index - 13'd1);
+    end
+
+    always_ff @(posedge clk) begin
+        passes <= passes_next;
     end
 
     // candidate runs
@@ -392,28 +410,46 @@ module coincidence_engine (
             closes[b] = (run_open[b] && !passes[b]) || (passes[b] && accept_flush);
         end
         conflict = evaluate && (|waiting) && ((|closes) || (|(passes & waiting)));
-        cell_accept = pipe_valid[2] && !conflict && !clear_pass;
-        replay = pipe_valid[2] && conflict && !clear_pass;
+        cell_accept = pipe_valid[3] && !conflict && !clear_pass;
+        replay = pipe_valid[3] && conflict && !clear_pass;
+    end
+
+    // histories
+    // every arriving cell is shifted in, and a replay shifts the refused cell back out; the pipeline
+    // is empty in the cycle after a clear, so the clear is taken from a register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history_clear <= 1'b0;
+            history0 <= '0;
+            history1 <= '0;
+            history2 <= '0;
+        end else begin
+            history_clear <= clear_pass;
+            if (history_clear) begin
+                history0 <= '0;
+                history1 <= '0;
+                history2 <= '0;
+            end else if (replay) begin
+                history0 <= history1;
+                history1 <= history2;
+            end else if (pipe_valid[2]) begin
+                history0 <= arriving;
+                history1 <= history0;
+                history2 <= history1;
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            history0 <= '0;
-            history1 <= '0;
             run_open <= '0;
             waiting <= '0;
             tracked_end <= 1'b0;
         end else if (clear_pass) begin
-            history0 <= '0;
-            history1 <= '0;
             run_open <= '0;
             waiting <= '0;
             tracked_end <= 1'b0;
         end else begin
-            if (cell_accept) begin
-                history0 <= arriving;
-                history1 <= history0;
-            end
             if (drain) begin
                 waiting[drain_beam] <= 1'b0;
             end
@@ -459,13 +495,12 @@ module coincidence_engine (
         cap_reached = run_taken == 10'd512;
         drain = (|waiting) && (!candidate_filled[CANDIDATE_DEPTH-1] || cap_reached) && !clear_pass;
         candidate_push = drain && !cap_reached;
-        range_middle = 12'(({1'b0, first_cell[drain_beam]} + {1'b0, last_cell[drain_beam]}) >> 1);
-        span = last_cell[drain_beam] - first_cell[drain_beam];
-        candidate_in = {drain_beam, range_middle, (span > 12'd15) ? 4'd15 : span[3:0], beam_mask[drain_beam]};
+        candidate_in = {drain_beam, first_cell[drain_beam], last_cell[drain_beam], beam_mask[drain_beam]};
     end
 
+    // the fifo keeps the first and last cell, and the range and extent are formed at its head
     shift_fifo #(
-        .WIDTH (50),
+        .WIDTH (58),
         .DEPTH (CANDIDATE_DEPTH)
     ) u_candidate_fifo (
         .clk       (clk),
@@ -474,9 +509,19 @@ module coincidence_engine (
         .push      (candidate_push),
         .push_data (candidate_in),
         .pop       (candidate_take),
-        .head      (candidate),
+        .head      (candidate_head),
         .filled    (candidate_filled)
     );
+
+    always_comb begin
+        head_first = candidate_head[55:44];
+        head_last = candidate_head[43:32];
+        span = head_last - head_first;
+        candidate = {candidate_head[57:56],
+                     12'(({1'b0, head_first} + {1'b0, head_last}) >> 1),
+                     (span > 12'd15) ? 4'd15 : span[3:0],
+                     candidate_head[31:0]};
+    end
 
     assign candidate_valid = candidate_filled[0];
 
@@ -533,14 +578,16 @@ module coincidence_engine (
         end
     end
 
+    // a second report comes only with a first one, and an empty hold may take either report, so
+    // the load is chosen from the registered fill state alone
     always_ff @(posedge clk) begin
         if (close_held) begin
-            if (closing_taken) begin
+            if (!closing_full) begin
                 close_hold <= close_first;
             end
-        end else if (close_push_first && !closing_taken) begin
+        end else if (closing_full) begin
             close_hold <= close_first;
-        end else if (close_push_second) begin
+        end else begin
             close_hold <= close_second;
         end
     end

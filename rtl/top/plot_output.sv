@@ -9,6 +9,7 @@ module plot_output (
     input  logic        closing_valid,
     input  logic [63:0] closing,
     output logic        closing_taken,
+    output logic        closing_full,
 
     output logic        plot_valid,
     input  logic        plot_ready,
@@ -21,6 +22,7 @@ module plot_output (
     logic [63:0]      push_data;
 
     // a plot needs three free entries, so two are always left for closing reports
+    assign closing_full = filled[DEPTH-1];
     assign closing_taken = closing_valid && !filled[DEPTH-1];
     assign plot_in_taken = plot_in_valid && !closing_valid && !filled[DEPTH-3];
     assign push_data = closing_valid ? closing : plot_in;

@@ -45,12 +45,14 @@ module shift_fifo #(
         end
     end
 
+    // an entry that is free afterwards takes the push data whether or not a push comes, so the
+    // late push request reaches only the fill flags
     always_ff @(posedge clk) begin
         for (int i = 0; i < DEPTH; i++) begin
-            if (load[i]) begin
-                entry[i] <= push_data;
-            end else if (pop && i + 1 < DEPTH) begin
+            if (pop && i + 1 < DEPTH && filled[(i + 1) % DEPTH]) begin
                 entry[i] <= entry[(i + 1) % DEPTH];
+            end else if (!kept[i]) begin
+                entry[i] <= push_data;
             end
         end
     end

@@ -97,6 +97,8 @@ module top_registers (
     logic [3:0]  sticky;
     logic [15:0] records_dropped;
     logic [15:0] candidates_dropped;
+    logic        read_second;
+    logic [31:0] map_held;
 
     assign write = reg_valid && reg_write;
 
@@ -177,14 +179,22 @@ module top_registers (
     end
 
     // read data
+    // a request takes two cycles, the first to fetch the fail map word from the bank's port, because
+    // the four ports sit at their banks across the top region; the bridge holds the address meanwhile
     assign map_index = reg_addr[2:0];
+
+    always_ff @(posedge clk) begin
+        map_held <= map_word[reg_addr[4:3]];
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_second <= 1'b0;
             reg_done <= 1'b0;
             reg_rdata <= '0;
         end else begin
-            reg_done <= reg_valid;
+            read_second <= reg_valid;
+            reg_done <= read_second;
             reg_rdata <= '0;
             case (reg_addr)
                 BIST_STATUS: reg_rdata <= {21'd0, bist_running, bist_fail, bist_done};
@@ -200,7 +210,7 @@ module top_registers (
                     end else if (reg_addr[15:2] == 14'h000a) begin
                         reg_rdata <= {16'd0, velocity_step[reg_addr[1:0]]};
                     end else if (reg_addr[15:5] == 11'd2 && reg_addr[2:0] <= 3'd4) begin
-                        reg_rdata <= map_word[reg_addr[4:3]];
+                        reg_rdata <= map_held;
                     end
                 end
             endcase

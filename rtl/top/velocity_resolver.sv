@@ -53,7 +53,8 @@ module velocity_resolver (
 
     // four bins per cycle
     // product holds base * S_k modulo 2^16, so no multiplier is needed; of the other three
-    // lanes only the predicted filter is kept, computed a cycle ahead
+    // lanes only the predicted filter is kept, computed a cycle ahead. The search state steps on
+    // in the cycle of a find as well, so that the vote does not gate its own registers
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             next_product[k] = product[k] + {step_size[k][13:0], 2'b00};
@@ -142,7 +143,7 @@ module velocity_resolver (
             end
             base <= '0;
             remaining <= {1'b0, velocity_bins};
-        end else if (searching && !found) begin
+        end else if (searching) begin
             for (int k = 0; k < 4; k++) begin
                 product[k] <= next_product[k];
                 for (int i = 0; i < 3; i++) begin

@@ -114,6 +114,7 @@ module yuhina_mtd (
     logic             closing_valid;
     logic [63:0]      closing;
     logic             closing_taken;
+    logic             closing_full;
     logic             cap_event;
     logic             incomplete_event;
     logic             overrun_event;
@@ -466,6 +467,7 @@ module yuhina_mtd (
         .closing_valid      (closing_valid),
         .closing            (closing),
         .closing_taken      (closing_taken),
+        .closing_full       (closing_full),
         .cap_event          (cap_event),
         .incomplete_event   (incomplete_event),
         .overrun_event      (overrun_event),
@@ -497,6 +499,7 @@ module yuhina_mtd (
         .closing_valid (closing_valid),
         .closing       (closing),
         .closing_taken (closing_taken),
+        .closing_full  (closing_full),
         .plot_valid    (plot_valid),
         .plot_ready    (plot_ready),
         .plot_data     (plot_data)
