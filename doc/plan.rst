@@ -124,7 +124,9 @@ Inside a strip the data flows west to east: sample input, the two pulse stores s
 
 In the top region the four hit banks are turned by 90 degrees and placed in two facing pairs, one north and one south of the weather bus, with their pin edges facing the coincidence engine between them, and the detection receivers on the west side facing the strips. Turned, each bank is 191 um wide, so a pair with the engine needs about 0.8 mm of the top region's width.
 
-The first estimate of the outline, to be replaced at RTL freeze from 52% partition utilization, is 0.63 mm2 of macros and about 0.33 mm2 of cells per partition, about 1.85 mm2 a strip (3.5 mm by 0.53 mm), and a die of about 4.6 mm by 2.4 mm.
+The partition's pins for ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n`` sit at mid-height of its east edge, facing the top region, not at mid-length of a long edge. With the pins on the south edges, each strip's clock and reset pins opened into a different channel, and the top's clock trees and reset buffers crossed the strips, which block every layer the top can route vertically (``runs/beam-07.rst``). The partition's own tree then starts at one end of the strip and is about 1 ns deeper.
+
+The outline follows from 52% partition utilization. At the floorplan the partition's 19,897 cells, scan flops included, take 326,149 um2 and its four macros 627,870 um2, which asks for a core of 1,834,652 um2. The core keeps 147 rows (555.66 um), which hold the 336.46 um pulse stores with a 20 um halo above and below and a 179.2 um band of logic, so the core is 3301.44 um long and the strip 3321.60 um by 578.34 um. Four strips, three channels of 79.38 um and the core margins give a die height of 2611.98 um, and the die is 5223.84 um wide (2:1), which leaves a top region of 1.84 mm east of the strips against about 1.1 mm that the banks, the coincidence engine and the receivers need. These figures come from the RTL as it stands (``runs/beam-07.rst``) and are fixed again at RTL freeze.
 
 Power grid
 ----------
