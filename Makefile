@@ -4,10 +4,11 @@ VIEWS := $(BUILD)/views
 
 ORFS_BEAM = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mtd_beam/config.mk \
 	WORK_HOME=$(BUILD)/mtd_beam NUM_CORES=$(THREADS)
+TOP_VARIANT ?= base
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
-	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(THREADS)
+	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(THREADS) FLOW_VARIANT=$(TOP_VARIANT)
 BEAM_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/base
-TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base
+TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
 
 .PHONY: synth-beam floorplan-beam place-beam cts-beam abstract-beam timing-beam
 .PHONY: synth-top floorplan-top place-top groute-top timing-top
@@ -63,8 +64,9 @@ place-top: floorplan-top
 	$(ORFS_TOP) place
 
 # The first global route proves pin access at the turned banks, so it runs without the flow's
-# repair after routing.
-groute-top: place-top
+# repair after routing. It starts from the placed top and does not call place-top, whose netlist
+# edit would date every later stage and have them all run again.
+groute-top:
 	$(ORFS_TOP) cts
 	$(ORFS_TOP) grt SKIP_INCREMENTAL_REPAIR=1
 

@@ -361,7 +361,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow")
-    parser.add_argument("--variant", default="base", help="the flow variant whose results are checked")
+    parser.add_argument("--variant", default="base", help="the flow variant of the top whose results are checked")
     args = parser.parse_args()
 
     try:
@@ -379,7 +379,7 @@ def main():
             continue
         config = settings(config_path)
         halo = float(config.get("MACRO_PLACE_HALO", "0").split()[0])
-        folder = results(args.build, level, args.variant)
+        folder = results(args.build, level, args.variant if level == "yuhina_mtd" else "base")
         floorplan = os.path.join(folder, "2_floorplan.odb")
         placed = os.path.join(folder, "3_place.odb")
         if level == "mtd_beam":
