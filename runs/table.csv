@@ -15,5 +15,5 @@ beam-06-cts,mtd_beam,e98092c,clock tree with repair,1.165,0.000,0.038,not run,no
 top-03,yuhina_mtd,e98092c,global route (congestion) after clock tree with repair,-1.258,-209.124,-0.131,632 (Metal2 over the strips; 0 in the top region),not run,367309,24.8,top-03.rst
 beam-07,mtd_beam,c5680be,detailed placement,1.178,0.000,-0.720,not run,not run,342526,52.9,beam-07.rst
 beam-07-cts,mtd_beam,c5680be,clock tree with repair,0.929,0.000,0.051,not run,not run,378277,54.9,beam-07.rst
-top-04,yuhina_mtd,8915413,detailed placement with setup repair,0.006,0.000,-0.707,,not run,380325,16.9,top-04-groute.rst
-top-04-groute,yuhina_mtd,8915413,global route after clock tree with repair,0.034,0.000,0.030,0 (all layers),not run,437085,,top-04-groute.rst
+top-04,yuhina_mtd,5bdc110,detailed placement with setup repair,0.006,0.000,-0.707,,not run,380325,16.9,top-04-groute.rst
+top-04-groute,yuhina_mtd,5bdc110,global route after clock tree with repair,0.034,0.000,0.030,0 (all layers),not run,437085,,top-04-groute.rst

@@ -1,10 +1,13 @@
 Top with the partitions' clock and reset pins on their east edges
 =================================================================
 
-The top RTL of commit 8915413 was placed on the 5223.84 x 2611.98 um die with the partition views
-of ``beam-07.rst``, whose clock and reset pins sit at mid-height of the east edge, and went through
-its tree with repair and a global route without the repair after routing. It ran as the flow
-variant ``flow2`` (``make place-top groute-top TOP_VARIANT=flow2``) on six threads.
+The top RTL of commit 5bdc110 (the setup changes to the coincidence engine, already in the checkout
+when it was synthesized) was placed on the 5223.84 x 2611.98 um die with the partition views of
+``beam-07.rst``, whose clock and reset pins sit at mid-height of the east edge, and went through its
+tree with repair and a global route without the repair after routing, on six threads. Placement ran
+with ``make place-top``; its results were then copied into the flow variant ``flow2``, where the tree
+and the route ran (``make groute-top TOP_VARIANT=flow2``), so that nothing else read the top's base
+results while they changed.
 
 Cause of the overflow
 ---------------------
@@ -80,8 +83,17 @@ engine's beam masks after the tree (``u_engine.beam_mask[0][7]``); the worst hol
 tree are the partitions' sample inputs (``u_beam3/smp_data[31]``, +0.03 ns). The placement kept the
 engine between the bank pairs near the weather bus.
 
-``scripts/check_floorplan.py --variant flow2`` and ``scripts/check_supply.tcl`` on the placed top
-pass. Time on six threads: synthesis 50 s, floorplan 33 s, placement 13 min 30 s (global placement
+Checks on the placed top::
+
+   FLOORPLAN CHECK PASSED                   scripts/check_floorplan.py --variant flow2
+   check_supply: 0 failed                   scripts/check_supply.tcl
+   PASS  exceptions   3 of 3 items passed   signoff run --early
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          30 of 30 items passed
+
+The early run notes that the multicycle paths at lines 96 and 102 of the functional and BIST
+constraints still need the project's proof, and that ``rst_n`` and ``ring_rst_n`` are timed by
+``set_max_delay`` alone. Time on six threads: synthesis 50 s, floorplan 33 s, placement 13 min 30 s (global placement
 9 min 31 s), tree 2 min 52 s, global route 4 min 24 s.
 
 Flow fix
