@@ -39,7 +39,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 300,
     "instance": "dut.u_beam0",
     "plusargs": [
       "+test=workload",

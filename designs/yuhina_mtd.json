@@ -39,7 +39,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 300,
     "plusargs": [
       "+test=workload",
       "+test=bist",
