@@ -7,7 +7,9 @@ when it was synthesized) was placed on the 5223.84 x 2611.98 um die with the par
 tree with repair and a global route without the repair after routing, on six threads. Placement ran
 with ``make place-top``; its results were then copied into the flow variant ``flow2``, where the tree
 and the route ran (``make groute-top TOP_VARIANT=flow2``), so that nothing else read the top's base
-results while they changed.
+results while they changed. Run again from a clean variant with ``make place-top`` and ``make
+groute-top`` (``TOP_VARIANT=flow2c``), it gave the same placed database, byte for byte, and the same
+route, in 14 min 46 s and 6 min 44 s.
 
 Cause of the overflow
 ---------------------
