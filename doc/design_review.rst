@@ -140,4 +140,4 @@ Found during implementation
      - Scan multiplexers in front of the SRAM request flops would sit on the macros' address and control paths, and with them the chains held up to 829 flops.
      - moderate
      - The request and capture flops of all 20 macros and the three weather stages stay off the chains, and the RTL was cut to 2,532 scan flops in a partition and 2,597 at the top.
-     - the floorplan and scan check (chains of 612 and 621 flops)
+     - the floorplan and scan check (chains of 612 and 640 flops)

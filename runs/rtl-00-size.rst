@@ -45,4 +45,4 @@ A level has four chains of at most 700 flops, so at most 2,800 scan flops. The S
      - 2,597
      - ring node and bridge, receivers writing straight into their FIFOs, velocity resolver keeping only the predicted filters, engine deriving dwell numbers and lanes instead of delaying them
 
-The partition then synthesized to 14,225 cells (262,748 um2 of standard cells). The flow places four chains of 612 flops in the partition and four of 621 at the top (``runs/beam-06.rst``, ``runs/top-03.rst``).
+The partition then synthesized to 14,225 cells (262,748 um2 of standard cells). The flow places four chains of 612 flops in the partition and four of 621 at the top (``runs/beam-06.rst``, ``runs/top-03.rst``); on the RTL of commit 5bdc110 the top has four of 640 (``runs/top-04-groute.rst``).
