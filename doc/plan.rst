@@ -3,7 +3,7 @@ Yuhina-MTD implementation plan
 
 Yuhina-MTD is the moving-target detector and range-velocity resolver for the four receive beams of an airport surveillance radar. Each beam has its own hardened partition, ``mtd_beam``, which stores a coherent burst of eight pulses, filters it with an eight-filter Doppler bank and detects targets with a log-magnitude cell-averaging CFAR. The top level, ``yuhina_mtd``, collects the detections of the four bursts of a dwell, each at its own PRF, finds targets that agree in three of four bursts over the unfolded range, resolves their velocity from the filter indices and sends 64-bit plot reports. A 72-bit bus of the neighbouring weather-channel processor crosses the block on three pipeline stages that the top owns.
 
-The process is IHP SG13G2, the core clock is 100 MHz, and the block is built with OpenROAD-flow-scripts. The ports, formats and registers are defined in the interface specification (``doc/interface.rst``). This document gives the structure, the clocking, the floorplan and the sizes and margins derived from them.
+The process is IHP SG13G2, the core clock is 100 MHz, and the block is built with OpenROAD-flow-scripts. The ports, formats and registers are defined in the interface specification. This document gives the structure, the clocking, the floorplan and the sizes and margins derived from them.
 
 Levels
 ------
