@@ -22,6 +22,7 @@ The design is not signed off. This is the trial netlist: the RTL, the self-check
 | channels between partitions | at most 100 um | 79.38 um | `runs/beam-07.rst` |
 | static IR drop, `func` and `bist` | 2% partition, 1% top | not run yet | |
 | DRC, LVS, antennas, routing | clean | not run yet (nothing is routed) | |
+| mutants caught by the bench | 85% of all, 70% of control | partition 73.3% and 65%, top 73.3% and 70% | `runs/rtl-02-mutants.rst` |
 | sign-off command at each level | SIGNOFF PASS | not run in full yet; lock, design and bench pass at the top (SIGNOFF PARTIAL) | `signoff run --only lock,design,bench` |
 
 The bench's twelve runs take about 260 to 430 s together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Open items, each with its figure, are listed in `signoff/pending`.
