@@ -48,4 +48,4 @@ The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of both levels under ``build/views``: the GDS, the LEF abstract, the Liberty timing views at the slow, typical and fast corners, the netlist, the SPEF at each corner and the SDC of each mode.
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode) are written from the routed databases of both levels, which do not exist yet. Today ``make abstract-beam`` writes the partition's LEF and its Liberty views at the slow, typical and fast corners under ``build/views``, from its database after the clock tree; the SDC of each level and mode is in ``sdc/``.

@@ -52,7 +52,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 |---|---|
 | `make ci` | the test command: model tests, four-state reset check, BIST fail-map test, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check |
 | `make place-beam`, `make place-top` | the flow of each level through placement |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its database after the clock tree |
+| `make signoff` | the sign-off command on both levels and the project's own checks; the flow does not reach GDS yet, so this fails today on every check that needs a routed layout |
 
 `make` takes `THREADS=N` for the flow's thread count. Results go to `build/`, which may be a link to a cache folder.
