@@ -43,6 +43,12 @@ ABSTRACT_SOURCE ?= 4_cts
 $(BEAM_RESULTS)/%.odb:
 	$(ORFS_BEAM) $@
 
+$(BEAM_RESULTS)/3_place.odb:
+	$(ORFS_BEAM) place
+
+$(BEAM_RESULTS)/4_cts.odb:
+	$(ORFS_BEAM) cts
+
 $(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typ; do \
 		$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
