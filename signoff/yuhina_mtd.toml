@@ -37,6 +37,12 @@ sdc = ["sdc/yuhina_mtd_shift.sdc"]
 name = "bist"
 sdc = ["sdc/yuhina_mtd_bist.sdc"]
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow adds where a scan chain passes between clk and ring_clk flops; each is open while the launching clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

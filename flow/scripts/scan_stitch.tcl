@@ -39,6 +39,69 @@ report_dft_config
 report_dft_plan -verbose
 execute_dft_plan
 
+# lockup latches
+# The stitcher mixes clk and ring_clk flops in a chain. At each hop from one clock to the other a
+# latch that is open while the launching clock is low passes the bit half a period late, so the
+# hop holds whatever the two trees' skew. The ring_clk flops are those that the timer finds on
+# that clock; every other scan flop is on clk.
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set ring_flops {}
+foreach cell [all_registers -clock ring_clk] {
+    dict set ring_flops [get_full_name $cell] 1
+}
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set latches 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set previous NULL
+    set flop [scan_next [[$block findBTerm "dft_scan_in_$chain"] getNet]]
+    set hops 0
+    while {$flop ne "NULL"} {
+        set ring [dict exists $ring_flops [$flop getName]]
+        set in [[$flop findITerm SCD] getNet]
+        if {$previous ne "NULL" && $ring != [dict exists $ring_flops [$previous getName]]} {
+            set name "scan_lockup_${chain}_$hops"
+            set latch [odb::dbInst_create $block $latch_master $name]
+            set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+            set out [odb::dbNet_create $block "${name}_q"]
+            set high [odb::dbNet_create $block "${name}_high"]
+            [$flop findITerm SCD] disconnect
+            [$flop findITerm SCD] connect $out
+            [$latch findITerm D] connect $in
+            [$latch findITerm Q] connect $out
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm RESET_B] connect $high
+            [$tie findITerm L_HI] connect $high
+            set x [expr {([lindex [$previous getLocation] 0] + [lindex [$flop getLocation] 0]) / 2}]
+            set y [expr {([lindex [$previous getLocation] 1] + [lindex [$flop getLocation] 1]) / 2}]
+            foreach inst [list $latch $tie] {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            }
+            incr latches
+        }
+        incr hops
+        set previous $flop
+        set next NULL
+        foreach pin {Q Q_N} {
+            set iterm [$flop findITerm $pin]
+            if {$next eq "NULL" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [scan_next [$iterm getNet]]
+            }
+        }
+        set flop $next
+    }
+    utl::info FLW 114 "chain $chain: $hops flops"
+}
+utl::info FLW 115 "$latches lockup latches"
+
 # A port buffer is placed at its pin and legalized with the rest.
 proc port_buffer {block master name input output port} {
     set inst [odb::dbInst_create $block $master $name]
