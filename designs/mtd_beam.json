@@ -46,14 +46,14 @@
       "+test=bist",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
-      "+test=registers",
+      "+test=ring+registers",
       "+test=plot_stall",
       "+test=candidates",
       "+test=residue511",
       "+test=beam_faults",
       "+test=no_burst3",
-      "+test=bist_mid_dwell"
+      "+test=bist_mid_dwell",
+      "+test=pulse7_cut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,5 @@
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -36,11 +37,16 @@ def velocity_steps(prf_cells):
     return [8 * n for n in prf_cells]
 
 
-def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256):
+def random_weights_words(seed):
+    generator = random.Random(seed)
+    return [generator.getrandbits(32) for _ in range(256)]
+
+
+def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256, weights=None):
     writes = []
     for k in range(model.BURSTS):
         writes.append((model.BROADCAST, 0x0020 + k, thresholds[k]))
-    for address, word in enumerate(window_weights()):
+    for address, word in enumerate(weights or window_weights()):
         writes.append((model.BROADCAST, 0x0100 + address, word))
 
     # partition intervals, then the top's configuration
@@ -229,7 +235,149 @@ def rejoin():
     )
 
 
-CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin]
+RANDOM_CELLS = [497, 463, 441, 409]
+EDGE_OFFSETS = [0, 1, 16, 17, 18, 19]
+
+
+def random_weights():
+    # every Booth digit and product bit is exercised, and the filter masks of a candidate
+    # come out as a random subset instead of the one or two filters that a DFT gives
+    generator = random.Random(0x5EED)
+    targets = []
+    for dwell in range(2):
+        for beam in range(model.BEAMS):
+            reflectors = [(generator.randrange(4096), generator.uniform(0, 256)) for _ in range(6)]
+
+            # residues at both ends of each burst's interval, where the CFAR uses one side
+            for k in range(model.BURSTS):
+                low = EDGE_OFFSETS[(beam + 2 * k + 3 * dwell) % len(EDGE_OFFSETS)]
+                high = EDGE_OFFSETS[(beam + 2 * k + 3 * dwell + 1) % len(EDGE_OFFSETS)]
+                fold = generator.randrange(1, 4096 // RANDOM_CELLS[k] - 1)
+                reflectors.append((fold * RANDOM_CELLS[k] + low, generator.uniform(0, 256)))
+                reflectors.append((fold * RANDOM_CELLS[k] - 1 - high, generator.uniform(0, 256)))
+
+            for unfolded, velocity in reflectors:
+                amplitude = generator.randrange(2500, 12000)
+                targets += echoes(beam, dwell, unfolded, velocity, amplitude, RANDOM_CELLS)
+    return model.Case(
+        name="random_weights",
+        dwells=2,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0x7A3D01, 0x7A3D02, 0x7A3D03, 0x7A3D04],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(RANDOM_CELLS, [26, 30, 22, 34], weights=random_weights_words(0xB007)),
+        targets=targets,
+    )
+
+
+CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin, random_weights]
+
+
+# cases with ring writes during the stream
+
+def pulse7_cut():
+    """Bursts cut in pulse 7, and thresholds and intervals written while a burst is processed.
+
+    Returns the case and its ring writes during the stream as (sample, delay, node, address, data):
+    the host sends each one when delay cycles have passed after sample s of the case was sent.
+    """
+    cut = sample_index(0, 3, 7, 0)
+    silent_from = cut + 200
+    controls = [
+        control_word(cut + 301, model.ACTION_TAG2),
+        control_word(silent_from, model.ACTION_SILENT),
+        control_word(cut + 1, model.ACTION_TAG3),
+        control_word(cut + 2, model.ACTION_TAG2),
+    ]
+
+    # burst 3 residues around the last stored cell of beams 0 and 1, in bursts 0, 1 and 3 only,
+    # so that each plot needs the vote of the cut burst, and a few in all four bursts
+    residues = {
+        0: [40, 250, 282, 283, 290, 299, 300, 330],
+        1: [60, 150, 182, 183, 190, 199, 200, 260],
+        2: [90, 210, 350],
+        3: [30, 120, 400],
+    }
+    n3 = WORKLOAD_CELLS[3]
+    targets = []
+    for beam, cells in residues.items():
+        for i, cell in enumerate(cells):
+            unfolded = cell + n3 * (1 + (3 * i + beam) % 8)
+            velocity = 17.5 + 29.3 * i + 7.1 * beam
+            bursts = (0, 1, 3) if i % 3 != 2 else range(model.BURSTS)
+            targets += echoes(beam, 0, unfolded, velocity, 2000, WORKLOAD_CELLS, bursts=bursts)
+
+    # burst 1 targets that the new threshold and interval decide, one echo each in bursts 0 and 2
+    for beam in range(model.BEAMS):
+        for i, residue in enumerate([120, 280, 320, 440]):
+            unfolded = residue + WORKLOAD_CELLS[1] * (2 + beam + 2 * i)
+            amplitude = 700 if i == 0 else 2000
+            targets += echoes(beam, 0, unfolded, 45.5 + 51.2 * i + 13.3 * beam, amplitude, WORKLOAD_CELLS, bursts=(0, 1, 2))
+
+    case = model.Case(
+        name="pulse7_cut",
+        dwells=1,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0x9C7101, 0x9C7102, 0x9C7103, 0x9C7104],
+        controls=controls,
+        ring_writes=ring_writes(WORKLOAD_CELLS, THRESHOLDS),
+        targets=targets,
+    )
+
+    # T_0 and N_0 change while burst 0 is processed, so burst 0 keeps the old ones;
+    # T_1 and N_1 change before burst 1 starts, which takes the new ones. The CFAR takes them
+    # when it starts on cell 0, which waits for the end of pulse 7, so the writes wait too.
+    configured = sample_index(0, 0, 7, 511)
+    late = [
+        (configured, 4000, model.BROADCAST, 0x0020, 255),
+        (configured, 4000, model.BROADCAST, 0x0024, 64),
+        (configured, 4000, model.BROADCAST, 0x0021, 20),
+        (configured, 4000, model.BROADCAST, 0x0025, 300),
+        (silent_from, 0, 2, 0x0010, 0),
+    ]
+    return case, late
+
+
+def run_host_case(case, late):
+    """model.run_case, with ring writes that act after a given sample of every beam."""
+    top_registers, beam_registers = model.apply_ring_writes(case.ring_writes)
+    blocks = {}
+    partitions = [model.Partition(registers) for registers in beam_registers]
+    for beam, partition in enumerate(partitions):
+        writes = sorted((s, node, address, data) for s, _, node, address, data in late if node in (beam + 1, model.BROADCAST))
+        stream = model.beam_stream(case, beam)
+        sample = next(stream, None)
+        for s in range(case.dwells * model.DWELL_SAMPLES):
+            if sample is not None and sample[0] == s:
+                records = partition.accept(*sample[1:])
+                if records is not None:
+                    blocks.setdefault(s // model.BURST_SAMPLES, {})[beam] = records
+                sample = next(stream, None)
+            while writes and writes[0][0] == s:
+                _, _, address, data = writes.pop(0)
+                partition.registers.write(address, data)
+                if address == 0x0010 and not partition.registers.run:
+                    records = partition.leave()
+                    if records is not None:
+                        blocks.setdefault(s // model.BURST_SAMPLES, {})[beam] = records
+
+    top = model.Top(top_registers)
+    top.partitions = partitions
+    for slot in sorted(blocks):
+        senders = sorted(blocks[slot])
+        for cell in range(model.CELLS):
+            for beam in senders:
+                top.receive(beam, blocks[slot][beam][cell])
+        top.fire_timeouts()
+    for dwell in top.dwells:
+        if dwell.state != "done":
+            raise model.TimingDependent(f"dwell {dwell.number} is never closed within the case")
+    return top.reports, top
+
+
+HOST_CASES = [pulse7_cut]
 
 
 # files
@@ -239,13 +387,16 @@ def write_words(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(case, reports):
+def write_case(case, reports, late=()):
     folder = CASES_DIR / case.name
     folder.mkdir(parents=True, exist_ok=True)
 
     params = [case.dwells, case.pulse_interval, case.noise_shift]
     params += case.seeds + case.controls
     params += [len(case.ring_writes), len(case.targets), len(reports)]
+    if late:
+        params.append(len(late))
+        write_words(folder / "late.hex", [word for write in late for word in write], 8)
     write_words(folder / "params.hex", params, 8)
 
     ring = [word for write in case.ring_writes for word in write]
@@ -280,6 +431,11 @@ def main():
         case = build()
         reports, top = model.run_case(case)
         write_case(case, reports)
+        print(summary(case, top))
+    for build in HOST_CASES:
+        case, late = build()
+        reports, top = run_host_case(case, late)
+        write_case(case, reports, late)
         print(summary(case, top))
 
 
