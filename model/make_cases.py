@@ -235,40 +235,51 @@ def rejoin():
     )
 
 
-RANDOM_CELLS = [497, 463, 441, 409]
-EDGE_OFFSETS = [0, 1, 16, 17, 18, 19]
-
-
 def random_weights():
-    # every Booth digit and product bit is exercised, and the filter masks of a candidate
-    # come out as a random subset instead of the one or two filters that a DFT gives
+    # bursts 1 and 2 hit every third cell through DFT weights, so that a beam passes wherever
+    # burst 0 hits within one cell: each candidate then reads out burst 0's hits, whose random
+    # weights exercise every Booth digit and product bit and whose weak echoes sit near the
+    # threshold, where a small error in the Doppler bank moves a hit
     generator = random.Random(0x5EED)
+    weights = window_weights()
+    words = random_weights_words(0xB007)
+    for a in range(256):
+        if a >> 6 in (0, 3):
+            weights[a] = words[a]
+
     targets = []
     for dwell in range(2):
         for beam in range(model.BEAMS):
-            reflectors = [(generator.randrange(4096), generator.uniform(0, 256)) for _ in range(6)]
+            for k in (1, 2):
+                for cell in range(0, model.CELLS, 3):
+                    targets.append(model.Target(beam, dwell, k, cell, 4000, 16))
+            cell = generator.randrange(4)
+            while cell < model.CELLS:
+                amplitude = int(READOUT_LOW * (READOUT_HIGH / READOUT_LOW) ** generator.random())
+                targets.append(model.Target(beam, dwell, 0, cell, amplitude, generator.randrange(256)))
+                cell += generator.randrange(5, 9)
 
-            # residues at both ends of each burst's interval, where the CFAR uses one side
-            for k in range(model.BURSTS):
-                low = EDGE_OFFSETS[(beam + 2 * k + 3 * dwell) % len(EDGE_OFFSETS)]
-                high = EDGE_OFFSETS[(beam + 2 * k + 3 * dwell + 1) % len(EDGE_OFFSETS)]
-                fold = generator.randrange(1, 4096 // RANDOM_CELLS[k] - 1)
-                reflectors.append((fold * RANDOM_CELLS[k] + low, generator.uniform(0, 256)))
-                reflectors.append((fold * RANDOM_CELLS[k] - 1 - high, generator.uniform(0, 256)))
-
-            for unfolded, velocity in reflectors:
-                amplitude = generator.randrange(2500, 12000)
-                targets += echoes(beam, dwell, unfolded, velocity, amplitude, RANDOM_CELLS)
+    prf_cells = [512] * model.BURSTS
+    writes = ring_writes(prf_cells, [READOUT_THRESHOLD, 30, 30, 255], unfold_cells=512, weights=weights)
+    for k, step in enumerate([1024, 0, 0, 0]):
+        writes = [w for w in writes if w[:2] != (0, 0x0028 + k)]
+        writes.insert(-model.BEAMS, (0, 0x0028 + k, step))
     return model.Case(
         name="random_weights",
         dwells=2,
         pulse_interval=model.SHORTEST_PULSE_INTERVAL,
-        noise_shift=7,
+        noise_shift=READOUT_NOISE_SHIFT,
         seeds=[0x7A3D01, 0x7A3D02, 0x7A3D03, 0x7A3D04],
         controls=[0, 0, 0, 0],
-        ring_writes=ring_writes(RANDOM_CELLS, [26, 30, 22, 34], weights=random_weights_words(0xB007)),
+        ring_writes=writes,
         targets=targets,
     )
+
+
+READOUT_LOW = 30
+READOUT_HIGH = 200
+READOUT_THRESHOLD = 24
+READOUT_NOISE_SHIFT = 11
 
 
 CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin, random_weights]
