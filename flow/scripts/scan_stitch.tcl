@@ -43,7 +43,7 @@ execute_dft_plan
 # The stitcher mixes clk and ring_clk flops in a chain. At each hop from one clock to the other a
 # latch that is open while the launching clock is low passes the bit half a period late, so the
 # hop holds whatever the two trees' skew. The ring_clk flops are those that the timer finds on
-# that clock; every other scan flop is on clk.
+# that clock, and every other scan flop is on clk.
 proc scan_next {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -52,9 +52,11 @@ proc scan_next {net} {
     }
     return NULL
 }
+# The timer escapes no brackets in its names and the database does, so flops are keyed by the
+# database's name.
 set ring_flops {}
 foreach cell [all_registers -clock ring_clk] {
-    dict set ring_flops [get_full_name $cell] 1
+    dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
