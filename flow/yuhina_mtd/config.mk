@@ -75,13 +75,18 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
+export MEMORY_CLOCK_LEAD = 0.5
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off extracts about 12% more capacitance at the slow corner than the flow's estimate after
+# global route, which left memory pins a few percent over their slew and load limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
-export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/layer_adjustments.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # reports
