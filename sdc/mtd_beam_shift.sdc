@@ -61,3 +61,39 @@ set_output_delay {*}$ring -max 30.0 $ring_out
 set_output_delay {*}$ring -min 0.0 $ring_out
 set_input_delay {*}$ring -max 12.0 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+
+# functional clock domain crossings
+proc crossing_ends {from to} {
+    set targets {}
+    foreach cell [all_registers -clock $to] {
+        dict set targets [get_full_name $cell] 1
+    }
+    set ends {}
+    foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock $from -output_pins]] {
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin lib_pin_name] eq "SCD"} continue
+        if {[dict exists $targets [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend ends $pin
+        }
+    }
+    return $ends
+}
+
+# Both clocks are pulsed in phase while shifting, but the functional crossings keep their
+# synchronizers, whose contents are not shifted and are discarded after the shift. Those endpoints
+# keep the functional bound and have no hold check. Chain hops between the clocks end on scan data
+# pins and stay timed as synchronous paths.
+set ring_to_core [crossing_ends ring_clk clk]
+set core_to_ring [crossing_ends clk ring_clk]
+if {[llength $ring_to_core]} {
+    # ring to core: synchronizer inputs and the qualified bus
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+    # functional crossing, idle while shifting
+    set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+}
+if {[llength $core_to_ring]} {
+    # core to ring: acknowledge and read data
+    set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
+    # functional crossing, idle while shifting
+    set_false_path -hold -from [get_clocks clk] -to $core_to_ring
+}
