@@ -10,9 +10,9 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/confi
 BEAM_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/base
 TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
 
-.PHONY: synth-beam floorplan-beam place-beam cts-beam abstract-beam timing-beam
-.PHONY: synth-top floorplan-top place-top groute-top timing-top
-.PHONY: check-floorplan clean-beam clean-top
+.PHONY: synth-beam floorplan-beam place-beam cts-beam route-beam final-beam eco-beam abstract-beam timing-beam
+.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top timing-top
+.PHONY: check-floorplan clean-beam clean-top pictures
 
 # partition
 synth-beam:
@@ -27,6 +27,25 @@ place-beam:
 cts-beam:
 	$(ORFS_BEAM) cts
 
+route-beam:
+	$(ORFS_BEAM) route
+
+final-beam:
+	$(ORFS_BEAM) finish
+
+# post-route repair of the partition on its sign-off parasitics, as a flow variant of its own
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ECO_VARIANT)
+
+eco-beam:
+	mkdir -p $(ECO_RESULTS)
+	cp $(BEAM_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(BEAM_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
+	cp $(BEAM_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
+	$(ORFS_BEAM) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_PARASITICS=$(BUILD)/checks/signoff_beam/parasitics
+	$(ORFS_BEAM) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
 # placed timing with the committed constraints, both corners
 REPORT_SOURCE ?= 3_place
 
@@ -34,11 +53,11 @@ timing-beam:
 	$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
 		REPORT_SOURCE=$(REPORT_SOURCE)
 
-# The partition's views come from its database after the tree, or from the placed one with
-# ABSTRACT_SOURCE=3_place, one corner per session.
+# The partition's views come from its final database, or from an earlier one with
+# ABSTRACT_SOURCE=4_cts or 3_place, one corner per session.
 abstract-beam: $(VIEWS)/mtd_beam.lef
 
-ABSTRACT_SOURCE ?= 4_cts
+ABSTRACT_SOURCE ?= 6_final
 
 $(BEAM_RESULTS)/%.odb:
 	$(ORFS_BEAM) $@
@@ -48,6 +67,9 @@ $(BEAM_RESULTS)/3_place.odb:
 
 $(BEAM_RESULTS)/4_cts.odb:
 	$(ORFS_BEAM) cts
+
+$(BEAM_RESULTS)/6_final.odb:
+	$(ORFS_BEAM) finish
 
 $(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typ; do \
@@ -60,7 +82,8 @@ $(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
 # records on the four partition instances is dropped before the netlist is read.
 synth-top:
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
-	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
+	! grep -q 'mtd_beam *#(' $(TOP_RESULTS)/1_2_yosys.v || \
+		perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) synth
 
 floorplan-top: $(VIEWS)/mtd_beam.lef synth-top
@@ -76,9 +99,28 @@ groute-top:
 	$(ORFS_TOP) cts
 	$(ORFS_TOP) grt SKIP_INCREMENTAL_REPAIR=1
 
+# The stages after placement run by name: the partition's views are rewritten after each of its
+# runs, and their dates alone would send the top back to its floorplan.
+cts-top: place-top
+	$(ORFS_TOP) do-cts
+
+route-top: cts-top
+	$(ORFS_TOP) do-route
+
+final-top: route-top
+	$(ORFS_TOP) do-finish do-gds
+
 timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
 		REPORT_SOURCE=$(REPORT_SOURCE)
+
+# layout pictures of the routed levels, from the flow's final reports
+BEAM_REPORTS = $(BUILD)/mtd_beam/reports/ihp-sg13g2/mtd_beam/base
+TOP_REPORTS = $(BUILD)/yuhina_mtd/reports/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
+
+pictures:
+	convert $(BEAM_REPORTS)/final_routing.webp.png -resize 1600x -strip runs/mtd_beam_routed.png
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 1200x -strip runs/yuhina_mtd_routed.png
 
 # floorplan and scan targets of the placed levels
 check-floorplan:

@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: ci model-test reset-check bist-fault-test function-beam function-top early-beam early-top
-.PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top
+.PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 
 ci: model-test reset-check bist-fault-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check
 
@@ -31,20 +31,51 @@ early-beam: place-beam
 # the top's netlist alone, since its floorplan needs the partition's views
 early-top:
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
-	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
+	! grep -q 'mtd_beam *#(' $(TOP_RESULTS)/1_2_yosys.v || \
+		perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/yuhina_mtd.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECKS)/early_top
 
 supply-beam: place-beam
 	CHECK_DB=$(BEAM_RESULTS)/3_place.odb openroad -exit -no_init scripts/check_supply.tcl
 
 floorplan-beam-check: place-beam
-	$(PYTHON_EXE) scripts/check_floorplan.py
+	$(PYTHON_EXE) scripts/check_floorplan.py --levels mtd_beam
 
 # every level to GDS, then the sign-off command and the project's own checks
-signoff-beam:
+# A level's sign-off run ends OPEN while items stand in signoff/pending, so the targets go on after it
+# and each own check reports alone.
+signoff-beam: final-beam
 	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_beam
 
-signoff-top: signoff-beam
+signoff-top: final-top signoff-beam
 	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_top
 
-signoff: reset-check bist-fault-test signoff-beam signoff-top
+# static drop with every macro under BIST
+ir-bist-beam: final-beam
+	signoff run signoff/mtd_beam_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_beam
+
+ir-bist-top: final-top
+	signoff run signoff/yuhina_mtd_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_top
+
+# flat timing of the top with its partitions, every mode at both corners
+FLAT := $(CHECKS)/flat_timing
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@failed=0; \
+	for mode in func shift bist; do \
+		for corner in slow fast; do \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
+			TOP_OUT=$(CHECKS)/signoff_top BEAM_OUT=$(CHECKS)/signoff_beam FLAT_REPORTS=$(FLAT)/$$mode/$$corner \
+				sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || failed=1; \
+			grep -q "^FLAT $$mode $$corner setup" $(FLAT)/$$mode.$$corner.log || failed=1; \
+			grep '^FLAT' $(FLAT)/$$mode.$$corner.log || echo "FLAT $$mode $$corner did not finish"; \
+		done; \
+	done; \
+	exit $$failed
+
+# floorplan, utilization, channel and chain targets of the final databases
+floorplan-final-check:
+	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final
+
+signoff: reset-check bist-fault-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check

@@ -15,6 +15,7 @@ CHAINS = 4
 CHAIN_MAX = 700
 CLOCK_PIN_SPREAD = 0.05
 SCAN_IN_PIN = "SCD"
+LOCKUP = "sg13g2_dllrq_1"
 
 LEVELS = {
     "mtd_beam": {
@@ -280,6 +281,11 @@ def is_repeater(inst):
     return len(inputs) == 1 and len(outputs) == 1
 
 
+def is_lockup(iterm):
+    """The data pin of a lockup latch that the stitcher put between two clocks."""
+    return iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName() == LOCKUP
+
+
 def next_links(net, depth=8):
     """Scan inputs and output ports that a net reaches, through repeaters only."""
     loads, ports = [], []
@@ -293,6 +299,8 @@ def next_links(net, depth=8):
                     continue
                 if iterm.getMTerm().getName() == SCAN_IN_PIN:
                     loads.append(iterm)
+                elif is_lockup(iterm):
+                    following += [o.getNet() for o in iterm.getInst().getITerms() if o.isOutputSignal() and o.getNet()]
                 elif is_repeater(iterm.getInst()):
                     following += [o.getNet() for o in iterm.getInst().getITerms() if o.isOutputSignal() and o.getNet()]
         frontier = following
@@ -351,6 +359,8 @@ def check_scan(report, block, level):
         report.check(end == f"scan_out[{chain}]", f"{level}: chain {chain} from scan_in to scan_out",
                      reason or f"ends on {end}")
         report.check(0 < count <= CHAIN_MAX, f"{level}: chain {chain} length", f"{count} flops, at most {CHAIN_MAX}")
+    latches = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == LOCKUP)
+    print(f"info {level}: {latches} lockup latches")
 
 
 def results(build, level, variant):
@@ -362,17 +372,19 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--variant", default="base", help="the flow variant of the top whose results are checked")
+    parser.add_argument("--levels", nargs="+", default=list(LEVELS), choices=list(LEVELS))
+    parser.add_argument("--stage", default="3_place", help="the database after placement that is checked")
     args = parser.parse_args()
 
     try:
         import odb
     except ImportError:
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__), "--build", args.build,
-                   "--flow", args.flow, "--variant", args.variant]
+                   "--flow", args.flow, "--variant", args.variant, "--stage", args.stage, "--levels", *args.levels]
         return subprocess.call(command)
 
     report = Report()
-    for level in LEVELS:
+    for level in args.levels:
         config_path = os.path.join(args.flow, level, "config.mk")
         report.check(os.path.exists(config_path), f"{level}: flow settings", config_path)
         if not os.path.exists(config_path):
@@ -381,21 +393,18 @@ def main():
         halo = float(config.get("MACRO_PLACE_HALO", "0").split()[0])
         folder = results(args.build, level, args.variant if level == "yuhina_mtd" else "base")
         floorplan = os.path.join(folder, "2_floorplan.odb")
-        placed = os.path.join(folder, "3_place.odb")
+        placed = os.path.join(folder, f"{args.stage}.odb")
+        report.check(os.path.exists(floorplan), f"{level}: floorplan database", floorplan)
+        report.check(os.path.exists(placed), f"{level}: database after placement", placed)
+        if not os.path.exists(placed) or not os.path.exists(floorplan):
+            continue
         if level == "mtd_beam":
-            report.check(os.path.exists(floorplan), f"{level}: floorplan database", floorplan)
-            report.check(os.path.exists(placed), f"{level}: placed database", placed)
-            if not os.path.exists(placed) or not os.path.exists(floorplan):
-                continue
             start = utilization(read(odb, floorplan))
             report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, f"{level}: utilization at the floorplan",
                          f"{start:.1f}%, wanted {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
-        elif not os.path.exists(placed):
-            print(f"skip {level}: no placed database yet")
-            continue
         block = read(odb, placed)
         now = utilization(block)
-        report.check(now <= PLACED_UTILIZATION_MAX, f"{level}: utilization when placed",
+        report.check(now <= PLACED_UTILIZATION_MAX, f"{level}: utilization at {args.stage}",
                      f"{now:.1f}%, at most {PLACED_UTILIZATION_MAX:.0f}")
         check_macros(report, block, halo, level)
         if level == "mtd_beam":

@@ -31,7 +31,11 @@ foreach clock [get_clocks *] {
         $buffer setPlacementStatus PLACED
     }
 }
-estimate_parasitics -placement
+if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # With the tree built, the view carries its latency in every arc.
 if {$stage >= 4} {
