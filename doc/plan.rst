@@ -65,7 +65,7 @@ Clocks and resets
      - 40 ns
      - register ring nodes
 
-The clocks are asynchronous, and there are no generated clocks. Setup uncertainty is 0.3 ns on ``clk`` and 1.2 ns on ``ring_clk``, and hold uncertainty is 50 ps on both.
+The clocks are asynchronous, and there are no generated clocks and no clock gates: every unit that idles holds its registers with enables. Setup uncertainty is 0.3 ns on ``clk`` and 1.2 ns on ``ring_clk``, and hold uncertainty is 50 ps on both.
 
 ``rst_n`` and ``ring_rst_n`` each pass one two-flop reset synchronizer at the top. The released reset is retimed by one flop beside each partition and by one flop for the top's own logic, so all five levels leave reset on the same edge. In test mode the synchronizers are bypassed and the resets follow the pins.
 
@@ -126,7 +126,35 @@ In the top region the four hit banks are turned by 90 degrees and placed in two 
 
 The partition's pins for ``clk``, ``rst_n``, ``ring_clk`` and ``ring_rst_n`` sit at mid-height of its east edge, facing the top region, not at mid-length of a long edge. With the pins on the south edges, each strip's clock and reset pins opened into a different channel, and the top's clock trees and reset buffers crossed the strips, which block every layer the top can route vertically (``runs/beam-07.rst``). The partition's own tree then starts at one end of the strip and is about 1 ns deeper.
 
-The outline follows from 52% partition utilization. At the floorplan the partition's 19,897 cells, scan flops included, take 326,149 um2 and its four macros 627,870 um2, which asks for a core of 1,834,652 um2. The core keeps 147 rows (555.66 um), which hold the 336.46 um pulse stores with a 20 um halo above and below and a 179.2 um band of logic, so the core is 3301.44 um long and the strip 3321.60 um by 578.34 um. Four strips, three channels of 79.38 um and the core margins give a die height of 2611.98 um, and the die is 5223.84 um wide (2:1), which leaves a top region of 1.84 mm east of the strips against about 1.1 mm that the banks, the coincidence engine and the receivers need. These figures come from the RTL as it stands (``runs/beam-07.rst``) and are fixed again at RTL freeze.
+The first full pass (``runs/beam-09.rst``, ``runs/top-06.rst``) is laid out on a trial outline of 5223.84 um by 2611.98 um. Its strips are 3321.60 um by 578.34 um, with a core of 147 rows (555.66 um) and 3301.44 um at 52.0% utilization, and the 2:1 ratio then left a top region of 1.84 mm east of the strips.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from two figures. The partition core must hold the synthesized cells with scan and the four macros at 52% utilization, which asks for 1,834,478 um2 (the trial core, measured at 52.0% at the floorplan). The top region must hold the receivers, the two turned bank pairs with the coincidence engine between them, the plot output and the third weather stage. In the trial layout the receivers take the 180 um next to the strips, a bank pair with its halos and the engine 703 um, and the east-edge logic about 120 um, so the top region needs 1.0 mm. The top's own cells (381,088 um2 placed) then fill about a fifth of that region, which leaves room for repair and hold buffers.
+
+With a core ``w`` by ``h`` per strip, core margins of 10.08 um and 11.34 um, strips 20.16 um from the die's west edge, bands of 18.9 um above and below and three channels of 79.38 um, the die is ``w + 1060.48`` um wide and ``4 h + 389.34`` um high. A 2:1 die with ``w h = 1,834,478`` gives ``h = 496.8`` um and ``w = 3692.6`` um. Rounded to whole rows (3.78 um) and sites (0.48 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+   * - partition core (131 rows, 52.0%)
+     - 3704.64 um
+     - 495.18 um
+   * - partition die
+     - 3724.80 um
+     - 517.86 um
+   * - top region
+     - 1000.00 um
+     - full height
+   * - die (2.01:1, 11.29 mm2)
+     - 4765.12 um
+     - 2370.06 um
+
+The 131 rows hold the 336.46 um pulse stores with their 20 um halos and a 118.7 um band of logic under the macros, and the 814 um of the strip beside the macro row is logic at full height. The frozen outline is applied in the next layout pass; the first full pass keeps the trial outline.
 
 Power grid
 ----------
