@@ -12,7 +12,7 @@ TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
 
 .PHONY: synth-beam floorplan-beam place-beam cts-beam route-beam final-beam eco-beam abstract-beam timing-beam
 .PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top timing-top
-.PHONY: check-floorplan clean-beam clean-top pictures
+.PHONY: check-floorplan clean-beam clean-top pictures supply-sources
 
 # partition
 synth-beam:
@@ -33,18 +33,23 @@ route-beam:
 final-beam:
 	$(ORFS_BEAM) finish
 
-# post-route repair of the partition on its sign-off parasitics, as a flow variant of its own
+# post-route repair of the partition on sign-off's parasitics of its routed database, as the flow
+# variant eco, which is the partition that the top and sign-off take
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ECO_VARIANT)
 
-eco-beam:
+eco-beam: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(BEAM_RESULTS)/6_final.odb
+	signoff run signoff/mtd_beam.toml -D variant=base --only parasitics --out $(CHECKS)/eco_parasitics
 	mkdir -p $(ECO_RESULTS)
 	cp $(BEAM_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(BEAM_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_in.odb
 	cp $(BEAM_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
 	$(ORFS_BEAM) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_PARASITICS=$(BUILD)/checks/signoff_beam/parasitics
-	$(ORFS_BEAM) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+		ECO_PARASITICS=$(CHECKS)/eco_parasitics/parasitics
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_BEAM) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # placed timing with the committed constraints, both corners
 REPORT_SOURCE ?= 3_place
@@ -53,11 +58,12 @@ timing-beam:
 	$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
 		REPORT_SOURCE=$(REPORT_SOURCE)
 
-# The partition's views come from its final database, or from an earlier one with
-# ABSTRACT_SOURCE=4_cts or 3_place, one corner per session.
+# The partition's views come from its repaired final database, or from an earlier one with
+# ABSTRACT_SOURCE=4_cts or 3_place and ABSTRACT_VARIANT=base, one corner per session.
 abstract-beam: $(VIEWS)/mtd_beam.lef
 
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_VARIANT ?= $(ECO_VARIANT)
 
 $(BEAM_RESULTS)/%.odb:
 	$(ORFS_BEAM) $@
@@ -71,9 +77,10 @@ $(BEAM_RESULTS)/4_cts.odb:
 $(BEAM_RESULTS)/6_final.odb:
 	$(ORFS_BEAM) finish
 
-$(VIEWS)/mtd_beam.lef: $(BEAM_RESULTS)/$(ABSTRACT_SOURCE).odb
+$(VIEWS)/mtd_beam.lef: $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ABSTRACT_VARIANT)/$(ABSTRACT_SOURCE).odb
 	for corner in slow fast typ; do \
-		$(ORFS_BEAM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+		$(ORFS_BEAM) FLOW_VARIANT=$(ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner \
 			ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
 	done
 
@@ -122,6 +129,10 @@ pictures:
 	convert $(BEAM_REPORTS)/final_routing.webp.png -resize 1600x -strip runs/mtd_beam_routed.png
 	convert $(TOP_REPORTS)/final_routing.webp.png -resize 1200x -strip runs/yuhina_mtd_routed.png
 
+# feed points of the top's supplies for sign-off, from its final database
+supply-sources:
+	$(PYTHON_EXE) scripts/supply_sources.py $(TOP_RESULTS)/6_final.odb signoff/yuhina_mtd_supply.toml
+
 # floorplan and scan targets of the placed levels
 check-floorplan:
 	$(PYTHON_EXE) scripts/check_floorplan.py
@@ -133,3 +144,4 @@ clean-top:
 	$(ORFS_TOP) clean_all
 
 include checks.mk
+include tests/scan_shift/scan.mk

@@ -17,16 +17,16 @@ reset-check:
 bist-fault-test:
 	TB_OUT=$(CHECKS)/bist_faults tests/bist_faults/run
 
-# bench and mutants on the RTL; a failing item that is not in signoff/pending fails the target
+# bench, coverage and mutants on the RTL; a failing item that is not in signoff/pending fails the target
 function-top:
-	signoff run signoff/yuhina_mtd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_top
+	signoff run signoff/yuhina_mtd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_top
 
 function-beam:
-	signoff run signoff/mtd_beam.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_beam
+	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_beam
 
 # constraints and taps of the placed partition and of the synthesized top
 early-beam: place-beam
-	signoff run signoff/mtd_beam.toml --early $(BEAM_RESULTS)/3_place.odb --out $(CHECKS)/early_beam
+	signoff run signoff/mtd_beam.toml -D variant=base --early $(BEAM_RESULTS)/3_place.odb --out $(CHECKS)/early_beam
 
 # the top's netlist alone, since its floorplan needs the partition's views
 early-top:
@@ -44,14 +44,14 @@ floorplan-beam-check: place-beam
 # every level to GDS, then the sign-off command and the project's own checks
 # A level's sign-off run ends OPEN while items stand in signoff/pending, so the targets go on after it
 # and each own check reports alone.
-signoff-beam: final-beam
+signoff-beam: eco-beam
 	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_beam
 
 signoff-top: final-top signoff-beam
 	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_top
 
 # static drop with every macro under BIST
-ir-bist-beam: final-beam
+ir-bist-beam: eco-beam
 	signoff run signoff/mtd_beam_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_beam
 
 ir-bist-top: final-top

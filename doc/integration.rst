@@ -40,10 +40,15 @@ Each macro has a fail map of five words at address ``0x0040 + 8m`` of its node. 
 
 BIST destroys the contents of every macro. Afterwards the host writes the weights again and sets the run bits, as after a core reset. A dwell that was open when BIST started is closed with the aborted flag.
 
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, on a TopMetal2 grid of 6 um straps at a 75.6 um pitch that runs west to east over the whole die and is pinned out along its full length. The top's static drop is judged with the chip's ring feeding both ends of every TopMetal2 strap and nothing in between (feed points in ``signoff/yuhina_mtd_supply.toml``, generated from the final database by ``scripts/supply_sources.py``). A chip that feeds the straps from above as well only lowers the drop. The partitions are joined to this grid on their TopMetal1 pins, and their own drop is judged with those pins as the sources.
+
 Scan
 ----
 
-The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use: it routes both resets straight from their pins. The request and capture flops of the 20 macros and the three weather stages are not on the chains.
+The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use: it routes both resets straight from their pins. The request and capture flops of the 20 macros, the first stages of the synchronizers and the three weather stages are not on the chains. A chain that passes between ``clk`` and ``ring_clk`` flops does so through a lockup latch, so the two clocks may arrive with any skew below half the shift period.
 
 Hand-off views
 --------------

@@ -2,10 +2,15 @@ include = "signoff/mtd_beam.limits.toml"
 design = "designs/mtd_beam.json"
 patience = 4
 
+# The partition that the top takes is the post-route repair of the routed database (flow variant
+# eco); another variant can be judged with -D variant=NAME.
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/base/1_2_yosys.v"
-odb = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/base/6_final.odb"
-gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/base/6_final.gds"
+synth = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/$variant/1_2_yosys.v"
+odb = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/$variant/6_final.odb"
+gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -19,6 +24,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # the bench stands the partition inside the top, whose hit banks need their model
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The kit's extra DRC rules run on one core for over an hour on this die, and a release of over
+# 10,000 cells leaves them out too, so every run does.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -37,6 +47,41 @@ sdc = ["sdc/mtd_beam_bist.sdc"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds where a scan chain passes between clk and ring_clk flops; each is open while the launching clock is low"
+
+# test_mode reaches no logic here
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or reset synchronizer of its own, since both resets arrive retimed by the top, whose bypass test_mode drives; the port stays so that every partition copy has the same test interface"
+
+# crossings between clk and the ring clock, all in the ring bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ack", "u_ring_bridge.active", "u_ring_bridge.bist", "u_ring_bridge.request"]
+reason = "four-phase handshake and status bits, each on a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_bridge.ready"]
+reason = "ready rises one clk cycle after the core reset is released and falls with it, so it is a reset on its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_wdata", "u_ring_node.core_addr"]
+to = ["u_ring_bridge.reg_write", "u_ring_bridge.reg_wdata", "u_ring_bridge.reg_addr"]
+reason = "the ring node holds the request fields from before request rises until ack has come back, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.core_rdata"]
+to = ["u_ring_node.read_buffer"]
+reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.out_data"]
+to = ["scan_out"]
+reason = "a chain that ends on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

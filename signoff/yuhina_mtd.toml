@@ -1,11 +1,15 @@
-include = "signoff/yuhina_mtd.limits.toml"
+include = ["signoff/yuhina_mtd.limits.toml", "signoff/yuhina_mtd_supply.toml"]
 design = "designs/yuhina_mtd.json"
 patience = 8
 
+# a flow variant can be judged with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/1_2_yosys.v"
-odb = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/6_final.odb"
-gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/base/6_final.gds"
+synth = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/1_2_yosys.v"
+odb = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/6_final.odb"
+gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -22,8 +26,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "mtd_beam"
 lef = "build/views/mtd_beam.lef"
-gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/base/6_final.gds"
+gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/eco/6_final.gds"
 lib = { slow = "build/views/mtd_beam_slow.lib", typical = "build/views/mtd_beam_typ.lib", fast = "build/views/mtd_beam_fast.lib" }
+
+# The kit's extra DRC rules run on one core for over an hour on this die, and a release of over
+# 10,000 cells leaves them out too, so every run does.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -42,6 +51,49 @@ sdc = ["sdc/yuhina_mtd_bist.sdc"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow adds where a scan chain passes between clk and ring_clk flops; each is open while the launching clock is low"
+
+# resets, each on a two-flop synchronizer of its own clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+reason = "rst_n asserts asynchronously and is released through the core clock's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first", "u_ring_reset_sync.second"]
+reason = "ring_rst_n asserts asynchronously and is released through the ring clock's two-flop synchronizer"
+
+# the top's ring bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack", "u_bridge.active", "u_bridge.request"]
+reason = "four-phase handshake and status bits, each on a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.ready"]
+reason = "ready rises one clk cycle after the core reset is released and falls with it, so it is a reset on its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.core_write", "u_node.core_wdata", "u_node.core_addr"]
+to = ["u_bridge.reg_write", "u_bridge.reg_wdata", "u_bridge.reg_addr"]
+reason = "the ring node holds the request fields from before request rises until ack has come back, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+to = ["u_node.read_buffer"]
+reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
+
+# chains that end on ring clock flops
+[[crossing]]
+scheme = "static"
+from = ["u_beam*.scan_out", "u_ring_reset_sync.second"]
+to = ["scan_out"]
+reason = "chains that end on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

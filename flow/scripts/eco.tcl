@@ -30,6 +30,21 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# register clock pins on a long trunk
+# A register that the tree left on a trunk net sees a slow edge (sign-off holds clock pins to
+# 150 ps at the typical corner), so it gets a clock buffer of its own beside it.
+set count 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= 0.2} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_buffer_$count -net_name eco_clock_net_$count
+    incr count
+}
+utl::info FLW 141 "$count register clock pins given a buffer of their own"
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 repair_timing -setup -setup_margin 0.0 -match_cell_footprint
@@ -68,10 +83,17 @@ foreach name [dict keys $touched] {
 utl::info FLW 140 "[dict size $touched] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# rerouted nets can break antenna rules again
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -21,12 +21,11 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal]} {
+            # The west-edge sample pins face the die's edge across a 20 um gap, where a diode
+            # only crowds the short stub from the top's pin.
             set box [$iterm getBBox]
-            set x [expr {[$box xMax] + 2000}]
-            if {[$box xMin] <= [[$inst getBBox] xMin]} {
-                set x [expr {[$box xMin] - 2000 - [$diode getWidth]}]
-            }
-            place_diode $block $diode $net $x [$box yMin]
+            if {[$box xMin] <= [[$inst getBBox] xMin]} continue
+            place_diode $block $diode $net [expr {[$box xMax] + 2000}] [$box yMin]
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {

@@ -53,12 +53,21 @@ foreach name [concat [crossing_registers ring_clk clk] [crossing_registers clk r
     dict set keep $name crossing
 }
 
-set counts [dict create capture 0 request 0 crossing 0]
+# weather stages stay plain flops
+# The three stages carry the neighbouring processor's bus across the die and are tested
+# functionally from wx_in to wx_out, so no scan multiplexer lengthens their hops.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_wx_stage* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set keep [$inst getName] weather
+    }
+}
+
+set counts [dict create capture 0 request 0 crossing 0 weather 0]
 dict for {name reason} $keep {
     dict incr counts $reason
     set_dont_touch [get_cells $name]
 }
-utl::info FLW 110 "kept off the scan chains: [dict get $counts capture] capture, [dict get $counts request] request and [dict get $counts crossing] crossing registers"
+utl::info FLW 110 "kept off the scan chains: [dict get $counts capture] capture, [dict get $counts request] request, [dict get $counts crossing] crossing and [dict get $counts weather] weather registers"
 
 scan_replace
 

@@ -15,7 +15,10 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(VIEWS_DIR)/mtd_beam.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(VIEWS_DIR)/mtd_beam_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib $(VIEWS_DIR)/mtd_beam_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib $(VIEWS_DIR)/mtd_beam_typ.lib
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+# The partition's layout is merged from the flow variant whose views are in VIEWS_DIR.
+BEAM_VARIANT ?= eco
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds \
+	$(PROJECT_DIR)/build/mtd_beam/results/ihp-sg13g2/mtd_beam/$(BEAM_VARIANT)/6_final.gds
 
 # corners
 export CORNERS = slow fast

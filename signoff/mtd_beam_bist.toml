@@ -1,0 +1,7 @@
+include = "signoff/mtd_beam.toml"
+name = "mtd_beam_bist"
+
+# static drop in BIST, the worst case, with every memory of the level under its engine
+[power]
+mode = "bist"
+workload = "test=bist"
