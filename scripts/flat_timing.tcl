@@ -49,16 +49,23 @@ foreach copy $copies {
 }
 
 # constraints of the top, which name only ports and registers found by query
+# With the tree built, the port delays count from the mean clock arrival at the registers, which
+# flat means the registers of both levels.
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/sdc/yuhina_mtd_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # reports
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 \
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 3 \
     > $report_dir/setup.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 \
+report_checks -path_delay min -sort_by_slack -group_path_count 20 -format full_clock_expanded -digits 3 \
     > $report_dir/hold.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 3 \
+    > $report_dir/setup_violators.rpt
+report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 3 \
+    > $report_dir/hold_violators.rpt
 report_tns -digits 3 > $report_dir/tns.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical.rpt
 

@@ -5,3 +5,5 @@ name = "mtd_beam_bist"
 [power]
 mode = "bist"
 workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
