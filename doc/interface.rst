@@ -281,7 +281,7 @@ For each filter and each range cell ``r`` of burst ``k``, the reference cells ar
    * - ``r >= N_k``
      - never
 
-``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side. The comparisons are exact integer comparisons. The partition takes ``T_k`` and ``N_k`` at cell 0 of each burst, so a write applies from the next burst on.
+``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side. The comparisons are exact integer comparisons. The partition takes ``T_k`` and ``N_k`` when its CFAR starts on cell 0 of a burst, which is a few hundred cycles after the last sample of pulse 7 has been stored. A write that lands after that point applies from the next burst of the same PRF on, and a write that lands before it applies to the burst being processed.
 
 Detection link
 --------------
