@@ -122,12 +122,12 @@ timing-top:
 		REPORT_SOURCE=$(REPORT_SOURCE)
 
 # layout pictures of the routed levels, from the flow's final reports
-BEAM_REPORTS = $(BUILD)/mtd_beam/reports/ihp-sg13g2/mtd_beam/base
+BEAM_REPORTS = $(BUILD)/mtd_beam/reports/ihp-sg13g2/mtd_beam/$(ECO_VARIANT)
 TOP_REPORTS = $(BUILD)/yuhina_mtd/reports/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
 
 pictures:
-	convert $(BEAM_REPORTS)/final_routing.webp.png -resize 1600x -strip runs/mtd_beam_routed.png
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 1200x -strip runs/yuhina_mtd_routed.png
+	convert $(BEAM_REPORTS)/final_routing.webp.png -resize 1200x -colors 64 -strip runs/mtd_beam_routed.png
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 -strip runs/yuhina_mtd_routed.png
 
 # feed points of the top's supplies for sign-off, from its final database
 supply-sources:

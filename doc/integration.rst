@@ -50,6 +50,21 @@ Scan
 
 The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use: it routes both resets straight from their pins. The request and capture flops of the 20 macros, the first stages of the synchronizers and the three weather stages are not on the chains. A chain that passes between ``clk`` and ``ring_clk`` flops does so through a lockup latch, so the two clocks may arrive with any skew below half the shift period.
 
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - lockup latches
+   * - ``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]``, partition ``b``
+     - 612, 612, 612, 610
+     - 19 in each partition
+   * - ``scan_in[19:16]`` to ``scan_out[19:16]``, top
+     - 586 each
+     - 10
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_in`` is captured on the rising edge of ``clk`` and ``scan_out`` changes after it, so the tester samples ``scan_out`` before the next rising edge. The lengths are those of the layout in ``runs/beam-10.rst`` and ``runs/top-07.rst`` and follow the flow.
+
 Hand-off views
 --------------
 
