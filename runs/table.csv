@@ -17,3 +17,9 @@ beam-07,mtd_beam,c5680be,detailed placement,1.178,0.000,-0.720,not run,not run,3
 beam-07-cts,mtd_beam,c5680be,clock tree with repair,0.929,0.000,0.051,not run,not run,378277,54.9,beam-07.rst
 top-04,yuhina_mtd,5bdc110,detailed placement with setup repair,0.006,0.000,-0.707,,not run,380325,16.9,top-04-groute.rst
 top-04-groute,yuhina_mtd,5bdc110,global route after clock tree with repair,0.034,0.000,0.030,0 (all layers),not run,437085,,top-04-groute.rst
+beam-08,mtd_beam,c5680be,detailed route and GDS,1.240,0.000,-0.557,0 (all layers),not run (stopped),,,beam-08.rst
+beam-09,mtd_beam,c5680be,detailed route and GDS,1.300,0.000,-0.195,0 (all layers),not finished,,,beam-09.rst
+beam-10,mtd_beam,c5680be,post-route repair on sign-off parasitics,0.938,0.000,0.005,0 (all layers),clean,377470,54.8,beam-10.rst
+top-06,yuhina_mtd,5bdc110,global route (GRT-0232 after antenna repair); trial variant routed,,,,1 gcell (beam3_data[9]),not run,,,top-06.rst
+top-07,yuhina_mtd,5bdc110,detailed route and GDS,0.220,0.000,,0 (all layers),,,,top-07.rst
+flat-00,both,5bdc110,flat timing of top-07 with beam-10,-1.128,,-0.733,,,,,flat-00.rst

@@ -91,9 +91,9 @@ reason = "read data is loaded one clk cycle before ack rises and held until the 
 # chains that end on ring clock flops
 [[crossing]]
 scheme = "static"
-from = ["u_beam*.scan_out", "u_ring_reset_sync.second"]
+from = ["u_beam*.scan_out"]
 to = ["scan_out"]
-reason = "chains that end on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
+reason = "the partitions' chains that end on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

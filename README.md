@@ -2,30 +2,32 @@
 
 Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver of an airport surveillance radar processor, in IHP SG13G2 at 100 MHz. Each receive beam has a hardened partition, `mtd_beam`, that stores a coherent burst of eight pulses in two 1024x64 pulse stores, filters it with an eight-filter Doppler bank and detects targets with a log-magnitude CFAR. The top level, `yuhina_mtd`, collects the detections of the four bursts of a multi-PRF dwell in four 512x64 hit banks, keeps targets that agree in three of four bursts over the unfolded range, resolves their velocity and sends 64-bit plot reports. It also carries the 72-bit weather bus of a neighbouring processor across the die on three pipeline stages. All 20 memories are tested by memory BIST, and the logic has 20 scan chains.
 
-![Placed top level](runs/yuhina_mtd_placed.png)
+![Routed top level](runs/yuhina_mtd_routed.png)
 
 ## State
 
-The design is not signed off. This is the trial netlist: the RTL, the self-checking testbench and the reference model are complete at full size, both levels are synthesized and placed on the designed floorplan at the real 10 ns clock, and the top has a first global route with its clock tree. Detailed routing, GDS, the scan lockup latches and the full sign-off runs follow. The figures below come from the RTL of commit 5bdc110 (the partition's RTL has not changed since commit c5680be, on which its run was made).
+The design is not signed off. The RTL is frozen at commit bbdb1fc (its last functional change is commit 5bdc110; the partition's RTL has not changed since commit c5680be). Both levels are routed to GDS on a trial outline: the partition in `runs/beam-09.rst` with its post-route repair in `runs/beam-10.rst`, the top in `runs/top-07.rst`, and each has had a full sign-off run in all three modes. The outline fixed at RTL freeze is derived in `doc/plan.rst` (Outline at RTL freeze) and is applied in the next layout pass. Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at the slow corner with 5% OCV | 10 ns | partition +0.93 ns after its clock tree, top +0.006 ns after placement and +0.03 ns after its tree, with no global-route overflow (estimated parasitics, not routed) | `runs/beam-07.rst`, `runs/top-04-groute.rst` |
-| hold at the fast corner | 50 ps uncertainty, no violation | partition +0.05 ns and top +0.03 ns after their trees | `runs/beam-07.rst`, `runs/top-04-groute.rst` |
+| core clock, setup at the slow corner with 5% OCV and extracted parasitics | 10 ns | partition +0.938 ns; top -0.341 ns at 6 hit-bank address endpoints; flat across both levels -1.128 ns | `runs/beam-10.rst`, `runs/top-07.rst`, `runs/flat-00.rst` |
+| hold at every corner | no violation | partition +0.005 ns; top -0.0004 ns at one scan input; flat across both levels -0.733 ns (the top's output ports) | `runs/beam-10.rst`, `runs/top-07.rst`, `runs/flat-00.rst` |
+| clock insertion across the hierarchy | registers at ports within 2% of the period of the mean | partition registers 3.85 to 3.94 ns mean against 2.36 ns for the top's own (`clk`, slow corner) | `runs/flat-00.rst` |
 | dwell latency, last sample to closing report | at most 45,000 cycles | 37,298 cycles | bench run `workload` |
 | memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done | bench run `bist` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
-| scan chains | 20, at most 700 flops each | partition 4 x 612, top 4 x 640 | `runs/beam-07.rst`, `runs/top-04-groute.rst` |
+| scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 19 latches; top 4 x 586 with 10; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-09.rst`, `runs/top-07.rst` |
 | partition utilization | 52% | 52.0% at the floorplan | `runs/beam-07.rst` |
 | partition size | about 15,000 cells | 14,225 cells (Yosys, before buffering), one Doppler tap | `runs/rtl-00-size.rst` |
-| outline | about 2:1 | 5223.84 x 2611.98 um | `runs/beam-07.rst` |
+| outline | about 2:1, fixed at RTL freeze | frozen outline 4765.12 x 2370.06 um (11.29 mm2); laid out on the trial outline 5223.84 x 2611.98 um | `doc/plan.rst` |
 | channels between partitions | at most 100 um | 79.38 um | `runs/beam-07.rst` |
-| static IR drop, `func` and `bist` | 2% partition, 1% top | not run yet | |
-| DRC, LVS, antennas, routing | clean | not run yet (nothing is routed) | |
-| mutants caught by the bench | 85% of all, 70% of control | partition 73.3% and 65%, top 73.3% and 70% | `runs/rtl-02-mutants.rst` |
-| sign-off command at each level | SIGNOFF PASS | not run in full yet; lock, design and bench pass at the top (SIGNOFF PARTIAL) | `signoff run --only lock,design,bench` |
+| static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.076% in `func` (26.5 mW) and 0.077% in `bist` (45.3 mW); top 0.443% in `bist` (228.5 mW, fed only at both ends of its TopMetal2 straps), `func` in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| coverage over all bench runs | 90% of lines and branches | whole design 99.08% of lines and 98.03% of branches; partition 98.54% and 97.64% | `signoff run --only coverage` at commit 681a321, `runs/beam-10.rst` |
+| mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%; top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| sign-off command at each level | SIGNOFF PASS | partition and top: SIGNOFF FAIL, each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
 
-The bench's twelve runs take about 260 to 430 s together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Open items, each with its figure, are listed in `signoff/pending`.
+The bench's twelve runs take about 550 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
 
 ## Layout of the repository
 
@@ -34,11 +36,11 @@ The bench's twelve runs take about 260 to 430 s together, against the 40 s that 
 | `rtl/` | SystemVerilog RTL: `beam/` the partition, `top/` the top level, `common/` units of both (SRAM wrappers, register ring, BIST) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the bit-exact reference model, its tests and the generator of `tests/cases/` |
-| `tests/` | generated cases, the BIST fail-map test with faulty memories, the four-state reset check |
+| `tests/` | generated cases, the BIST fail-map test with faulty memories, the four-state reset check, the scan shift simulation |
 | `sdc/` | constraints of each level in the `func`, `shift` and `bist` modes |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's own floorplan, power-grid, scan, clock and repair hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items (`pending`) |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks: floorplan, utilization, channel and chain targets, flat timing across both levels, the top's supply feed points |
 | `doc/` | the implementation plan, the interface specification, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something and the layout pictures |
 
@@ -51,8 +53,12 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, four-state reset check, BIST fail-map test, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check |
-| `make place-beam`, `make place-top` | the flow of each level through placement |
-| `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its database after the clock tree |
-| `make signoff` | the sign-off command on both levels and the project's own checks; the flow does not reach GDS yet, so this fails today on every check that needs a routed layout |
+| `make final-beam`, `make final-top` | the flow of each level to its routed database and GDS (`place-`, `cts-` and `route-` stop earlier) |
+| `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its final database and extracted parasitics |
+| `make eco-beam` | post-route repair of the partition on the sign-off run's parasitics, as the flow variant `eco` |
+| `make signoff` | every level to GDS, the sign-off command at both levels, static IR drop under BIST at both levels, flat timing, the scan shift simulation and the floorplan check of the final databases; run it with `make -k`, since each failing item is reported by its own target |
+| `make flat-timing` | flat timing of the top with its four partitions in every mode at both corners, from the netlists and parasitics of the two sign-off runs |
+| `make scan-shift-beam`, `make scan-shift-top` | the scan shift simulation through every chain of a level (`tests/scan_shift`) |
+| `make pictures` | the layout pictures in `runs/` from the flow's final reports |
 
 `make` takes `THREADS=N` for the flow's thread count. Results go to `build/`, which may be a link to a cache folder.
