@@ -12,7 +12,7 @@ TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)
 
 .PHONY: synth-beam floorplan-beam place-beam cts-beam route-beam final-beam eco-beam abstract-beam timing-beam
 .PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top timing-top
-.PHONY: check-floorplan clean-beam clean-top pictures supply-sources
+.PHONY: check-floorplan clean-beam clean-top pictures supply-sources handoff
 
 # partition
 synth-beam:
@@ -81,7 +81,7 @@ $(VIEWS)/mtd_beam.lef: $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ABSTRACT_
 	for corner in slow fast typ; do \
 		$(ORFS_BEAM) FLOW_VARIANT=$(ABSTRACT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 			RUN_LOG_NAME_STEM=abstract_$$corner \
-			ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEWS_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
+			ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(VIEWS) CORNERS=$$corner || exit 1; \
 	done
 
 # top
@@ -120,6 +120,22 @@ final-top: route-top
 timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
 		REPORT_SOURCE=$(REPORT_SOURCE)
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/mtd_beam $(HANDOFF)/yuhina_mtd
+	for corner in slow fast typ; do \
+		$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+			ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(HANDOFF)/yuhina_mtd CORNERS=$$corner || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/yuhina_mtd/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/mtd_beam* $(HANDOFF)/mtd_beam/
+	cp $(CHECKS)/signoff_top/parasitics/*.spef $(HANDOFF)/yuhina_mtd/
+	cp $(CHECKS)/signoff_beam/parasitics/*.spef $(HANDOFF)/mtd_beam/
+	cp sdc/yuhina_mtd_*.sdc $(HANDOFF)/yuhina_mtd/
+	cp sdc/mtd_beam_*.sdc $(HANDOFF)/mtd_beam/
 
 # layout pictures of the routed levels, from the flow's final reports
 BEAM_REPORTS = $(BUILD)/mtd_beam/reports/ihp-sg13g2/mtd_beam/$(ECO_VARIANT)

@@ -68,4 +68,4 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_in`` is captured
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode) are written from the routed databases of both levels, which do not exist yet. Today ``make abstract-beam`` writes the partition's LEF and its Liberty views at the slow, typical and fast corners under ``build/views``, from its database after the clock tree; the SDC of each level and mode is in ``sdc/``.
+``make handoff`` collects the views of both levels under ``build/handoff``: the GDS and the netlist of the routed top and of the repaired partition, the LEF and Liberty views of each (one session per corner, at the slow, typical and fast corners), the SPEF of each at the three corners from the sign-off runs, and the SDC of each level in the ``func``, ``shift`` and ``bist`` modes. The top's views hold the partitions' timing through their own Liberty views. Until sign-off passes, these views come from a layout with the open items of ``signoff/pending``.

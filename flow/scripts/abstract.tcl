@@ -45,7 +45,7 @@ if {$stage >= 4} {
 # one corner per session
 # With several corners loaded, every view gets the slow corner's clock-to-output.
 set corner $::env(CORNERS)
-file mkdir $::env(VIEWS_DIR)
+file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-    $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+    $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
