@@ -71,6 +71,13 @@ The clocks are asynchronous, and there are no generated clocks and no clock gate
 
 The ring and ``clk`` domains meet only in the ring bridge of each node: a four-phase request and acknowledge pair, each bit through a two-flop synchronizer, with the address and data held stable while the request is high, and a ready bit that tells the ring node that the ``clk`` domain is out of reset.
 
+Clock trees
+~~~~~~~~~~~
+
+In each level the memories' clock pins are taken 0.5 ns ahead of the mean clock arrival at the registers (``MEMORY_CLOCK_LEAD``). A read then has 0.5 ns more for the wire to its capture register, and the memories' data and address inputs, which need 0.75 ns of hold at the slow corner, gain the same. The tree builder balances the memories against the registers with a chain of delay buffers, and the flow cuts that chain back after the tree until the lead is reached (five buffers in the partition; at the top the banks are already 1.05 ns ahead).
+
+A partition's own tree takes about 2.5 ns at the slow corner from its clock pin to its registers. The top's registers must be clocked at the partitions' register arrival, not at their clock pins, so that the top's port budgets and the crossings between the levels hold flat. The first full pass does not do this yet (``runs/flat-00.rst``): the partitions' registers come 1.5 ns after the top's own.
+
 Modes
 -----
 
