@@ -28,6 +28,8 @@ name = "mtd_beam"
 lef = "build/views/mtd_beam.lef"
 gds = "build/mtd_beam/results/ihp-sg13g2/mtd_beam/eco/6_final.gds"
 lib = { slow = "build/views/mtd_beam_slow.lib", typical = "build/views/mtd_beam_typ.lib", fast = "build/views/mtd_beam_fast.lib" }
+# the partition's own sign-off run, for the levels check and the partition's power
+report = "build/checks/signoff_beam/report.json"
 
 # The kit's extra DRC rules run on one core for over an hour on this die, and a release of over
 # 10,000 cells leaves them out too, so every run does.
