@@ -33,7 +33,8 @@ merges the repaired partition.
 
 Sign-off (``signoff run signoff/yuhina_mtd.toml -j 8``, ``build/checks/signoff_top``)::
 
-   PASS  lock design size structure equiv bench coverage parasitics corners placement
+   PASS  lock design size structure equiv bench coverage parasitics corners placement grid gatesim
+         power ir clocks exceptions constrained sdc antenna routing macros
    FAIL  crossings    the chain entry named u_ring_reset_sync.second, on which no chain ends in this layout
    FAIL  electrical   slew 2.651 ns at u_bank2.addr_q[8]/D (at most 2.507); 625.2 fF on the port buffer
                       output2439 (at most 600)
@@ -43,6 +44,11 @@ Sign-off (``signoff run signoff/yuhina_mtd.toml -j 8``, ``build/checks/signoff_t
 The scan shift check (``make scan-shift-top``) traced and shifted all 20 chains of this database with
 the repaired partition linked under its four copies: 12,128 scan flops, 86 lockup latches, every one
 at a change of clock, no chain on a synchronizer's first stage, 557 s.
+
+Static drop in ``func`` (``--only power,ir,levels``, ``build/checks/ir_func_top``, each partition
+counted at the 26.47 mW of its own run): 143.9 mW on the workload, 0.358% on VDD and 0.296% on VSS
+(4.3 mV) against 1.0%, fed only at both ends of the TopMetal2 straps. Its ``levels`` check fails, since
+the partition's run says FAIL.
 
 Static drop in ``bist`` (``signoff/yuhina_mtd_bist.toml``, each partition counted at its own BIST
 power of 45.3 mW, fed only at both ends of the 34 TopMetal2 straps of each rail): 228.5 mW, 0.443%

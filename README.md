@@ -21,7 +21,7 @@ The design is not signed off. The RTL is frozen at commit bbdb1fc (its last func
 | partition size | about 15,000 cells | 14,225 cells (Yosys, before buffering), one Doppler tap | `runs/rtl-00-size.rst` |
 | outline | about 2:1, fixed at RTL freeze | frozen outline 4765.12 x 2370.06 um (11.29 mm2); laid out on the trial outline 5223.84 x 2611.98 um | `doc/plan.rst` |
 | channels between partitions | at most 100 um | 79.38 um | `runs/beam-07.rst` |
-| static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.076% in `func` (26.5 mW) and 0.077% in `bist` (45.3 mW); top 0.443% in `bist` (228.5 mW, fed only at both ends of its TopMetal2 straps), `func` in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.076% in `func` (26.5 mW) and 0.077% in `bist` (45.3 mW); top 0.358% in `func` (143.9 mW) and 0.443% in `bist` (228.5 mW), fed only at both ends of its TopMetal2 straps | `runs/beam-10.rst`, `runs/top-07.rst` |
 | DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.08% of lines and 98.03% of branches; partition 98.54% and 97.64% | `signoff run --only coverage` at commit 681a321, `runs/beam-10.rst` |
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%; top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
