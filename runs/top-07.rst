@@ -41,6 +41,18 @@ Sign-off (``signoff run signoff/yuhina_mtd.toml -j 8``, ``build/checks/signoff_t
    FAIL  slack        setup -0.341 ns (slow), u_engine.run_active to u_bank3.addr_q[4], 6 endpoints;
                       hold -0.0004 ns (fast), scan_in[6] to u_beam1/scan_in[2]
 
+The mutants of the top, drawn over the whole design, were run on their own with the bench of commit
+e12e8bf (``--only lock,design,bench,mutants -j 6``, ``build/checks/mut_top``, 3,019 s): 86.7% of all
+(26 of 30, one more proved equivalent) and 85% of control (17 of 20), both over their bars. The
+survivors are a BIST fail count's saturation and a BIST read enable (no kit memory fails), a
+receiver's credit reset, a pulse store's read select, and three dwell-bit and abort conditions of
+the sample input and the hit bank writer that a conforming partition never shows at its ports.
+
+The ``rtl`` check fails: 867 registers of the RTL have no partner in the final netlist, first the
+hit banks' data request registers. The hit bank writer repeats a record's hit byte in all eight
+lanes, so those registers come in equal sets of eight and synthesis keeps one of each. The bench
+passes on this netlist from every start (``gatesim``).
+
 The scan shift check (``make scan-shift-top``) traced and shifted all 20 chains of this database with
 the repaired partition linked under its four copies: 12,128 scan flops, 86 lockup latches, every one
 at a change of clock, no chain on a synchronizer's first stage, 557 s.

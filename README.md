@@ -24,7 +24,7 @@ The design is not signed off. The RTL is frozen at commit bbdb1fc (its last func
 | static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.076% in `func` (26.5 mW) and 0.077% in `bist` (45.3 mW); top 0.358% in `func` (143.9 mW) and 0.443% in `bist` (228.5 mW), fed only at both ends of its TopMetal2 straps | `runs/beam-10.rst`, `runs/top-07.rst` |
 | DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.08% of lines and 98.03% of branches; partition 98.54% and 97.64% | `signoff run --only coverage` at commit 681a321, `runs/beam-10.rst` |
-| mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%; top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-10.rst`, `runs/top-07.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition and top: SIGNOFF FAIL, each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
 
 The bench's twelve runs take about 550 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
