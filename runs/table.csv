@@ -21,5 +21,5 @@ beam-08,mtd_beam,c5680be,detailed route and GDS,1.240,0.000,-0.557,0 (all layers
 beam-09,mtd_beam,c5680be,detailed route and GDS,1.300,0.000,-0.195,0 (all layers),not finished,,,beam-09.rst
 beam-10,mtd_beam,c5680be,post-route repair on sign-off parasitics,0.938,0.000,0.005,0 (all layers),clean,377470,54.8,beam-10.rst
 top-06,yuhina_mtd,5bdc110,global route (GRT-0232 after antenna repair); trial variant routed,,,,1 gcell (beam3_data[9]),not run,,,top-06.rst
-top-07,yuhina_mtd,5bdc110,detailed route and GDS,0.220,0.000,,0 (all layers),,,,top-07.rst
+top-07,yuhina_mtd,5bdc110,detailed route and GDS,-0.341,-1.127,-0.000,0 (all layers),see record,,,top-07.rst
 flat-00,both,5bdc110,flat timing of top-07 with beam-10,-1.128,,-0.733,,,,,flat-00.rst

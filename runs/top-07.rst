@@ -65,3 +65,8 @@ the partition's run says FAIL.
 Static drop in ``bist`` (``signoff/yuhina_mtd_bist.toml``, each partition counted at its own BIST
 power of 45.3 mW, fed only at both ends of the 34 TopMetal2 straps of each rail): 228.5 mW, 0.443%
 (5.3 mV) against 1.0%.
+
+The floorplan check of both final databases (``make floorplan-final-check``) passes: the partition
+at 52.0% at the floorplan and 54.8% when routed, the top's cells at 17.9% of the core outside the
+partitions, channels of 79.38 um between the strips, every macro keep-out free, pins on their sides
+and every chain from its ``scan_in`` to its ``scan_out`` within 700 flops.
