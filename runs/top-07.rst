@@ -40,6 +40,10 @@ Sign-off (``signoff run signoff/yuhina_mtd.toml -j 8``, ``build/checks/signoff_t
                       output2439 (at most 600)
    FAIL  slack        setup -0.341 ns (slow), u_engine.run_active to u_bank3.addr_q[4], 6 endpoints;
                       hold -0.0004 ns (fast), scan_in[6] to u_beam1/scan_in[2]
+   FAIL  rtl          867 RTL registers without a partner (below)
+   FAIL  mutants      only on the pending row of the earlier bench, which is now removed; both bars pass
+   not finished: drc (still in the deck's main rules after 2 h), lvs (extraction done, no comparison
+   reported), levels and record, when this pass ended at 03:50
 
 The mutants of the top, drawn over the whole design, were run on their own with the bench of commit
 e12e8bf (``--only lock,design,bench,mutants -j 6``, ``build/checks/mut_top``, 3,019 s): 86.7% of all

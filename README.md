@@ -6,7 +6,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 ## State
 
-The design is not signed off. The RTL is frozen at commit bbdb1fc (its last functional change is commit 5bdc110; the partition's RTL has not changed since commit c5680be). Both levels are routed to GDS on a trial outline: the partition in `runs/beam-09.rst` with its post-route repair in `runs/beam-10.rst`, the top in `runs/top-07.rst`, and each has had a full sign-off run in all three modes. The outline fixed at RTL freeze is derived in `doc/plan.rst` (Outline at RTL freeze) and is applied in the next layout pass. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit bbdb1fc (its last functional change is commit 5bdc110; the partition's RTL has not changed since commit c5680be). Both levels are routed to GDS on a trial outline: the partition in `runs/beam-09.rst` with its post-route repair in `runs/beam-10.rst`, the top in `runs/top-07.rst`. The partition has had a full sign-off run in all three modes; the top's ran every check in all three modes but DRC and LVS, which had not finished when this pass ended. The outline fixed at RTL freeze is derived in `doc/plan.rst` (Outline at RTL freeze) and is applied in the next layout pass. Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -22,10 +22,10 @@ The design is not signed off. The RTL is frozen at commit bbdb1fc (its last func
 | outline | about 2:1, fixed at RTL freeze | frozen outline 4765.12 x 2370.06 um (11.29 mm2); laid out on the trial outline 5223.84 x 2611.98 um | `doc/plan.rst` |
 | channels between partitions | at most 100 um | 79.38 um | `runs/beam-07.rst` |
 | static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.076% in `func` (26.5 mW) and 0.077% in `bist` (45.3 mW); top 0.358% in `func` (143.9 mW) and 0.443% in `bist` (228.5 mW), fed only at both ends of its TopMetal2 straps | `runs/beam-10.rst`, `runs/top-07.rst` |
-| DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top in `runs/top-07.rst` | `runs/beam-10.rst`, `runs/top-07.rst` |
+| DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top routing and antennas clean, its DRC and LVS not finished in the first full run | `runs/beam-10.rst`, `runs/top-07.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.08% of lines and 98.03% of branches; partition 98.54% and 97.64% | `signoff run --only coverage` at commit 681a321, `runs/beam-10.rst` |
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-10.rst`, `runs/top-07.rst` |
-| sign-off command at each level | SIGNOFF PASS | partition and top: SIGNOFF FAIL, each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
+| sign-off command at each level | SIGNOFF PASS | partition SIGNOFF FAIL (25 checks pass); top: 22 checks pass, 5 fail, DRC and LVS not finished; each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
 
 The bench's twelve runs take about 550 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
 
