@@ -25,7 +25,7 @@ The design is not signed off. The RTL is frozen at commit bbdb1fc (its last func
 | DRC, LVS, antennas, routing | clean | partition clean (DRC without the kit's extra rules, see below); top routing and antennas clean, its DRC and LVS not finished in the first full run | `runs/beam-10.rst`, `runs/top-07.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.08% of lines and 98.03% of branches; partition 98.54% and 97.64% | `signoff run --only coverage` at commit 681a321, `runs/beam-10.rst` |
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-10.rst`, `runs/top-07.rst` |
-| sign-off command at each level | SIGNOFF PASS | partition SIGNOFF FAIL (25 checks pass); top: 22 checks pass, 5 fail, DRC and LVS not finished; each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
+| sign-off command at each level | SIGNOFF PASS | partition SIGNOFF FAIL (25 checks pass); top: 21 checks pass, 5 fail, DRC and LVS not finished; each miss listed | `runs/beam-10.rst`, `runs/top-07.rst` |
 
 The bench's twelve runs take about 550 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
 
