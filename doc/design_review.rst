@@ -141,3 +141,43 @@ Found during implementation
      - moderate
      - The request and capture flops of all 20 macros and the three weather stages stay off the chains, and the RTL was cut to 2,532 scan flops in a partition and 2,597 at the top.
      - the floorplan and scan check (chains of 612 and 640 flops)
+
+Clocking review
+---------------
+
+The clocking across the two levels was changed after the first full pass, when flat timing put the partitions' registers 1.5 ns after the top's own. The new plan (implementation plan, Clock trees) was reviewed before it was built by one reviewer who had no part in it, working from the requirements, the architecture and the plan alone, with the first pass's flat and top records for figures. The reviewer worked six cases: corners, the derates on the longer trees, the memory lead, the ring clock, scan shift, and the rest. The findings that changed the plan or need a run are below; the cases that held (the derate on the chain between the top's own registers, scan hops between the levels, the reset bypass after the retiming flops, read-data hold at the memories) need no fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top's banks took a chain of their own, about 2 ns from the macro branch, which is not common with the register tree. The derates on the two branches, about 7.3 ns of clock, took 0.37 ns of the 0.5 ns lead at the slow corner, while a request flop at the macro pins (0.34 to 0.45 ns clock-to-output) needs most of the lead for the 0.85 to 0.92 ns address hold.
+     - serious
+     - Each bank is hung on the register tree's trunk at the latest buffer that leaves room for one stage, so only about 1.5 ns of clock below the tap is not common.
+     - hold at the banks' inputs in the top's sign-off run and in flat timing, both corners
+   * - C2
+     - The balance aimed at the partitions' latest register (the Liberty's maximum clock-tree path), about 0.1 ns after their mean, from which every port budget counts.
+     - moderate
+     - The view step writes the registers' mean beside the Liberty, and the top aims at it.
+     - flat timing: the level means at both corners
+   * - C3
+     - The chain is sized on estimated parasitics within half a stage, and a 10% change at extraction on the 1.4 ns to the partitions' pins is more than that. The plan named flat timing as its check but gave no pass limit.
+     - moderate
+     - A spread of the level means above 0.1 ns at either corner after routing counts as a miss, to be trimmed on the routed database.
+     - flat timing: the level means at both corners
+   * - C4
+     - On paths that cross a partition edge, about 3.9 ns of clock on each side is not common, so the derates cost about 0.39 ns at the slow corner, and the partition's own capture tree sits inside its setup arcs at the top, where it is not derated.
+     - moderate
+     - No change to the plan; flat timing, which derates both trees, is the check of every crossing.
+     - flat timing setup at the slow corner and hold at the fast corner on the detection links, BIST, reset and ring ports
+   * - C5
+     - The plan started the ``ring_clk`` tree on the south edge and counted no cells for the ring and bank chains.
+     - minor
+     - Corrected in the plan: ``ring_clk`` enters at the north end of the top region.
+     - the floorplan check (pin sides)

@@ -74,9 +74,41 @@ The ring and ``clk`` domains meet only in the ring bridge of each node: a four-p
 Clock trees
 ~~~~~~~~~~~
 
-In each level the memories' clock pins are taken 0.5 ns ahead of the mean clock arrival at the registers (``MEMORY_CLOCK_LEAD``). A read then has 0.5 ns more for the wire to its capture register, and the memories' data and address inputs, which need 0.75 ns of hold at the slow corner, gain the same. The tree builder balances the memories against the registers with a chain of delay buffers, and the flow cuts that chain back after the tree until the lead is reached (five buffers in the partition; at the top the banks are already 1.05 ns ahead).
+Each level has its own tree for each clock. A partition's trees start at its clock pins at mid-height of its east edge, and the top's trees start at the ``clk`` port on the south edge and at the ``ring_clk`` port at the north end of the top region. The top's trees drive four kinds of sinks: its own registers, the four hit banks, the partitions' clock pins and, for ``ring_clk``, the registers of the top's ring node.
 
-A partition's own tree takes about 2.5 ns at the slow corner from its clock pin to its registers. The top's registers must be clocked at the partitions' register arrival, not at their clock pins, so that the top's port budgets and the crossings between the levels hold flat. The first full pass does not do this yet (``runs/flat-00.rst``): the partitions' registers come 1.5 ns after the top's own.
+The partition's tree runs the length of its 3.7 mm strip from the east edge. Its insertion delay is carried in the partition's Liberty as clock-tree-path arcs, written from the routed partition one corner per session (``runs/beam-12.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - slow, min to max
+     - typical
+     - fast
+   * - ``clk``
+     - 1.76 to 2.54 ns
+     - 1.14 to 1.74 ns
+     - 0.82 to 1.30 ns
+   * - ``ring_clk``
+     - 0.62 to 0.69 ns
+     - 0.41 to 0.48 ns
+     - 0.29 to 0.36 ns
+
+The minimum of ``clk`` is the earliest memory clock pin and the maximum the latest register. The registers' mean is about 0.1 ns below the maximum, and the view step writes it for each clock and corner beside the Liberty (``mtd_beam_<corner>_latency.txt``), since the Liberty carries no mean.
+
+**Balance across the levels.** The top's registers are clocked at the partitions' registers, not at their clock pins. The target of each clock at the slow corner is the mean arrival at the four partitions' clock pins plus the partition's mean register latency behind its pin. After the tree is built, the flow delays the root of the top's register tree by a chain of ``sg13g2_buf_16``, one stage at a time, until the mean arrival at the top's own registers lies within half a stage of the target. If the top's registers already come later, the partitions' pins are delayed instead. The chain sits ahead of every branch of the top's register tree, so it is common to every path between the top's own registers, and clock reconvergence removes its derate there.
+
+In the first full pass the top's tree balanced the partitions' clock pins against its registers and ignored the insertion delay behind them. Flat timing then put the partitions' registers 1.48 to 1.55 ns after the top's own at the slow corner and 0.70 to 0.72 ns after at the fast corner (top registers at 2.35 and 1.05 ns, ``runs/flat-02.rst``). A stage of the chain takes 0.108 ns at the slow corner, 0.071 ns at typical and 0.049 ns at the fast corner (a ``sg13g2_buf_16`` into the next one's input, from the kit's Liberty), so about 14 stages are needed. The chain scales by 2.23 from the slow to the fast corner and the partition's tree with its longer wires by about 2.1, so a chain that balances the slow corner leaves the top's registers about 0.03 ns early at the fast corner. The chain is sized on the parasitics estimated after placement, within half a stage (0.054 ns), so the flat run after routing decides whether the balance holds; a spread of the level means above 0.1 ns at either corner counts as a miss of this plan.
+
+Three other ways were weighed. The tree builder can read the clock-tree-path arcs as macro insertion delay, but in this flow it balanced the macro branch without them (``runs/top-09.rst``: three delay buffers on the macro branch, and the partitions' registers still 1.5 ns late), so its result cannot be relied on. Moving the partition's clock pins to mid-length of a long edge would shorten the partition's tree by about 1 ns, but it puts the top's trees across the strips, which block every vertical layer of the top (``runs/beam-07.rst``), and it still leaves about 0.5 ns to balance. Skewing the partition's tree to come out earlier would shift its memory lead and port budgets, which are derived at the partition.
+
+**Memory lead.** In each level the memories' clock pins are taken 0.5 ns ahead of the mean clock arrival at the level's own registers (``MEMORY_CLOCK_LEAD``). A read then has 0.5 ns more for the wire to its capture register, and the memories' data and address inputs, which need 0.75 ns of hold at the slow corner, gain the same. In the partition the tree builder's chain of delay buffers on the memory branch is cut back until the lead is reached (five buffers). At the top the tree builder puts the hit banks on the macro branch with the partitions' pins, so once the registers are delayed the banks would come about 2 ns early. A chain of their own from that branch would not be common with the register tree, and the 5% derates on the two branches (about 7.3 ns of clock) would take 0.37 ns of the 0.5 ns lead, while a request flop at the macro pins already needs most of the lead for the macros' 0.85 to 0.92 ns address hold. Each bank is therefore taken off the macro branch and hung on the register tree's trunk, at the latest trunk buffer that arrives at least 0.2 ns before the bank's target and lies within 500 um, through one ``sg13g2_buf_16`` at its clock pins that drives both ``A_CLK`` and ``A_BIST_CLK``. Stages are then added in front of the bank until the lead is met within half a stage. Only the branches below the tap are then not common, about 1.5 ns in all. An early bank clock gains setup on the read and the memories' read data cannot break hold (their fastest clock-to-output is 2.32 ns at the fast corner), so the lead is bounded by the inputs' hold from below and their setup from above.
+
+**Ring clock.** ``ring_clk`` is balanced in the same way, against the partitions' ring registers. The hops from one partition to the next do not depend on the balance, only ``ring_in`` to the top's node to ``u_beam0`` and ``u_beam3`` to ``ring_out`` do. Its period is 40 ns and its setup uncertainty 1.2 ns, so only hold depends on the balance.
+
+**Scan shift.** Both clocks are pulsed in phase while shifting, and the chains' hops between ``clk`` and ``ring_clk`` flops are timed as synchronous paths. Each such hop, in either direction, has a lockup latch that passes the bit half a shift period late, so the 1 to 2 ns between the two clocks' register arrivals is covered. Hold on the other hops is the functional hold, since hold does not depend on the period. No chain crosses between the levels: each partition's chains run from its scan ports, which the top drives from its own ports.
+
+**Figures by corner.** With the balance, the insertion delay of ``clk`` at the registers of every level is about 3.9 ns at the slow corner and 1.8 ns at the fast corner. The chains add about 14 cells on ``clk``, a few on ``ring_clk`` and a few a bank, and no load to the tree. Each level's port delays count from its own register mean at each corner (``at_mean_arrival`` gives a reference pin, which is right at every corner), and the top's constraints are read again once the chains are in, ahead of the repairs. On the paths that cross a partition's edge, the two branches below the top's root are not common, so the 5% derates apply to about 3.9 ns of clock on each side (0.39 ns at the slow corner, against 0.31 ns in the first full pass). Flat timing (``make flat-timing``) measures the spread of the registers' arrival across the hierarchy at both corners and is the check of this plan.
 
 Modes
 -----

@@ -35,8 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 # The core holds the synthesized cells with scan and the four macros at 52% utilization.
-export DIE_AREA ?= 0 0 3321.60 578.34
-export CORE_AREA ?= 10.08 11.34 3311.52 567.0
+export DIE_AREA ?= 0 0 3724.80 517.86
+export CORE_AREA ?= 10.08 11.34 3714.72 506.52
 export MAKE_TRACKS = $(HOOKS_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl

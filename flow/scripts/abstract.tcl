@@ -48,4 +48,20 @@ set corner $::env(CORNERS)
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
     $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# register latency behind each clock pin
+# The Liberty gives the earliest and latest clock pin inside as clock-tree-path arcs. The top's
+# registers are balanced against the registers' mean, which a file beside the views gives.
+set latency [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
+foreach clock [get_clocks *] {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    puts $latency [format "%s %.4f %d" [get_name $clock] [expr {$sum / $count}] $count]
+}
+close $latency
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

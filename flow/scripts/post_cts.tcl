@@ -5,11 +5,190 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+# clock stages and arrivals
+# A stage is a clock buffer placed at the first load and put in front of the loads, so repeated
+# calls grow a chain toward them. Its nets are a few microns long, so no new estimate is needed.
+proc add_clock_stage {loads name} {
+    set block [ord::get_db_block]
+    set net [[lindex $loads 0] getNet]
+    set stage_net [odb::dbNet_create $block ${name}_net]
+    $stage_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $stage_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stage_net
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+proc register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell eq "mtd_beam" || [string match RM_IHPSG13_* $cell]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set half_stage 0.054
+
+# top registers clocked with the partitions' registers
+# Each partition's registers sit behind its own tree, whose mean the partition's views give beside
+# its Liberty. The root of the top's register tree is delayed by buffer stages until the top's
+# registers meet that arrival at the slow corner; partitions that come early are delayed at their
+# pins instead.
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set partition_latency [dict create]
+    set channel [open $::env(PARTITION_LATENCY)]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 3} {
+            dict set partition_latency [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $channel
+    set partitions {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mtd_beam"} {
+            lappend partitions $inst
+        }
+    }
+
+    foreach clock {clk ring_clk} {
+        if {![dict exists $partition_latency $clock]} {
+            utl::error FLW 131 "no register latency of $clock in $::env(PARTITION_LATENCY)"
+        }
+        set latency [dict get $partition_latency $clock]
+        set root [$block findNet ${clock}_regs]
+        if {$root eq "NULL"} {
+            utl::error FLW 132 "no register tree ${clock}_regs"
+        }
+        set root_loads {}
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend root_loads $iterm
+            }
+        }
+
+        set sum 0.0
+        foreach inst $partitions {
+            set sum [expr {$sum + [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]}]
+        }
+        set target [expr {$sum / [llength $partitions] + $latency}]
+        set start [register_mean $clock]
+        set stages 0
+        while {[register_mean $clock] < $target - $half_stage && $stages < 60} {
+            add_clock_stage $root_loads clock_balance_${clock}_$stages
+            incr stages
+        }
+
+        set mean [register_mean $clock]
+        foreach inst $partitions {
+            set pin_name [$inst getName]/$clock
+            set loads [list [$inst findITerm $clock]]
+            set count 0
+            while {[get_property [get_pins $pin_name] arrival_max_rise] + $latency < $mean - $half_stage && $count < 60} {
+                add_clock_stage $loads clock_balance_[$inst getName]_${clock}_$count
+                incr count
+                incr stages
+            }
+        }
+        utl::info FLW 133 [format "%s: partitions' registers at %.3f ns, top registers from %.3f to %.3f ns, %d stages" \
+            $clock $target $start [register_mean $clock] $stages]
+    }
+}
+
+# memories tapped from the register tree
+# Once the top's registers wait for the partitions', the banks on the macro branch would come about
+# 2 ns early, and a chain of their own would leave most of the lead to the derates on two long
+# branches. Each bank is therefore hung on the register tree at the latest trunk buffer that still
+# leaves room for a stage of its own, so that the chain and the trunk are common.
+if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
+    set block [ord::get_db_block]
+    set wanted [expr {[register_mean clk] - $::env(MEMORY_CLOCK_LEAD)}]
+    set trunk {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+            lappend trunk $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set loads [list [$inst findITerm A_CLK]]
+        set bist_clock [$inst findITerm A_BIST_CLK]
+        if {$bist_clock ne "NULL" && [$bist_clock getNet] eq [[$inst findITerm A_CLK] getNet]} {
+            lappend loads $bist_clock
+        }
+        lassign [[$inst findITerm A_CLK] getAvgXY] ok pin_x pin_y
+        set best ""
+        set best_arrival 0.0
+        set best_distance 0
+        foreach limit {500 1000 100000} {
+            foreach buffer $trunk {
+                set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+                if {$arrival > $wanted - 0.2} continue
+                lassign [[$buffer findITerm X] getAvgXY] ok x y
+                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                if {$distance > $limit} continue
+                if {$arrival > $best_arrival} {
+                    set best $buffer
+                    set best_arrival $arrival
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} break
+        }
+        if {$best eq ""} {
+            utl::error FLW 134 "no trunk buffer of the register tree for [$inst getName]"
+        }
+
+        # the bank's own stage, fed from the tap
+        set old_net [[lindex $loads 0] getNet]
+        set stage_net [odb::dbNet_create $block memory_tap_[$inst getName]_net]
+        $stage_net setSigType CLOCK
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] memory_tap_[$inst getName]]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $stage_net
+        }
+        [$stage findITerm A] connect [[$best findITerm X] getNet]
+        [$stage findITerm X] connect $stage_net
+        $stage setLocation $pin_x $pin_y
+        $stage setPlacementStatus PLACED
+        estimate_parasitics -placement
+        utl::info FLW 135 [format "%s: tapped at %s (%.3f ns, %.0f um away)" \
+            [$inst getName] [$best getName] $best_arrival $best_distance]
+
+        # the macro branch that fed the bank, as far as it now drives nothing
+        set net $old_net
+        while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            if {![string match *clk* [$driver getName]] && ![string match delaybuf_* [$driver getName]]} break
+            set input [$driver findITerm A]
+            set next [$input getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $next
+        }
+    }
+    estimate_parasitics -placement
+}
+
 # memory clocks taken early
 # The tree builder balances the memories' branch against the registers with a chain of delay
 # buffers that leaves the macros' clock pins about 0.5 ns after the registers. A macro read and hold
 # at its inputs both gain from the opposite, so the chain is cut back, one buffer at a time, until
-# every macro's clock arrives MEMORY_CLOCK_LEAD before the registers' mean.
+# every macro's clock arrives MEMORY_CLOCK_LEAD before the registers' mean. A macro that comes more
+# than half a stage earlier than that, as the top's banks do once its registers wait for the
+# partitions', gets stages of its own.
 if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
     set_propagated_clock [all_clocks]
     set macro_clocks {}
@@ -18,14 +197,8 @@ if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
             lappend macro_clocks [get_pins [$inst getName]/A_CLK]
         }
     }
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    set wanted [expr {$sum / $count - $::env(MEMORY_CLOCK_LEAD)}]
+    set register_arrival [register_mean clk]
+    set wanted [expr {$register_arrival - $::env(MEMORY_CLOCK_LEAD)}]
     set removed 0
     while {1} {
         set latest 0.0
@@ -38,7 +211,7 @@ if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
                 set net [$net getNet]
             }
         }
-        if {$latest <= $wanted} break
+        if {$latest <= $wanted || [info exists ::env(MEMORY_CLOCK_TAP)]} break
 
         # the delay buffer nearest to the latest macro on its branch
         set candidate ""
@@ -61,8 +234,39 @@ if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
         remove_buffers [get_cells $candidate]
         incr removed
     }
-    utl::info FLW 130 [format "memory clocks: %d delay buffers removed, latest macro clock %.3f ns, register mean %.3f ns" \
-        $removed $latest [expr {$sum / $count}]]
+
+    set added 0
+    foreach pin $macro_clocks {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set loads {}
+        foreach name {A_CLK A_BIST_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] eq [[$inst findITerm A_CLK] getNet]} {
+                lappend loads $iterm
+            }
+        }
+        set count 0
+        while {[get_property $pin arrival_max_rise] < $wanted - $half_stage && $count < 60} {
+            add_clock_stage $loads memory_clock_[$inst getName]_$count
+            incr count
+            incr added
+        }
+    }
+    set earliest 1e9
+    set latest 0.0
+    foreach pin $macro_clocks {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    utl::info FLW 130 [format "memory clocks: %d delay buffers removed, %d stages added, macro clocks %.3f to %.3f ns, register mean %.3f ns" \
+        $removed $added $earliest $latest $register_arrival]
+}
+
+# port budgets against the balanced tree
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    read_sdc $::env(TIMING_SDC)
+    estimate_parasitics -placement
 }
 
 repair_timing_helper

@@ -142,3 +142,6 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     port_buffer $block $buffer scan_in_buffer_[expr {$first + $chain}] [$port_in getNet] $head $port_in
     port_buffer $block $buffer scan_out_buffer_[expr {$first + $chain}] $tail [$port_out getNet] $port_out
 }
+
+# shared tie cells
+source [file join [file dirname [info script]] tie_merge.tcl]

@@ -42,11 +42,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-# Four strips of 3321.60 x 578.34 um with three channels of 79.38 um and bands of 18.9 um above
-# and below set the height. The width is twice that, and the top region east of the strips takes
-# the rest, 1.84 mm, of which the banks, the engine and the receivers need about 1.1 mm.
-export DIE_AREA ?= 0 0 5223.84 2611.98
-export CORE_AREA ?= 10.08 11.34 5213.76 2600.64
+# The outline fixed at RTL freeze: four strips of 3724.80 x 517.86 um with three channels of 79.38 um
+# and bands of 18.9 um above and below set the height, and the top region east of the strips takes
+# 979.84 um of the width.
+export DIE_AREA ?= 0 0 4765.12 2370.06
+export CORE_AREA ?= 10.08 11.34 4755.04 2358.72
 export MAKE_TRACKS = $(HOOKS_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS_DIR)/scan_replace.tcl
@@ -54,7 +54,7 @@ export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export MACRO_PLACE_HALO = 20 20
-export TAPCELL_TCL = $(HOOKS_DIR)/rows.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # placement
@@ -79,6 +79,10 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.5
+# The top's registers and banks are balanced against the partitions' registers (doc/plan.rst, Clock
+# trees), whose mean latency the partition's views give.
+export PARTITION_LATENCY = $(VIEWS_DIR)/mtd_beam_slow_latency.txt
+export MEMORY_CLOCK_TAP = 1
 export HOLD_SLACK_MARGIN = 0.05
 # Sign-off extracts about 12% more capacitance at the slow corner than the flow's estimate after
 # global route, which left memory pins a few percent over their slew and load limits.

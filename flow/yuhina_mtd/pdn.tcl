@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cell grid under a TopMetal2 mesh that is pinned out over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9
+# The first strap falls in the column west of the strips, whose rows it feeds.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 6.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 37.8
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
