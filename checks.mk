@@ -3,10 +3,10 @@
 CHECKS := $(BUILD)/checks
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: ci model-test reset-check bist-fault-test function-beam function-top early-beam early-top
+.PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-top early-beam early-top
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 
-ci: model-test reset-check bist-fault-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check
+ci: model-test reset-check bist-fault-test bist-all-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check
 
 model-test:
 	python3 -m pytest model -q
@@ -16,6 +16,9 @@ reset-check:
 
 bist-fault-test:
 	TB_OUT=$(CHECKS)/bist_faults tests/bist_faults/run
+
+bist-all-test:
+	TB_OUT=$(CHECKS)/bist_all tests/bist_all/run
 
 # bench, coverage and mutants on the RTL; a failing item that is not in signoff/pending fails the target
 function-top:
@@ -78,5 +81,5 @@ flat-timing:
 floorplan-final-check:
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO_VARIANT)
 
-signoff: reset-check bist-fault-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
+signoff: reset-check bist-fault-test bist-all-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
 	scan-shift-beam scan-shift-top
