@@ -59,7 +59,7 @@ First review
      - March C- reads each word five times, so one stuck bit filled the fail list with one address, and the count could not tell one failing word from several.
      - moderate
      - Up to four distinct entries, a repeat ORs its lanes into its entry, the count is of failing reads, and the overflow bit is set only by a new address when the list is full.
-     - the fail-map test with a faulty memory model in ``tests/bist_faults``
+     - the fail-map tests with faulty memory models in ``tests/bist_faults`` and ``tests/bist_all``
    * - R10
      - A top region of 1.1 mm could not hold two unturned 784 um banks side by side, and stacked banks pointed one bank's pins at the other's body.
      - moderate

@@ -14,7 +14,7 @@ The design is not signed off, though the partition is: its full run gives SIGNOF
 | hold at every corner | no violation | partition +0.008 ns (fast corner); top +0.050 ns (fast corner); flat across both levels -0.663 ns (the top's output ports) | `runs/beam-12.rst`, `runs/top-09.rst`, `runs/flat-02.rst` |
 | clock insertion across the hierarchy | registers at ports within 2% of the period of the mean | partition registers 3.83 to 3.90 ns mean against 2.35 ns for the top's own (`clk`, slow corner) | `runs/flat-02.rst` |
 | dwell latency, last sample to closing report | at most 45,000 cycles | 37,298 cycles | bench run `workload` |
-| memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done | bench run `bist` |
+| memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done; 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
 | scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 19 latches; top 4 x 586 with 10; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-12.rst`, `runs/top-09.rst` |
 | partition utilization | 52% | 52.0% at the floorplan | `runs/beam-07.rst` |
@@ -36,7 +36,7 @@ The bench's twelve runs take 497 to 557 s of processor time together (`runs/top-
 | `rtl/` | SystemVerilog RTL: `beam/` the partition, `top/` the top level, `common/` units of both (SRAM wrappers, register ring, BIST) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the bit-exact reference model, its tests and the generator of `tests/cases/` |
-| `tests/` | generated cases, the BIST fail-map test with faulty memories, the four-state reset check, the scan shift simulation |
+| `tests/` | generated cases, the BIST fail-map tests with faulty memories (one partition, and the whole block with a fault in every macro), the four-state reset check, the scan shift simulation |
 | `sdc/` | constraints of each level in the `func`, `shift` and `bist` modes |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's own floorplan, power-grid, scan, clock and repair hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items (`pending`) |
@@ -52,7 +52,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset check, BIST fail-map test, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check |
+| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check |
 | `make final-beam` | the partition's flow to its routed database and GDS (`place-beam`, `cts-beam` and `route-beam` stop earlier) |
 | `make floorplan-top`, `place-top`, `cts-top`, `route-top`, `final-top` | one stage of the top's flow each, on the routed partition's views; `make eco-top` from a clean build runs them all |
 | `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its repaired database and extracted parasitics (the routed partition's views, on which the top is laid out, go to `build/views/base`) |
@@ -61,5 +61,6 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make flat-timing` | flat timing of the top with its four partitions in every mode at both corners, from the netlists and parasitics of the two sign-off runs |
 | `make scan-shift-beam`, `make scan-shift-top` | the scan shift simulation through every chain of a level (`tests/scan_shift`) |
 | `make pictures` | the layout pictures in `runs/` from the flow's final reports |
+| `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
 `make` takes `THREADS=N` for the sign-off runs' jobs (8 by default). Each layout stage runs at the thread count with which its recorded layout was made, set at the head of the `Makefile`, since the flow repeats a layout exactly only at the same count. Results go to `build/`, which may be a link to a cache folder.
