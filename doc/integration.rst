@@ -48,24 +48,46 @@ The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, on a TopMetal2 grid
 Scan
 ----
 
-The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use: it routes both resets straight from their pins. The request and capture flops of the 20 macros, the first stages of the synchronizers and the three weather stages are not on the chains. A chain that passes between ``clk`` and ``ring_clk`` flops does so through a lockup latch, so the two clocks may arrive with any skew below half the shift period.
-
-.. list-table::
-   :header-rows: 1
-
-   * - chains
-     - flops each
-     - lockup latches
-   * - ``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]``, partition ``b``
-     - 612, 612, 612, 610
-     - 19 in each partition
-   * - ``scan_in[19:16]`` to ``scan_out[19:16]``, top
-     - 586 each
-     - 10
-
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_in`` is captured on the rising edge of ``clk`` and ``scan_out`` changes after it, so the tester samples ``scan_out`` before the next rising edge. The lengths are those of the layout in ``runs/beam-11.rst`` and ``runs/top-08.rst`` and follow the flow.
+The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use, because it routes both resets straight from their pins. Chain lengths, lockup latches, the flops kept off the chains and the shift protocol are given in the document Scan and memory BIST.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``: the GDS and the netlist of each level after its post-route repair, the LEF and Liberty views of each (one session per corner, at the slow, typical and fast corners), the SPEF of each at the three corners from the sign-off runs, and the SDC of each level in the ``func``, ``shift`` and ``bist`` modes. The top's views hold the partitions' timing through their own Liberty views. Until sign-off passes, these views come from a layout with the open items of ``signoff/pending``.
+``make handoff`` collects the views of both levels under ``build/handoff``, twelve files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-12.rst`` and the top of ``runs/top-09.rst``. Both are laid out on the trial outline, 3321.60 um by 578.34 um per partition and 5223.84 um by 2611.98 um for the block, not on the frozen outline, and the top is not signed off (its open items stand in ``signoff/pending``). The views therefore serve integration trials and not a tape-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file, with ``<level>`` = ``mtd_beam`` or ``yuhina_mtd``
+     - content
+     - made from
+   * - ``6_final.gds``
+     - the level's layout with the kit's SRAM macros merged. At the top, the partition's layout is merged under its four instances
+     - the level's ``eco/6_final.gds``
+   * - ``6_final.v``
+     - gate netlist after the repair. The top's netlist instantiates ``mtd_beam`` four times, and the partition's netlist defines it
+     - the level's ``eco/6_final.v``
+   * - ``<level>.lef``
+     - abstract: outline, signal and supply pins, obstructions
+     - the level's ``eco/6_final.odb``, by ``flow/scripts/abstract.tcl`` (for the partition through ``make abstract-beam``)
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing model at one corner each, each written in a session of its own
+     - the level's ``eco/6_final.odb`` and ``eco/6_final.spef``, by ``flow/scripts/abstract.tcl``
+   * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
+     - parasitics of the level's own nets
+     - the extraction of the level's sign-off run (``build/checks/signoff_beam``, ``build/checks/signoff_top``)
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_bist.sdc``
+     - constraints of each mode
+     - ``sdc/`` as committed
+
+The views leave out the following, and a figure that rests on them is an estimate:
+
+* The GDS has no metal density fill. Its DRC left out the kit's extra rules, and density was not checked.
+* The netlists leave out the fill cells and the supply connections.
+* The abstracts obstruct every layer that the level uses over its whole area. A partition leaves only TopMetal2 free above it, and the block leaves no layer free, so the chip routes around it.
+* The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are the flow's own extraction after the repair, not the sign-off run's. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.
+* The fast corner pairs the standard cells at -40 C with the kit's SRAM models at -55 C, the only fast models that the kit has for these macros.
+* The three SPEF files of a level are one extraction with the kit's single set of rules and differ only in the capacitance unit: 1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast. The resistance is the same in all three. The top's SPEF holds the top's own nets and ends at the partitions' pins, so flat analysis reads both levels' files together, as ``scripts/flat_timing.tcl`` does.
+* The SDC files count the port delays from the mean clock arrival at the registers, and take the reference register from a helper of the sign-off installation (``/opt/signoff/sdc.tcl``) that runs in OpenSTA and OpenROAD only. Another tool needs the reference pins set by hand. The partition's budgets are derived from the top's and are not locked.
+
+A chip-level figure taken on these views inherits what they leave out. The top's static IR drop in ``runs/top-09.rst``, for example, takes each partition as a fixed current from its own power run and is an estimate.
