@@ -437,7 +437,7 @@ A frame is nine bytes in consecutive cycles:
    * - 8
      - CRC-8 over bytes 0 to 7: polynomial 0x07, initial value 0, most significant bit first, no final inversion
 
-Every node decrements the hop count by one (modulo 8) in the frame that it passes on. A node executes a frame whose received hop count is zero, so hop count 0 addresses the top node and 1 to 4 address ``u_beam0`` to ``u_beam3``. A write with the broadcast bit set is executed by every partition node whatever its hop count, and passed on unexecuted by the top node, whose registers share addresses with the partitions'. The broadcast bit is ignored for reads and fetches. Each executing node ORs its status into bits 3:0 and recomputes the CRC of the frame that it passes on.
+Every node decrements the hop count by one (modulo 8) in the frame that it passes on. A node executes a frame whose received hop count is zero, so hop count 0 addresses the top node and 1 to 4 address ``u_beam0`` to ``u_beam3``. A write with the broadcast bit set is executed by every partition node whatever its hop count, and passed on unexecuted by the top node, whose registers share addresses with the partitions'. The broadcast bit is ignored for reads and fetches. Each executing node ORs its status into bits 3:0, and every node recomputes the CRC of the frame that it passes on.
 
 .. list-table::
    :header-rows: 1
@@ -600,29 +600,10 @@ Partition registers (hop count 1 to 4):
 
 A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256) is clamped to the nearest end of the range. Unused bits read 0. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
 
-Fail map
---------
-
-Each macro has a fail map of five words at ``0x0040 + 8m``. A chunk is a byte lane of the macro's word, so the 64-bit macros have eight lanes and the 256x32 has four.
-
-.. list-table::
-   :header-rows: 1
-
-   * - word
-     - bits
-   * - +0 summary
-     - 7:0 failing reads (saturating), 15:8 OR of all failing lane masks, 18:16 number of entries (0 to 4), 31 overflow
-   * - +1 to +4, entry 0 to 3
-     - 9:0 address, 23:16 lane mask, 31 entry valid
-   * - +5 to +7
-     - not mapped
-
-A failing read is a read whose data differs from the expected data in at least one bit; its lane mask has bit ``j`` set when byte lane ``j`` differs. A failure at an address that is already listed ORs its lane mask into that entry. A failure at a new address makes a new entry while fewer than four are listed, and otherwise sets the overflow bit. A clear overflow bit therefore means that the entries name every failing word. The fail map is cleared when BIST starts and by ``rst_n``.
-
 Memory BIST
 -----------
 
-A write of 1 to bit 0 of the top's control register starts the BIST engine of the top and of the four partitions in the same ``clk`` cycle. Each engine tests its macros together, through their BIST ports only, with this algorithm (``N`` words, one operation per cycle):
+A write of 1 to bit 0 of the top's control register starts the BIST engine of the top and of the four partitions in the same ``clk`` cycle. A start while BIST runs is answered done and ignored. Each engine tests its macros together, through their BIST ports only, with this algorithm (``N`` words, one operation per cycle):
 
 .. code-block:: text
 
@@ -643,6 +624,176 @@ Two cycles before a macro's BIST enable rises, the engine raises a hold that sto
 When BIST starts, each partition clears its run bit, discards the burst in progress in its Doppler engine, CFAR and transmit FIFO without sending it, and drops samples until the weights are written again and the run bit is set; it then waits for a tag 3. The top closes every open dwell with the aborted flag and marks both halves unwritten. Records that arrive during BIST are dropped, and their credits are returned.
 
 ``bist_done`` rises when the partition's engine finishes and stays high until the next start or reset; ``bist_fail`` is high with it when any of its macros failed.
+
+Fail map
+--------
+
+Every macro has a fail map of five read-only words at address ``0x0040 + 8m`` of the node that owns it, where ``m`` numbers the node's macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - node (hop count)
+     - ``m = 0``, 0x0040 to 0x0044
+     - ``m = 1``, 0x0048 to 0x004C
+     - ``m = 2``, 0x0050 to 0x0054
+     - ``m = 3``, 0x0058 to 0x005C
+   * - top (0)
+     - hit bank 0 (``u_bank0``)
+     - hit bank 1 (``u_bank1``)
+     - hit bank 2 (``u_bank2``)
+     - hit bank 3 (``u_bank3``)
+   * - ``u_beam0`` to ``u_beam3`` (1 to 4)
+     - pulse store A (``u_store_a``)
+     - pulse store B (``u_store_b``)
+     - weights (``u_weights``)
+     - CFAR window (``u_window``)
+
+A *lane* is a byte of the macro's word, lane ``j`` being bits ``8j + 7`` to ``8j``. The widths of the address and lane fields follow the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - address field
+     - lanes
+     - lane fields
+   * - 1024x64
+     - 9:0
+     - 8
+     - summary 15:8, entry 23:16
+   * - 512x64
+     - 8:0
+     - 8
+     - summary 15:8, entry 23:16
+   * - 256x32
+     - 7:0
+     - 4
+     - summary 11:8, entry 19:16
+   * - 64x64
+     - 5:0
+     - 8
+     - summary 15:8, entry 23:16
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - word
+     - bits
+     - field
+     - reset
+   * - ``0x0040 + 8m``
+     - summary
+     - 7:0
+     - failing reads, saturating at 255
+     - 0
+   * -
+     -
+     - 15:8
+     - lane OR, bit ``8 + j`` set when lane ``j`` failed in any read
+     - 0
+   * -
+     -
+     - 18:16
+     - entries, the number of valid entries (0 to 4)
+     - 0
+   * -
+     -
+     - 31
+     - overflow, set when a failing word found no free entry
+     - 0
+   * - ``0x0041 + 8m + e``, ``e`` = 0 to 3
+     - entry ``e``
+     - 9:0
+     - address of the failing word
+     - 0
+   * -
+     -
+     - 23:16
+     - lane mask, bit ``16 + j`` set when lane ``j`` failed at that address
+     - 0
+   * -
+     -
+     - 31
+     - valid, equal to ``e < entries``
+     - 0
+   * - ``0x0045 + 8m`` to ``0x0047 + 8m``
+     -
+     -
+     - not mapped (bad address)
+     -
+
+Bits not listed, and the bits of a field beyond the macro's widths, read 0. A write to a fail-map word is answered done and changes nothing.
+
+A read during BIST is a *failing read* when its data differs from the expected data in at least one bit, and its lane mask has bit ``j`` set when lane ``j`` differs. Each failing read is recorded by these rules:
+
+#. The failing-read count is incremented unless it is 255, where it stays.
+#. The lane mask is ORed into the lane OR.
+#. If a valid entry holds the read's address, the lane mask is ORed into that entry.
+#. Otherwise, if fewer than four entries are valid, the address and lane mask are written into entry ``entries`` and ``entries`` is incremented.
+#. Otherwise the overflow bit is set. It stays set until the fail map is cleared.
+
+Entries are therefore listed in the order in which their addresses first failed in the test sequence, and a clear overflow bit means that the entries name every failing word. With the overflow bit set, the count and the lane OR still cover every failing read. The fail map is cleared to 0, entries included, by ``rst_n`` and when BIST starts, in the engine's first cycle. It can be read while BIST runs, and then shows the failures recorded so far. A fail map of a macro without failures reads 0 in all five words after BIST.
+
+In the top's BIST status register (0x0011) the done and fail bits of a partition are set together when its engine finishes, and the fail bit is set when any of its four fail maps is not zero. The fail bit of the top's own engine is set at its first failing read, before its done bit.
+
+Example
+~~~~~~~
+
+The frames below start BIST, poll the top's BIST status once early in the run (before any engine is done) and once after it, and read the fail map of pulse store A of ``u_beam1`` (hop count 2, addresses 0x0040 to 0x0044). They assume that bit 3 of word 0x123 of that macro is stuck at 1 and its bit 42 stuck at 0, and that every other macro is free of faults. The algorithm then finds the word failing in six reads (its three ``r0`` reads, its two ``r1`` reads and its ``rC`` read, in which both bits fail), in lanes 0 and 5. The bytes are given in hexadecimal in the order in which they cross the ring, byte 0 first, with the spare bits 4 of byte 0 and 7:3 of byte 1 at 0. Each frame is sent after the previous one has come back. On its way round the ring every node counts the hop down and recomputes the CRC, so hop count 0 comes back as 3 and hop count 2 as 5. The executing node ORs the done status into byte 0 and inserts the read data into a fetch. The table was generated by ``scripts/ring_example.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - sent on ``ring_in_data``
+     - returned on ``ring_out_data``
+   * - start BIST on all 20 macros
+     - ``00 00 00 10 00 00 00 01 35``
+     - ``01 03 00 10 00 00 00 01 40``
+   * - read request, top BIST status (while BIST runs)
+     - ``40 00 00 11 00 00 00 00 8C``
+     - ``41 03 00 11 00 00 00 00 F9``
+   * - fetch, ``0x00000400``
+     - ``80 00 00 11 00 00 00 00 EF``
+     - ``81 03 00 11 00 00 04 00 CE``
+   * - read request, top BIST status (after BIST)
+     - ``40 00 00 11 00 00 00 00 8C``
+     - ``41 03 00 11 00 00 00 00 F9``
+   * - fetch, ``0x0000009F``
+     - ``80 00 00 11 00 00 00 00 EF``
+     - ``81 03 00 11 00 00 00 9F 4E``
+   * - read request, ``0x0040`` (summary)
+     - ``40 02 00 40 00 00 00 00 AD``
+     - ``41 05 00 40 00 00 00 00 AD``
+   * - fetch, ``0x00012106``
+     - ``80 02 00 40 00 00 00 00 CE``
+     - ``81 05 00 40 00 01 21 06 0C``
+   * - read request, ``0x0041`` (entry 0)
+     - ``40 02 00 41 00 00 00 00 CF``
+     - ``41 05 00 41 00 00 00 00 CF``
+   * - fetch, ``0x80210123``
+     - ``80 02 00 41 00 00 00 00 AC``
+     - ``81 05 00 41 80 21 01 23 49``
+   * - read request, ``0x0042`` (entry 1)
+     - ``40 02 00 42 00 00 00 00 69``
+     - ``41 05 00 42 00 00 00 00 69``
+   * - fetch, ``0x00000000``
+     - ``80 02 00 42 00 00 00 00 0A``
+     - ``81 05 00 42 00 00 00 00 0A``
+   * - read request, ``0x0043`` (entry 2)
+     - ``40 02 00 43 00 00 00 00 0B``
+     - ``41 05 00 43 00 00 00 00 0B``
+   * - fetch, ``0x00000000``
+     - ``80 02 00 43 00 00 00 00 68``
+     - ``81 05 00 43 00 00 00 00 68``
+   * - read request, ``0x0044`` (entry 3)
+     - ``40 02 00 44 00 00 00 00 22``
+     - ``41 05 00 44 00 00 00 00 22``
+   * - fetch, ``0x00000000``
+     - ``80 02 00 44 00 00 00 00 41``
+     - ``81 05 00 44 00 00 00 00 41``
 
 Resources shared by two requests
 --------------------------------
