@@ -88,6 +88,6 @@ The views leave out the following, and a figure that rests on them is an estimat
 * The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are the flow's own extraction after the repair, not the sign-off run's. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.
 * The fast corner pairs the standard cells at -40 C with the kit's SRAM models at -55 C, the only fast models that the kit has for these macros.
 * The three SPEF files of a level are one extraction with the kit's single set of rules and differ only in the capacitance unit: 1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast. The resistance is the same in all three. The top's SPEF holds the top's own nets and ends at the partitions' pins, so flat analysis reads both levels' files together, as ``scripts/flat_timing.tcl`` does.
-* The SDC files count the port delays from the mean clock arrival at the registers, and take the reference register from a helper of the sign-off installation (``/opt/signoff/sdc.tcl``) that runs in OpenSTA and OpenROAD only. Another tool needs the reference pins set by hand. The partition's budgets are derived from the top's and are not locked.
+* The SDC files count the port delays from the mean clock arrival at the registers, and take the reference register from a procedure file of the sign-off installation (``/opt/signoff/sdc.tcl``) that runs in OpenSTA and OpenROAD only. Another tool needs the reference pins set by hand. The partition's budgets are derived from the top's and are not locked.
 
 A chip-level figure taken on these views inherits what they leave out. The top's static IR drop in ``runs/top-09.rst``, for example, takes each partition as a fixed current from its own power run and is an estimate.
