@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 # count with which its recorded layout was made.
 BEAM_THREADS := 8
 BEAM_ECO_THREADS := 6
-TOP_THREADS := 6
+TOP_THREADS := 8
 TOP_ECO_THREADS := 8
 VIEWS := $(BUILD)/views
 

@@ -6,8 +6,8 @@ read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
 # clock stages and arrivals
-# A stage is a clock buffer placed at the first load and put in front of the loads, so repeated
-# calls grow a chain toward them. Its nets are a few microns long, so no new estimate is needed.
+# A stage is a clock buffer placed at the first load's pin and put in front of the loads, so repeated
+# calls grow a chain toward them.
 proc add_clock_stage {loads name} {
     set block [ord::get_db_block]
     set net [[lindex $loads 0] getNet]
@@ -20,9 +20,10 @@ proc add_clock_stage {loads name} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $stage_net
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    lassign [[lindex $loads 0] getAvgXY] ok x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
 }
 
 proc register_mean {clock} {
@@ -109,17 +110,19 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
 # memories tapped from the register tree
 # Once the top's registers wait for the partitions', the banks on the macro branch would come about
 # 2 ns early, and a chain of their own would leave most of the lead to the derates on two long
-# branches. Each bank is therefore hung on the register tree at the latest trunk buffer that still
-# leaves room for a stage of its own, so that the chain and the trunk are common.
+# branches. Each bank is therefore hung on the register tree's trunk through a stage placed at the
+# tap, at the latest trunk buffer from which it does not come late, so that the chain and the trunk
+# are common.
 if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
     set block [ord::get_db_block]
     set wanted [expr {[register_mean clk] - $::env(MEMORY_CLOCK_LEAD)}]
     set trunk {}
     foreach inst [$block getInsts] {
         if {[string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
-            lappend trunk $inst
+            lappend trunk [list $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
         }
     }
+    set trunk [lsort -real -decreasing -index 1 $trunk]
     foreach inst [$block getInsts] {
         if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
         set loads [list [$inst findITerm A_CLK]]
@@ -128,29 +131,6 @@ if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
             lappend loads $bist_clock
         }
         lassign [[$inst findITerm A_CLK] getAvgXY] ok pin_x pin_y
-        set best ""
-        set best_arrival 0.0
-        set best_distance 0
-        foreach limit {500 1000 100000} {
-            foreach buffer $trunk {
-                set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
-                if {$arrival > $wanted - 0.2} continue
-                lassign [[$buffer findITerm X] getAvgXY] ok x y
-                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-                if {$distance > $limit} continue
-                if {$arrival > $best_arrival} {
-                    set best $buffer
-                    set best_arrival $arrival
-                    set best_distance $distance
-                }
-            }
-            if {$best ne ""} break
-        }
-        if {$best eq ""} {
-            utl::error FLW 134 "no trunk buffer of the register tree for [$inst getName]"
-        }
-
-        # the bank's own stage, fed from the tap
         set old_net [[lindex $loads 0] getNet]
         set stage_net [odb::dbNet_create $block memory_tap_[$inst getName]_net]
         $stage_net setSigType CLOCK
@@ -159,13 +139,35 @@ if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
             $iterm disconnect
             $iterm connect $stage_net
         }
-        [$stage findITerm A] connect [[$best findITerm X] getNet]
         [$stage findITerm X] connect $stage_net
-        $stage setLocation $pin_x $pin_y
         $stage setPlacementStatus PLACED
-        estimate_parasitics -placement
-        utl::info FLW 135 [format "%s: tapped at %s (%.3f ns, %.0f um away)" \
-            [$inst getName] [$best getName] $best_arrival $best_distance]
+
+        # taps within 500 um, latest first, until the bank no longer comes late
+        set clock_pin [get_pins [$inst getName]/A_CLK]
+        set tried 0
+        set tapped ""
+        foreach entry $trunk {
+            lassign $entry buffer arrival
+            if {$arrival > $wanted - 0.1} continue
+            lassign [[$buffer findITerm X] getAvgXY] ok x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+            if {$distance > 500} continue
+            set input [$stage findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [[$buffer findITerm X] getNet]
+            $stage setLocation $x $y
+            estimate_parasitics -placement
+            set tapped $buffer
+            incr tried
+            if {[get_property $clock_pin arrival_max_rise] <= $wanted + $half_stage || $tried >= 8} break
+        }
+        if {$tapped eq ""} {
+            utl::error FLW 134 "no trunk buffer of the register tree within 500 um of [$inst getName]"
+        }
+        utl::info FLW 135 [format "%s: tapped at %s after %d tries, clock at %.3f ns for %.3f" \
+            [$inst getName] [$tapped getName] $tried [get_property $clock_pin arrival_max_rise] $wanted]
 
         # the macro branch that fed the bank, as far as it now drives nothing
         set net $old_net

@@ -88,7 +88,9 @@ export HOLD_SLACK_MARGIN = 0.05
 # global route, which left memory pins a few percent over their slew and load limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0.0
+# The hit bank address paths lost 0.2 ns from the tree's estimate to sign-off (runs/top-09.rst), where
+# an a22oi_1 ended up driving 145 fF of routed wire, so the repairs before routing aim 0.2 ns above zero.
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
