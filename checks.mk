@@ -48,10 +48,10 @@ floorplan-beam-check: place-beam
 # A level's sign-off run ends OPEN while items stand in signoff/pending, so the targets go on after it
 # and each own check reports alone.
 signoff-beam: eco-beam
-	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_beam
+	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) --record --out $(CHECKS)/signoff_beam
 
 signoff-top: eco-top signoff-beam
-	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) --out $(CHECKS)/signoff_top
+	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) --record --out $(CHECKS)/signoff_top
 
 # static drop with every macro under BIST
 ir-bist-beam: eco-beam

@@ -19,6 +19,7 @@ LOCKUP = "sg13g2_dllrq_1"
 
 LEVELS = {
     "mtd_beam": {
+        "outline": (3724.80, 517.86),
         "max_layer": "TopMetal1",
         "first_chain": 0,
         "sides": {
@@ -28,6 +29,7 @@ LEVELS = {
         },
     },
     "yuhina_mtd": {
+        "outline": (4765.12, 2370.06),
         "max_layer": "TopMetal2",
         "first_chain": 16,
         "sides": {
@@ -254,6 +256,27 @@ def check_layers(report, block, config, level):
     report.check(supply_layers == {wanted}, f"{level}: supply pins on {wanted}", ", ".join(sorted(supply_layers)))
 
 
+def check_outline(report, block, level):
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    wanted = LEVELS[level]["outline"]
+    report.check(abs(width - wanted[0]) < 0.005 and abs(height - wanted[1]) < 0.005, f"{level}: outline",
+                 f"{width:.2f} x {height:.2f} um, wanted {wanted[0]:.2f} x {wanted[1]:.2f}")
+
+
+def check_column(report, block):
+    """Rows west of every strip, so that the sample ports' buffers sit beside their pins."""
+    strips = [inst for inst in macros(block) if inst.getMaster().getName() == "mtd_beam"]
+    for strip in sorted(strips, key=lambda inst: inst.getName()):
+        box = strip.getBBox()
+        rows = [row for row in block.getRows()
+                if row.getBBox().xMax() <= box.xMin() and box.yMin() <= row.getBBox().yMin() < box.yMax()]
+        height = next(iter(block.getRows())).getBBox().dy()
+        wanted = box.getDY() // height - 1
+        report.check(len(rows) >= wanted, f"yuhina_mtd: rows west of {strip.getName()}",
+                     f"{len(rows)}, at least {wanted}")
+
+
 def check_channels(report, block):
     strips = sorted((inst for inst in macros(block) if inst.getMaster().getName() == "mtd_beam"),
                     key=lambda inst: -inst.getBBox().yMax())
@@ -405,12 +428,14 @@ def main():
         now = utilization(block)
         report.check(now <= PLACED_UTILIZATION_MAX, f"{level}: utilization at {args.stage}",
                      f"{now:.1f}%, at most {PLACED_UTILIZATION_MAX:.0f}")
+        check_outline(report, block, level)
         check_macros(report, block, halo, level)
         if level == "mtd_beam":
             check_orientation_beam(report, block)
         else:
             check_orientation_top(report, block)
             check_channels(report, block)
+            check_column(report, block)
         check_pins(report, block, level)
         check_layers(report, block, config, level)
         check_scan(report, block, level)
