@@ -113,6 +113,56 @@ foreach clock [all_clocks] {
 close $insertion
 report_clock_skew > $report_dir/clock_skew.rpt
 
+# worst slack of each port group, at the top's ports and at the partitions' pins
+proc group_slack {how objects delay} {
+    if {[llength $objects] == 0} {
+        return none
+    }
+    set paths [find_timing_paths $how $objects -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return none
+    }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+set ports [open $report_dir/ports.rpt w]
+foreach {group how pattern} {
+    samples -from {beam*_tag[*] beam*_data[*]}
+    wx_in -from {wx_in[*]}
+    wx_out -to {wx_out[*]}
+    plot_out -to {plot_valid plot_data[*]}
+    plot_ready -from {plot_ready}
+    ring_in -from {ring_in_valid ring_in_data[*]}
+    ring_out -to {ring_out_valid ring_out_data[*]}
+    scan_in -from {scan_in[*]}
+    scan_out -to {scan_out[*]}
+} {
+    set objects [get_ports -quiet $pattern]
+    puts $ports [format "PORT top %-12s setup %s hold %s" $group \
+        [group_slack $how $objects max] [group_slack $how $objects min]]
+}
+foreach {group pattern} {
+    smp {smp_tag[*] smp_data[*]}
+    det_out {det_valid det_data[*]}
+    det_credit {det_credit}
+    ring_in {ring_in_valid ring_in_data[*]}
+    ring_out {ring_out_valid ring_out_data[*]}
+    bist_in {bist_start}
+    bist_out {bist_done bist_fail}
+    scan_in {scan_in[*] scan_en}
+    scan_out {scan_out[*]}
+    resets {rst_n ring_rst_n}
+} {
+    set objects {}
+    foreach copy $copies {
+        foreach name $pattern {
+            set objects [concat $objects [get_pins -quiet [get_full_name $copy]/$name]]
+        }
+    }
+    puts $ports [format "PORT partition %-12s setup %s hold %s" $group \
+        [group_slack -through $objects max] [group_slack -through $objects min]]
+}
+close $ports
+
 puts [format "FLAT %s %s setup %.3f hold %.3f" $mode $corner $setup $hold]
 if {$setup < 0 || $hold < 0} {
     puts "FLAT FAIL $mode $corner"
