@@ -53,7 +53,7 @@ The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, twelve files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-12.rst`` and the top of ``runs/top-09.rst``. Both are laid out on the trial outline, 3321.60 um by 578.34 um per partition and 5223.84 um by 2611.98 um for the block, not on the frozen outline, and the top is not signed off (its open items stand in ``signoff/pending``). The views therefore serve integration trials and not a tape-out.
+``make handoff`` collects the views of both levels under ``build/handoff``, fifteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-12.rst`` and the top of ``runs/top-09.rst``. Both are laid out on the trial outline, 3321.60 um by 578.34 um per partition and 5223.84 um by 2611.98 um for the block, not on the frozen outline, and the top is not signed off (its open items stand in ``signoff/pending``). The views therefore serve integration trials and not a tape-out.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,9 @@ Hand-off views
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - timing model at one corner each, each written in a session of its own
      - the level's ``eco/6_final.odb`` and ``eco/6_final.spef``, by ``flow/scripts/abstract.tcl``
+   * - ``<level>_slow_latency.txt``, ``<level>_typ_latency.txt``, ``<level>_fast_latency.txt``
+     - the mean clock arrival at the level's registers behind each clock pin, with the register count, one line per clock. The Liberty gives only the earliest and latest pin inside as clock-tree-path arcs, and the top's tree is balanced against this mean (implementation plan, Clock trees)
+     - the same session as the Liberty view of its corner
    * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
      - parasitics of the level's own nets
      - the extraction of the level's sign-off run (``build/checks/signoff_beam``, ``build/checks/signoff_top``)
