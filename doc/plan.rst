@@ -154,6 +154,61 @@ Sizes and margins
 
 **Scan chains.** Each level has four chains of at most 700 flops, so each level may hold at most 2,800 scan flops. Three groups of flops stay off the chains. The SRAM wrappers' request flops and capture registers sit on a macro's address, control or read-data path, where no test logic may go. The three weather stages are tested functionally from ``wx_in`` to ``wx_out`` in every mode but shift, and a scan multiplexer would lengthen their long hops across the die.
 
+Cell count
+----------
+
+The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The flow's synthesis (the area script of ABC with the slow Liberty) already gives more: 17,701 logic cells and flops in the partition and 18,461 at the top, before any buffer. The layout then adds the cells below, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition (``beam-13``)
+     - top (``top-10``)
+     - cause
+   * - logic cells and flops from synthesis
+     - 17,701
+     - 18,461
+     - the RTL at one Doppler tap
+   * - fan-out, slew, load and placement buffers
+     - 2,151
+     - 3,413
+     - the kit's fan-out limit of 8 on every net, and long nets along the 3.7 mm strip and across the die
+   * - clock tree
+     - 643
+     - 791
+     - fan-out of 8 on the tree too, and at the top the balance against the partitions
+   * - tie cells
+     - 483
+     - 493
+     - the reset pin of every scan flop that has no reset in the RTL, eight pins to a tie cell
+   * - hold buffers
+     - 349
+     - 58
+     - the memories' input hold of up to 0.92 ns at the slow corner
+   * - port buffers
+     - 76
+     - 399
+     - a buffer at every port
+   * - scan (lockup latches and chain-end buffers)
+     - 35
+     - 20
+     - a lockup latch at every change of clock along a chain
+   * - antenna diodes
+     - 19
+     - 302
+     - at the top, a diode beside every partition input and every gate that a partition drives
+   * - macros
+     - 4
+     - 8
+     - four memories in a partition, four banks and four partitions at the top
+   * - total
+     - 21,461
+     - 23,945
+     -
+
+The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``), 483 and 493 cells. The fan-out buffers are mostly the trees of ``scan_en`` (414 at the top) and of the released reset (224 at the top), which the fan-out limit requires. The planned size is therefore about 21,500 cells for a partition and about 24,000 for the top, about 110,000 in all as placed, with the growth from synthesis held to the causes above.
+
 Floorplan
 ---------
 
@@ -193,9 +248,9 @@ With a core ``w`` by ``h`` per strip, core margins of 10.08 um and 11.34 um, str
      - 4765.12 um
      - 2370.06 um
 
-The 131 rows hold the 336.46 um pulse stores with their 20 um halos and a 118.7 um band of logic under the macros, and the 814 um of the strip beside the macro row is logic at full height. The frozen outline is applied in the next layout pass; the first full pass keeps the trial outline.
+The 131 rows hold the 336.46 um pulse stores with their 20 um halos and a 118.7 um band of logic under the macros, and the 814 um of the strip beside the macro row is logic at full height. The second layout pass (``runs/beam-13.rst``, ``runs/top-10.rst``) is laid out on this outline.
 
-The 20.16 um column between the die's west edge and the strips was meant for the sample ports' buffers, beside the short stubs to the strips' sample pins. In the first full pass it lies inside the strips' 20 um row halo, so it holds no row, and the buffers sit in the channels about 200 um from their pins. Their nets then run up and down the column, the only vertical path beside a strip, and the top's global route needs more of Metal2 there (an adjustment of 0.45 against the partition's 0.65). The next layout pass gives the column rows of its own, with a supply strap to feed them, since the core grid's TopMetal1 straps stop short of it.
+The 20.16 um column between the die's west edge and the strips holds the sample ports' buffers, beside the short stubs to the strips' sample pins. It lies inside the strips' 20 um row halo, so the flow gives it rows of its own after the rows are cut (594 rows of 37 sites), fed by the core grid's first TopMetal1 strap, which is placed in the column. In the first full pass the column had no rows, the buffers sat in the channels about 200 um from their pins, and their nets ran up and down the column, where one of them broke the antenna rule (``runs/top-09.rst``). In the second pass every sample port's buffer sits in the column (``runs/top-10.rst``).
 
 Power grid
 ----------
