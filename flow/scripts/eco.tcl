@@ -81,6 +81,10 @@ foreach name [dict keys $violators] {
     incr count
 }
 utl::info FLW 142 "$count macro outputs given a buffer beside the pin"
+set before_repair [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before_repair [$inst getName] 1
+}
 repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
@@ -110,6 +114,34 @@ foreach name [dict keys $drivers] {
     incr count
 }
 utl::info FLW 144 "$count drivers over a slew or load limit sized up"
+
+# new buffers on long nets
+# The repair sees the nets that it makes through wire load models, so a buffer that it put on a
+# long net could come out of routing far over the slew limit (a sg13g2_buf_1 over 500 um to a pulse
+# store data input, 1.05 ns against 0.595). Each new buffer or inverter is sized by the span of the
+# net that it drives.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} continue
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+    set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set wanted [expr {$span > 400 ? 8 : ($span > 150 ? 4 : $size)}]
+    if {$wanted > $size} {
+        replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$wanted
+        incr count
+    }
+}
+utl::info FLW 145 "$count new buffers on long nets sized up"
 
 # At the top, legalizing moved the diodes of the routed top's antenna repair, and their nets then broke
 # the antenna rule again, so there only new and resized cells move.
