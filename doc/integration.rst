@@ -50,6 +50,177 @@ Scan
 
 The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``scan_out[4b+3:4b]`` for partition ``b``) and four in the top (bits 16 to 19), each of at most 700 flops. Scan shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. ``test_mode`` must stay low in functional use, because it routes both resets straight from their pins. Chain lengths, lockup latches, the flops kept off the chains and the shift protocol are given in the document Scan and memory BIST.
 
+Port budgets
+------------
+
+Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-03.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - budget
+     - from
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - top
+     - ``beam<n>_tag``, ``beam<n>_data`` in
+     - 4.5 ns
+     - specification
+     - 1.840 ns
+     - 1.088 ns
+     - 3.833 ns
+     - 0.344 ns
+   * - top
+     - ``wx_in`` in
+     - 5.0 ns
+     - specification
+     - 1.982 ns
+     - 0.358 ns
+     - 3.326 ns
+     - 0.142 ns
+   * - top
+     - ``wx_out`` out
+     - 5.0 ns
+     - specification
+     - 2.636 ns
+     - 0.426 ns
+     - 4.037 ns
+     - 0.115 ns
+   * - top
+     - ``plot_valid``, ``plot_data`` out
+     - 4.0 ns
+     - specification
+     - 4.585 ns
+     - 0.548 ns
+     - 5.329 ns
+     - 0.159 ns
+   * - top
+     - ``plot_ready`` in
+     - 4.0 ns
+     - specification
+     - 0.200 ns
+     - 0.526 ns
+     - 3.603 ns
+     - 0.162 ns
+   * - top
+     - ``ring_in_*`` in
+     - 16.0 ns
+     - specification
+     - 18.370 ns
+     - -0.053 ns
+     - 21.005 ns
+     - -0.052 ns
+   * - top
+     - ``ring_out_*`` out
+     - 16.0 ns
+     - specification
+     - 20.887 ns
+     - 0.997 ns
+     - 22.093 ns
+     - 0.359 ns
+   * - top
+     - ``scan_in`` in
+     - 2.0 ns
+     - specification
+     - 4.169 ns
+     - 0.147 ns
+     - 6.398 ns
+     - 0.009 ns
+   * - top
+     - ``scan_out`` out
+     - 2.0 ns
+     - specification
+     - 3.663 ns
+     - 0.848 ns
+     - 6.167 ns
+     - 0.287 ns
+   * - partition
+     - ``smp_tag``, ``smp_data`` in
+     - 5.0 ns
+     - implementation plan
+     - 1.840 ns
+     - 1.088 ns
+     - 3.833 ns
+     - 0.344 ns
+   * - partition
+     - ``det_credit`` in
+     - 7.0 ns
+     - implementation plan
+     - 6.684 ns
+     - 1.479 ns
+     - 8.546 ns
+     - 0.435 ns
+   * - partition
+     - ``det_valid``, ``det_data`` out
+     - 7.0 ns
+     - implementation plan
+     - 6.357 ns
+     - 0.232 ns
+     - 8.450 ns
+     - 0.051 ns
+   * - partition
+     - ``bist_start`` in
+     - 7.0 ns
+     - implementation plan
+     - 6.615 ns
+     - 1.595 ns
+     - 8.509 ns
+     - 0.485 ns
+   * - partition
+     - ``bist_done``, ``bist_fail`` out
+     - 7.0 ns
+     - implementation plan
+     - 7.494 ns
+     - 0.392 ns
+     - 8.760 ns
+     - 0.131 ns
+   * - partition
+     - ``rst_n``, ``ring_rst_n`` in
+     - 3.0 ns, 12.0 ns
+     - implementation plan
+     - 2.825 ns
+     - 1.962 ns
+     - 7.302 ns
+     - 0.604 ns
+   * - partition
+     - ring in
+     - 30.0 ns
+     - implementation plan
+     - 31.482 ns
+     - 1.216 ns
+     - 36.061 ns
+     - 0.398 ns
+   * - partition
+     - ring out
+     - 30.0 ns
+     - implementation plan
+     - 20.887 ns
+     - 0.997 ns
+     - 22.093 ns
+     - 0.359 ns
+   * - partition
+     - ``scan_en``, ``scan_in`` in
+     - 15.0 ns (shift), 4.0 ns
+     - implementation plan
+     - 4.169 ns
+     - 0.646 ns
+     - 6.398 ns
+     - 0.154 ns
+   * - partition
+     - ``scan_out`` out
+     - 15.0 ns (shift), 4.0 ns
+     - implementation plan
+     - 3.663 ns
+     - 0.848 ns
+     - 6.167 ns
+     - 0.287 ns
+
+Flat timing confirms every budget at both corners but one: hold into ``ring_in`` misses by 0.053 ns at the slow corner and 0.052 ns at the fast corner, at the top's ring node (``u_node.data_s1``). The top's ring registers come 0.33 to 0.45 ns after the partitions' ring registers at the slow corner (``runs/flat-03.rst``), so the mean from which the ring budgets count lies earlier than the top's own registers, and the zero minimum delay of ``ring_in`` no longer covers their hold. The ``ring_clk`` balance of the top's tree was sized on estimated parasitics, which put the partitions' ring registers about 0.4 ns later than the extracted flat run does.
+
 Hand-off views
 --------------
 

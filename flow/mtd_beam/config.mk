@@ -66,6 +66,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
+# The pulse store data inputs sit at the end of 500 um nets, and after the post-route repair the
+# extracted slew came out at 0.598 ns against 0.595 (runs/beam-13.rst), so that repair keeps 15% of
+# slew in hand.
+export ECO_SLEW_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

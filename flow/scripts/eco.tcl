@@ -85,7 +85,8 @@ set before_repair [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before_repair [$inst getName] 1
 }
-repair_design -slew_margin 5 -cap_margin 5 -match_cell_footprint
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+repair_design -slew_margin $slew_margin -cap_margin 5 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
