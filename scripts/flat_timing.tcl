@@ -9,20 +9,21 @@ set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
 
 # libraries
-set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The flow and sign-off take the standard cells and, where it has them, the memories from the flow's
+# platform folder, whose standard cell views are an older revision than the kit's own. Flat timing
+# reads the same files, since with the kit's views every cell came out up to 4% slower.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-if {$corner eq "slow"} {
-    read_liberty $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach macro $macros {
-        read_liberty $sram/${macro}_slow_1p08V_125C.lib
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+read_liberty $platform/sg13g2_stdcell_[lindex $suffix 0].lib
+foreach macro $macros {
+    set view $platform/${macro}_[lindex $suffix 1].lib
+    if {![file exists $view]} {
+        set view $sram/${macro}_[lindex $suffix 1].lib
     }
-} else {
-    read_liberty $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib
-    foreach macro $macros {
-        read_liberty $sram/${macro}_fast_1p32V_m55C.lib
-    }
+    read_liberty $view
 }
 
 # netlists
