@@ -70,156 +70,156 @@ Every port group of both levels is listed below with its budget and the worst sl
      - ``beam<n>_tag``, ``beam<n>_data`` in
      - 4.5 ns
      - specification
-     - 1.840 ns
-     - 1.088 ns
-     - 3.833 ns
-     - 0.344 ns
+     - 1.911 ns
+     - 1.157 ns
+     - 3.890 ns
+     - 0.401 ns
    * - top
      - ``wx_in`` in
      - 5.0 ns
      - specification
-     - 1.982 ns
-     - 0.358 ns
-     - 3.326 ns
-     - 0.142 ns
+     - 2.048 ns
+     - 0.423 ns
+     - 3.375 ns
+     - 0.191 ns
    * - top
      - ``wx_out`` out
      - 5.0 ns
      - specification
      - 2.636 ns
-     - 0.426 ns
-     - 4.037 ns
-     - 0.115 ns
+     - 0.428 ns
+     - 4.032 ns
+     - 0.112 ns
    * - top
      - ``plot_valid``, ``plot_data`` out
      - 4.0 ns
      - specification
-     - 4.585 ns
-     - 0.548 ns
-     - 5.329 ns
-     - 0.159 ns
+     - 4.588 ns
+     - 0.553 ns
+     - 5.327 ns
+     - 0.157 ns
    * - top
      - ``plot_ready`` in
      - 4.0 ns
      - specification
-     - 0.200 ns
-     - 0.526 ns
-     - 3.603 ns
-     - 0.162 ns
+     - 0.370 ns
+     - 0.619 ns
+     - 3.709 ns
+     - 0.220 ns
    * - top
      - ``ring_in_*`` in
      - 16.0 ns
      - specification
-     - 18.370 ns
-     - -0.053 ns
-     - 21.005 ns
-     - -0.052 ns
+     - 18.529 ns
+     - -0.003 ns
+     - 21.098 ns
+     - -0.021 ns
    * - top
      - ``ring_out_*`` out
      - 16.0 ns
      - specification
-     - 20.887 ns
-     - 0.997 ns
-     - 22.093 ns
-     - 0.359 ns
+     - 20.895 ns
+     - 1.005 ns
+     - 22.097 ns
+     - 0.363 ns
    * - top
      - ``scan_in`` in
      - 2.0 ns
      - specification
-     - 4.169 ns
-     - 0.147 ns
-     - 6.398 ns
-     - 0.009 ns
+     - 4.239 ns
+     - 0.212 ns
+     - 6.454 ns
+     - 0.057 ns
    * - top
      - ``scan_out`` out
      - 2.0 ns
      - specification
-     - 3.663 ns
-     - 0.848 ns
-     - 6.167 ns
-     - 0.287 ns
+     - 3.673 ns
+     - 0.857 ns
+     - 6.173 ns
+     - 0.290 ns
    * - partition
      - ``smp_tag``, ``smp_data`` in
      - 5.0 ns
      - implementation plan
-     - 1.840 ns
-     - 1.088 ns
-     - 3.833 ns
-     - 0.344 ns
+     - 1.911 ns
+     - 1.157 ns
+     - 3.890 ns
+     - 0.401 ns
    * - partition
      - ``det_credit`` in
      - 7.0 ns
      - implementation plan
-     - 6.684 ns
-     - 1.479 ns
-     - 8.546 ns
-     - 0.435 ns
+     - 6.755 ns
+     - 1.550 ns
+     - 8.597 ns
+     - 0.483 ns
    * - partition
      - ``det_valid``, ``det_data`` out
      - 7.0 ns
      - implementation plan
-     - 6.357 ns
-     - 0.232 ns
-     - 8.450 ns
-     - 0.051 ns
+     - 6.446 ns
+     - 0.308 ns
+     - 8.505 ns
+     - 0.100 ns
    * - partition
      - ``bist_start`` in
      - 7.0 ns
      - implementation plan
-     - 6.615 ns
-     - 1.595 ns
-     - 8.509 ns
-     - 0.485 ns
+     - 6.688 ns
+     - 1.662 ns
+     - 8.560 ns
+     - 0.531 ns
    * - partition
      - ``bist_done``, ``bist_fail`` out
      - 7.0 ns
      - implementation plan
-     - 7.494 ns
-     - 0.392 ns
-     - 8.760 ns
-     - 0.131 ns
+     - 7.563 ns
+     - 0.460 ns
+     - 8.809 ns
+     - 0.178 ns
    * - partition
      - ``rst_n``, ``ring_rst_n`` in
      - 3.0 ns, 12.0 ns
      - implementation plan
-     - 2.825 ns
-     - 1.962 ns
-     - 7.302 ns
-     - 0.604 ns
+     - 2.931 ns
+     - 2.024 ns
+     - 7.363 ns
+     - 0.640 ns
    * - partition
      - ring in
      - 30.0 ns
      - implementation plan
-     - 31.482 ns
-     - 1.216 ns
-     - 36.061 ns
-     - 0.398 ns
+     - 31.651 ns
+     - 1.264 ns
+     - 36.161 ns
+     - 0.431 ns
    * - partition
      - ring out
      - 30.0 ns
      - implementation plan
-     - 20.887 ns
-     - 0.997 ns
-     - 22.093 ns
-     - 0.359 ns
+     - 20.895 ns
+     - 1.005 ns
+     - 22.097 ns
+     - 0.363 ns
    * - partition
      - ``scan_en``, ``scan_in`` in
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 4.169 ns
-     - 0.646 ns
-     - 6.398 ns
-     - 0.154 ns
+     - 4.239 ns
+     - 0.720 ns
+     - 6.454 ns
+     - 0.210 ns
    * - partition
      - ``scan_out`` out
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 3.663 ns
-     - 0.848 ns
-     - 6.167 ns
-     - 0.287 ns
+     - 3.673 ns
+     - 0.857 ns
+     - 6.173 ns
+     - 0.290 ns
 
-Flat timing confirms every budget at both corners but one: hold into ``ring_in`` misses by 0.053 ns at the slow corner and 0.052 ns at the fast corner, at the top's ring node (``u_node.data_s1``). The top's ring registers come 0.33 to 0.45 ns after the partitions' ring registers at the slow corner (``runs/flat-03.rst``), so the mean from which the ring budgets count lies earlier than the top's own registers, and the zero minimum delay of ``ring_in`` no longer covers their hold. The ``ring_clk`` balance of the top's tree was sized on estimated parasitics, which put the partitions' ring registers about 0.4 ns later than the extracted flat run does.
+Flat timing confirms every budget at both corners but one: hold into ``ring_in`` misses by 0.003 ns at the slow corner and 0.021 ns at the fast corner, at the top's ring node (``u_node.data_s1``, one endpoint and four). The top's ring registers come 0.32 to 0.45 ns after the partitions' ring registers at the slow corner and 0.09 to 0.13 ns at the fast one (``runs/flat-03.rst``), so the mean from which the ring budgets count lies earlier than the top's own registers, and the zero minimum delay of ``ring_in`` no longer covers their hold. The ``ring_clk`` balance of the top's tree was sized on estimated parasitics, which put the partitions' ring registers about 0.4 ns later than the extracted flat run does.
 
 Hand-off views
 --------------

@@ -33,6 +33,58 @@ set top_layer [expr {[info exists ::env(ECO_TOP_SIGNAL_LAYER)] ? $::env(ECO_TOP_
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
 global_route -start_incremental
 
+# clock balance trimmed on extracted parasitics
+# The tree step sized the stage chains at the roots of the top's register trees on estimated
+# parasitics, which put the partitions' ring pins about 0.5 ns late. With sign-off's parasitics read,
+# stages are taken out of each chain until the top's registers come no more than half a stage after
+# the partitions' registers.
+proc eco_register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell eq "mtd_beam" || [string match RM_IHPSG13_* $cell]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    set half_stage 0.054
+    set channel [open $::env(PARTITION_LATENCY)]
+    set partition_latency [dict create]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] == 3} {
+            dict set partition_latency [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $channel
+    foreach clock {clk ring_clk} {
+        set sum 0.0
+        set copies 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "mtd_beam"} {
+                set sum [expr {$sum + [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]}]
+                incr copies
+            }
+        }
+        set target [expr {$sum / $copies + [dict get $partition_latency $clock]}]
+        set start [eco_register_mean $clock]
+        set stages 0
+        while {[$block findInst clock_balance_${clock}_$stages] ne "NULL"} {
+            incr stages
+        }
+        set removed 0
+        while {$stages > 0 && [eco_register_mean $clock] > $target + $half_stage} {
+            incr stages -1
+            remove_buffers [get_cells clock_balance_${clock}_$stages]
+            incr removed
+        }
+        utl::info FLW 146 [format "%s: partitions' registers at %.3f ns, top registers from %.3f to %.3f ns, %d stages removed" \
+            $clock $target $start [eco_register_mean $clock] $removed]
+    }
+}
+
 # register clock pins on a long trunk
 # A register that the tree left on a trunk net sees a slow edge (sign-off holds clock pins to
 # 150 ps at the typical corner), so it gets a clock buffer of its own beside it.
