@@ -105,3 +105,13 @@ the worst one in flat timing (``runs/flat-03.rst``), where it misses.
 
 The scan shift simulation passes on all four chains (``tests/scan_shift``, 168 s), and the floorplan
 check passes, the new outline check included.
+
+Second repair (flow variant ``eco4``, ``make eco-beam ECO_VARIANT=eco4``, 17 minutes): the repair of
+the committed flow, which keeps 15% of slew in hand at the partition (``ECO_SLEW_MARGIN``) and sizes
+its own new buffers by the span of their nets, sized 11 new buffers and 2 other drivers up and routed
+260 nets again. A first try with the span rule alone (``eco3``) left ``u_store_a.u_macro/A_DIN[49]``
+at 0.5983 ns against 0.5952. Judged by the parasitics extracted after it (``signoff run
+signoff/mtd_beam.toml -D variant=eco4 --only parasitics,electrical,slack,corners,antenna,routing``,
+``build/checks/beam_eco4_probe``): electrical 28 of 28, setup +0.071 ns, hold +0.019 ns, antenna and
+routing clean. This repair has no full sign-off run yet, and the top of ``top-10.rst`` is laid out
+and signed off against the first repair (``eco``).

@@ -88,3 +88,42 @@ which a repair of this top judged in the note below.
 
 The port groups' slack is in the integration notes (Port budgets), printed by
 ``scripts/port_budgets.py`` from this run.
+
+Second repair of the top (flow variant ``eco2``): the committed post-route repair, which trims the
+stage chains on sign-off's parasitics, took the last two stages off the ``ring_clk`` chain (the
+other two stages of the tree step are at the partitions' pins) and two off the ``clk`` chain, against
+the partitions' register means beside their views. Flat timing of that top
+(``build/checks/flat_eco2``, from ``signoff run signoff/yuhina_mtd.toml -D variant=eco2 --only
+parasitics,slack,electrical,antenna``, ``build/checks/top_eco2_probe``) has no violation in any mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+   * - ``func``, ``bist``
+     - slow
+     - +0.065 ns
+     - +0.047 ns
+   * - ``func``, ``bist``
+     - fast
+     - +3.312 ns
+     - +0.020 ns
+   * - ``shift``
+     - slow
+     - +3.036 ns
+     - +0.047 ns
+   * - ``shift``
+     - fast
+     - +7.562 ns
+     - +0.020 ns
+
+``ring_in`` now holds by +0.054 ns at the fast corner. The ``clk`` chain came out two stages too
+short: the top's registers are at 3.480 ns against 3.577 to 3.632 ns in the partitions at the slow
+corner and 1.569 against 1.671 to 1.695 ns at the fast corner, 0.10 to 0.15 ns early, which is over the
+plan's 0.1 ns. The partitions' mean that the trim aims at (2.33 ns behind the pin, written with the
+views from the flow's own extraction and an ideal edge at the pin) is about 0.15 ns below what flat
+timing gives behind the pin driven by the top's tree. The trim should aim at the latency that the
+partition's sign-off run measures. The top of ``eco2`` has no full sign-off run yet.
