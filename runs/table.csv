@@ -29,3 +29,7 @@ flat-01,both,e50d5e8,flat timing of top-08 with beam-11,-1.126,,-0.731,,,,,flat-
 beam-12,mtd_beam,e50d5e8,clean rebuild; post-route repair and sign-off (SIGNOFF PASS),0.678,0.000,0.008,0 (all layers),clean,377090,54.8,beam-12.rst
 top-09,yuhina_mtd,e50d5e8,clean rebuild; post-route repair,-0.169,-0.309,0.050,0 (all layers),see record,436180,,top-09.rst
 flat-02,both,e50d5e8,flat timing of top-09 with beam-12,-1.040,,-0.663,,,,,flat-02.rst
+beam-13,mtd_beam,e50d5e8,frozen outline; post-route repair and sign-off (SIGNOFF FAIL: electrical 1 pin; rtl ERROR of the random cycles),0.065,0.000,0.020,0 (all layers),clean,368594,54.3,beam-13.rst
+beam-13-eco4,mtd_beam,e50d5e8,second post-route repair of beam-13 (probe: parasitics electrical slack corners antenna routing pass),0.071,,0.019,,not run,,,beam-13.rst
+flat-03,both,e50d5e8,flat timing of top-10 with beam-13,0.065,,-0.021,,,,,flat-03.rst
+flat-03-eco2,both,e50d5e8,flat timing of the trimmed top repair (eco2) with beam-13,0.065,,0.020,,,,,flat-03.rst

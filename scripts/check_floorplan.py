@@ -147,6 +147,9 @@ def check_macros(report, block, halo, level):
         cell = inst.getBBox()
         for macro in placed:
             box = macro.getBBox()
+            # the top's column west of each strip holds rows by design, for the sample ports' buffers
+            if macro.getMaster().getName() == "mtd_beam" and cell.xMax() <= box.xMin():
+                continue
             margin = int(halo * block.getDbUnitsPerMicron()) - 1
             if cell.xMax() > box.xMin() - margin and cell.xMin() < box.xMax() + margin and \
                     cell.yMax() > box.yMin() - margin and cell.yMin() < box.yMax() + margin:
