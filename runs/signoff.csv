@@ -3,16 +3,34 @@ mtd_beam,bench_bist_cycles,14718
 mtd_beam,bench_bist_end_ns,153210
 mtd_beam,bench_bist_start_ns,5650
 mtd_beam,bench_dwell_cycles,37298
-mtd_beam,cell_area_um2,377090
-mtd_beam,core_area_um2,1.83448e+06
-mtd_beam,die_area_um2,1.92101e+06
-mtd_beam,excepted_endpoints,592
+mtd_beam,cell_area_um2,368594
+mtd_beam,core_area_um2,1.83446e+06
+mtd_beam,die_area_um2,1.92892e+06
+mtd_beam,excepted_endpoints,624
 mtd_beam,exceptions,18
-mtd_beam,hold_slack_ns,0.008406
+mtd_beam,hold_slack_ns,0.020455
 mtd_beam,max_delays_ns,10
 mtd_beam,period_ns,10
-mtd_beam,power_mw,26.4153
-mtd_beam,setup_slack_ns,0.677929
+mtd_beam,power_mw,26.8231
+mtd_beam,setup_slack_ns,0.064951
 mtd_beam,synth_cells,19207
-mtd_beam,timed_endpoints,21204
-mtd_beam,wire_length_um,1.15733e+06
+mtd_beam,timed_endpoints,21228
+mtd_beam,wire_length_um,1.32765e+06
+yuhina_mtd,bench_bist_cycles,14718
+yuhina_mtd,bench_bist_end_ns,153210
+yuhina_mtd,bench_bist_start_ns,5650
+yuhina_mtd,bench_dwell_cycles,37298
+yuhina_mtd,cell_area_um2,404836
+yuhina_mtd,core_area_um2,1.11378e+07
+yuhina_mtd,die_area_um2,1.12936e+07
+yuhina_mtd,die_aspect,2.01055
+yuhina_mtd,excepted_endpoints,3752
+yuhina_mtd,exceptions,30
+yuhina_mtd,hold_slack_ns,0.044424
+yuhina_mtd,max_delays_ns,10
+yuhina_mtd,period_ns,10
+yuhina_mtd,power_mw,139.335
+yuhina_mtd,setup_slack_ns,0.091744
+yuhina_mtd,synth_cells,20712
+yuhina_mtd,timed_endpoints,25220
+yuhina_mtd,wire_length_um,2.05448e+06

@@ -33,3 +33,5 @@ beam-13,mtd_beam,e50d5e8,frozen outline; post-route repair and sign-off (SIGNOFF
 beam-13-eco4,mtd_beam,e50d5e8,second post-route repair of beam-13 (probe: parasitics electrical slack corners antenna routing pass),0.071,,0.019,,not run,,,beam-13.rst
 flat-03,both,e50d5e8,flat timing of top-10 with beam-13,0.065,,-0.021,,,,,flat-03.rst
 flat-03-eco2,both,e50d5e8,flat timing of the trimmed top repair (eco2) with beam-13,0.065,,0.020,,,,,flat-03.rst
+top-10,yuhina_mtd,e50d5e8,frozen outline with the clock balanced across the levels; post-route repair and sign-off (SIGNOFF FAIL: levels only),0.092,0.000,0.044,0 (all layers),clean,404836,,top-10.rst
+top-10-eco2,yuhina_mtd,e50d5e8,trimmed post-route repair of top-10 (probe: parasitics slack electrical antenna pass),0.092,,0.052,,not run,,,top-10.rst

@@ -51,4 +51,67 @@ now closes them with margin at sign-off.
 the column beside their pins, and each bank's clock comes from a stage at the trunk tap, so no long
 Metal2 run ends at a bank's ``A_CLK``.
 
-SIGNOFF_SECTION
+Sign-off (``signoff run signoff/yuhina_mtd.toml -j 8 --record``, ``build/checks/signoff_top``, 1 h 23 min,
+one full run with every check; DRC took 76 minutes)::
+
+   SIGNOFF FAIL yuhina_mtd (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mtd_beam: build/checks/signoff_beam/report.json says FAIL
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+``levels`` fails only because the partition's own run of ``beam-13.rst`` ends FAIL (``electrical`` on one
+pulse store input and an ERROR of ``rtl``). Every check of the top itself passes, the decks included.
+A first start of this run was stopped after 15 minutes: ``signoff/yuhina_mtd_supply.toml`` still held
+the feed points of the trial die, which a run of ``ir`` on the BIST configuration had shown
+(``power.sources ... lies on no wire of VDD``). ``make supply-sources`` wrote them again from this
+database, and the top's BIST configuration took the partition's new BIST power (45.8 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-09 (trial outline)
+     - top-10
+   * - die
+     - 5223.84 x 2611.98 um
+     - 4765.12 x 2370.06 um
+   * - setup slack (slow corner, ``func`` and ``bist``)
+     - -0.169 ns
+     - +0.092 ns
+   * - hold slack
+     - +0.050 ns (fast)
+     - +0.044 ns (fast), +0.118 ns (slow)
+   * - clock latency and skew (``clk``, slow)
+     -
+     - 3.512 ns mean, 0.337 ns skew, 0.114 ns at the port registers
+   * - antenna
+     - 2 nets over the limit
+     - clean
+   * - cells, cell area
+     - 26,470, 436,180 um2
+     - 23,937, 404,836 um2
+   * - wire length, vias
+     -
+     - 2,054,481 um, 183,799
+   * - power and IR drop, ``func``
+     - 143.69 mW, 0.356%
+     - 139.33 mW (14.44 mW clock), 0.296% (3.56 mV), against 1%
+   * - power and IR drop, ``bist`` (``build/checks/ir_bist_top``)
+     - 228.53 mW, 0.441%
+     - 224.53 mW, 0.324% (3.89 mV)
+   * - coverage, mutants
+     - 99.09% and 98.05%, 86.7% and 85%
+     - 99.09% and 98.05%, 86.7% and 85%
+   * - DRC (without the kit's extra rules and density), LVS
+     - clean, clean
+     - clean, clean
+
+The scan shift simulation passes on all 20 chains with the repaired partition under the four copies
+(``tests/scan_shift``, 368 s), and the floorplan check of both repaired levels passes
+(``make floorplan-final-check``), the outline, the west column's rows and the keep-outs included.
+The keep-out rule now leaves out cells wholly west of a strip, since the column holds rows by design.
+
+Flat timing across both levels is in ``runs/flat-03.rst``: setup +0.065 ns in every mode, and one
+hold miss behind ``ring_in`` that the trimmed repair of the committed flow (flow variant ``eco2``)
+closes. That repair, judged on its own extraction (``build/checks/top_eco2_probe``), gives setup
++0.092 ns, hold +0.052 ns, and passes electrical and antenna. It has no full sign-off run yet.

@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 set top_layer [expr {[info exists ::env(ECO_TOP_SIGNAL_LAYER)] ? $::env(ECO_TOP_SIGNAL_LAYER) : $::env(MAX_ROUTING_LAYER)}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer
-global_route -start_incremental
 
 # clock balance trimmed on extracted parasitics
 # The tree step sized the stage chains at the roots of the top's register trees on estimated
@@ -77,13 +76,23 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         set removed 0
         while {$stages > 0 && [eco_register_mean $clock] > $target + $half_stage} {
             incr stages -1
+            set stage [$block findInst clock_balance_${clock}_$stages]
+            set nets [list [[[$stage findITerm A] getNet] getName] [[[$stage findITerm X] getNet] getName]]
             remove_buffers [get_cells clock_balance_${clock}_$stages]
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
             incr removed
         }
         utl::info FLW 146 [format "%s: partitions' registers at %.3f ns, top registers from %.3f to %.3f ns, %d stages removed" \
             $clock $target $start [eco_register_mean $clock] $removed]
     }
 }
+
+global_route -start_incremental
 
 # register clock pins on a long trunk
 # A register that the tree left on a trunk net sees a slow edge (sign-off holds clock pins to
