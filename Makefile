@@ -10,10 +10,11 @@ TOP_THREADS := 8
 TOP_ECO_THREADS := 8
 VIEWS := $(BUILD)/views
 
-ORFS_BEAM = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mtd_beam/config.mk \
+# The flow's own targets run one at a time, also when make ci runs its parts side by side.
+ORFS_BEAM = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mtd_beam/config.mk \
 	WORK_HOME=$(BUILD)/mtd_beam NUM_CORES=$(BEAM_THREADS)
 TOP_VARIANT ?= base
-ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
+ORFS_TOP = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
 	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(TOP_THREADS) FLOW_VARIANT=$(TOP_VARIANT) VIEWS_DIR=$(VIEWS)/base
 BEAM_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/base
 TOP_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(TOP_VARIANT)

@@ -3,6 +3,10 @@
 CHECKS := $(BUILD)/checks
 SIGNOFF_JOBS ?= $(THREADS)
 
+# jobs of each function run; CI runs both side by side and splits its cores between them
+FUNCTION_TOP_JOBS ?= $(SIGNOFF_JOBS)
+FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
+
 .PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-top early-beam early-top
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 
@@ -22,10 +26,10 @@ bist-all-test:
 
 # bench, coverage and mutants on the RTL; a failing item that is not in signoff/pending fails the target
 function-top:
-	signoff run signoff/yuhina_mtd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_top
+	signoff run signoff/yuhina_mtd.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_TOP_JOBS) --out $(CHECKS)/function_top
 
 function-beam:
-	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CHECKS)/function_beam
+	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_BEAM_JOBS) --out $(CHECKS)/function_beam
 
 # constraints and taps of the placed partition and of the synthesized top
 early-beam: place-beam
