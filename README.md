@@ -27,7 +27,7 @@ The design is not signed off. Both levels were laid out again on the outline fix
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-13.rst`, `runs/top-10.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition SIGNOFF FAIL, 27 checks pass: `electrical` (one pulse store data input at 1.052 ns slew against 0.595) and `rtl` (an ERROR of the check's random cycles, which pass alone); top SIGNOFF FAIL, 29 checks pass, only `levels` fails (the partition's run) | `runs/beam-13.rst`, `runs/top-10.rst` |
 
-The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. The same bench makes CI take over an hour CI_TIME. The top's DRC took 76 minutes on the frozen outline (`runs/top-10.rst`), most of it in the well rules, which run on one thread. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
+The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. The same bench makes CI take over an hour (4,689 s on the last landing that CI ran, with its parts one after another). CI now runs its parts side by side (`.ci/run`, `make -j 10 -k ci`), so the longer of the two function runs bounds it; this has not yet been timed in CI. The top's DRC took 76 minutes on the frozen outline (`runs/top-10.rst`), most of it in the well rules, which run on one thread. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
 
 The `rtl` check of the partition's full run stopped with an ERROR from its random cycles and passed when it ran alone on the same netlist and RTL. This is the sign-off command's behaviour, not the design's, so its pending row starts with 'tool:', and the gate-level bench runs (`gatesim`, 24 of 24) stand in for the points that the random cycles decide.
 
