@@ -16,7 +16,7 @@ The design is not signed off. Both levels were laid out again on the outline fix
 | dwell latency, last sample to closing report | at most 45,000 cycles | 37,298 cycles | bench run `workload` |
 | memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done; 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
-| scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 19 latches; top 4 x 586 with 12; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-13.rst`, `runs/top-10.rst` |
+| scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 27 latches; top 4 x 586 with 12; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-13.rst`, `runs/top-10.rst` |
 | partition utilization | 52% | 52.0% at the floorplan, 54.3% routed | `runs/beam-13.rst` |
 | cells as placed | about 15,000 a partition, 13,000 of the top's own, 73,000 in all | partition 21,461, top 23,945, 109,789 in all; synthesis alone gives 17,701 and 18,461 (implementation plan, Cell count) | `runs/beam-13.rst`, `runs/top-10.rst` |
 | outline | about 2:1, fixed at RTL freeze | 4765.12 x 2370.06 um (11.29 mm2, 2.01:1) | `runs/top-10.rst` |
