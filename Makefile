@@ -167,6 +167,7 @@ timing-top:
 HANDOFF := $(BUILD)/handoff
 
 handoff:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mtd_beam $(HANDOFF)/yuhina_mtd
 	for corner in slow fast typ; do \
 		$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
