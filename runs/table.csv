@@ -35,3 +35,4 @@ flat-03,both,e50d5e8,flat timing of top-10 with beam-13,0.065,,-0.021,,,,,flat-0
 flat-03-eco2,both,e50d5e8,flat timing of the trimmed top repair (eco2) with beam-13,0.065,,0.020,,,,,flat-03.rst
 top-10,yuhina_mtd,e50d5e8,frozen outline with the clock balanced across the levels; post-route repair and sign-off (SIGNOFF FAIL: levels only),0.092,0.000,0.044,0 (all layers),clean,404836,,top-10.rst
 top-10-eco2,yuhina_mtd,e50d5e8,trimmed post-route repair of top-10 (probe: parasitics slack electrical antenna pass),0.092,,0.052,,not run,,,top-10.rst
+ci-00,both,bbdb1fc,make ci parts timed on four processors before and after (estimate about 2300 s side by side),,,,,,,,ci-00.rst

@@ -27,7 +27,7 @@ The design is not signed off. Both levels were laid out again on the outline fix
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-13.rst`, `runs/top-10.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition SIGNOFF FAIL, 27 checks pass: `electrical` (one pulse store data input at 1.052 ns slew against 0.595) and `rtl` (an ERROR of the check's random cycles, which pass alone); top SIGNOFF FAIL, 29 checks pass, only `levels` fails (the partition's run) | `runs/beam-13.rst`, `runs/top-10.rst` |
 
-The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. The same bench makes CI take over an hour (4,689 s on the last landing that CI ran, with its parts one after another). CI now runs its parts side by side (`.ci/run`, `make -j 10 -k ci`), so the longer of the two function runs bounds it; this has not yet been timed in CI. The top's DRC took 76 minutes on the frozen outline (`runs/top-10.rst`), most of it in the well rules, which run on one thread. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
+The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval. CI runs its parts side by side and is expected to take about 40 minutes (an estimate in `runs/ci-00.rst`, not yet timed in CI), down from 4,689 to 4,925 s when they ran one after another. It stays over the 20 minutes aimed at, because each surviving mutant runs the whole bench. The top's DRC took 76 minutes on the frozen outline (`runs/top-10.rst`), most of it in the well rules, which run on one thread. Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies.
 
 The `rtl` check of the partition's full run stopped with an ERROR from its random cycles and passed when it ran alone on the same netlist and RTL. This is the sign-off command's behaviour, not the design's, so its pending row starts with 'tool:', and the gate-level bench runs (`gatesim`, 24 of 24) stand in for the points that the random cycles decide.
 
@@ -54,7 +54,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check |
+| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check; CI runs these parts side by side with `make -j 10` |
 | `make final-beam` | the partition's flow to its routed database and GDS (`place-beam`, `cts-beam` and `route-beam` stop earlier) |
 | `make floorplan-top`, `place-top`, `cts-top`, `route-top`, `final-top` | one stage of the top's flow each, on the routed partition's views; `make eco-top` from a clean build runs them all |
 | `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its repaired database and extracted parasitics (the routed partition's views, on which the top is laid out, go to `build/views/base`) |
