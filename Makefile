@@ -88,10 +88,14 @@ $(BEAM_RESULTS)/4_cts.odb:
 $(BEAM_RESULTS)/6_final.odb:
 	$(ORFS_BEAM) finish
 
+# A routed partition's views and latency files take sign-off's parasitics of the same database
+# (an earlier stage's views, the flow's estimate).
 define write_views
+	$(if $(filter 6_final,$(2)),signoff run signoff/mtd_beam.toml -D variant=$(1) --only parasitics \
+		--out $(CHECKS)/views_parasitics_$(1))
 	for corner in slow fast typ; do \
-		$(ORFS_BEAM) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-			RUN_LOG_NAME_STEM=abstract_$$corner \
+		$(ORFS_BEAM) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+			$(if $(filter 6_final,$(2)),ABSTRACT_SPEF=$(CHECKS)/views_parasitics_$(1)/parasitics) \
 			ABSTRACT_SOURCE=$(2) ABSTRACT_DIR=$(3) CORNERS=$$corner || exit 1; \
 	done
 endef
@@ -171,7 +175,8 @@ handoff:
 	mkdir -p $(HANDOFF)/mtd_beam $(HANDOFF)/yuhina_mtd
 	for corner in slow fast typ; do \
 		$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-			ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(HANDOFF)/yuhina_mtd CORNERS=$$corner || exit 1; \
+			ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(HANDOFF)/yuhina_mtd CORNERS=$$corner \
+			ABSTRACT_SPEF=$(CHECKS)/signoff_top/parasitics || exit 1; \
 	done
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/yuhina_mtd/
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/mtd_beam* $(HANDOFF)/mtd_beam/

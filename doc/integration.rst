@@ -243,7 +243,7 @@ Hand-off views
      - the level's ``eco/6_final.odb``, by ``flow/scripts/abstract.tcl`` (for the partition through ``make abstract-beam``)
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - timing model at one corner each, each written in a session of its own
-     - the level's ``eco/6_final.odb`` and ``eco/6_final.spef``, by ``flow/scripts/abstract.tcl``
+     - the level's ``eco/6_final.odb`` with sign-off's extraction of it at the same corner, by ``flow/scripts/abstract.tcl``
    * - ``<level>_slow_latency.txt``, ``<level>_typ_latency.txt``, ``<level>_fast_latency.txt``
      - the mean clock arrival at the level's registers behind each clock pin, with the register count, one line per clock. The Liberty gives only the earliest and latest pin inside as clock-tree-path arcs, and the top's tree is balanced against this mean (implementation plan, Clock trees)
      - the same session as the Liberty view of its corner
@@ -259,7 +259,7 @@ The views leave out the following, and a figure that rests on them is an estimat
 * The GDS has no metal density fill. Its DRC left out the kit's extra rules, and density was not checked.
 * The netlists leave out the fill cells and the supply connections.
 * The abstracts obstruct every layer that the level uses over its whole area. A partition leaves only TopMetal2 free above it, and the block leaves no layer free, so the chip routes around it.
-* The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are the flow's own extraction after the repair, not the sign-off run's. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.
+* The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are sign-off's extraction of the repaired database (for the top, its sign-off run's files), so they share that extraction's limits given below. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.
 * The fast corner pairs the standard cells at -40 C with the kit's SRAM models at -55 C, the only fast models that the kit has for these macros.
 * The three SPEF files of a level are one extraction with the kit's single set of rules and differ only in the capacitance unit: 1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast. The resistance is the same in all three. The top's SPEF holds the top's own nets and ends at the partitions' pins, so flat analysis reads both levels' files together, as ``scripts/flat_timing.tcl`` does.
 * The SDC files count the port delays from the mean clock arrival at the registers, and take the reference register from a procedure file of the sign-off installation (``/opt/signoff/sdc.tcl``) that runs in OpenSTA and OpenROAD only. Another tool needs the reference pins set by hand. The partition's budgets are derived from the top's and are not locked.

@@ -31,7 +31,16 @@ foreach clock [get_clocks *] {
         $buffer setPlacementStatus PLACED
     }
 }
-if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+# parasitics: sign-off's extraction where given, so that the views and the latency file give the
+# delays that sign-off and flat timing see (the flow's own extraction put the partition's register
+# mean about 0.17 ns early at the slow corner, and the top's repair trimmed its clock to that)
+if {$stage >= 6 && [info exists ::env(ABSTRACT_SPEF)]} {
+    set spef [glob -nocomplain $::env(ABSTRACT_SPEF)/$::env(CORNERS)_*.spef]
+    if {[llength $spef] != 1} {
+        utl::error FLW 147 "no single $::env(CORNERS) parasitics file in $::env(ABSTRACT_SPEF): $spef"
+    }
+    read_spef [lindex $spef 0]
+} elseif {$stage >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
     read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
     estimate_parasitics -placement
