@@ -94,7 +94,7 @@ The partition's tree runs the length of its 3.7 mm strip from the east edge. Its
      - 0.41 to 0.48 ns
      - 0.29 to 0.36 ns
 
-The minimum of ``clk`` is the earliest memory clock pin and the maximum the latest register. The registers' mean is about 0.1 ns below the maximum, and the view step writes it for each clock and corner beside the Liberty (``mtd_beam_<corner>_latency.txt``), since the Liberty carries no mean. The views of a routed partition are written on sign-off's extraction of the same database (``make abstract-beam`` runs it first), whose capacitance is 12% higher at the slow corner than the flow's own extraction: on the flow's extraction the mean at the slow corner read 2.33 ns against about 2.50 ns in sign-off and flat timing (``runs/beam-13.rst``, ``runs/flat-03.rst``), and the top's repair, which balances its registers against this mean on sign-off's parasitics, then clocked the top's registers 0.10 to 0.15 ns early.
+The minimum of ``clk`` is the earliest memory clock pin and the maximum the latest register. The registers' mean is about 0.1 ns below the maximum, and the view step writes it for each clock and corner beside the Liberty (``mtd_beam_<corner>_latency.txt``), since the Liberty carries no mean. The views of a routed partition are written on sign-off's extraction of the same database (``make abstract-beam`` runs it first), whose capacitance is 12% higher at the slow corner than the flow's own extraction. On the routed partition of this pass the slow mean of ``clk`` reads 2.330 ns on the flow's extraction and 2.374 ns on sign-off's (``build/views/base``), and the top's repair balances the top's registers against this mean on sign-off's parasitics of the top, so both sides of that balance now rest on the same extraction. In the previous pass the top's registers came 0.10 to 0.15 ns before the partitions' in flat timing after that repair (``runs/flat-03.rst``); the 0.044 ns of extraction explains only part of it.
 
 **Balance across the levels.** The top's registers are clocked at the partitions' registers, not at their clock pins. The target of each clock at the slow corner is the mean arrival at the four partitions' clock pins plus the partition's mean register latency behind its pin. After the tree is built, the flow delays the root of the top's register tree by a chain of ``sg13g2_buf_16``, one stage at a time, until the mean arrival at the top's own registers lies within half a stage of the target. If the top's registers already come later, the partitions' pins are delayed instead. The chain sits ahead of every branch of the top's register tree, so it is common to every path between the top's own registers, and clock reconvergence removes its derate there.
 
