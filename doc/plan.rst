@@ -96,7 +96,7 @@ The partition's tree runs the length of its 3.7 mm strip from the east edge. Its
 
 The minimum of ``clk`` is the earliest memory clock pin and the maximum the latest register. The registers' mean is about 0.1 ns below the maximum, and the view step writes it for each clock and corner beside the Liberty (``mtd_beam_<corner>_latency.txt``), since the Liberty carries no mean. The views of a routed partition are written on sign-off's extraction of the same database (``make abstract-beam`` runs it first), whose capacitance is 12% higher at the slow corner than the flow's own extraction. On the routed partition of this pass the slow mean of ``clk`` reads 2.330 ns on the flow's extraction and 2.374 ns on sign-off's (``build/views/base``), and the top's repair balances the top's registers against this mean on sign-off's parasitics of the top, so both sides of that balance now rest on the same extraction. In the previous pass the top's registers came 0.10 to 0.15 ns before the partitions' in flat timing after that repair (``runs/flat-03.rst``); the 0.044 ns of extraction explains only part of it.
 
-**Balance across the levels.** The top's registers are clocked at the partitions' registers, not at their clock pins. The target of each clock at the slow corner is the mean arrival at the four partitions' clock pins plus the partition's mean register latency behind its pin. After the tree is built, the flow delays the root of the top's register tree by a chain of ``sg13g2_buf_16``, one stage at a time, until the mean arrival at the top's own registers lies within half a stage of the target. If the top's registers already come later, the partitions' pins are delayed instead. The chain sits ahead of every branch of the top's register tree, so it is common to every path between the top's own registers, and clock reconvergence removes its derate there.
+**Balance across the levels.** The top's registers are clocked at the partitions' registers, not at their clock pins. The target of each clock at the slow corner is the mean arrival at the four partitions' clock pins plus the partition's mean register latency behind its pin. After the tree is built, the flow delays the root of the top's register tree by a chain of ``sg13g2_buf_16``, one stage at a time, until the mean arrival at the top's own registers lies within half a stage of the target. If the top's registers already come later, the partitions' pins are delayed instead. The post-route repair measures the balance again on sign-off's parasitics of the routed top: it takes stages out of the chain while the top's registers come more than half a stage late, and once the chain is gone it puts stages at the clock pin of each partition whose registers still come more than half a stage early, counted from the arrivals before the first new stage. On the top of this pass the estimate after placement had put the partitions' ``ring_clk`` pins 0.6 ns later than sign-off's parasitics do, so the repair took out the one root stage of ``ring_clk`` and put 3 to 5 stages at each partition's ``ring_clk`` pin (``runs/top-11.rst``). The chain sits ahead of every branch of the top's register tree, so it is common to every path between the top's own registers, and clock reconvergence removes its derate there.
 
 In the first full pass the top's tree balanced the partitions' clock pins against its registers and ignored the insertion delay behind them. Flat timing then put the partitions' registers 1.48 to 1.55 ns after the top's own at the slow corner and 0.70 to 0.72 ns after at the fast corner (top registers at 2.35 and 1.05 ns, ``runs/flat-02.rst``). A stage of the chain takes 0.108 ns at the slow corner, 0.071 ns at typical and 0.049 ns at the fast corner (a ``sg13g2_buf_16`` into the next one's input, from the kit's Liberty), so about 14 stages are needed. The chain scales by 2.23 from the slow to the fast corner and the partition's tree with its longer wires by about 2.1, so a chain that balances the slow corner leaves the top's registers about 0.03 ns early at the fast corner. The chain is sized on the parasitics estimated after placement, within half a stage (0.054 ns), so the flat run after routing decides whether the balance holds; a spread of the level means above 0.1 ns at either corner counts as a miss of this plan.
 

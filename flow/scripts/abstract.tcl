@@ -60,9 +60,11 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
 
 # register latency behind each clock pin
 # The Liberty gives the earliest and latest clock pin inside as clock-tree-path arcs. The top's
-# registers are balanced against the registers' mean, which a file beside the views gives.
-set latency [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
-foreach clock [get_clocks *] {
+# registers are balanced against the registers' mean, which a file beside the views gives: one line
+# a clock with an ideal edge at the pin (name, mean, registers), then one a transition at the pin
+# (name@transition), since the partition's first clock stage slows with the edge that the top's tree
+# brings. The Liberty above is written with the ideal edge.
+proc abstract_register_mean {clock} {
     set sum 0.0
     set count 0
     foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
@@ -70,7 +72,21 @@ foreach clock [get_clocks *] {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
     }
-    puts $latency [format "%s %.4f %d" [get_name $clock] [expr {$sum / $count}] $count]
+    return [list [expr {$sum / $count}] $count]
+}
+set latency [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_latency.txt w]
+foreach clock [get_clocks *] {
+    lassign [abstract_register_mean $clock] mean count
+    puts $latency [format "%s %.4f %d" [get_name $clock] $mean $count]
+}
+foreach transition {0.1 0.2 0.3 0.4 0.6 0.8} {
+    foreach clock [get_clocks *] {
+        foreach source [get_property $clock sources] {
+            set_input_transition $transition [get_ports [get_full_name $source]]
+        }
+        lassign [abstract_register_mean $clock] mean count
+        puts $latency [format "%s@%.1f %.4f %d" [get_name $clock] $transition $mean $count]
+    }
 }
 close $latency
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

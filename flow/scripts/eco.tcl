@@ -58,16 +58,36 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         }
     }
     close $channel
+    # a partition's register mean behind its pin, from the arrival and the transition at the pin,
+    # between the transitions that the latency file gives (the ideal edge counts as 0)
+    proc eco_partition_registers {table clock pin} {
+        set points [list [list 0.0 [dict get $table $clock]]]
+        foreach key [lsort [dict keys $table $clock@*]] {
+            lappend points [list [string range $key [string length $clock@] end] [dict get $table $key]]
+        }
+        set points [lsort -real -index 0 $points]
+        set transition [get_property $pin slew_max]
+        set latency [lindex $points end 1]
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            lassign [lindex $points [expr {$index - 1}]] t0 l0
+            lassign [lindex $points $index] t1 l1
+            if {$transition <= $t1} {
+                set latency [expr {$l0 + ($l1 - $l0) * (max($transition, $t0) - $t0) / ($t1 - $t0)}]
+                break
+            }
+        }
+        return [expr {[get_property $pin arrival_max_rise] + $latency}]
+    }
     foreach clock {clk ring_clk} {
         set sum 0.0
         set copies 0
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] eq "mtd_beam"} {
-                set sum [expr {$sum + [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]}]
+                set sum [expr {$sum + [eco_partition_registers $partition_latency $clock [get_pins [$inst getName]/$clock]]}]
                 incr copies
             }
         }
-        set target [expr {$sum / $copies + [dict get $partition_latency $clock]}]
+        set target [expr {$sum / $copies}]
         set start [eco_register_mean $clock]
         set stages 0
         while {[$block findInst clock_balance_${clock}_$stages] ne "NULL"} {
@@ -89,6 +109,42 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
         }
         utl::info FLW 146 [format "%s: partitions' registers at %.3f ns, top registers from %.3f to %.3f ns, %d stages removed" \
             $clock $target $start [eco_register_mean $clock] $removed]
+
+        # partitions that come early
+        # Where the chain is gone and the top's registers still come later, each partition whose
+        # registers come more than half a stage early, with the edge that the top's tree brings to
+        # its pin, gets stages at its clock pin, as the tree step gives them. A new net has no
+        # extracted parasitics, so the count is taken from the arrivals before the first stage, one
+        # stage being a sg13g2_buf_16 into the next (0.108 ns at the slow corner, implementation plan,
+        # Clock trees). The last stage gives the pin a sharp edge again, so the count is taken against
+        # the partition's mean behind an ideal edge; so counted, the ring clock's partitions came
+        # within 0.055 ns of the top's registers in flat timing, and 0.23 ns early when counted with
+        # the edge before the stages (runs/top-11.rst).
+        set mean [eco_register_mean $clock]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "mtd_beam"} continue
+            set pin [get_pins [$inst getName]/$clock]
+            set early [expr {$mean - [eco_partition_registers $partition_latency $clock $pin]}]
+            if {$early <= $half_stage} continue
+            set count [expr {int(($mean - [get_property $pin arrival_max_rise] - [dict get $partition_latency $clock]) / 0.108 + 0.5)}]
+            set iterm [$inst findITerm $clock]
+            lassign [$iterm getAvgXY] ok x y
+            for {set index 0} {$index < $count} {incr index} {
+                set name eco_balance_[$inst getName]_${clock}_$index
+                set net [$iterm getNet]
+                set stage_net [odb::dbNet_create $block ${name}_net]
+                $stage_net setSigType CLOCK
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+                $iterm disconnect
+                $iterm connect $stage_net
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $stage_net
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+            utl::info FLW 148 [format "%s of %s: registers %.3f ns before the top's, %d stages at its pin" \
+                $clock [$inst getName] $early $count]
+        }
     }
 }
 
@@ -110,15 +166,23 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 }
 utl::info FLW 141 "$count register clock pins given a buffer of their own"
 
-# macro outputs over their load limit
-# repair_design leaves a macro's output pin alone, so each one that the parasitics put over its
-# limit gets a buffer just outside the macro's edge beside the pin.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set violators {}
-foreach line [split [sta::redirect_string_end] "\n"] {
-    if {[llength $line] > 0} {
-        dict set violators [lindex $line 0] 1
+# macro outputs near their load limit
+# repair_design leaves a macro's output pin alone, so each one that the parasitics put within
+# ECO_MACRO_LOAD_PCT of the kit's limit (64 fF on every SRAM output) gets a buffer just outside the
+# macro's edge beside the pin. The margin covers the nets that this repair routes again: a pulse
+# store output read 64.56 fF after the repair of a run that took only pins over the limit.
+set load_limit [expr {0.064e-12 * [expr {[info exists ::env(ECO_MACRO_LOAD_PCT)] ? $::env(ECO_MACRO_LOAD_PCT) : 90}] / 100.0}]
+set scene [sta::find_scene slow]
+set violators [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [get_nets -quiet [[$iterm getNet] getName]]
+        if {[llength $net] != 1} continue
+        if {[$net capacitance $scene max] >= $load_limit} {
+            dict set violators [$inst getName]/[[$iterm getMTerm] getName] 1
+        }
     }
 }
 set count 0
