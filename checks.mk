@@ -51,11 +51,15 @@ floorplan-beam-check: place-beam
 # every level to GDS, then the sign-off command and the project's own checks
 # A level's sign-off run ends OPEN while items stand in signoff/pending, so the targets go on after it
 # and each own check reports alone.
+# SIGNOFF_FLAGS=--release makes them the release runs, which compare their figures with
+# runs/signoff.csv instead of writing it.
+SIGNOFF_FLAGS ?= --record
+
 signoff-beam: eco-beam
-	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) --record --out $(CHECKS)/signoff_beam
+	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_beam
 
 signoff-top: eco-top signoff-beam
-	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) --record --out $(CHECKS)/signoff_top
+	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_top
 
 # static drop with every macro under BIST
 ir-bist-beam: eco-beam

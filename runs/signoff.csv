@@ -3,19 +3,19 @@ mtd_beam,bench_bist_cycles,14718
 mtd_beam,bench_bist_end_ns,153210
 mtd_beam,bench_bist_start_ns,5650
 mtd_beam,bench_dwell_cycles,37298
-mtd_beam,cell_area_um2,368594
+mtd_beam,cell_area_um2,368813
 mtd_beam,core_area_um2,1.83446e+06
 mtd_beam,die_area_um2,1.92892e+06
 mtd_beam,excepted_endpoints,624
 mtd_beam,exceptions,18
-mtd_beam,hold_slack_ns,0.020455
+mtd_beam,hold_slack_ns,0.015673
 mtd_beam,max_delays_ns,10
 mtd_beam,period_ns,10
-mtd_beam,power_mw,26.8231
-mtd_beam,setup_slack_ns,0.064951
+mtd_beam,power_mw,26.7909
+mtd_beam,setup_slack_ns,0.046761
 mtd_beam,synth_cells,19207
 mtd_beam,timed_endpoints,21228
-mtd_beam,wire_length_um,1.32765e+06
+mtd_beam,wire_length_um,1.32732e+06
 yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650
