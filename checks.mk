@@ -71,7 +71,11 @@ ir-bist-top: eco-top
 # flat timing of the top with its partitions, every mode at both corners
 FLAT := $(CHECKS)/flat_timing
 
-flat-timing:
+# Within make signoff, the project's checks of the final databases wait for the runs that they read,
+# also when make runs its parts side by side; alone, each reads what the build holds.
+SIGNOFF_GOAL = $(filter signoff,$(MAKECMDGOALS))
+
+flat-timing: $(if $(SIGNOFF_GOAL),signoff-beam signoff-top)
 	@mkdir -p $(FLAT)
 	@failed=0; \
 	for mode in func shift bist; do \
@@ -86,7 +90,7 @@ flat-timing:
 	exit $$failed
 
 # floorplan, utilization, channel and chain targets of the final databases
-floorplan-final-check:
+floorplan-final-check: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO_VARIANT)
 
 signoff: reset-check bist-fault-test bist-all-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \

@@ -53,7 +53,7 @@ The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``
 Port budgets
 ------------
 
-Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-03.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
+Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-04.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
 
 .. list-table::
    :header-rows: 1
@@ -70,156 +70,155 @@ Every port group of both levels is listed below with its budget and the worst sl
      - ``beam<n>_tag``, ``beam<n>_data`` in
      - 4.5 ns
      - specification
-     - 1.911 ns
-     - 1.157 ns
-     - 3.890 ns
-     - 0.401 ns
+     - 1.880 ns
+     - 1.227 ns
+     - 3.894 ns
+     - 0.402 ns
    * - top
      - ``wx_in`` in
      - 5.0 ns
      - specification
-     - 2.048 ns
-     - 0.423 ns
-     - 3.375 ns
-     - 0.191 ns
+     - 1.989 ns
+     - 0.507 ns
+     - 3.362 ns
+     - 0.226 ns
    * - top
      - ``wx_out`` out
      - 5.0 ns
      - specification
-     - 2.636 ns
-     - 0.428 ns
-     - 4.032 ns
-     - 0.112 ns
+     - 2.749 ns
+     - 0.358 ns
+     - 4.081 ns
+     - 0.082 ns
    * - top
      - ``plot_valid``, ``plot_data`` out
      - 4.0 ns
      - specification
-     - 4.588 ns
-     - 0.553 ns
-     - 5.327 ns
-     - 0.157 ns
+     - 4.539 ns
+     - 0.482 ns
+     - 5.324 ns
+     - 0.128 ns
    * - top
      - ``plot_ready`` in
      - 4.0 ns
      - specification
-     - 0.370 ns
-     - 0.619 ns
-     - 3.709 ns
-     - 0.220 ns
+     - 0.322 ns
+     - 0.701 ns
+     - 3.689 ns
+     - 0.256 ns
    * - top
      - ``ring_in_*`` in
      - 16.0 ns
      - specification
-     - 18.529 ns
-     - -0.003 ns
-     - 21.098 ns
-     - -0.021 ns
+     - 18.146 ns
+     - 0.270 ns
+     - 20.952 ns
+     - 0.090 ns
    * - top
      - ``ring_out_*`` out
      - 16.0 ns
      - specification
-     - 20.895 ns
-     - 1.005 ns
-     - 22.097 ns
-     - 0.363 ns
+     - 20.746 ns
+     - 1.113 ns
+     - 22.041 ns
+     - 0.399 ns
    * - top
      - ``scan_in`` in
      - 2.0 ns
      - specification
-     - 4.239 ns
-     - 0.212 ns
-     - 6.454 ns
-     - 0.057 ns
+     - 4.368 ns
+     - 0.292 ns
+     - 6.488 ns
+     - 0.090 ns
    * - top
      - ``scan_out`` out
      - 2.0 ns
      - specification
-     - 3.673 ns
-     - 0.857 ns
-     - 6.173 ns
-     - 0.290 ns
+     - 3.677 ns
+     - 0.879 ns
+     - 6.182 ns
+     - 0.298 ns
    * - partition
      - ``smp_tag``, ``smp_data`` in
      - 5.0 ns
      - implementation plan
-     - 1.911 ns
-     - 1.157 ns
-     - 3.890 ns
-     - 0.401 ns
+     - 1.880 ns
+     - 1.227 ns
+     - 3.894 ns
+     - 0.402 ns
    * - partition
      - ``det_credit`` in
      - 7.0 ns
      - implementation plan
-     - 6.755 ns
-     - 1.550 ns
-     - 8.597 ns
-     - 0.483 ns
+     - 6.846 ns
+     - 1.494 ns
+     - 8.653 ns
+     - 0.456 ns
    * - partition
      - ``det_valid``, ``det_data`` out
      - 7.0 ns
      - implementation plan
-     - 6.446 ns
-     - 0.308 ns
-     - 8.505 ns
-     - 0.100 ns
+     - 6.351 ns
+     - 0.437 ns
+     - 8.464 ns
+     - 0.149 ns
    * - partition
      - ``bist_start`` in
      - 7.0 ns
      - implementation plan
-     - 6.688 ns
-     - 1.662 ns
-     - 8.560 ns
-     - 0.531 ns
+     - 6.779 ns
+     - 1.495 ns
+     - 8.600 ns
+     - 0.477 ns
    * - partition
      - ``bist_done``, ``bist_fail`` out
      - 7.0 ns
      - implementation plan
-     - 7.563 ns
-     - 0.460 ns
-     - 8.809 ns
-     - 0.178 ns
+     - 7.560 ns
+     - 0.584 ns
+     - 8.817 ns
+     - 0.219 ns
    * - partition
      - ``rst_n``, ``ring_rst_n`` in
      - 3.0 ns, 12.0 ns
      - implementation plan
-     - 2.931 ns
-     - 2.024 ns
-     - 7.363 ns
-     - 0.640 ns
+     - 2.768 ns
+     - 1.620 ns
+     - 7.340 ns
+     - 0.476 ns
    * - partition
      - ring in
      - 30.0 ns
      - implementation plan
-     - 31.651 ns
-     - 1.264 ns
-     - 36.161 ns
-     - 0.431 ns
+     - 31.395 ns
+     - 1.161 ns
+     - 36.099 ns
+     - 0.327 ns
    * - partition
      - ring out
      - 30.0 ns
      - implementation plan
-     - 20.895 ns
-     - 1.005 ns
-     - 22.097 ns
-     - 0.363 ns
+     - 20.746 ns
+     - 1.113 ns
+     - 22.041 ns
+     - 0.399 ns
    * - partition
      - ``scan_en``, ``scan_in`` in
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 4.239 ns
-     - 0.720 ns
-     - 6.454 ns
-     - 0.210 ns
+     - 4.368 ns
+     - 0.739 ns
+     - 6.488 ns
+     - 0.213 ns
    * - partition
      - ``scan_out`` out
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 3.673 ns
-     - 0.857 ns
-     - 6.173 ns
-     - 0.290 ns
-
-Flat timing confirms every budget at both corners but one: hold into ``ring_in`` misses by 0.003 ns at the slow corner and 0.021 ns at the fast corner, at the top's ring node (``u_node.data_s1``, one endpoint and four). The top's ring registers come 0.32 to 0.45 ns after the partitions' ring registers at the slow corner and 0.09 to 0.13 ns at the fast one (``runs/flat-03.rst``), so the mean from which the ring budgets count lies earlier than the top's own registers, and the zero minimum delay of ``ring_in`` no longer covers their hold. The ``ring_clk`` balance of the top's tree was sized on estimated parasitics, which put the partitions' ring registers about 0.4 ns later than the extracted flat run does.
+     - 3.677 ns
+     - 0.879 ns
+     - 6.182 ns
+     - 0.298 ns
+Flat timing confirms every budget at both corners (``runs/flat-04.rst``). The closest are hold at ``wx_out`` at the fast corner (0.082 ns) and setup from ``plot_ready`` at the slow corner (0.322 ns). Hold into ``ring_in``, which missed by 0.021 ns in ``runs/flat-03.rst`` while the top's ring registers came 0.32 to 0.45 ns after the partitions', is now +0.090 ns at the fast corner: the post-route repair delays each partition's ``ring_clk`` pin until the partitions' ring registers come within 0.06 ns of the top's (implementation plan, Clock trees).
 
 Hand-off views
 --------------

@@ -157,34 +157,34 @@ Sizes and margins
 Cell count
 ----------
 
-The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The flow's synthesis (the area script of ABC with the slow Liberty) already gives more: 17,701 logic cells and flops in the partition and 18,461 at the top, before any buffer. The layout then adds the cells below, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted).
+The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The flow's synthesis (the area script of ABC with the slow Liberty) already gives more: about 17,700 logic cells and flops in the partition and 18,500 at the top, before any buffer. The layout then adds the cells below, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted).
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - partition (``beam-13``)
-     - top (``top-10``)
+     - partition (``beam-14``)
+     - top (``top-11``)
      - cause
    * - logic cells and flops from synthesis
-     - 17,701
-     - 18,461
+     - 17,704
+     - 18,477
      - the RTL at one Doppler tap
    * - fan-out, slew, load and placement buffers
-     - 2,151
-     - 3,413
+     - 2,160
+     - 3,380
      - the kit's fan-out limit of 8 on every net, and long nets along the 3.7 mm strip and across the die
    * - clock tree
      - 643
-     - 791
+     - 788
      - fan-out of 8 on the tree too, and at the top the balance against the partitions
    * - tie cells
      - 483
      - 493
      - the reset pin of every scan flop that has no reset in the RTL, eight pins to a tie cell
    * - hold buffers
-     - 349
-     - 58
+     - 344
+     - 56
      - the memories' input hold of up to 0.92 ns at the slow corner
    * - port buffers
      - 76
@@ -195,7 +195,7 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 20
      - a lockup latch at every change of clock along a chain
    * - antenna diodes
-     - 19
+     - 23
      - 302
      - at the top, a diode beside every partition input and every gate that a partition drives
    * - macros
@@ -203,11 +203,11 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 8
      - four memories in a partition, four banks and four partitions at the top
    * - total
-     - 21,461
-     - 23,945
+     - 21,472
+     - 23,923
      -
 
-The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``), 483 and 493 cells. The fan-out buffers are mostly the trees of ``scan_en`` (414 at the top) and of the released reset (224 at the top), which the fan-out limit requires. The planned size is therefore about 21,500 cells for a partition and about 24,000 for the top, about 110,000 in all as placed, with the growth from synthesis held to the causes above.
+The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``), 483 and 493 cells. The fan-out buffers are mostly the trees of ``scan_en`` (414 at the top) and of the released reset (224 at the top), which the fan-out limit requires. The planned size is therefore about 21,500 cells for a partition and about 24,000 for the top, about 110,000 in all as placed (109,811 in ``beam-14`` and ``top-11``), with the growth from synthesis held to the causes above.
 
 Floorplan
 ---------
