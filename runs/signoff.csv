@@ -20,17 +20,17 @@ yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650
 yuhina_mtd,bench_dwell_cycles,37298
-yuhina_mtd,cell_area_um2,404836
+yuhina_mtd,cell_area_um2,404912
 yuhina_mtd,core_area_um2,1.11378e+07
 yuhina_mtd,die_area_um2,1.12936e+07
 yuhina_mtd,die_aspect,2.01055
-yuhina_mtd,excepted_endpoints,3752
+yuhina_mtd,excepted_endpoints,3750
 yuhina_mtd,exceptions,30
-yuhina_mtd,hold_slack_ns,0.044424
+yuhina_mtd,hold_slack_ns,0.048306
 yuhina_mtd,max_delays_ns,10
 yuhina_mtd,period_ns,10
-yuhina_mtd,power_mw,139.335
-yuhina_mtd,setup_slack_ns,0.091744
+yuhina_mtd,power_mw,139.251
+yuhina_mtd,setup_slack_ns,0.127134
 yuhina_mtd,synth_cells,20712
-yuhina_mtd,timed_endpoints,25220
-yuhina_mtd,wire_length_um,2.05448e+06
+yuhina_mtd,timed_endpoints,25219
+yuhina_mtd,wire_length_um,2.0541e+06

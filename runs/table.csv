@@ -36,3 +36,6 @@ flat-03-eco2,both,e50d5e8,flat timing of the trimmed top repair (eco2) with beam
 top-10,yuhina_mtd,e50d5e8,frozen outline with the clock balanced across the levels; post-route repair and sign-off (SIGNOFF FAIL: levels only),0.092,0.000,0.044,0 (all layers),clean,404836,,top-10.rst
 top-10-eco2,yuhina_mtd,e50d5e8,trimmed post-route repair of top-10 (probe: parasitics slack electrical antenna pass),0.092,,0.052,,not run,,,top-10.rst
 ci-00,both,bbdb1fc,make ci parts timed on four processors before and after (estimate about 2300 s side by side),,,,,,,,ci-00.rst
+beam-14,mtd_beam,e50d5e8,rebuilt from an empty build; post-route repair buffers SRAM outputs at 90% of their load limit; sign-off (SIGNOFF PASS),0.047,0.000,0.016,0 (all layers),clean,368813,54.3,beam-14.rst
+top-11,yuhina_mtd,e50d5e8,rebuilt from an empty build; post-route repair balances both clocks against the partitions on sign-off's parasitics; sign-off (SIGNOFF PASS),0.127,0.000,0.048,0 (all layers),clean,404912,,top-11.rst
+flat-04,both,e50d5e8,flat timing of top-11 with beam-14,0.047,,0.015,,,,,flat-04.rst
