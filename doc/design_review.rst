@@ -181,3 +181,5 @@ The clocking across the two levels was changed after the first full pass, when f
      - minor
      - Corrected in the plan: ``ring_clk`` enters at the north end of the top region.
      - the floorplan check (pin sides)
+
+The covering runs are ``runs/top-11.rst`` and ``runs/flat-04.rst``: hold at the banks' inputs passes in the top's sign-off run (C1), every level mean of both clocks lies within 0.1 ns of the top's at both corners in flat timing (C2, C3), and flat setup and hold pass in every mode at both corners (C4). The routed top showed two causes that the review had not worked, both fixed in the post-route repair. On sign-off's parasitics the partitions' ``ring_clk`` pins came 0.6 ns earlier than the tree step had estimated, so the top's ring registers were 0.40 ns late with no root stage left to take out; the repair now puts stages at the clock pin of each partition that comes early. And the transition that the top's tree brings to a partition's clock pin moves the partition's register mean by up to 0.25 ns, which the views' latency, taken behind an ideal edge, left out; the latency files now give the mean at six transitions and the repair reads the one at each pin.

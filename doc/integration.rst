@@ -223,7 +223,7 @@ Flat timing confirms every budget at both corners (``runs/flat-04.rst``). The cl
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, fifteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-13.rst`` and the top of ``runs/top-10.rst``, both on the outline fixed at RTL freeze. Neither level is signed off: the partition's run misses one slew limit and the top's run fails only for want of a passing partition run, with every open item in ``signoff/pending``. The views therefore serve integration trials and not a tape-out.
+``make handoff`` collects the views of both levels under ``build/handoff``, fifteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1
@@ -263,4 +263,4 @@ The views leave out the following, and a figure that rests on them is an estimat
 * The three SPEF files of a level are one extraction with the kit's single set of rules and differ only in the capacitance unit: 1.12 pF at the slow corner, 1 pF at the typical and 0.88 pF at the fast. The resistance is the same in all three. The top's SPEF holds the top's own nets and ends at the partitions' pins, so flat analysis reads both levels' files together, as ``scripts/flat_timing.tcl`` does.
 * The SDC files count the port delays from the mean clock arrival at the registers, and take the reference register from a procedure file of the sign-off installation (``/opt/signoff/sdc.tcl``) that runs in OpenSTA and OpenROAD only. Another tool needs the reference pins set by hand. The partition's budgets are derived from the top's and are not locked.
 
-A chip-level figure taken on these views inherits what they leave out. The top's static IR drop in ``runs/top-10.rst``, for example, takes each partition as a fixed current from its own power run and is an estimate.
+A chip-level figure taken on these views inherits what they leave out. The top's static IR drop in ``runs/top-11.rst``, for example, takes each partition as a fixed current from its own power run and is an estimate.
