@@ -167,7 +167,8 @@ timing-top:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=$(REPORT_SOURCE)_timing \
 		REPORT_SOURCE=$(REPORT_SOURCE)
 
-# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode
+# and the final database
 HANDOFF := $(BUILD)/handoff
 
 handoff:
@@ -178,8 +179,8 @@ handoff:
 			ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(HANDOFF)/yuhina_mtd CORNERS=$$corner \
 			ABSTRACT_SPEF=$(CHECKS)/signoff_top/parasitics || exit 1; \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF)/yuhina_mtd/
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(VIEWS)/mtd_beam* $(HANDOFF)/mtd_beam/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.odb $(HANDOFF)/yuhina_mtd/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb $(VIEWS)/mtd_beam* $(HANDOFF)/mtd_beam/
 	cp $(CHECKS)/signoff_top/parasitics/*.spef $(HANDOFF)/yuhina_mtd/
 	cp $(CHECKS)/signoff_beam/parasitics/*.spef $(HANDOFF)/mtd_beam/
 	cp sdc/yuhina_mtd_*.sdc $(HANDOFF)/yuhina_mtd/

@@ -223,7 +223,7 @@ Flat timing confirms every budget at both corners (``runs/flat-04.rst``). The cl
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, fifteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,9 @@ Hand-off views
    * - ``6_final.gds``
      - the level's layout with the kit's SRAM macros merged. At the top, the partition's layout is merged under its four instances
      - the level's ``eco/6_final.gds``
+   * - ``6_final.odb``
+     - the final OpenROAD database after the repair, with placement, routing, the clock tree and the scan chains, from which every other view here is written
+     - the level's ``eco/6_final.odb``
    * - ``6_final.v``
      - gate netlist after the repair. The top's netlist instantiates ``mtd_beam`` four times, and the partition's netlist defines it
      - the level's ``eco/6_final.v``
