@@ -114,3 +114,5 @@ The floorplan check of both final databases (``make floorplan-final-check``) pas
 Cells by kind (``scripts/cell_kinds.tcl`` on ``eco/6_final.odb``): logic 14,820, flops 2,884,
 placement and timing buffers 1,560, clock tree 643, ties 483, fan-out buffers 452, hold buffers 344,
 slew and load buffers 148, port buffers 76, scan 35, diodes 23, macros 4; 21,472 in all.
+
+The ``bist`` bench run passes on the final netlist in the gate-level check (``gatesim``, in ``build/checks/signoff_beam/gatesim/final``), with 14,718 cycles from the start frame to the poll that shows all done in each of its four starts (all ones and three random seeds), as on the RTL.

@@ -130,3 +130,5 @@ The repair of starts 2 to 4 was run by the recipe of ``make eco-top`` written ou
 would have run the partition's repair again after ``flow/scripts/eco.tcl`` changed (the partition's
 path through that script did not change). The dates of the built files were then set in the order of
 the rules, so that later targets read these databases.
+
+The ``bist`` bench run passes on the final netlist in the gate-level check (``gatesim``, in ``build/checks/signoff_top/gatesim/final``), with 14,718 cycles from the start frame to the poll that shows all done in each of its four starts (all ones and three random seeds), as on the RTL.

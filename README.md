@@ -16,7 +16,7 @@ RELEASE_PARAGRAPH
 | hold at every corner | no violation | partition +0.016 ns, top +0.048 ns, flat +0.015 ns (fast corner) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/flat-04.rst` |
 | clock insertion across the hierarchy | registers at ports within 2% of the period of the mean | level means of `clk` within 0.056 ns of the top's at the slow corner (top 3.575 ns, partitions 3.519 to 3.621 ns) and 0.073 ns at the fast corner; `ring_clk` within 0.055 and 0.067 ns | `runs/flat-04.rst` |
 | dwell latency, last sample to closing report | at most 45,000 cycles | 37,298 cycles | bench run `workload` |
-| memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done; 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all` |
+| memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done, on the RTL and on the final netlists of both levels (the gate-level runs of `gatesim`, four starts each); 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all`, `runs/beam-14.rst`, `runs/top-11.rst` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
 | scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 27 latches; top 4 x 586 with 12; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-14.rst`, `runs/top-11.rst` |
 | partition utilization | 52% | 52.0% at the floorplan, 54.3% routed | `runs/beam-14.rst` |
