@@ -147,7 +147,7 @@ $(TOP_RESULTS)/6_final.odb: $(VIEWS)/base/mtd_beam.lef $(ECO_RESULTS)/6_final.od
 # post-route repair of the top on sign-off's parasitics, as for the partition; its GDS takes the
 # repaired partition
 TOP_ECO_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(ECO_VARIANT)
-ORFS_TOP_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
+ORFS_TOP_ECO = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
 	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
