@@ -61,19 +61,20 @@ signoff-beam: eco-beam
 signoff-top: eco-top signoff-beam
 	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_top
 
+# Within make signoff, the top's BIST drop, which takes the partition's power from its run, and the project's
+# checks of the final databases wait for the runs that they read,
+# also when make runs its parts side by side; alone, each reads what the build holds.
+SIGNOFF_GOAL = $(filter signoff,$(MAKECMDGOALS))
+
 # static drop with every macro under BIST
 ir-bist-beam: eco-beam
 	signoff run signoff/mtd_beam_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_beam
 
-ir-bist-top: eco-top
+ir-bist-top: eco-top $(if $(SIGNOFF_GOAL),signoff-beam)
 	signoff run signoff/yuhina_mtd_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_top
 
 # flat timing of the top with its partitions, every mode at both corners
 FLAT := $(CHECKS)/flat_timing
-
-# Within make signoff, the project's checks of the final databases wait for the runs that they read,
-# also when make runs its parts side by side; alone, each reads what the build holds.
-SIGNOFF_GOAL = $(filter signoff,$(MAKECMDGOALS))
 
 flat-timing: $(if $(SIGNOFF_GOAL),signoff-beam signoff-top)
 	@mkdir -p $(FLAT)
