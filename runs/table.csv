@@ -39,3 +39,4 @@ ci-00,both,bbdb1fc,make ci parts timed on four processors before and after (esti
 beam-14,mtd_beam,e50d5e8,rebuilt from an empty build; post-route repair buffers SRAM outputs at 90% of their load limit; sign-off (SIGNOFF PASS),0.047,0.000,0.016,0 (all layers),clean,368813,54.3,beam-14.rst
 top-11,yuhina_mtd,e50d5e8,rebuilt from an empty build; post-route repair balances both clocks against the partitions on sign-off's parasitics; sign-off (SIGNOFF PASS),0.127,0.000,0.048,0 (all layers),clean,404912,,top-11.rst
 flat-04,both,e50d5e8,flat timing of top-11 with beam-14,0.047,,0.015,,,,,flat-04.rst
+release-1.0,both,e50d5e8,release build from an empty build folder (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS at both levels with --release; flat timing passes,0.047,0.000,0.015,0 (all layers),clean,,,release-1.0.rst
