@@ -223,7 +223,7 @@ Flat timing confirms every budget at both corners (``runs/flat-04.rst``). The cl
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. The build of release 1.0 (``runs/release-1.0.rst``) gave the same databases byte for byte, and its hand-off the same Liberty and LEF views. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1

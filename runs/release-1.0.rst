@@ -68,4 +68,5 @@ which ``top-11.rst`` ran by its recipe written out by hand, gave the same databa
 ``make eco-top``.
 
 ``make handoff`` in the release build wrote sixteen files for each level from these databases
-(``build/handoff``), as the integration notes list them.
+(``build/handoff``), as the integration notes list them. Its Liberty views, latency files and LEF
+views equal those that ``make handoff`` wrote from the build of ``beam-14.rst`` and ``top-11.rst``.
