@@ -131,7 +131,7 @@ side by side is an estimate. The top's function run on commit b2ce86d was not re
 ``-j 4``. Its coverage and mutant figures are those of its full sign-off run in ``top-09.rst`` on the
 same RTL and bench, and its bench figure comes from ``--only lock,design,bench`` on that commit.
 
-Timed once in full: ``.ci/run`` on a clean clone of commit 7686758 (``git clone``, empty HOME, ``../shared``
-beside it) passed in 2,404 s (40 min 4 s of wall time, 267 min of processor time). It ran at the lowest
+Timed once in full: ``.ci/run`` on a clean clone of commit 7686758 (``git clone``, empty HOME, the
+specification's locked files beside it) passed in 2,404 s (40 min 4 s of wall time, 267 min of processor time). It ran at the lowest
 priority (``nice -n 19``) while the partition's and the top's layouts ran beside it on eight threads, so
 the figure is an upper bound for a quiet machine of this size, and the estimate above stands beside it.
