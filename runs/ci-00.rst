@@ -135,3 +135,6 @@ Timed once in full: ``.ci/run`` on a clean clone of commit 7686758 (``git clone`
 specification's locked files beside it) passed in 2,404 s (40 min 4 s of wall time, 267 min of processor time). It ran at the lowest
 priority (``nice -n 19``) while the partition's and the top's layouts ran beside it on eight threads, so
 the figure is an upper bound for a quiet machine of this size, and the estimate above stands beside it.
+
+A second clean clone, of commit d4f8a62, passed in 2,318 s (38 min 38 s), again at the lowest priority
+beside the release runs of both levels.
