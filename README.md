@@ -27,7 +27,7 @@ Both levels are signed off. From an empty build folder, the partition (`runs/bea
 | DRC, LVS, antennas, routing | clean | clean at both levels (DRC without the kit's extra rules, see below) | `runs/beam-14.rst`, `runs/top-11.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.09% of lines and 98.05% of branches; partition 98.55% and 97.68% | `runs/top-11.rst`, `runs/beam-14.rst` |
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-14.rst`, `runs/top-11.rst` |
-| sign-off command at each level | SIGNOFF PASS | partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | `runs/beam-14.rst`, `runs/top-11.rst` |
+| sign-off command at each level | SIGNOFF PASS | partition SIGNOFF PASS (29 checks with `--record`, 30 in the release run with `--release`), top SIGNOFF PASS (30 and 31) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/release-1.0.rst` |
 
 Open, and what limits each (`signoff/pending`):
 
