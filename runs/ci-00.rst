@@ -138,3 +138,6 @@ the figure is an upper bound for a quiet machine of this size, and the estimate 
 
 A second clean clone, of commit d4f8a62, passed in 2,318 s (38 min 38 s), again at the lowest priority
 beside the release runs of both levels.
+
+A third clean clone, of commit 3cfaac7, passed in 1,595 s (26 min 35 s, 333 min of processor time) with nothing else
+running: the nearest figure to CI's own, 395 s over the 20 minutes aimed at.

@@ -32,7 +32,7 @@ Both levels are signed off. From an empty build folder, the partition (`runs/bea
 Open, and what limits each (`signoff/pending`):
 
 - The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. Two runs of `.ci/run` on clean clones took 2,404 s and 2,318 s, against the 20 minutes aimed at, while layout and sign-off runs of both levels ran beside them at a higher priority, so on a quiet machine it is expected nearer the 2,300 s estimated in `runs/ci-00.rst`. Each surviving mutant runs the whole bench, and that limits it.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`). Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
