@@ -32,6 +32,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_SCRIPT = $(HOOKS_DIR)/synth_gates.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
 # The core holds the synthesized cells with scan and the four macros at 52% utilization.

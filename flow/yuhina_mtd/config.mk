@@ -40,6 +40,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(fore
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_SCRIPT = $(HOOKS_DIR)/synth_gates.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
 # The outline fixed at RTL freeze: four strips of 3724.80 x 517.86 um with three channels of 79.38 um
