@@ -496,10 +496,9 @@ module gating_tb;
         int sizes [int];
         current = POWER_UP;
 
-        // The cell models clear a register only at an edge of its reset or clock. A reset net that starts
-        // low has no edge, and behind a closed gate nothing else clears the register, which the silicon's
-        // level-sensitive reset would hold. The clocks therefore run first until the synchronizers are out
-        // of reset, so that the first reset reaches every register as an edge.
+        // the clocks run first until the synchronizers are out of reset, so that the first reset reaches
+        // every register as an edge: the cell models clear a register only at an edge of its reset or
+        // clock, and a reset net that starts low behind a closed gate has neither
         if (!$test$plusargs("reset_at_start"))
             wait_cycles(16);
         fork
