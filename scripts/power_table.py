@@ -13,6 +13,7 @@ MEMORY_PREFIX = "RM_IHPSG13_"
 LIBRARY_PREFIX = "sg13g2_"
 KINDS = ("clock tree buffers", "clock gates", "flip-flops and latches", "memories", "partitions", "other logic")
 SHARED_CLOCK = "clock tree, shared"
+LOCKUP = "scan lockup latches"
 SHARED_LOGIC = "logic, shared"
 
 
@@ -193,7 +194,7 @@ def main():
         if first.startswith("u_"):
             return first
         if name in registered:
-            return "scan lockup latches" if first.startswith("scan_lockup") else f"{top} registers"
+            return LOCKUP if first.startswith("scan_lockup") else f"{top} registers"
         return None
 
     def driven(name):
@@ -227,15 +228,18 @@ def main():
             logic_units[name] = found
         return logic_units[name]
 
+    def clock_unit(name):
+        # a lockup latch joins a chain across units, so it does not make its clock shared
+        found = clocked(name) - {LOCKUP} or clocked(name)
+        return min(found) if len(found) == 1 else SHARED_CLOCK
+
     def unit_of(name):
         if name in clock and kinds[name] != "clock gates":
-            found = clocked(name)
-            return min(found) if len(found) == 1 else SHARED_CLOCK
+            return clock_unit(name)
         unit = unit_by_name(name)
         if unit or name not in clock:
             return unit
-        found = clocked(name)
-        return min(found) if len(found) == 1 else SHARED_CLOCK
+        return clock_unit(name)
 
     # deep adder chains
     sys.setrecursionlimit(100000)
