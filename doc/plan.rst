@@ -65,7 +65,7 @@ Clocks and resets
      - 40 ns
      - register ring nodes
 
-The clocks are asynchronous, and there are no generated clocks and no clock gates: every unit that idles holds its registers with enables. Setup uncertainty is 0.3 ns on ``clk`` and 1.2 ns on ``ring_clk``, and hold uncertainty is 50 ps on both.
+The clocks are asynchronous and there are no generated clocks. Registers that hold are clocked through clock gates (Clock gating, below). Setup uncertainty is 0.3 ns on ``clk`` and 1.2 ns on ``ring_clk``, and hold uncertainty is 50 ps on both.
 
 ``rst_n`` and ``ring_rst_n`` each pass one two-flop reset synchronizer at the top. The released reset is retimed by one flop beside each partition and by one flop for the top's own logic, so all five levels leave reset on the same edge. In test mode the synchronizers are bypassed and the resets follow the pins.
 
@@ -110,6 +110,28 @@ Three other ways were weighed. The tree builder can read the clock-tree-path arc
 
 **Figures by corner.** With the balance, the insertion delay of ``clk`` at the registers of every level is about 3.9 ns at the slow corner and 1.8 ns at the fast corner. The chains add about 14 cells on ``clk``, a few on ``ring_clk`` and a few a bank, and no load to the tree. Each level's port delays count from its own register mean at each corner (``at_mean_arrival`` gives a reference pin, which is right at every corner), and the top's constraints are read again once the chains are in, ahead of the repairs. On the paths that cross a partition's edge, the two branches below the top's root are not common, so the 5% derates apply to about 3.9 ns of clock on each side (0.39 ns at the slow corner, against 0.31 ns in the first full pass). Flat timing (``make flat-timing``) measures the spread of the registers' arrival across the hierarchy at both corners and is the check of this plan.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every group of registers that holds is clocked through the kit's integrated clock gate with a test enable, ``sg13g2_slgcp_1``, a latch on the enable that opens while the clock is low. Synthesis finds the groups (``flow/scripts/synth_gates.tcl``): each set of eight or more flops that share a clock and an enable gets one gate, whose enable is that signal, and the flops lose their feedback multiplexers. Flat synthesis gives one gate to each distinct enable, however many registers it holds. Eight is the fan-out of one leaf of the clock tree, so a smaller group would replace less than one leaf buffer's load with a gate whose own clock pin (5 fF) switches in every cycle, and a 64-bit register behind one gate saves almost all of its 64 clock pins whenever it holds.
+
+The gate's test enable is tied low by synthesis and joined to ``scan_en`` when the chains are stitched, so every gate passes the clock in shift and every gated flop shifts. A gate whose registers all take one asynchronous reset is also opened while that reset is asserted (its enable becomes the register enable or the reset). Those registers are held in reset, so nothing changes in them, and a gate that powers up closed then still passes the edges that a simulation model needs to clear them. Synthesis stops on a gate whose registers mix an asynchronous reset with other registers, because such a gate may not open in reset.
+
+Four kinds of register are never gated, because none has an enable and the RTL keeps it so:
+
+- the memory wrappers' request registers and capture registers, which load in every cycle and whose clock timing sets the memory read path,
+- the flop that drives each macro's ``A_BIST_EN``, which has no reset and clears on the first edges after the BIST engine's enable falls in reset, so a gate closed outside BIST would leave it at 1 after reset or power-up,
+- the weather stages, which have no reset and no enable,
+- the reset and crossing synchronizers.
+
+No gate and no test logic is placed on a macro's address, control or read-data path, and no stage is added to it. ``scripts/macro_pins.tcl`` lists the cells between every functional macro pin and its register in a final database, and fails on anything but buffers and tie cells, on a scan flop and on a register behind a gate.
+
+**Gates in the clock tree.** The tree builder treats a clock gate like a macro: it puts the gates on the macro branch and balances that branch, gates and gated registers included, against the free registers with chains of delay buffers. In the first layout with gates (``runs/beam-15.rst``) that took 109 delay buffers, which run in every cycle, and delayed the registers' mean by 0.2 ns. So the gates' clock pins are taken off the root before the tree is built (``flow/scripts/pre_cts.tcl``), the tree builder builds the register tree, the memory branch and one tree below each gate, and the step after it (``flow/scripts/post_cts.tcl``) hangs each gate on the buffer of its clock's register tree whose arrival, plus the gate's own delay to its registers, comes nearest to the mean of the free registers. A distance beyond 200 um counts against a buffer at 0.05 ns for each 100 um, and a buffer takes at most eight loads. The choice is made twice, the second time with each gate's delay measured where the first round put it. This runs before the top's balance against the partitions, which delays the whole register tree at its root, gates included.
+
+**Memory lead.** The memory clocks are taken ``MEMORY_CLOCK_LEAD`` ahead of the mean clock of the registers that launch into the macros and capture from them, not of all registers. Those registers are never gated, while a gate delays the flops behind it by about 0.17 ns at the slow corner, so a mean over all registers would move the macro clocks later against the very registers that time the read.
+
+**Timing at the gates.** A gate's enable must settle before the gate's own clock rises, and that clock comes ahead of the gated registers by the gate and its tree (0.2 to 0.4 ns at the slow corner). The timer checks this as a clock gating setup and hold check at every gate, in every mode and at both corners, from the Liberty's timing arcs of the cell.
+
 Modes
 -----
 
@@ -153,6 +175,145 @@ Sizes and margins
 **Credits and FIFOs.** A partition produces one record every 64 cycles at most. Four credits cover the round trip of a record and its credit across the partition boundary (about six cycles) with room to spare, and the top's receive FIFOs of four records never overflow because the credits bound them.
 
 **Scan chains.** Each level has four chains of at most 700 flops, so each level may hold at most 2,800 scan flops. Three groups of flops stay off the chains. The SRAM wrappers' request flops and capture registers sit on a macro's address, control or read-data path, where no test logic may go. The three weather stages are tested functionally from ``wx_in`` to ``wx_out`` in every mode but shift, and a scan multiplexer would lengthen their long hops across the die.
+
+Power
+-----
+
+Functional power is measured by the sign-off command on the bench run ``workload`` (two dwells at the shortest pulse interval, 25.6 ms) with the routed netlist and extracted parasitics at the typical corner, and BIST power on the bench run ``bist``. ``scripts/power_table.py`` prints a level's power by kind and by unit, and each unit's clock gate activity, from one sign-off run's folder. Cells are given to a unit by their instance names, logic by the flops and macros that it feeds, and a clock buffer or gate by the flops below it. A clock buffer whose flops belong to several units is counted as the shared tree.
+
+**Release 1.0.** Almost all of the partition's power was spent in the clock, the tree and the flops' clock pins, whether the flops loaded or not. The table is from the sign-off power run of release 1.0's partition layout, rebuilt from the release's commit (``runs/power-00.rst``).
+
+.. list-table:: Partition power of release 1.0 by kind (mW)
+   :header-rows: 1
+
+   * - kind
+     - ``func``
+     - ``bist``
+   * - clock tree buffers
+     - 13.835
+     - 13.835
+   * - flip-flops and latches
+     - 12.242
+     - 12.776
+   * - memories
+     - 0.089
+     - 18.089
+   * - other logic
+     - 0.625
+     - 1.052
+   * - total
+     - 26.791
+     - 45.751
+
+.. list-table:: Partition power of release 1.0 by unit, ``func`` (mW)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - flops
+     - clock buffers
+     - logic and memory
+     - total
+   * - Doppler engine (``u_doppler``)
+     - 801
+     - 3.082
+     - 1.439
+     - 0.394
+     - 4.915
+   * - CFAR (``u_cfar``)
+     - 633
+     - 3.002
+     - 1.881
+     - 0.195
+     - 5.077
+   * - four BIST ports and the sequencer
+     - 444
+     - 1.906
+     - 0.166
+     - 0.005
+     - 2.077
+   * - four memory wrappers
+     - 352
+     - 2.044
+     - 0.384
+     - 0.106
+     - 2.534
+   * - ring node and ring bridge
+     - 282
+     - 0.652
+     - 0.236
+     - 0.000
+     - 0.889
+   * - configuration registers (``u_registers``)
+     - 135
+     - 0.584
+     - 0.065
+     - 0.000
+     - 0.649
+   * - sample input and detection link
+     - 233
+     - 0.888
+     - 0.319
+     - 0.002
+     - 1.209
+   * - scan lockup latches and others
+     - 31
+     - 0.083
+     - 0.000
+     - 0.000
+     - 0.083
+   * - clock tree shared by several units
+     -
+     -
+     - 9.344
+     - 0.012
+     - 9.356
+   * - total
+     - 2,911
+     - 12.242
+     - 13.835
+     - 0.714
+     - 26.791
+
+A flop costs about 4.2 uW in its own cells whether it loads or not, and the tree that feeds it about as much again. The units idle most of the time: the Doppler engine works about 32,800 cycles of a burst of eight pulse intervals of at least 39,000 cycles, the CFAR a few cycles of each range cell, the BIST ports and sequencer only in BIST, and the ring node and configuration registers only for ring frames. The share of cycles in which each unit's registers load on the workload, measured as the open time of the clock gates that synthesis infers from the RTL's enables in the first gated layout (``runs/beam-15.rst``), is below:
+
+.. list-table:: Share of cycles in which the registers load, ``workload`` run
+   :header-rows: 1
+
+   * - unit
+     - flops with an enable in the RTL of release 1.0
+     - share of cycles loading
+     - flops loading in every cycle
+   * - Doppler engine
+     - 400
+     - 4.0%
+     - 401
+   * - CFAR
+     - 295
+     - 1.1%
+     - 338
+   * - BIST ports and sequencer
+     - 274
+     - 0.0%
+     - 170
+   * - ring node and ring bridge
+     - 210
+     - 0.1% or less
+     - 72
+   * - configuration registers
+     - 120
+     - 0.0%
+     - 15
+   * - sample input and detection link
+     - 133
+     - 0.6% and 0.1%
+     - 100
+   * - memory wrappers
+     - 0
+     -
+     - 352
+
+The flops that load in every cycle without any use are the reason for the RTL enables of this release (Clock gating, above): the Doppler engine's read tokens and multiplier stages, the CFAR's rotating read words, the BIST ports' operation, address and data registers and the sample input's store write fields. The memory wrappers' registers load in every cycle by design and stay so.
 
 Cell count
 ----------

@@ -9,6 +9,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
         set kind macros
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+        set kind "clock gates"
     } elseif {[string match *antenna* $master]} {
         set kind diodes
     } elseif {[string match *tie* $master]} {

@@ -52,7 +52,7 @@ reason = "lockup latches that the flow adds where a scan chain passes between cl
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition has no clock gate or reset synchronizer of its own, since both resets arrive retimed by the top, whose bypass test_mode drives; the port stays so that every partition copy has the same test interface"
+reason = "the partition has no reset synchronizer of its own, since both resets arrive retimed by the top, whose bypass test_mode drives, and its clock gates take their test enable from scan_en; the port stays so that every partition copy has the same test interface"
 
 # crossings between clk and the ring clock, all in the ring bridge
 [[crossing]]

@@ -38,7 +38,256 @@ proc register_mean {clock} {
     return [expr {$sum / $count}]
 }
 
+# registers on the macros' functional pins
+# The memory lead counts from the request registers that launch into the macros and the capture
+# registers on their read data. None of them is gated, while a gate delays the flops behind it by
+# about 0.17 ns, so a mean over all registers would move the macro clocks late against the very
+# registers that time them.
+proc memory_register_mean {} {
+    set macro_inputs {}
+    set macro_outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} $pin_name]} {
+                lappend macro_inputs [get_pins [$inst getName]/$pin_name]
+            } elseif {[string match A_DOUT* $pin_name]} {
+                lappend macro_outputs [get_pins [$inst getName]/$pin_name]
+            }
+        }
+    }
+    set registers [concat \
+        [get_fanin -to $macro_inputs -flat -only_cells -startpoints_only] \
+        [get_fanout -from $macro_outputs -flat -only_cells -endpoints_only]]
+    set sum 0.0
+    set count 0
+    foreach cell [lsort -unique $registers] {
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+        if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 136 "no register on a macro's functional pins"
+    }
+    utl::info FLW 137 [format "%d registers on the macros' functional pins, mean clock %.3f ns" $count [expr {$sum / $count}]]
+    return [expr {$sum / $count}]
+}
+
 set half_stage 0.054
+
+# clock gates hung on the register tree
+# The gates were left out of the register tree, with a tree of their own below each. Each is hung on
+# the buffer of its clock's register tree whose arrival plus the gate's own delay to its registers
+# comes nearest to the mean of the registers without a gate. This runs ahead of the balance below,
+# which delays the whole register tree at its root.
+proc gate_registers {inst} {
+    set pins {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isSequential]} {
+                lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            } elseif {[[$load getMaster] getType] eq "CORE" && [$load getFirstOutput] ne "NULL"} {
+                lappend nets [[$load getFirstOutput] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# buffers of a clock's register tree, each with its parent, and the leaves
+# Only the tree below the register root counts: the macro branch is trimmed for the memory lead
+# later, and at the top it carries the partitions' pins, ahead of the balance.
+proc register_tree {block clock} {
+    set root [$block findNet ${clock}_regs]
+    if {$root eq "NULL"} {
+        set root [[$block findBTerm $clock] getNet]
+    }
+    set parent [dict create]
+    set leaves {}
+    set nets [list [list $root ""]]
+    while {[llength $nets] > 0} {
+        lassign [lindex $nets 0] net driver
+        set nets [lrange $nets 1 end]
+        set children 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match clkbuf_* [$load getName]]} continue
+            dict set parent [$load getName] $driver
+            lappend nets [list [[$load findITerm X] getNet] [$load getName]]
+            incr children
+        }
+        if {$children == 0 && $driver ne ""} {
+            lappend leaves $driver
+        }
+    }
+    if {[llength $leaves] == 0} {
+        utl::error FLW 153 "no register tree below [$root getName]"
+    }
+    return [list $parent $leaves]
+}
+
+proc nearest_buffer {block inst names} {
+    lassign [[$inst findITerm CLK] getAvgXY] ok pin_x pin_y
+    set nearest ""
+    set best 1e18
+    foreach name $names {
+        lassign [[[$block findInst $name] findITerm X] getAvgXY] ok x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $name
+        }
+    }
+    return $nearest
+}
+
+if {[info exists ::clock_gates] && [llength $::clock_gates] > 0} {
+    set block [ord::get_db_block]
+
+    # each gate first on the nearest leaf of its register tree, to measure its delay to its registers
+    foreach clock {clk ring_clk} {
+        lassign [register_tree $block $clock] parent leaves
+        foreach entry $::clock_gates {
+            lassign $entry name gate_clock
+            if {$gate_clock ne $clock} continue
+            set inst [$block findInst $name]
+            set leaf [$block findInst [nearest_buffer $block $inst $leaves]]
+            [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
+        }
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    set gated [dict create]
+    foreach entry $::clock_gates {
+        foreach pin [gate_registers [$block findInst [lindex $entry 0]]] {
+            dict set gated [get_full_name $pin] 1
+        }
+    }
+
+    # two rounds: the second measures each gate's delay where the first hung it
+    foreach round {1 2} {
+        set behind [dict create]
+        foreach entry $::clock_gates {
+            set name [lindex $entry 0]
+            set registers [gate_registers [$block findInst $name]]
+            dict set behind $name [expr {[mean_arrival $registers] - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+        }
+
+        foreach clock {clk ring_clk} {
+            set free {}
+            foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+                set cell [get_property [get_cells -of_objects $pin] ref_name]
+                if {$cell eq "mtd_beam" || [string match RM_IHPSG13_* $cell] || $cell eq "sg13g2_slgcp_1"} continue
+                if {![dict exists $gated [get_full_name $pin]]} {
+                    lappend free $pin
+                }
+            }
+            set free_mean [mean_arrival $free]
+
+            lassign [register_tree $block $clock] parent leaves
+            set room [dict create]
+            set arrival [dict create]
+            dict for {name up} $parent {
+                set net [[[$block findInst $name] findITerm X] getNet]
+                set count [expr {9 - [llength [$net getITerms]]}]
+                foreach iterm [$net getITerms] {
+                    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+                        incr count
+                    }
+                }
+                dict set room $name [expr {min($count, $::env(CLOCK_GATE_TAP_LOADS))}]
+                dict set arrival $name [get_property [get_pins $name/X] arrival_max_rise]
+            }
+
+            # The gate hangs on an ancestor of the leaf buffer nearest to it, the lowest one that comes
+            # no later than the gate's registers allow and has room, so that the buffer's own subtree
+            # covers the gate's place. Failing that, the ancestor with room nearest in arrival, and
+            # failing that, any buffer of the tree with room, with every 100 um beyond 200 um counted
+            # as 0.05 ns. A buffer takes at most CLOCK_GATE_TAP_LOADS gates, since each gate and its
+            # wire slow the branch below the buffer.
+            set moved 0
+            foreach entry $::clock_gates {
+                lassign $entry name gate_clock
+                if {$gate_clock ne $clock} continue
+                set inst [$block findInst $name]
+                set wanted [expr {$free_mean - [dict get $behind $name]}]
+                set nearest [nearest_buffer $block $inst $leaves]
+                set path {}
+                for {set buffer $nearest} {$buffer ne ""} {set buffer [dict get $parent $buffer]} {
+                    lappend path $buffer
+                }
+                set buffer ""
+                foreach candidate $path {
+                    if {[dict get $room $candidate] > 0 && [dict get $arrival $candidate] <= $wanted + $half_stage} {
+                        set buffer $candidate
+                        break
+                    }
+                }
+                if {$buffer eq ""} {
+                    set best 1e9
+                    foreach candidate $path {
+                        set miss [expr {abs([dict get $arrival $candidate] - $wanted)}]
+                        if {[dict get $room $candidate] > 0 && $miss < $best} {
+                            set best $miss
+                            set buffer $candidate
+                        }
+                    }
+                }
+                if {$buffer eq ""} {
+                    lassign [[$inst findITerm CLK] getAvgXY] ok pin_x pin_y
+                    set best 1e9
+                    dict for {candidate up} $parent {
+                        if {[dict get $room $candidate] <= 0} continue
+                        lassign [[[$block findInst $candidate] findITerm X] getAvgXY] ok x y
+                        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                        set miss [expr {abs([dict get $arrival $candidate] - $wanted) + 0.0005 * max(0.0, $distance - 200.0)}]
+                        if {$miss < $best} {
+                            set best $miss
+                            set buffer $candidate
+                        }
+                    }
+                }
+                if {$buffer eq ""} {
+                    utl::error FLW 138 "$name: no buffer of the $clock register tree with room"
+                }
+                dict incr room $buffer -1
+                [$inst findITerm CLK] disconnect
+                [$inst findITerm CLK] connect [[[$block findInst $buffer] findITerm X] getNet]
+                incr moved
+            }
+            estimate_parasitics -placement
+
+            set gated_pins {}
+            foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+                if {[dict exists $gated [get_full_name $pin]]} {
+                    lappend gated_pins $pin
+                }
+            }
+            utl::info FLW 139 [format "round %d, %s: %d gates on the register tree, gated registers at %.3f ns, others at %.3f ns" \
+                $round $clock $moved [mean_arrival $gated_pins] [mean_arrival $free]]
+        }
+    }
+}
 
 # top registers clocked with the partitions' registers
 # Each partition's registers sit behind its own tree, whose mean the partition's views give beside
@@ -115,7 +364,7 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
 # are common.
 if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
     set block [ord::get_db_block]
-    set wanted [expr {[register_mean clk] - $::env(MEMORY_CLOCK_LEAD)}]
+    set wanted [expr {[memory_register_mean] - $::env(MEMORY_CLOCK_LEAD)}]
     set trunk {}
     foreach inst [$block getInsts] {
         if {[string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
@@ -199,7 +448,7 @@ if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
             lappend macro_clocks [get_pins [$inst getName]/A_CLK]
         }
     }
-    set register_arrival [register_mean clk]
+    set register_arrival [memory_register_mean]
     set wanted [expr {$register_arrival - $::env(MEMORY_CLOCK_LEAD)}]
     set removed 0
     while {1} {
@@ -261,7 +510,7 @@ if {[info exists ::env(MEMORY_CLOCK_LEAD)]} {
         set earliest [expr {min($earliest, $arrival)}]
         set latest [expr {max($latest, $arrival)}]
     }
-    utl::info FLW 130 [format "memory clocks: %d delay buffers removed, %d stages added, macro clocks %.3f to %.3f ns, register mean %.3f ns" \
+    utl::info FLW 130 [format "memory clocks: %d delay buffers removed, %d stages added, macro clocks %.3f to %.3f ns, memory registers' mean %.3f ns" \
         $removed $added $earliest $latest $register_arrival]
 }
 

@@ -104,6 +104,25 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 utl::info FLW 115 "$latches lockup latches"
 
+# clock gates open in shift
+# Synthesis ties each gate's test enable low. Joined to scan_en, every gate passes the clock in
+# shift, so that every gated flop shifts.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    set tie_net [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+    }
+    incr gates
+}
+utl::info FLW 116 "$gates clock gates enabled by scan_en"
+
 # A port buffer is placed at its pin and legalized with the rest.
 proc port_buffer {block master name input output port} {
     set inst [odb::dbInst_create $block $master $name]

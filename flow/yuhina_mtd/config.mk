@@ -42,6 +42,7 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_SCRIPT = $(HOOKS_DIR)/synth_gates.tcl
 export CLOCK_GATE_MIN_FLOPS = 8
+export CLOCK_GATE_MAP = $(HOOKS_DIR)/clock_gate_map.v
 
 # floorplan
 # The outline fixed at RTL freeze: four strips of 3724.80 x 517.86 um with three channels of 79.38 um
@@ -79,6 +80,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock gates are built into the tree by the project's own steps (doc/plan.rst, Clock gating): a copy of
+# a gate for each 400 um square of its registers, and at most eight gates on a register tree buffer.
+export PRE_CTS_TCL = $(HOOKS_DIR)/pre_cts.tcl
+export CLOCK_GATE_REGION = 400
+export CLOCK_GATE_TAP_LOADS = 8
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.5
 # The top's registers and banks are balanced against the partitions' registers (doc/plan.rst, Clock
