@@ -19,14 +19,37 @@ proc selected {args} {
 
 proc dfflibmap {args} {
     set top $::env(DESIGN_NAME)
-    yosys clockgate -pos clock_gate_cell E:C:Q -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+    # registers with an asynchronous reset first, so that no gate mixes them with others
+    # The pass takes every flop of the design, so the other enable flops are hidden from its first
+    # run under a type of their own.
+    set others {}
+    foreach clock {P N} {
+        foreach enable {P N} {
+            lappend others DFFE_$clock$enable
+            foreach level {P N} {
+                foreach value {0 1} {
+                    lappend others SDFFE_$clock$level$value$enable SDFFCE_$clock$level$value$enable
+                }
+            }
+        }
+    }
+    foreach type $others {
+        yosys chtype -set hidden_$type t:\$_${type}_
+    }
+    set size $::env(CLOCK_GATE_MIN_FLOPS)
+    yosys clockgate -pos clock_gate_cell E:C:Q -min_net_size $size
+    foreach type $others {
+        yosys chtype -set \$_${type}_ t:hidden_$type
+    }
+    yosys clockgate -pos clock_gate_cell E:C:Q -min_net_size $size
     yosys rename -enumerate -pattern clock_gate_% t:clock_gate_cell
 
     # gates held open in reset
     # A gate whose registers all take one asynchronous reset also opens while that reset is
     # asserted, which changes nothing in those registers. Closed, it passes no edge in a simulation
     # whose reset starts asserted, and the cell models then never clear the registers behind it.
-    # A gate with other registers may not open in reset, so a mix of the two stops synthesis.
+    # A gate with other registers may not open in reset, so a mix of the two stops synthesis, and the
+    # registers with a reset are therefore gated on their own.
     set reset_gates 0
     foreach gate [selected $top/t:clock_gate_cell] {
         set loads "$top/$gate %x:+\[Q\] $top/w:* %i %x:+\[C\] $top/t:* %i"
