@@ -113,9 +113,9 @@ Three other ways were weighed. The tree builder can read the clock-tree-path arc
 Clock gating
 ~~~~~~~~~~~~
 
-Every group of registers that holds is clocked through the kit's integrated clock gate with a test enable, ``sg13g2_slgcp_1``, a latch on the enable that opens while the clock is low. Synthesis finds the groups (``flow/scripts/synth_gates.tcl``): each set of eight or more flops that share a clock and an enable gets one gate, whose enable is that signal, and the flops lose their feedback multiplexers. Flat synthesis gives one gate to each distinct enable, however many registers it holds. Eight is the fan-out of one leaf of the clock tree, so a smaller group would replace less than one leaf buffer's load with a gate whose own clock pin (5 fF) switches in every cycle, and a 64-bit register behind one gate saves almost all of its 64 clock pins whenever it holds.
+Every group of registers that holds is clocked through the kit's integrated clock gate with a test enable, ``sg13g2_slgcp_1``, a latch on the enable that opens while the clock is low. Synthesis finds the groups (``flow/scripts/synth_gates.tcl``): each set of eight or more flops that share a clock and an enable gets one gate, whose enable is that signal, and the flops lose their feedback multiplexers. Flops with an asynchronous reset are grouped apart from the others. Flat synthesis gives one gate to each distinct enable, however many registers it holds. Eight is the fan-out of one leaf of the clock tree, so a smaller group would replace less than one leaf buffer's load with a gate whose own clock pin (5 fF) switches in every cycle, and a 64-bit register behind one gate saves almost all of its 64 clock pins whenever it holds.
 
-The gate's test enable is tied low by synthesis and joined to ``scan_en`` when the chains are stitched, so every gate passes the clock in shift and every gated flop shifts. A gate whose registers all take one asynchronous reset is also opened while that reset is asserted (its enable becomes the register enable or the reset). Those registers are held in reset, so nothing changes in them, and a gate that powers up closed then still passes the edges that a simulation model needs to clear them. Synthesis stops on a gate whose registers mix an asynchronous reset with other registers, because such a gate may not open in reset.
+The gate's test enable is tied low by synthesis and joined to ``scan_en`` when the chains are stitched, so every gate passes the clock in shift and every gated flop shifts. A gate whose registers all take one asynchronous reset is also opened while that reset is asserted (its enable becomes the register enable or the reset). Those registers are held in reset, so nothing changes in them, and a gate that powers up closed then still passes the edges that a simulation model needs to clear them. Because flops with a reset are grouped apart, no gate mixes the two kinds, and synthesis stops if one does.
 
 Four kinds of register are never gated, because none has an enable and the RTL keeps it so:
 
@@ -126,7 +126,13 @@ Four kinds of register are never gated, because none has an enable and the RTL k
 
 No gate and no test logic is placed on a macro's address, control or read-data path, and no stage is added to it. ``scripts/macro_pins.tcl`` lists the cells between every functional macro pin and its register in a final database, and fails on anything but buffers and tie cells, on a scan flop and on a register behind a gate.
 
-**Gates in the clock tree.** The tree builder treats a clock gate like a macro: it puts the gates on the macro branch and balances that branch, gates and gated registers included, against the free registers with chains of delay buffers. In the first layout with gates (``runs/beam-15.rst``) that took 109 delay buffers, which run in every cycle, and delayed the registers' mean by 0.2 ns. So the gates' clock pins are taken off the root before the tree is built (``flow/scripts/pre_cts.tcl``), the tree builder builds the register tree, the memory branch and one tree below each gate, and the step after it (``flow/scripts/post_cts.tcl``) hangs each gate on the buffer of its clock's register tree whose arrival, plus the gate's own delay to its registers, comes nearest to the mean of the free registers. A distance beyond 200 um counts against a buffer at 0.05 ns for each 100 um, and a buffer takes at most eight loads. The choice is made twice, the second time with each gate's delay measured where the first round put it. This runs before the top's balance against the partitions, which delays the whole register tree at its root, gates included.
+**Gates in the clock tree.** The tree builder treats a clock gate like a macro: it puts the gates on the macro branch and balances that branch, gates and gated registers included, against the free registers with chains of delay buffers. In the first layout with gates (``runs/beam-15.rst``) that took 109 delay buffers, which run in every cycle, and the partition drew 17.73 mW. The gates are therefore built into the tree by the flow's own steps:
+
+1. Before the tree, a gate whose registers lie in more than one 400 um square gets a copy for each square with four registers or more, placed at their centre, so that no tree below a gate crosses the strip (``flow/scripts/pre_cts.tcl``). The gates' clock pins are then taken off the root.
+2. The tree builder builds the register tree, the memory branch and one tree below each gate.
+3. After the tree (``flow/scripts/post_cts.tcl``), each gate is hung on the register tree of its clock, on an ancestor of the leaf buffer nearest to it: the lowest one whose arrival, plus the gate's own delay to its registers, comes no later than the mean of the free registers, so that the buffer's subtree covers the gate's place. A buffer takes at most eight loads. The choice is made twice, the second time with each gate's delay measured where the first round put it.
+
+With the gates off the macro branch, in a first version of step 3 that chose among all tree buffers within 400 um and made no copies, the partition drew 15.95 mW from the same RTL (``runs/beam-16.rst``). That version could also hang a gate on the macro branch, which the memory lead trims afterwards, and at the top carries the partitions' pins, so the choice is now made below the register root alone. At the top this runs before the balance against the partitions, which delays the whole register tree at its root, and the gates with it, since they hang below the root of the register tree and never on the macro branch, which carries the partitions' clock pins.
 
 **Memory lead.** The memory clocks are taken ``MEMORY_CLOCK_LEAD`` ahead of the mean clock of the registers that launch into the macros and capture from them, not of all registers. Those registers are never gated, while a gate delays the flops behind it by about 0.17 ns at the slow corner, so a mean over all registers would move the macro clocks later against the very registers that time the read.
 
