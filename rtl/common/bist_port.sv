@@ -7,6 +7,7 @@ module bist_port #(
     input  logic                      rst_n,
 
     input  logic                      op_clear,
+    input  logic                      op_run,
     input  logic                      op_en,
     input  logic                      op_valid,
     input  logic                      op_write,
@@ -55,12 +56,15 @@ module bist_port #(
         bist_en <= op_en;
     end
 
+    // The pipelines below load only while the sequencer runs, which lasts three cycles
+    // past the fall of op_en, so the last read is still compared. bist_en must not get
+    // this enable, since it clears on clock edges in reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_men <= 1'b0;
             bist_wen <= 1'b0;
             bist_ren <= 1'b0;
-        end else begin
+        end else if (op_run) begin
             bist_men <= op_valid & in_range;
             bist_wen <= op_valid & in_range & op_write;
             bist_ren <= op_valid & in_range & ~op_write;
@@ -68,8 +72,10 @@ module bist_port #(
     end
 
     always_ff @(posedge clk) begin
-        bist_addr <= op_addr[ADDR_WIDTH-1:0];
-        bist_data <= pattern(op_value, op_checker, op_addr[0]);
+        if (op_run) begin
+            bist_addr <= op_addr[ADDR_WIDTH-1:0];
+            bist_data <= pattern(op_value, op_checker, op_addr[0]);
+        end
     end
 
     assign bist_mask = '1;
@@ -96,7 +102,7 @@ module bist_port #(
             last_d1 <= 1'b0;
             read_d2 <= 1'b0;
             last_d2 <= 1'b0;
-        end else begin
+        end else if (op_run) begin
             last_p <= op_last;
             read_d1 <= bist_ren;
             last_d1 <= last_p;
@@ -106,14 +112,16 @@ module bist_port #(
     end
 
     always_ff @(posedge clk) begin
-        value_p <= op_value;
-        checker_p <= op_checker;
-        value_d1 <= value_p;
-        checker_d1 <= checker_p;
-        addr_d1 <= bist_addr;
-        value_d2 <= value_d1;
-        checker_d2 <= checker_d1;
-        addr_d2 <= addr_d1;
+        if (op_run) begin
+            value_p <= op_value;
+            checker_p <= op_checker;
+            value_d1 <= value_p;
+            checker_d1 <= checker_p;
+            addr_d1 <= bist_addr;
+            value_d2 <= value_d1;
+            checker_d2 <= checker_d1;
+            addr_d2 <= addr_d1;
+        end
     end
 
     // compare
@@ -136,15 +144,17 @@ module bist_port #(
         if (!rst_n) begin
             check_fail <= 1'b0;
             check_last <= 1'b0;
-        end else begin
+        end else if (op_run) begin
             check_fail <= read_d2 & (|lanes);
             check_last <= last_d2;
         end
     end
 
     always_ff @(posedge clk) begin
-        check_lanes <= lanes;
-        check_addr <= addr_d2;
+        if (op_run) begin
+            check_lanes <= lanes;
+            check_addr <= addr_d2;
+        end
     end
 
     // fail map

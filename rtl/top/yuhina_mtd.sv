@@ -533,6 +533,7 @@ module yuhina_mtd (
             .clk        (clk),
             .rst_n      (top_rst_n),
             .op_clear   (op_clear),
+            .op_run     (sequencer_running),
             .op_en      (op_en),
             .op_valid   (op_valid),
             .op_write   (op_write),
