@@ -3,6 +3,7 @@ module booth_multiplier #(
     parameter int DIGITS = 8
 ) (
     input  logic                               clk,
+    input  logic                               enable,
     input  logic signed [A_WIDTH-1:0]          multiplicand,
     input  logic        [DIGITS-1:0]           digit_one,
     input  logic        [DIGITS-1:0]           digit_two,
@@ -45,8 +46,10 @@ module booth_multiplier #(
     end
 
     always_ff @(posedge clk) begin
-        low_part <= low_sum;
-        high_part <= high_sum;
+        if (enable) begin
+            low_part <= low_sum;
+            high_part <= high_sum;
+        end
     end
 
 endmodule

@@ -1,5 +1,6 @@
 module complex_multiplier (
     input  logic               clk,
+    input  logic               enable,
     input  logic        [31:0] sample,
     input  logic        [7:0]  weight_i_one,
     input  logic        [7:0]  weight_i_two,
@@ -34,11 +35,13 @@ module complex_multiplier (
 
     // pre-adds and digits
     always_ff @(posedge clk) begin
-        sample_i_one <= encoded_one;
-        sample_i_two <= encoded_two;
-        sample_i_negate <= encoded_negate;
-        sample_sum <= 17'(signed'(sample[31:16])) + 17'(signed'(sample[15:0]));
-        sample_difference <= 17'(signed'(sample[15:0])) - 17'(signed'(sample[31:16]));
+        if (enable) begin
+            sample_i_one <= encoded_one;
+            sample_i_two <= encoded_two;
+            sample_i_negate <= encoded_negate;
+            sample_sum <= 17'(signed'(sample[31:16])) + 17'(signed'(sample[15:0]));
+            sample_difference <= 17'(signed'(sample[15:0])) - 17'(signed'(sample[31:16]));
+        end
     end
 
     // partial products
@@ -51,6 +54,7 @@ module complex_multiplier (
 
     booth_multiplier u_common (
         .clk          (clk),
+        .enable       (enable),
         .multiplicand (weight_sum),
         .digit_one    (sample_i_one),
         .digit_two    (sample_i_two),
@@ -61,6 +65,7 @@ module complex_multiplier (
 
     booth_multiplier u_real (
         .clk          (clk),
+        .enable       (enable),
         .multiplicand (sample_sum),
         .digit_one    (weight_q_one),
         .digit_two    (weight_q_two),
@@ -71,6 +76,7 @@ module complex_multiplier (
 
     booth_multiplier u_imaginary (
         .clk          (clk),
+        .enable       (enable),
         .multiplicand (sample_difference),
         .digit_one    (weight_i_one),
         .digit_two    (weight_i_two),
@@ -81,10 +87,12 @@ module complex_multiplier (
 
     // the products stay in two parts, low + (high << 8), for the accumulators
     always_ff @(posedge clk) begin
-        product_i_low <= 26'(common_low) - 26'(real_low);
-        product_i_high <= 26'(common_high) - 26'(real_high);
-        product_q_low <= 26'(common_low) + 26'(imaginary_low);
-        product_q_high <= 26'(common_high) + 26'(imaginary_high);
+        if (enable) begin
+            product_i_low <= 26'(common_low) - 26'(real_low);
+            product_i_high <= 26'(common_high) - 26'(real_high);
+            product_q_low <= 26'(common_low) + 26'(imaginary_low);
+            product_q_high <= 26'(common_high) + 26'(imaginary_high);
+        end
     end
 
 endmodule

@@ -105,17 +105,28 @@ module doppler_engine #(
     logic [2:0] pulse;
     logic       pair_open;
     logic [1:0] in_flight;
-    logic       issued_q;
     logic       open_pair;
     logic       issue;
     logic       store_free;
     logic       pair_end;
     logic       burst_end;
 
+    // read tokens
+    token_t token_issue;
+    token_t token_request;
+    token_t token_macro;
+    token_t token_data;
+    token_t token_operand;
+    token_t token_partial;
+    token_t token_product;
+    token_t token_sum;
+    logic   held_valid;
+    logic   pipeline_busy;
+
     assign store_free = !(store_write_valid && store_write_store == pulse[2]);
     assign open_pair = active && !pair_open && {1'b0, pair} < current_ready_pairs
                        && (in_flight < 2'd2 || pair_release);
-    assign issue = active && pair_open && store_free && !ring_weight_valid && !(SINGLE && issued_q);
+    assign issue = active && pair_open && store_free && !ring_weight_valid && !(SINGLE && token_request.valid);
     assign pair_end = issue && filter == 3'd7 && pulse == 3'd7;
     assign burst_end = pair_end && pair == 8'd255;
 
@@ -128,13 +139,10 @@ module doppler_engine #(
             filter <= 3'd0;
             pulse <= 3'd0;
             pair_open <= 1'b0;
-            issued_q <= 1'b0;
         end else if (abort) begin
             active <= 1'b0;
             pair_open <= 1'b0;
-            issued_q <= 1'b0;
         end else begin
-            issued_q <= issue;
             if (start_burst) begin
                 active <= 1'b1;
                 burst <= pending_burst;
@@ -204,11 +212,6 @@ module doppler_engine #(
     assign weight_data = ring_weight_data;
 
     // tokens follow the reads: request flops, macro, capture register
-    token_t token_issue;
-    token_t token_request;
-    token_t token_macro;
-    token_t token_data;
-
     always_comb begin
         token_issue.valid = issue;
         token_issue.filter = filter;
@@ -216,6 +219,13 @@ module doppler_engine #(
         token_issue.parity = pair[0];
         token_issue.odd = 1'b0;
     end
+
+    // The tokens and the multipliers load only while a read is on its way to the
+    // accumulators. An idle token differs from a flushed one only in fields that no
+    // stage reads without its valid bit.
+    assign pipeline_busy = issue || token_request.valid || token_macro.valid || token_data.valid
+                           || held_valid || token_operand.valid || token_partial.valid
+                           || token_product.valid || token_sum.valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -226,7 +236,7 @@ module doppler_engine #(
             token_request <= '0;
             token_macro <= '0;
             token_data <= '0;
-        end else begin
+        end else if (pipeline_busy) begin
             token_request <= token_issue;
             token_macro <= token_request;
             token_data <= token_macro;
@@ -253,7 +263,6 @@ module doppler_engine #(
     logic [7:0]         encoded_q_two;
     logic [7:0]         encoded_q_negate;
     logic               weight_load;
-    token_t             token_operand;
 
     booth_encoder u_weight_i_encoder (
         .value  (weight_rd_data[31:16]),
@@ -303,16 +312,19 @@ module doppler_engine #(
                 end else if (abort) begin
                     held_token <= '0;
                     token_operand <= '0;
-                end else if (token_data.valid) begin
-                    held_token <= token_data;
-                    held_token.odd <= 1'b1;
-                    token_operand <= token_data;
-                end else begin
-                    held_token <= '0;
-                    token_operand <= held_token;
+                end else if (pipeline_busy) begin
+                    if (token_data.valid) begin
+                        held_token <= token_data;
+                        held_token.odd <= 1'b1;
+                        token_operand <= token_data;
+                    end else begin
+                        held_token <= '0;
+                        token_operand <= held_token;
+                    end
                 end
             end
 
+            assign held_valid = held_token.valid;
             assign lane_sample[0] = token_data.valid ? store_word[31:0] : held_sample;
         end else begin : g_double
             always_ff @(posedge clk or negedge rst_n) begin
@@ -320,11 +332,12 @@ module doppler_engine #(
                     token_operand <= '0;
                 end else if (abort) begin
                     token_operand <= '0;
-                end else begin
+                end else if (pipeline_busy) begin
                     token_operand <= token_data;
                 end
             end
 
+            assign held_valid = 1'b0;
             assign lane_sample[0] = store_word[31:0];
             assign lane_sample[1] = store_word[63:32];
         end
@@ -339,6 +352,7 @@ module doppler_engine #(
     for (genvar lane = 0; lane < DOPPLER_TAPS; lane++) begin : g_lane
         complex_multiplier u_multiplier (
             .clk             (clk),
+            .enable          (pipeline_busy),
             .sample          (lane_sample[lane]),
             .weight_i_one    (weight_i_one),
             .weight_i_two    (weight_i_two),
@@ -354,10 +368,6 @@ module doppler_engine #(
         );
     end
 
-    token_t token_partial;
-    token_t token_product;
-    token_t token_sum;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             token_partial <= '0;
@@ -367,7 +377,7 @@ module doppler_engine #(
             token_partial <= '0;
             token_product <= '0;
             token_sum <= '0;
-        end else begin
+        end else if (pipeline_busy) begin
             token_partial <= token_operand;
             token_product <= token_partial;
             token_sum <= token_product;
