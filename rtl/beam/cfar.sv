@@ -207,8 +207,8 @@ module cfar (
         assign window_mask[8*f +: 8] = {8{level_lane[f]}};
     end
 
-    // read words, rotated by a byte every cycle; each is loaded turned back by
-    // the cycles left until cycle 8, so that filter 0 is at the bottom then
+    // read words, rotated by a byte every cycle of a step; each is loaded turned
+    // back by the cycles left until cycle 8, so that filter 0 is at the bottom then
     logic [63:0] arriving_level;
     logic [63:0] entering_lag;
     logic [63:0] leaving_lag;
@@ -216,16 +216,18 @@ module cfar (
     logic [63:0] tested_level;
 
     always_ff @(posedge clk) begin
-        arriving_level <= (step_cycle == 5'd3) ? {window_rd_data[31:0], window_rd_data[63:32]}
-                                               : {arriving_level[7:0], arriving_level[63:8]};
-        entering_lag <= (step_cycle == 5'd4) ? {window_rd_data[39:0], window_rd_data[63:40]}
-                                             : {entering_lag[7:0], entering_lag[63:8]};
-        leaving_lag <= (step_cycle == 5'd5) ? {window_rd_data[47:0], window_rd_data[63:48]}
-                                            : {leaving_lag[7:0], leaving_lag[63:8]};
-        leaving_lead <= (step_cycle == 5'd6) ? {window_rd_data[55:0], window_rd_data[63:56]}
-                                             : {leaving_lead[7:0], leaving_lead[63:8]};
-        tested_level <= (step_cycle == 5'd7) ? window_rd_data
-                                             : {tested_level[7:0], tested_level[63:8]};
+        if (step_busy) begin
+            arriving_level <= (step_cycle == 5'd3) ? {window_rd_data[31:0], window_rd_data[63:32]}
+                                                   : {arriving_level[7:0], arriving_level[63:8]};
+            entering_lag <= (step_cycle == 5'd4) ? {window_rd_data[39:0], window_rd_data[63:40]}
+                                                 : {entering_lag[7:0], entering_lag[63:8]};
+            leaving_lag <= (step_cycle == 5'd5) ? {window_rd_data[47:0], window_rd_data[63:48]}
+                                                : {leaving_lag[7:0], leaving_lag[63:8]};
+            leaving_lead <= (step_cycle == 5'd6) ? {window_rd_data[55:0], window_rd_data[63:56]}
+                                                 : {leaving_lead[7:0], leaving_lead[63:8]};
+            tested_level <= (step_cycle == 5'd7) ? window_rd_data
+                                                 : {tested_level[7:0], tested_level[63:8]};
+        end
     end
 
     // running sums, eight entries each, rotated by one filter per update cycle
