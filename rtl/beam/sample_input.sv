@@ -114,16 +114,19 @@ module sample_input (
         end
     end
 
+    // the write fields are read only with write_valid
     always_ff @(posedge clk) begin
-        write_data <= data_q;
-        if (start) begin
-            write_store <= 1'b0;
-            write_address <= 10'd0;
-            write_lane <= 1'b0;
-        end else begin
-            write_store <= pulse[2];
-            write_address <= {pulse[1:0], range_cell[8:1]};
-            write_lane <= range_cell[0];
+        if (start || accept) begin
+            write_data <= data_q;
+            if (start) begin
+                write_store <= 1'b0;
+                write_address <= 10'd0;
+                write_lane <= 1'b0;
+            end else begin
+                write_store <= pulse[2];
+                write_address <= {pulse[1:0], range_cell[8:1]};
+                write_lane <= range_cell[0];
+            end
         end
     end
 
