@@ -98,9 +98,14 @@ module top_registers (
     logic [15:0] records_dropped;
     logic [15:0] candidates_dropped;
     logic        read_second;
+    logic        read_step;
     logic [31:0] map_held;
+    logic        count_step;
 
     assign write = reg_valid && reg_write;
+    assign read_step = reg_valid || read_second;
+    assign count_step = write || overrun_event || incomplete_event || cap_event || link_error
+                        || dropped_records != 3'd0 || dropped_candidates != 4'd0;
 
     // configuration
     // N_k is kept as N_k - 1, the last residue, which is what the engine compares against
@@ -159,7 +164,7 @@ module top_registers (
             sticky <= '0;
             records_dropped <= '0;
             candidates_dropped <= '0;
-        end else begin
+        end else if (count_step) begin
             if (write && reg_addr == STICKY) begin
                 sticky <= sticky & ~reg_wdata[3:0] | {overrun_event, incomplete_event, cap_event, link_error};
             end else begin
@@ -183,18 +188,27 @@ module top_registers (
     // the four ports sit at their banks across the top region; the bridge holds the address meanwhile
     assign map_index = reg_addr[2:0];
 
+    // loaded only in the two cycles of a request
     always_ff @(posedge clk) begin
-        map_held <= map_word[reg_addr[4:3]];
+        if (read_step) begin
+            map_held <= map_word[reg_addr[4:3]];
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_second <= 1'b0;
             reg_done <= 1'b0;
-            reg_rdata <= '0;
         end else begin
             read_second <= reg_valid;
             reg_done <= read_second;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reg_rdata <= '0;
+        end else if (read_step) begin
             reg_rdata <= '0;
             case (reg_addr)
                 BIST_STATUS: reg_rdata <= {21'd0, bist_running, bist_fail, bist_done};
