@@ -99,6 +99,7 @@ module coincidence_engine (
     logic [8:0]      accept_residue [4];
 
     logic [3:0]      pipe_valid;
+    logic            pipe_busy;
     logic [2:0]      pipe_zero;
     logic [2:0]      pipe_odd [4];
 
@@ -189,7 +190,9 @@ module coincidence_engine (
             start_request <= '0;
             timer_armed <= 1'b0;
         end else begin
-            timer_count <= timer_count + 13'd1;
+            if (timer_armed) begin
+                timer_count <= timer_count + 13'd1;
+            end
             for (int h = 0; h < 2; h++) begin
                 if (pending[h] && early_cause[h]) begin
                     start_request[h] <= 1'b1;
@@ -270,6 +273,10 @@ module coincidence_engine (
     assign step = run_active && !steps_done && !replay_hold && !candidate_filled[CANDIDATE_DEPTH-1];
     assign read_valid = step && !issue_flush;
 
+    // The read pipeline below shifts only while it holds a read. A stage that holds no
+    // read keeps stale fields, which are read only under pipe_valid.
+    assign pipe_busy = step || pipe_valid != 4'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             steps_done <= 1'b1;
@@ -344,7 +351,9 @@ module coincidence_engine (
         // byte select and written mask
         // the odd-cell select travels with the read, because the accepted cell may still trail it
         always_ff @(posedge clk) begin
-            pipe_odd[k] <= {pipe_odd[k][1:0], residue[k][0]};
+            if (pipe_busy) begin
+                pipe_odd[k] <= {pipe_odd[k][1:0], residue[k][0]};
+            end
         end
 
         always_comb begin
@@ -373,7 +382,9 @@ module coincidence_engine (
     end
 
     always_ff @(posedge clk) begin
-        pipe_zero <= {pipe_zero[1:0], issue_flush};
+        if (pipe_busy) begin
+            pipe_zero <= {pipe_zero[1:0], issue_flush};
+        end
     end
 
     // near, centre and passes
@@ -400,7 +411,9 @@ module coincidence_engine (
     end
 
     always_ff @(posedge clk) begin
-        passes <= passes_next;
+        if (pipe_busy) begin
+            passes <= passes_next;
+        end
     end
 
     // candidate runs
