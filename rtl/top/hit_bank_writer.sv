@@ -54,6 +54,9 @@ module hit_bank_writer (
     logic [3:0]  opener;
     logic        later_write;
     logic [31:0] written_bits;
+    logic [31:0] written_clear;
+    logic [31:0] written_set;
+    logic        written_step;
 
     // record decode per beam
     for (genvar b = 0; b < 4; b++) begin : gen_decode
@@ -188,26 +191,35 @@ module hit_bank_writer (
     end
 
     // written masks, bit 16 * half + 4 * k + b
+    // updated through clear and set masks, so that all 32 bits share one enable
+    always_comb begin
+        written_clear = '0;
+        written_set = '0;
+        if (opening) begin
+            written_clear[16 * dwell_next[0] +: 16] = '1;
+        end
+        for (int k = 0; k < 4; k++) begin
+            for (int b = 0; b < 4; b++) begin
+                if (bank_grant[4 * k + b] && record_take[b] && !opener[b]) begin
+                    if (range_cell[b] == 9'd0) begin
+                        written_clear[16 * record_half[b] + 4 * k + b] = 1'b1;
+                    end else if (range_cell[b] == 9'd511) begin
+                        written_set[16 * record_half[b] + 4 * k + b] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    assign written_step = opening || record_take != 4'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             written_bits <= '0;
         end else if (bist_start) begin
             written_bits <= '0;
-        end else begin
-            if (opening) begin
-                written_bits[16 * dwell_next[0] +: 16] <= '0;
-            end
-            for (int k = 0; k < 4; k++) begin
-                for (int b = 0; b < 4; b++) begin
-                    if (bank_grant[4 * k + b] && record_take[b] && !opener[b]) begin
-                        if (range_cell[b] == 9'd0) begin
-                            written_bits[16 * record_half[b] + 4 * k + b] <= 1'b0;
-                        end else if (range_cell[b] == 9'd511) begin
-                            written_bits[16 * record_half[b] + 4 * k + b] <= 1'b1;
-                        end
-                    end
-                end
-            end
+        end else if (written_step) begin
+            written_bits <= (written_bits & ~written_clear) | written_set;
         end
     end
 
