@@ -183,3 +183,62 @@ The clocking across the two levels was changed after the first full pass, when f
      - the floorplan check (pin sides)
 
 The covering runs are ``runs/top-11.rst`` and ``runs/flat-04.rst``: hold at the banks' inputs passes in the top's sign-off run (C1), every level mean of both clocks lies within 0.1 ns of the top's at both corners in flat timing (C2, C3), and flat setup and hold pass in every mode at both corners (C4). The routed top showed two causes that the review had not worked, both fixed in the post-route repair. On sign-off's parasitics the partitions' ``ring_clk`` pins came 0.6 ns earlier than the tree step had estimated, so the top's ring registers were 0.40 ns late with no root stage left to take out; the repair now puts stages at the clock pin of each partition that comes early. And the transition that the top's tree brings to a partition's clock pin moves the partition's register mean by up to 0.25 ns, which the views' latency, taken behind an ideal edge, left out; the latency files now give the mean at six transitions and the repair reads the one at each pin.
+
+Power recovery review
+---------------------
+
+Release 1.1 adds clock gates to recover functional power. The job was reviewed once against the requirements and the released design before it was started (P1 to P5). The gating and clock plan as designed (implementation plan, Clock gating; the synthesis, scan and tree steps; the RTL enables in progress) was then read by one reviewer who had no part in it, working through ordinary operation, the mode changes and the budgets (G1 to G3). The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The flop that drives each macro's ``A_BIST_EN`` has no reset and clears on clock edges while the BIST engine's enable is low in reset. Behind a gate closed outside BIST, a start at 1 keeps ``A_BIST_EN`` high after reset or power-up, and the macro takes every pin from the BIST side.
+     - serious
+     - That flop has no enable and stays ungated at both levels, no gate may stop a flop that is cleared by clock edges in reset, and the BIST sequencer's enable is high on its start input.
+     - the locked bench's gate-level runs from all ones and random starts (``gatesim``); ``tests/gating``, power-up and reset in mid-BIST cases, whose self-test puts that flop behind a gate and must fail
+   * - P2
+     - About 2,500 flops go behind a gate of about 0.17 ns, so the register mean moves later and the memory branch, held 0.5 ns ahead of it, moves later against the ungated capture registers on the path with +0.047 ns of slack.
+     - serious
+     - The memory lead counts from the registers on the macros' functional pins.
+     - sign-off setup and hold at both levels, flat timing; the tree step's line ``registers on the macros' functional pins``
+   * - P3
+     - Read literally, "no other logic on the macro paths" fails release 1.0, which has hold buffers on the memory inputs and buffers on read data.
+     - serious
+     - No gate, test logic or added stage on those paths; buffers for hold, slew and load stay allowed.
+     - ``scripts/macro_pins.tcl`` on each final database, listed in the run record; sign-off equivalence and timing
+   * - P4
+     - The top's power target was left open.
+     - serious
+     - The top with its four partitions at most 83.5 mW, about 19.5 mW of its own logic.
+     - the top's sign-off run with ``--record``
+   * - P5
+     - Scan capture has no stimulus: every mode holds ``scan_en`` by case analysis and the bench ties it low.
+     - minor
+     - The scan shift simulation through the gates; capture stays outside the release.
+     - ``make scan-shift-beam``, ``make scan-shift-top``
+   * - G1
+     - Synthesis groups flops by enable alone, so the BIST ports' run enable put 19 flops with a reset and 76 without under one gate in the partition (and 13 and 76, and 25 and 25, at the top). Such a gate can neither be held open in reset nor left closed, and synthesis stopped on it.
+     - serious
+     - Synthesis gates the flops with an asynchronous reset apart from the others, so every gate holds one kind.
+     - synthesis of both levels (``clock gates held open in reset`` in its log); ``tests/gating`` on the new netlists
+   * - G2
+     - The step that hangs a gate on the tree could choose a buffer of the macro branch. At the top that branch ends at the partitions' clock pins and misses the 1.7 ns balance chain, so the gate's registers would come 1.6 ns early against the rest; in the partition the memory lead trims that branch after the gate is hung.
+     - serious at the top, moderate in the partition
+     - Only ancestors of the nearest leaf below the register tree's root are chosen, and the step reports the gated registers' mean against the free ones after each round.
+     - the tree step's report at both levels; flat timing hold at the fast corner
+   * - G3
+     - The partition's sign-off reason for an unread ``test_mode`` said that it has no clock gate, and the plan cited a run record that was not yet written.
+     - minor
+     - The reason says that the gates take their test enable from ``scan_en``; the records ``runs/beam-15.rst`` and ``runs/beam-16.rst`` are written.
+     - sign-off ``structure``
+
+The cases that held: each RTL enable loads in every cycle in which a later stage or an output reads the register (the BIST port, whose run enable stays high three cycles past the last read; the BIST sequencer; the Doppler read tokens and multiplier stages; the CFAR's rotating read words; the sample input's store fields; the top's registers, written masks and coincidence pipeline); a core reset in mid-BIST clears the BIST memory enable first and the BIST enable on the next edge; ring writes reach gated registers through the request synchronizer; a gate held open in reset opens after the first low phase of its clock; every gate passes the clock in shift, lockup latches take the launching flop's gated clock, and the timer propagates the clock through a gate whose test enable is held at 1; the reset's release is timed as a clock gating check at each gate; the deepest enable has over 8 ns for the gating setup check.
+
+The reviewer's power estimate put the partition with the RTL enables at about 9 to 10 mW, with the 614 flops that stay free (352 of them the memory wrappers' registers) and their tree as the floor, and noted that the top's target rests on the partitions, since each 1 mW of a partition moves the top's budget by 4 mW. It also noted two figures of the plan: a gate and its tree delay large groups by about 0.8 ns, not 0.2 to 0.4 ns, and sign-off's port skew limit for a block with macros is 0.5 ns, with clock gates not counted as port registers.

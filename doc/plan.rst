@@ -136,7 +136,7 @@ With the gates off the macro branch, in a first version of step 3 that chose amo
 
 **Memory lead.** The memory clocks are taken ``MEMORY_CLOCK_LEAD`` ahead of the mean clock of the registers that launch into the macros and capture from them, not of all registers. Those registers are never gated, while a gate delays the flops behind it by about 0.17 ns at the slow corner, so a mean over all registers would move the macro clocks later against the very registers that time the read.
 
-**Timing at the gates.** A gate's enable must settle before the gate's own clock rises, and that clock comes ahead of the gated registers by the gate and its tree (0.2 to 0.4 ns at the slow corner). The timer checks this as a clock gating setup and hold check at every gate, in every mode and at both corners, from the Liberty's timing arcs of the cell.
+**Timing at the gates.** A gate's enable must settle before the gate's own clock rises, and that clock comes ahead of the gated registers by the gate and its tree, 0.2 ns for a group of eight and up to about 0.8 ns for the largest groups at the slow corner. The timer checks this as a clock gating setup and hold check at every gate, in every mode and at both corners, from the Liberty's timing arcs of the cell.
 
 Modes
 -----
