@@ -1,6 +1,11 @@
 # test command and sign-off runs
 
 CHECKS := $(BUILD)/checks
+
+# Within make signoff, the top's BIST drop, which takes the partition's power from its run, and the project's
+# checks of the final databases wait for the runs that they read,
+# also when make runs its parts side by side; alone, each reads what the build holds.
+SIGNOFF_GOAL = $(filter signoff,$(MAKECMDGOALS))
 SIGNOFF_JOBS ?= $(THREADS)
 
 # jobs of each function run; CI runs both side by side and splits its cores between them
@@ -9,8 +14,10 @@ FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
 
 .PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-top early-beam early-top
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
+.PHONY: gating-test macro-pins
 
-ci: model-test reset-check bist-fault-test bist-all-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check
+ci: model-test reset-check bist-fault-test bist-all-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check \
+	gating-test
 
 model-test:
 	python3 -m pytest model -q
@@ -42,6 +49,12 @@ early-top:
 		perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/yuhina_mtd.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECKS)/early_top
 
+# mode changes through the clock gates, on the synthesized netlists of both levels
+# It waits for the targets that synthesize them, so that no two recipes run the same flow step.
+gating-test: $(if $(SIGNOFF_GOAL),eco-beam eco-top,place-beam early-top)
+	GATING_OUT=$(CHECKS)/gating GATING_BEAM_NETLIST=$(BEAM_RESULTS)/1_2_yosys.v GATING_TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
+		tests/gating/run
+
 supply-beam: place-beam
 	CHECK_DB=$(BEAM_RESULTS)/3_place.odb openroad -exit -no_init scripts/check_supply.tcl
 
@@ -61,10 +74,6 @@ signoff-beam: eco-beam
 signoff-top: eco-top signoff-beam
 	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_top
 
-# Within make signoff, the top's BIST drop, which takes the partition's power from its run, and the project's
-# checks of the final databases wait for the runs that they read,
-# also when make runs its parts side by side; alone, each reads what the build holds.
-SIGNOFF_GOAL = $(filter signoff,$(MAKECMDGOALS))
 
 # static drop with every macro under BIST
 ir-bist-beam: eco-beam
@@ -90,9 +99,17 @@ flat-timing: $(if $(SIGNOFF_GOAL),signoff-beam signoff-top)
 	done; \
 	exit $$failed
 
+# cells on the macros' functional pins of both final databases
+macro-pins: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/macro_pins.tcl > $(CHECKS)/macro_pins_beam.log 2>&1; \
+		status=$$?; tail -5 $(CHECKS)/macro_pins_beam.log; test $$status -eq 0
+	CHECK_DB=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/macro_pins.tcl > $(CHECKS)/macro_pins_top.log 2>&1; \
+		status=$$?; tail -5 $(CHECKS)/macro_pins_top.log; test $$status -eq 0
+
 # floorplan, utilization, channel and chain targets of the final databases
 floorplan-final-check: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO_VARIANT)
 
 signoff: reset-check bist-fault-test bist-all-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
-	scan-shift-beam scan-shift-top
+	scan-shift-beam scan-shift-top gating-test macro-pins

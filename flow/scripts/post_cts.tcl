@@ -367,7 +367,7 @@ if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
     set wanted [expr {[memory_register_mean] - $::env(MEMORY_CLOCK_LEAD)}]
     set trunk {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_*_clk_regs [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+        if {[regexp {^clkbuf_[0-9_]+_clk_regs$} [$inst getName]]} {
             lappend trunk [list $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
         }
     }
@@ -392,28 +392,33 @@ if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
         $stage setPlacementStatus PLACED
 
         # taps within 500 um, latest first, until the bank no longer comes late
+        # With the gated registers off the register tree its trunk is sparser, so a bank that finds no
+        # trunk buffer within 500 um looks within 1,500 um.
         set clock_pin [get_pins [$inst getName]/A_CLK]
         set tried 0
         set tapped ""
-        foreach entry $trunk {
-            lassign $entry buffer arrival
-            if {$arrival > $wanted - 0.1} continue
-            lassign [[$buffer findITerm X] getAvgXY] ok x y
-            set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-            if {$distance > 500} continue
-            set input [$stage findITerm A]
-            if {[$input getNet] ne "NULL"} {
-                $input disconnect
+        foreach reach {500 1500} {
+            foreach entry $trunk {
+                lassign $entry buffer arrival
+                if {$arrival > $wanted - 0.1} continue
+                lassign [[$buffer findITerm X] getAvgXY] ok x y
+                set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                if {$distance > $reach} continue
+                set input [$stage findITerm A]
+                if {[$input getNet] ne "NULL"} {
+                    $input disconnect
+                }
+                $input connect [[$buffer findITerm X] getNet]
+                $stage setLocation $x $y
+                estimate_parasitics -placement
+                set tapped $buffer
+                incr tried
+                if {[get_property $clock_pin arrival_max_rise] <= $wanted + $half_stage || $tried >= 8} break
             }
-            $input connect [[$buffer findITerm X] getNet]
-            $stage setLocation $x $y
-            estimate_parasitics -placement
-            set tapped $buffer
-            incr tried
-            if {[get_property $clock_pin arrival_max_rise] <= $wanted + $half_stage || $tried >= 8} break
+            if {$tapped ne ""} break
         }
         if {$tapped eq ""} {
-            utl::error FLW 134 "no trunk buffer of the register tree within 500 um of [$inst getName]"
+            utl::error FLW 134 "no trunk buffer of the register tree within 1,500 um of [$inst getName]"
         }
         utl::info FLW 135 [format "%s: tapped at %s after %d tries, clock at %.3f ns for %.3f" \
             [$inst getName] [$tapped getName] $tried [get_property $clock_pin arrival_max_rise] $wanted]
