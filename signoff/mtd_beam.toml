@@ -77,12 +77,6 @@ from = ["u_ring_bridge.core_rdata"]
 to = ["u_ring_node.read_buffer"]
 reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
 
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.out_data"]
-to = ["scan_out"]
-reason = "a chain that ends on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
-
 # Synthesis keeps one register of each set that the RTL loads from the same signals (Yosys's
 # opt_merge), and shares bits of the CFAR's window sums: the memory wrappers' data and mask request
 # registers take repeated lanes, and the four BIST ports run one operation sequence in lock step.
