@@ -124,6 +124,16 @@ def partition_power(report_path, report, power_mw, partitions, listed_mw):
         match = re.fullmatch(r"each (\S+) counts with the (\S+) mW of its own run", note)
         if match:
             stated[match[1]] = match[2]
+    # without a passing run of its own a partition counts with its Liberty's power, which is none
+    unstated = {cell for cell in partitions.values() if cell not in stated}
+    for cell in unstated:
+        if f"the power of {cell} is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates" not in notes:
+            fail(report_path, 0, f"no note gives the power of {cell} from its own run")
+        if abs(power_mw - listed_mw) > 0.01:
+            fail(report_path, 0, f"power_mw exceeds the instances by {power_mw - listed_mw:.3f} mW with no partition's own run counted")
+    if unstated:
+        print(f"note: the partitions ({', '.join(sorted(unstated))}) are counted without their own runs' power")
+        return {name: 0.0 for name in partitions}
     expected = 0.0
     tolerance = 0.0
     for name, cell in partitions.items():
