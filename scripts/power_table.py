@@ -129,11 +129,14 @@ def partition_power(report_path, report, power_mw, partitions, listed_mw):
     for cell in unstated:
         if f"the power of {cell} is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates" not in notes:
             fail(report_path, 0, f"no note gives the power of {cell} from its own run")
-        if abs(power_mw - listed_mw) > 0.01:
-            fail(report_path, 0, f"power_mw exceeds the instances by {power_mw - listed_mw:.3f} mW with no partition's own run counted")
+    # the rest of the figure is then the configuration's power.macro_mw, shared by the copies
     if unstated:
-        print(f"note: the partitions ({', '.join(sorted(unstated))}) are counted without their own runs' power")
-        return {name: 0.0 for name in partitions}
+        if len(set(partitions.values())) != 1 or stated:
+            fail(report_path, 0, "partitions of several kinds, some without their own run's power")
+        added = max(0.0, power_mw - listed_mw)
+        print(f"note: the partitions ({', '.join(sorted(unstated))}) count with {added / len(partitions):.3f} mW each"
+              " from the configuration, not from their own runs")
+        return {name: added / len(partitions) for name in partitions}
     expected = 0.0
     tolerance = 0.0
     for name, cell in partitions.items():
