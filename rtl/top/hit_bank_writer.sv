@@ -193,19 +193,14 @@ module hit_bank_writer (
     // written masks, bit 16 * half + 4 * k + b
     // updated through clear and set masks, so that all 32 bits share one enable
     always_comb begin
-        written_clear = '0;
-        written_set = '0;
-        if (opening) begin
-            written_clear[16 * dwell_next[0] +: 16] = '1;
-        end
-        for (int k = 0; k < 4; k++) begin
-            for (int b = 0; b < 4; b++) begin
-                if (bank_grant[4 * k + b] && record_take[b] && !opener[b]) begin
-                    if (range_cell[b] == 9'd0) begin
-                        written_clear[16 * record_half[b] + 4 * k + b] = 1'b1;
-                    end else if (range_cell[b] == 9'd511) begin
-                        written_set[16 * record_half[b] + 4 * k + b] = 1'b1;
-                    end
+        for (int h = 0; h < 2; h++) begin
+            for (int k = 0; k < 4; k++) begin
+                for (int b = 0; b < 4; b++) begin
+                    logic update;
+                    update = bank_grant[4 * k + b] && record_take[b] && !opener[b] && record_half[b] == 1'(h);
+                    written_clear[16 * h + 4 * k + b] = (opening && dwell_next[0] == 1'(h))
+                                                        || (update && range_cell[b] == 9'd0);
+                    written_set[16 * h + 4 * k + b] = update && range_cell[b] == 9'd511;
                 end
             end
         end
