@@ -219,56 +219,47 @@ if {[info exists ::clock_gates] && [llength $::clock_gates] > 0} {
                 dict set arrival $name [get_property [get_pins $name/X] arrival_max_rise]
             }
 
-            # The gate hangs on an ancestor of the leaf buffer nearest to it, the lowest one that comes
-            # no later than the gate's registers allow and has room, so that the buffer's own subtree
-            # covers the gate's place. Failing that, the ancestor with room nearest in arrival, and
-            # failing that, any buffer of the tree with room, with every 100 um beyond 200 um counted
-            # as 0.05 ns. A buffer takes at most CLOCK_GATE_TAP_LOADS gates, since each gate and its
+            # The gate hangs on the buffer with room whose arrival comes nearest to what the gate's
+            # registers need. Every 100 um beyond 200 um counts as 0.05 ns, and so does a buffer that
+            # is not an ancestor of the leaf nearest to the gate, whose subtree would not cover the
+            # gate's place. A buffer takes at most CLOCK_GATE_TAP_LOADS loads, since each gate and its
             # wire slow the branch below the buffer.
             set moved 0
+            set worst_miss 0.0
+            set worst_gate ""
             foreach entry $::clock_gates {
                 lassign $entry name gate_clock
                 if {$gate_clock ne $clock} continue
                 set inst [$block findInst $name]
                 set wanted [expr {$free_mean - [dict get $behind $name]}]
                 set nearest [nearest_buffer $block $inst $leaves]
-                set path {}
+                set on_path [dict create]
                 for {set buffer $nearest} {$buffer ne ""} {set buffer [dict get $parent $buffer]} {
-                    lappend path $buffer
+                    dict set on_path $buffer 1
                 }
+                lassign [[$inst findITerm CLK] getAvgXY] ok pin_x pin_y
                 set buffer ""
-                foreach candidate $path {
-                    if {[dict get $room $candidate] > 0 && [dict get $arrival $candidate] <= $wanted + $half_stage} {
+                set best 1e9
+                dict for {candidate up} $parent {
+                    if {[dict get $room $candidate] <= 0} continue
+                    lassign [[[$block findInst $candidate] findITerm X] getAvgXY] ok x y
+                    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+                    set score [expr {abs([dict get $arrival $candidate] - $wanted) + 0.0005 * max(0.0, $distance - 200.0)}]
+                    if {![dict exists $on_path $candidate]} {
+                        set score [expr {$score + 0.05}]
+                    }
+                    if {$score < $best} {
+                        set best $score
                         set buffer $candidate
-                        break
-                    }
-                }
-                if {$buffer eq ""} {
-                    set best 1e9
-                    foreach candidate $path {
-                        set miss [expr {abs([dict get $arrival $candidate] - $wanted)}]
-                        if {[dict get $room $candidate] > 0 && $miss < $best} {
-                            set best $miss
-                            set buffer $candidate
-                        }
-                    }
-                }
-                if {$buffer eq ""} {
-                    lassign [[$inst findITerm CLK] getAvgXY] ok pin_x pin_y
-                    set best 1e9
-                    dict for {candidate up} $parent {
-                        if {[dict get $room $candidate] <= 0} continue
-                        lassign [[[$block findInst $candidate] findITerm X] getAvgXY] ok x y
-                        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-                        set miss [expr {abs([dict get $arrival $candidate] - $wanted) + 0.0005 * max(0.0, $distance - 200.0)}]
-                        if {$miss < $best} {
-                            set best $miss
-                            set buffer $candidate
-                        }
                     }
                 }
                 if {$buffer eq ""} {
                     utl::error FLW 138 "$name: no buffer of the $clock register tree with room"
+                }
+                set miss [expr {[dict get $arrival $buffer] - $wanted}]
+                if {abs($miss) > $worst_miss} {
+                    set worst_miss [expr {abs($miss)}]
+                    set worst_gate $name
                 }
                 dict incr room $buffer -1
                 [$inst findITerm CLK] disconnect
@@ -283,8 +274,8 @@ if {[info exists ::clock_gates] && [llength $::clock_gates] > 0} {
                     lappend gated_pins $pin
                 }
             }
-            utl::info FLW 139 [format "round %d, %s: %d gates on the register tree, gated registers at %.3f ns, others at %.3f ns" \
-                $round $clock $moved [mean_arrival $gated_pins] [mean_arrival $free]]
+            utl::info FLW 139 [format "round %d, %s: %d gates on the register tree, gated registers at %.3f ns, others at %.3f ns, worst tap %.3f ns off (%s)" \
+                $round $clock $moved [mean_arrival $gated_pins] [mean_arrival $free] $worst_miss $worst_gate]
         }
     }
 }
