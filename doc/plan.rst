@@ -281,6 +281,90 @@ Functional power is measured by the sign-off command on the bench run ``workload
      - 0.714
      - 26.791
 
+The top of release 1.0 drew 139.25 mW in its sign-off run, of which 107.16 mW were its four partitions, each counted with its own run's power, and 32.09 mW its own logic. Its own logic by kind and unit, from the power run of the same layout rebuilt (``runs/power-00.rst``), in which the partitions count with no power of their own:
+
+.. list-table:: Top power of release 1.0 by kind, the top's own logic (mW)
+   :header-rows: 1
+
+   * - kind
+     - ``func``
+     - ``bist``
+   * - clock tree buffers
+     - 14.500
+     - 14.500
+   * - flip-flops and latches
+     - 15.398
+     - 16.000
+   * - hit banks
+     - 0.005
+     - 8.058
+   * - other logic
+     - 2.184
+     - 2.804
+   * - total without the partitions
+     - 32.087
+     - 41.362
+
+.. list-table:: Top power of release 1.0 by unit, ``func`` (mW)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - flops
+     - clock buffers
+     - logic and memory
+     - total
+   * - coincidence engine (``u_engine``)
+     - 1,008
+     - 4.175
+     - 1.796
+     - 0.007
+     - 5.979
+   * - receive FIFOs, BIST ports and bank read registers, named at the top level
+     - 803
+     - 3.958
+     - 1.660
+     - 0.001
+     - 5.619
+   * - weather stages
+     - 216
+     - 1.959
+     - 0.000
+     - 2.060
+     - 4.019
+   * - four hit bank wrappers
+     - 368
+     - 1.957
+     - 0.676
+     - 0.004
+     - 2.638
+   * - plot output, velocity resolver, registers, writer
+     - 674
+     - 2.682
+     - 0.799
+     - 0.001
+     - 3.482
+   * - ring node and bridge, resets, lockup latches, sequencer
+     - 281
+     - 0.667
+     - 0.193
+     - 0.000
+     - 0.860
+   * - clock tree shared by several units, partition pins
+     -
+     -
+     - 9.376
+     - 0.114
+     - 9.490
+   * - total
+     - 3,350
+     - 15.398
+     - 14.500
+     - 2.189
+     - 32.087
+
+The weather stages load in every cycle by their function, and their 2.06 mW of logic are the buffers that carry the 72-bit bus 4.7 mm across the die.
+
 A flop costs about 4.2 uW in its own cells whether it loads or not, and the tree that feeds it about as much again. The units idle most of the time: the Doppler engine works about 32,800 cycles of a burst of eight pulse intervals of at least 39,000 cycles, the CFAR a few cycles of each range cell, the BIST ports and sequencer only in BIST, and the ring node and configuration registers only for ring frames. The share of cycles in which each unit's registers load on the workload, measured as the open time of the clock gates that synthesis infers from the RTL's enables in the first gated layout (``runs/beam-15.rst``), is below:
 
 .. list-table:: Share of cycles in which the registers load, ``workload`` run

@@ -8,7 +8,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 Both levels are signed off. From an empty build folder, the partition (`runs/beam-14.rst`) and the top (`runs/top-11.rst`) were laid out on the outline fixed at RTL freeze (partition 3724.80 x 517.86 um, die 4765.12 x 2370.06 um), repaired after routing on sign-off's parasitics, and each gave SIGNOFF PASS in one full run of the sign-off command (`signoff run --record`). Flat timing across both levels has no violation in any mode at either corner, with the clock balanced across the levels as the implementation plan (Clock trees) sets it (`runs/flat-04.rst`). The scan shift simulation of all 20 chains, the floorplan check and the BIST test with a fault in every macro pass. The RTL is frozen at commit bbdb1fc; commit e50d5e8 changed only the memory wrappers' assertions. Three items stay open in `signoff/pending`, none of them a sign-off check: the bench's run time, CI's run time and one bench case that the top's ports cannot reach.
 
-**Release 1.0** was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6, which carries the tag `v1.0`; the flow, RTL, constraints and sign-off configuration are the same at both commits. The release runs of the sign-off command (`signoff run --release`, which allows nothing open) give SIGNOFF PASS at both levels, the partition with 30 checks and the top with 31, each with its figures equal to `runs/signoff.csv`, and the release's netlists and layouts are byte for byte those of `runs/beam-14.rst` and `runs/top-11.rst`, whose figures the table gives (`runs/release-1.0.rst`).
+**Release 1.0** was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. The release runs of the sign-off command (`signoff run --release`, which allows nothing open) give SIGNOFF PASS at both levels, the partition with 30 checks and the top with 31, each with its figures equal to `runs/signoff.csv`, and the release's netlists and layouts are byte for byte those of `runs/beam-14.rst` and `runs/top-11.rst`, whose figures the table gives (`runs/release-1.0.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
