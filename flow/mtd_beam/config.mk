@@ -78,6 +78,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # extracted slew came out at 0.598 ns against 0.595 (runs/beam-13.rst), so that repair keeps 15% of
 # slew in hand.
 export ECO_SLEW_MARGIN = 15
+# In the gated layout the routing after the repair took 0.1 ns of hold from a pulse store data input
+# and left one capture register's clock pin at 150.56 ps against 150 (runs/beam-18.rst), so the repair
+# aims 0.1 ns above zero on hold and buffers register clock pins from 0.18 ns at the slow corner.
+export ECO_HOLD_MARGIN = 0.1
+export ECO_CLOCK_SLEW = 0.18
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

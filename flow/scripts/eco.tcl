@@ -153,9 +153,10 @@ global_route -start_incremental
 # register clock pins on a long trunk
 # A register that the tree left on a trunk net sees a slow edge (sign-off holds clock pins to
 # 150 ps at the typical corner), so it gets a clock buffer of its own beside it.
+set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.2}]
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
-    if {[get_property $pin slew_max] <= 0.2} continue
+    if {[get_property $pin slew_max] <= $clock_slew} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
@@ -212,7 +213,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
 repair_design -slew_margin $slew_margin -cap_margin 5 -match_cell_footprint
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 
