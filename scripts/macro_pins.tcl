@@ -1,8 +1,8 @@
 # cells on the macros' functional pins of a database
 # Run as: CHECK_DB=path.odb openroad -no_init -exit scripts/macro_pins.tcl
 # Between each address, control, data or mask pin and its request register, and between each read
-# data pin and its capture register, only buffers may stand: no gate, no scan cell and no register
-# stage. Both registers are plain flops on an ungated clock. CHECK_BREAK=1 first moves one capture
+# data pin and its capture register, only buffers and antenna diodes may stand: no gate, no scan cell
+# and no register stage. Both registers are plain flops on an ungated clock. CHECK_BREAK=1 first moves one capture
 # register behind a clock gate, so that the check is seen to fail.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -90,6 +90,7 @@ foreach inst [$block getInsts] {
             set cells {}
             foreach other [$net getITerms] {
                 if {$other eq $iterm} continue
+                if {[string match *antenna* [[[$other getInst] getMaster] getName]]} continue
                 if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
                 lappend cells $other
             }
