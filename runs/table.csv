@@ -40,3 +40,8 @@ beam-14,mtd_beam,e50d5e8,rebuilt from an empty build; post-route repair buffers 
 top-11,yuhina_mtd,e50d5e8,rebuilt from an empty build; post-route repair balances both clocks against the partitions on sign-off's parasitics; sign-off (SIGNOFF PASS),0.127,0.000,0.048,0 (all layers),clean,404912,,top-11.rst
 flat-04,both,e50d5e8,flat timing of top-11 with beam-14,0.047,,0.015,,,,,flat-04.rst
 release-1.0,both,e50d5e8,release build from an empty build folder (make signoff SIGNOFF_FLAGS=--release); SIGNOFF PASS at both levels with --release; flat timing passes,0.047,0.000,0.015,0 (all layers),clean,,,release-1.0.rst
+power-00,both,1e89c4c,release 1.0 layouts rebuilt; power check alone in func and bist at both levels,,,,,,,,power-00.rst
+beam-15,mtd_beam,e384b43,inferred clock gates on the tree builder's macro branch; power check alone (17.728 mW),,,,,not run,,,beam-15.rst
+beam-16,mtd_beam,c0859e7,gates off the macro branch and hung on the tree; power check alone (15.946 mW),0.71,,0.051,,not run,,,beam-16.rst
+beam-17,mtd_beam,4d14f22,RTL enables; sign-off stopped (SIGNOFF FAIL: clocks port skew 1.38 ns),0.023,,0.052,0 (all layers),clean,,,beam-17.rst
+beam-18,mtd_beam,d0af02f,gates hung by arrival; sign-off stopped (SIGNOFF FAIL: one hold endpoint -0.055 ns and one clock pin 150.56 ps),0.058,,-0.055,0 (all layers),clean,,,beam-18.rst
