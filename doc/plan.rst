@@ -408,57 +408,85 @@ The flops that load in every cycle without any use are the reason for the RTL en
 Cell count
 ----------
 
-The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The flow's synthesis (the area script of ABC with the slow Liberty) already gives more: about 17,700 logic cells and flops in the partition and 18,500 at the top, before any buffer. The layout then adds the cells below, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted).
+The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The layout adds the cells below to what synthesis gives, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted). Release 1.0 is ``beam-14`` and ``top-11``, release 1.1 ``beam-19`` and ``top-12``.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - partition (``beam-14``)
-     - top (``top-11``)
+     - partition 1.0
+     - partition 1.1
+     - top 1.0
+     - top 1.1
      - cause
    * - logic cells and flops from synthesis
      - 17,704
+     - 15,312
      - 18,477
-     - the RTL at one Doppler tap
+     - 15,471
+     - the RTL at one Doppler tap; a gated register loses its feedback multiplexer
+   * - clock gates
+     - 0
+     - 122
+     - 0
+     - 160
+     - one for each enable of eight or more flops, and a copy for each 400 um square of its registers
    * - fan-out, slew, load and placement buffers
      - 2,160
+     - 1,891
      - 3,380
+     - 2,900
      - the kit's fan-out limit of 8 on every net, and long nets along the 3.7 mm strip and across the die
    * - clock tree
      - 643
+     - 1,042
      - 788
-     - fan-out of 8 on the tree too, and at the top the balance against the partitions
+     - 1,287
+     - fan-out of 8 on the tree, a tree below every gate, and at the top the balance against the partitions
    * - tie cells
      - 483
+     - 459
      - 493
+     - 467
      - the reset pin of every scan flop that has no reset in the RTL, eight pins to a tie cell
    * - hold buffers
      - 344
+     - 593
      - 56
-     - the memories' input hold of up to 0.92 ns at the slow corner
+     - 312
+     - the memories' input hold of up to 0.92 ns at the slow corner, and the skew between gated and free registers
    * - port buffers
      - 76
+     - 77
+     - 399
      - 399
      - a buffer at every port
    * - scan (lockup latches and chain-end buffers)
      - 35
+     - 28
+     - 20
      - 20
      - a lockup latch at every change of clock along a chain
    * - antenna diodes
      - 23
+     - 20
      - 302
+     - 325
      - at the top, a diode beside every partition input and every gate that a partition drives
    * - macros
      - 4
+     - 4
+     - 8
      - 8
      - four memories in a partition, four banks and four partitions at the top
    * - total
      - 21,472
+     - 19,548
      - 23,923
+     - 21,349
      -
 
-The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``), 483 and 493 cells. The fan-out buffers are mostly the trees of ``scan_en`` (414 at the top) and of the released reset (224 at the top), which the fan-out limit requires. The planned size is therefore about 21,500 cells for a partition and about 24,000 for the top, about 110,000 in all as placed (109,811 in ``beam-14`` and ``top-11``), with the growth from synthesis held to the causes above.
+The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``). The fan-out buffers are mostly the trees of ``scan_en`` and of the released reset, which the fan-out limit requires. With the gates, a partition has about 19,500 cells and the top about 21,300, about 99,500 in all as placed, with the growth from synthesis held to the causes above.
 
 Floorplan
 ---------
