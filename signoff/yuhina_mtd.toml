@@ -92,13 +92,6 @@ from = ["u_bridge.core_rdata"]
 to = ["u_node.read_buffer"]
 reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
 
-# chains that end on ring clock flops
-[[crossing]]
-scheme = "static"
-from = ["u_beam*.scan_out"]
-to = ["scan_out"]
-reason = "the partitions' chains that end on a ring clock flop; scan_out carries nothing outside shift mode, where both clocks are pulsed in phase"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
