@@ -218,12 +218,6 @@ repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
 
-# Hold buffers in front of the memories left BIST address pins over the macros' slew limit (0.90 ns
-# against 0.60 in runs/beam-19.rst), so slew and load are repaired again, and hold once more on the
-# final buffering, as the tree step does.
-repair_design -slew_margin $slew_margin -cap_margin 5 -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
-
 # drivers still over a slew or load limit
 # repair_design left some buffers over a limit (the partition's memory data inputs at 0.607 ns
 # against 0.595, a port buffer of the top at 625 fF against 600), so each such buffer or inverter
