@@ -45,3 +45,6 @@ beam-15,mtd_beam,e384b43,inferred clock gates on the tree builder's macro branch
 beam-16,mtd_beam,c0859e7,gates off the macro branch and hung on the tree; power check alone (15.946 mW),0.71,,0.051,,not run,,,beam-16.rst
 beam-17,mtd_beam,4d14f22,RTL enables; sign-off stopped (SIGNOFF FAIL: clocks port skew 1.38 ns),0.023,,0.052,0 (all layers),clean,,,beam-17.rst
 beam-18,mtd_beam,d0af02f,gates hung by arrival; sign-off stopped (SIGNOFF FAIL: one hold endpoint -0.055 ns and one clock pin 150.56 ps),0.058,,-0.055,0 (all layers),clean,,,beam-18.rst
+beam-19,mtd_beam,78ad814,repair of beam-18 aimed 0.1 ns higher on hold; sign-off (SIGNOFF FAIL: electrical 2 BIST address pins over the slew limit),0.132,0.000,0.081,0 (all layers),clean,,,beam-19.rst
+top-12,yuhina_mtd,d0af02f,gated top on the views of beam-18 and beam-19; sign-off (SIGNOFF FAIL: crossings entry without match; electrical fan-out 16 on 5 clock nets; macros view difference; levels),0.046,0.000,0.013,0 (all layers),see record,,,top-12.rst
+flat-05,both,78ad814,flat timing of top-12 with beam-19,0.046,,0.019,,,,,flat-05.rst
