@@ -31,7 +31,40 @@ Sign-off (``signoff run signoff/yuhina_mtd.toml -j 6 --record``, ``build/checks/
            fail fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_0__13424_/X 16 (at most 8), clkbuf_0_ring_clk_regs/X 16 (at most 8)
    FAIL  macros       10 of 11 items passed, 1095 s
            fail lef/mtd_beam: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ...
-{TOP_REST}
+   ERROR drc, lvs, power, ir, levels: there is no file build/checks/signoff_beam/report.json
+
+The partition's run was still going when the top's reached these checks, which read its report. Once
+it had finished (SIGNOFF FAIL on ``electrical`` alone), they ran again by themselves:
+
+- ``signoff run signoff/yuhina_mtd.toml --only power,ir,levels -j 6`` (``build/checks/top_power``):
+  ``power`` PASS at 56.324 mW, each partition counted with the 8.866 mW of its own run, so the top's
+  own logic draws 20.858 mW; ``ir`` PASS at 0.277%; ``levels`` FAIL, since the partition's run says FAIL.
+- ``signoff run signoff/yuhina_mtd.toml --only drc,lvs -j 8`` (``build/checks/top_decks``): not finished when this pass landed, so DRC and LVS of this top are not judged.
+
+Not run: the top's power and static drop under BIST (``make ir-bist-top``), whose configuration still gives each partition the 45.8 mW of release 1.0 rather than the 28.4 mW of ``runs/beam-19.rst``, and the flat timing of the release. The clock gates' open share by unit is printed by ``scripts/power_table.py build/checks/top_power``.
+
+Every other check passed: lock, design, size, structure, equiv, antenna, coverage, bench, grid,
+routing, placement, parasitics, slack (setup +0.046 ns, hold +0.013 ns), corners, clocks,
+constrained, exceptions, sdc, gatesim, rtl, mutants and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``top-11``)
+     - top-12
+   * - power with the four partitions, ``func``
+     - 139.25 mW
+     - 56.32 mW
+   * - the top's own logic
+     - 32.09 mW
+     - 20.86 mW (clock tree 10.22, gates 0.39, flops 7.90, other logic and banks 2.35)
+   * - static drop, ``func``
+     - 0.292%
+     - 0.277%
+   * - share of cycles in which the gated flops load, flop-weighted
+     -
+     - 27.4% over 2,528 gated flops; 822 flops without a gate
 
 The crossing entry, for partition chains ending on a ring clock flop, matched nothing in the gated
 layout and was removed from the configuration after this run. The fan-out misses are on clock nets

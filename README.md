@@ -6,9 +6,22 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 ## State
 
-Both levels are signed off. From an empty build folder, the partition (`runs/beam-14.rst`) and the top (`runs/top-11.rst`) were laid out on the outline fixed at RTL freeze (partition 3724.80 x 517.86 um, die 4765.12 x 2370.06 um), repaired after routing on sign-off's parasitics, and each gave SIGNOFF PASS in one full run of the sign-off command (`signoff run --record`). Flat timing across both levels has no violation in any mode at either corner, with the clock balanced across the levels as the implementation plan (Clock trees) sets it (`runs/flat-04.rst`). The scan shift simulation of all 20 chains, the floorplan check and the BIST test with a fault in every macro pass. The RTL is frozen at commit bbdb1fc; commit e50d5e8 changed only the memory wrappers' assertions. Three items stay open in `signoff/pending`, none of them a sign-off check: the bench's run time, CI's run time and one bench case that the top's ports cannot reach.
+**Release 1.0** is signed off: both levels gave SIGNOFF PASS in their release runs and flat timing had no violation in any mode (`runs/release-1.0.rst`). It was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`.
 
-**Release 1.0** was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. The release runs of the sign-off command (`signoff run --release`, which allows nothing open) give SIGNOFF PASS at both levels, the partition with 30 checks and the top with 31, each with its figures equal to `runs/signoff.csv`, and the release's netlists and layouts are byte for byte those of `runs/beam-14.rst` and `runs/top-11.rst`, whose figures the table gives (`runs/release-1.0.rst`).
+**Release 1.1 is in progress and not signed off.** It recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. The layouts of this pass were made in a build folder of their own with the committed flow: the partition (`runs/beam-19.rst`) draws 8.87 mW on the workload against 26.79 mW in release 1.0, and the top with its four partitions (`runs/top-12.rst`) draws 56.32 mW against 139.25 mW, of which 20.86 mW are its own logic against 32.09 mW. Neither level passes sign-off yet: the partition misses the slew limit at two BIST address inputs, and the top misses the fan-out limit on five clock nets, its levels check (which needs the partition's passing run) and the view comparison (its layout used the views of an earlier repair of the partition). Flat timing of the two has no violation in any mode at either corner (`runs/flat-05.rst`). The scan shift simulation of all 20 chains, the gate-level test of the mode changes through the gates (`tests/gating`) and the check of the cells on every macro pin pass. Release 1.1 has not been built from a clean checkout. Each open item stands in `signoff/pending`.
+
+| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | this pass (commit 78ad814, not a release) | target of release 1.1 |
+|---|---|---|---|
+| partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/beam-19.rst`) | at most 16.0 mW |
+| top with its four partitions, `func` | 139.25 mW | 56.32 mW (`runs/top-12.rst`) | at most 83.5 mW |
+| top's own logic, `func` | 32.09 mW | 20.86 mW (`runs/top-12.rst`) | about 19.5 mW |
+| partition power and static drop, `bist` | 45.75 mW, 0.126% | 28.42 mW, 0.077% | no higher than release 1.0 |
+| clock gates | none | partition 122, top 160 | |
+| flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.046 ns, +0.019 ns (fast) (`runs/flat-05.rst`) | no violation |
+| top static drop, `func` | 0.292% | 0.277% | within 1% |
+| sign-off command | SIGNOFF PASS at both levels | partition FAIL (electrical), top FAIL (electrical, levels, macros) | SIGNOFF PASS |
+
+The table below gives the figures of release 1.0.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -29,11 +42,13 @@ Both levels are signed off. From an empty build folder, the partition (`runs/bea
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-14.rst`, `runs/top-11.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition SIGNOFF PASS (29 checks with `--record`, 30 in the release run with `--release`), top SIGNOFF PASS (30 and 31) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/release-1.0.rst` |
 
-Open, and what limits each (`signoff/pending`):
+Open, and what limits each (`signoff/pending`), besides the sign-off items of release 1.1 above:
 
 - The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
 - CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`). Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it.
+- The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin, and the top still balances against it with a chain at its root; a trunk along the strip was not tried.
+- At the fast corner the partitions' register means lie up to 0.111 ns after the top's in flat timing, against the plan's 0.1 ns, with no timing violation.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
 
@@ -70,6 +85,9 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make scan-shift-beam`, `make scan-shift-top` | the scan shift simulation through every chain of a level (`tests/scan_shift`) |
 | `make pictures` | the layout pictures in `runs/` from the flow's final reports |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, final database, netlist, LEF, Liberty and latency files at three corners, SPEF at three corners, SDC of each mode), as the integration notes list them |
+| `make gating-test` | the gate-level test of BIST entry and exit, a core reset in mid-BIST, each reset alone and ring writes into gated registers, on the synthesized netlists of both levels (`tests/gating`, also in `make ci`; `tests/gating/run selftest` must fail on three broken netlists) |
+| `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
+| `python3 scripts/power_table.py FOLDER` | a level's power by kind and unit and its clock gate activity, from one sign-off run's folder |
 | `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
 `make` takes `THREADS=N` for the sign-off runs' jobs (8 by default). Each layout stage runs at the thread count with which its recorded layout was made, set at the head of the `Makefile`, since the flow repeats a layout exactly only at the same count. Results go to `build/`, which may be a link to a cache folder.
