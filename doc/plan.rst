@@ -405,7 +405,7 @@ A flop costs about 4.2 uW in its own cells whether it loads or not, and the tree
 
 The flops that load in every cycle without any use are the reason for the RTL enables of this release (Clock gating, above): the Doppler engine's read tokens and multiplier stages, the CFAR's rotating read words, the BIST ports' operation, address and data registers and the sample input's store write fields. The memory wrappers' registers load in every cycle by design and stay so.
 
-**Release 1.1, this pass.** With the gates and the RTL enables, the partition draws 8.87 mW on the workload (``runs/beam-19.rst``): 2,270 of its 2,884 flops sit behind 122 gates, and the 614 flops that stay free, 352 of them the memory wrappers' registers, with the tree that feeds them are most of what is left. Under BIST it draws 28.42 mW, with the static drop at 0.077%. The top with its four partitions draws 56.32 mW, of which 20.86 mW are its own logic (``runs/top-12.rst``), and its gated flops load in 27.4% of the cycles, flop-weighted, since the weather stages, the receive FIFOs and the banks' registers run on. Both targets of the release (16.0 mW and 83.5 mW) are met by these layouts, which are not yet signed off.
+**Release 1.1, this pass.** With the gates and the RTL enables, the partition draws 8.87 mW on the workload (``runs/beam-19.rst``): 2,270 of its 2,884 flops sit behind 122 gates, and the 614 flops that stay free, 352 of them the memory wrappers' registers, with the tree that feeds them are most of what is left. Under BIST it draws 28.42 mW, with the static drop at 0.077%. The top with its four partitions draws 56.32 mW, of which 20.86 mW are its own logic (``runs/top-12.rst``). Its 2,528 gated flops load in 27.4% of the cycles, flop-weighted, and 822 flops have no gate, among them the weather stages and the banks' request and capture registers. Both targets of the release (16.0 mW and 83.5 mW) are met by these layouts, which are not yet signed off.
 
 Cell count
 ----------
