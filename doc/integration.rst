@@ -11,7 +11,7 @@ The block is a rectangle of about 2:1, long side west to east, with the beam sam
 Clocks and resets
 -----------------
 
-``clk`` (100 MHz) and ``ring_clk`` (25 MHz) are independent and may come from unrelated sources. Both resets may be asserted at any time and alone; the block synchronizes their release itself. The clocks must run while a reset is asserted, because the BIST enables of the macros clear on the first ``clk`` edge in reset.
+``clk`` (100 MHz) and ``ring_clk`` (25 MHz) are independent and may come from unrelated sources. Both resets may be asserted at any time and alone; the block synchronizes their release itself. The clocks must run while a reset is asserted, because the BIST enables of the macros clear on the first ``clk`` edge in reset. From release 1.1 most registers of both levels are clocked through clock gates whose test enable is ``scan_en``, so ``scan_en`` must be low in functional operation, as it already must for the scan multiplexers. A gate whose registers take an asynchronous reset is open while that reset is asserted. The hand-off files listed below are those of release 1.0 until release 1.1 is built.
 
 Bringing the block up
 ---------------------
