@@ -39,7 +39,7 @@ it had finished (SIGNOFF FAIL on ``electrical`` alone), they ran again by themse
 - ``signoff run signoff/yuhina_mtd.toml --only power,ir,levels -j 6`` (``build/checks/top_power``):
   ``power`` PASS at 56.324 mW, each partition counted with the 8.866 mW of its own run, so the top's
   own logic draws 20.858 mW; ``ir`` PASS at 0.277%; ``levels`` FAIL, since the partition's run says FAIL.
-- ``signoff run signoff/yuhina_mtd.toml --only drc,lvs -j 8`` (``build/checks/top_decks``): not finished when this pass landed, so DRC and LVS of this top are not judged.
+- ``signoff run signoff/yuhina_mtd.toml --only drc,lvs -j 8`` (``build/checks/top_decks``): ``drc`` PASS (without the kit's extra rules) and ``lvs`` PASS (11 of 11), with the partition a black box that its own run passed.
 
 Not run: the top's power and static drop under BIST (``make ir-bist-top``), whose configuration still gives each partition the 45.8 mW of release 1.0 rather than the 28.4 mW of ``runs/beam-19.rst``, and the flat timing of the release. The clock gates' open share by unit is printed by ``scripts/power_table.py build/checks/top_power``.
 

@@ -8,7 +8,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 **Release 1.0** is signed off: both levels gave SIGNOFF PASS in their release runs and flat timing had no violation in any mode (`runs/release-1.0.rst`). It was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`.
 
-**Release 1.1 is in progress and not signed off.** It recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. The layouts of this pass were made in a build folder of their own with the committed flow: the partition (`runs/beam-19.rst`) draws 8.87 mW on the workload against 26.79 mW in release 1.0, and the top with its four partitions (`runs/top-12.rst`) draws 56.32 mW against 139.25 mW, of which 20.86 mW are its own logic against 32.09 mW. Neither level passes sign-off yet: the partition misses the slew limit at two BIST address inputs, and the top misses the fan-out limit on five clock nets, its levels check (which needs the partition's passing run) and the view comparison (its layout used the views of an earlier repair of the partition). Flat timing of the two has no violation in any mode at either corner (`runs/flat-05.rst`). The scan shift simulation of all 20 chains, the gate-level test of the mode changes through the gates (`tests/gating`) and the check of the cells on every macro pin pass. The top's DRC and LVS (their run had not finished when this pass landed) and its power under BIST were not judged in this pass, and neither was the hand-off (`make handoff`). Release 1.1 has not been built from a clean checkout. Each open item stands in `signoff/pending`.
+**Release 1.1 is in progress and not signed off.** It recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. The layouts of this pass were made in a build folder of their own with the committed flow: the partition (`runs/beam-19.rst`) draws 8.87 mW on the workload against 26.79 mW in release 1.0, and the top with its four partitions (`runs/top-12.rst`) draws 56.32 mW against 139.25 mW, of which 20.86 mW are its own logic against 32.09 mW. Neither level passes sign-off yet: the partition misses the slew limit at two BIST address inputs, and the top misses the fan-out limit on five clock nets, its levels check (which needs the partition's passing run) and the view comparison (its layout used the views of an earlier repair of the partition). Flat timing of the two has no violation in any mode at either corner (`runs/flat-05.rst`). The scan shift simulation of all 20 chains, the gate-level test of the mode changes through the gates (`tests/gating`) and the check of the cells on every macro pin pass. The top's DRC and LVS pass when run again by themselves after the partition's run (`runs/top-12.rst`). The top's power under BIST was not judged in this pass, and neither was the hand-off (`make handoff`). Release 1.1 has not been built from a clean checkout. Each open item stands in `signoff/pending`.
 
 | figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | this pass (commit 78ad814, not a release) | target of release 1.1 |
 |---|---|---|---|
