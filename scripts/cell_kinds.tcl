@@ -17,8 +17,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         set kind ties
     } elseif {[string match *dll* $master] || [string match scan_*_buffer_* $name]} {
         set kind scan
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_balance|memory_)} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_balance|memory_|eco_balance_|eco_clock_buffer_)} $name]} {
         set kind "clock tree"
+    } elseif {[regexp {^eco_(delay|drive|output)_buffer_} $name]} {
+        set kind "post-route repair buffers"
     } elseif {[string match hold* $name]} {
         set kind "hold buffers"
     } elseif {[regexp {^(input|output)[0-9]} $name]} {

@@ -7,5 +7,5 @@ mode = "bist"
 workload = "test=bist"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-# each partition under BIST, from its own BIST-mode power run (runs/beam-13.rst)
-macro_mw.mtd_beam = 45.8
+# each partition under BIST, from its own BIST-mode power run (runs/beam-20.rst)
+macro_mw.mtd_beam = 28.4

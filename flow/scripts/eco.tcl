@@ -215,8 +215,92 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 repair_design -slew_margin $slew_margin -cap_margin 5 -match_cell_footprint
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+
+# delay cells on long nets
+# The hold repair puts a delay cell at the driver of a net, and when that net is long the delay
+# cell's weak output gives its far loads a slow edge: in runs/beam-19.rst a sg13g2_dlygate4sd3_1
+# drove 420 um to a memory's BIST address pin at 0.90 ns against the macros' 0.595 ns. The kit has
+# no stronger delay cell, so each new delay cell whose net spans more than 150 um gets a buffer
+# beside it that drives the net, ahead of the setup repair, which sees the added delay.
+set count 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_repair [$inst getName]]} continue
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span <= 150} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_[expr {$span > 400 ? 8 : 4}] -net [get_nets [[$output getNet] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_delay_buffer_$count -net_name eco_delay_net_$count
+    incr count
+}
+utl::info FLW 149 "$count delay cells on nets over 150 um given a buffer"
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
+
+# weak drivers of long nets on paths that the setup repair left short
+# The repair sizes a cell only within its footprint, and the kit has a single size of some complex
+# gates: in the top's probe of this pass a sg13g2_a22oi_1 drove 151 fF to a bank's address register
+# at 1.95 ns of slew, 1.54 ns of a path that the repair left at +0.056 ns on its own estimate and
+# that missed by 0.006 ns once routed. On the worst path of each endpoint that stays within the
+# setup margin, the slowest stage driven by a cell other than a buffer or inverter into more than
+# 60 fF gets a buffer beside the driver, which then drives the net, where the pin's hold slack
+# exceeds that stage's delay, so that the faster stage cannot break hold.
+# The points of every path are read first, since a later query that updates the timing would
+# free the paths.
+set worst_paths {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+    set points {}
+    foreach point [get_property $path_end points] {
+        lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+    }
+    lappend worst_paths $points
+}
+set drivers [dict create]
+foreach points $worst_paths {
+    set previous ""
+    set slowest ""
+    set slowest_delay 0.0
+    foreach point $points {
+        lassign $point name arrival
+        set pin [get_pins $name]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            set ref [get_property [get_cells -of_objects $pin] ref_name]
+            set net [get_nets -quiet -of_objects $pin]
+            if {![regexp {^sg13g2_(buf|inv)_} $ref] && [string match sg13g2_* $ref] && [llength $net] == 1 &&
+                [$net capacitance $scene max] > 0.06e-12 && $arrival - $previous > $slowest_delay} {
+                set slowest_delay [expr {$arrival - $previous}]
+                set slowest $name
+            }
+        }
+        set previous $arrival
+    }
+    if {$slowest ne "" && [get_property [get_pins $slowest] slack_min] > $slowest_delay} {
+        dict set drivers $slowest 1
+    }
+}
+set count 0
+foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive_buffer_$count -net_name eco_drive_net_$count
+    incr count
+}
+utl::info FLW 156 "$count weak drivers of long nets on paths within the setup margin given a buffer"
 
 # drivers still over a slew or load limit
 # repair_design left some buffers over a limit (the partition's memory data inputs at 0.607 ns

@@ -160,6 +160,72 @@ proc nearest_buffer {block inst names} {
     return $nearest
 }
 
+# clock buffers over the kit's fan-out limit
+# Where a tree's sinks lie within a few buffer distances, the tree builder puts no buffer at the
+# branch points of its upper levels, so the root drives every leaf buffer: 16 at two roots of the
+# top in runs/top-12.rst, against the kit's limit of 8. The loads of such a buffer are split in two
+# along the longer side of their box, and each half gets a buffer of the same kind at its centre,
+# until no tree buffer drives more than the limit. Each split adds one stage to that branch alone,
+# ahead of the gate taps and the balance below, which measure arrivals on the result. The new
+# buffers carry the tree's prefix, so that register_tree walks through them.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set work {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend work $inst
+        }
+    }
+    set count 0
+    while {[llength $work] > 0} {
+        set inst [lindex $work 0]
+        set work [lrange $work 1 end]
+        set net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        set size [llength $loads]
+        if {$size <= $limit} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {$size / 2}]
+        foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set name clkbuf_split_$count
+            set part_net [odb::dbNet_create $block ${name}_net]
+            $part_net setSigType CLOCK
+            set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+            set sum_x 0
+            set sum_y 0
+            foreach load $part {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $part_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $part_net
+            $buffer setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+            $buffer setPlacementStatus PLACED
+            lappend work $buffer
+            incr count
+        }
+    }
+    return $count
+}
+set split [split_clock_fanout 8]
+utl::info FLW 154 "$split clock buffers added where a tree buffer drove more than 8 loads"
+if {$split > 0} {
+    estimate_parasitics -placement
+}
+
 if {[info exists ::clock_gates] && [llength $::clock_gates] > 0} {
     set block [ord::get_db_block]
 
@@ -392,6 +458,15 @@ if {[info exists ::env(MEMORY_CLOCK_TAP)]} {
             foreach entry $trunk {
                 lassign $entry buffer arrival
                 if {$arrival > $wanted - 0.1} continue
+                # a trunk buffer that already drives eight loads has no room for the tap (the kit's
+                # fan-out limit; three banks' taps made nine in runs/top-12.rst)
+                set others 0
+                foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$stage getName]} {
+                        incr others
+                    }
+                }
+                if {$others >= 8} continue
                 lassign [[$buffer findITerm X] getAvgXY] ok x y
                 set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
                 if {$distance > $reach} continue

@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
     if {[llength $clocks] != 1} {
-        utl::error FLW 150 "[$inst getName]: [llength $clocks] clocks at the clock pin"
+        utl::error FLW 155 "[$inst getName]: [llength $clocks] clocks at the clock pin"
     }
     lappend ::clock_gates [list [$inst getName] [get_property [lindex $clocks 0] name]]
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
