@@ -132,6 +132,8 @@ No gate and no test logic is placed on a macro's address, control or read-data p
 2. The tree builder builds the register tree, the memory branch and one tree below each gate.
 3. After the tree (``flow/scripts/post_cts.tcl``), each gate is hung on the register tree of its clock, on an ancestor of the leaf buffer nearest to it: the lowest one whose arrival, plus the gate's own delay to its registers, comes no later than the mean of the free registers, so that the buffer's subtree covers the gate's place. A buffer takes at most eight loads. The choice is made twice, the second time with each gate's delay measured where the first round put it.
 
+Where a gate's registers lie within a few buffer distances, the tree builder puts no buffer at the branch points of the tree's upper levels, so its root drives all sixteen leaf buffers, twice the kit's fan-out limit (two roots at the top in ``runs/top-12.rst``). Ahead of step 3 every tree buffer with more than eight loads therefore has its loads split in two halves along the longer side of their box, each behind a new buffer of the same size at its centre, until none drives more than eight (four buffers at the top, ``runs/top-13.rst``, and none in the partition). The top's bank taps (Memory lead, under Clock trees) likewise skip a trunk buffer that already drives eight loads.
+
 With the gates off the macro branch, in a first version of step 3 that chose among all tree buffers within 400 um and made no copies, the partition drew 15.95 mW from the same RTL (``runs/beam-16.rst``). That version could also hang a gate on the macro branch, which the memory lead trims afterwards, and at the top carries the partitions' pins, so the choice is now made below the register root alone. At the top this runs before the balance against the partitions, which delays the whole register tree at its root, and the gates with it, since they hang below the root of the register tree and never on the macro branch, which carries the partitions' clock pins.
 
 **Memory lead.** The memory clocks are taken ``MEMORY_CLOCK_LEAD`` ahead of the mean clock of the registers that launch into the macros and capture from them, not of all registers. Those registers are never gated, while a gate delays the flops behind it by about 0.17 ns at the slow corner, so a mean over all registers would move the macro clocks later against the very registers that time the read.
@@ -181,6 +183,8 @@ Sizes and margins
 **Credits and FIFOs.** A partition produces one record every 64 cycles at most. Four credits cover the round trip of a record and its credit across the partition boundary (about six cycles) with room to spare, and the top's receive FIFOs of four records never overflow because the credits bound them.
 
 **Scan chains.** Each level has four chains of at most 700 flops, so each level may hold at most 2,800 scan flops. Three groups of flops stay off the chains. The SRAM wrappers' request flops and capture registers sit on a macro's address, control or read-data path, where no test logic may go. The three weather stages are tested functionally from ``wx_in`` to ``wx_out`` in every mode but shift, and a scan multiplexer would lengthen their long hops across the die.
+
+**Post-route repair.** Each level is repaired once more on the routed database with sign-off's parasitics of it (``flow/scripts/eco.tcl``, ``make eco-beam`` and ``make eco-top``): slew, load and hold first, then setup, and only the nets of new, resized or moved cells are routed again. The kit has a single size of its delay cells and of some complex gates, which the repair sizes only within their footprint. So a new delay cell whose net spans over 150 um gets a buffer that drives the net (two BIST address pins of the partition were at 0.90 and 0.74 ns against the macros' 0.595 ns behind such cells in ``runs/beam-19.rst``; eight such buffers in ``runs/beam-20.rst``), and on each endpoint still within the setup margin after the repair, the slowest stage of a complex gate into more than 60 fF gets a buffer when the pin's hold slack exceeds that stage's delay (a ``sg13g2_a22oi_1`` into 151 fF missed setup by 0.006 ns in the top layout that ``runs/top-13.rst`` replaced; none was needed in ``runs/top-13.rst`` itself).
 
 Power
 -----

@@ -3,34 +3,34 @@ mtd_beam,bench_bist_cycles,14718
 mtd_beam,bench_bist_end_ns,153210
 mtd_beam,bench_bist_start_ns,5650
 mtd_beam,bench_dwell_cycles,37298
-mtd_beam,cell_area_um2,368813
+mtd_beam,cell_area_um2,366590
 mtd_beam,core_area_um2,1.83446e+06
 mtd_beam,die_area_um2,1.92892e+06
-mtd_beam,excepted_endpoints,624
+mtd_beam,excepted_endpoints,596
 mtd_beam,exceptions,18
-mtd_beam,hold_slack_ns,0.015673
+mtd_beam,hold_slack_ns,0.081946
 mtd_beam,max_delays_ns,10
 mtd_beam,period_ns,10
-mtd_beam,power_mw,26.7909
-mtd_beam,setup_slack_ns,0.046761
-mtd_beam,synth_cells,19207
-mtd_beam,timed_endpoints,21228
-mtd_beam,wire_length_um,1.32732e+06
+mtd_beam,power_mw,8.86772
+mtd_beam,setup_slack_ns,0.131889
+mtd_beam,synth_cells,16610
+mtd_beam,timed_endpoints,21573
+mtd_beam,wire_length_um,1.23898e+06
 yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650
 yuhina_mtd,bench_dwell_cycles,37298
-yuhina_mtd,cell_area_um2,404912
+yuhina_mtd,cell_area_um2,404083
 yuhina_mtd,core_area_um2,1.11378e+07
 yuhina_mtd,die_area_um2,1.12936e+07
 yuhina_mtd,die_aspect,2.01055
-yuhina_mtd,excepted_endpoints,3750
+yuhina_mtd,excepted_endpoints,3932
 yuhina_mtd,exceptions,30
-yuhina_mtd,hold_slack_ns,0.048306
+yuhina_mtd,hold_slack_ns,0.052835
 yuhina_mtd,max_delays_ns,10
 yuhina_mtd,period_ns,10
-yuhina_mtd,power_mw,139.251
-yuhina_mtd,setup_slack_ns,0.127134
-yuhina_mtd,synth_cells,20712
-yuhina_mtd,timed_endpoints,25219
-yuhina_mtd,wire_length_um,2.0541e+06
+yuhina_mtd,power_mw,56.2923
+yuhina_mtd,setup_slack_ns,0.185612
+yuhina_mtd,synth_cells,17088
+yuhina_mtd,timed_endpoints,25702
+yuhina_mtd,wire_length_um,1.99463e+06
