@@ -48,3 +48,6 @@ beam-18,mtd_beam,d0af02f,gates hung by arrival; sign-off stopped (SIGNOFF FAIL: 
 beam-19,mtd_beam,78ad814,repair of beam-18 aimed 0.1 ns higher on hold; sign-off (SIGNOFF FAIL: electrical 2 BIST address pins over the slew limit),0.132,0.000,0.081,0 (all layers),clean,,,beam-19.rst
 top-12,yuhina_mtd,d0af02f,gated top on the views of beam-18 and beam-19; sign-off (SIGNOFF FAIL: crossings entry without match; electrical fan-out 16 on 5 clock nets; macros view difference; levels),0.046,0.000,0.013,0 (all layers),see record,,,top-12.rst
 flat-05,both,78ad814,flat timing of top-12 with beam-19,0.046,,0.019,,,,,flat-05.rst
+beam-20,mtd_beam,1872eb8,repair of beam-18 with delay cells on long nets buffered; sign-off (SIGNOFF PASS),0.132,0.000,0.082,0 (all layers),clean,366590,,beam-20.rst
+top-13,yuhina_mtd,1872eb8,tree with fan-out split and bank taps with room; on the views of beam-20; sign-off (SIGNOFF PASS),0.186,0.000,0.053,0 (all layers),clean,404083,,top-13.rst
+flat-06,both,1872eb8,flat timing of top-13 with beam-20,0.132,,0.053,,,,,flat-06.rst
