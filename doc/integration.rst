@@ -53,7 +53,7 @@ The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``
 Port budgets
 ------------
 
-Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-04.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
+Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-06.rst``, release 1.1; release 1.0's figures are in ``runs/flat-04.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
 
 .. list-table::
    :header-rows: 1
@@ -70,155 +70,156 @@ Every port group of both levels is listed below with its budget and the worst sl
      - ``beam<n>_tag``, ``beam<n>_data`` in
      - 4.5 ns
      - specification
-     - 1.880 ns
-     - 1.227 ns
-     - 3.894 ns
-     - 0.402 ns
+     - 2.747 ns
+     - 0.560 ns
+     - 4.307 ns
+     - 0.162 ns
    * - top
      - ``wx_in`` in
      - 5.0 ns
      - specification
-     - 1.989 ns
-     - 0.507 ns
-     - 3.362 ns
-     - 0.226 ns
+     - 2.003 ns
+     - 0.431 ns
+     - 3.372 ns
+     - 0.212 ns
    * - top
      - ``wx_out`` out
      - 5.0 ns
      - specification
-     - 2.749 ns
-     - 0.358 ns
-     - 4.081 ns
-     - 0.082 ns
+     - 2.976 ns
+     - 0.336 ns
+     - 4.162 ns
+     - 0.058 ns
    * - top
      - ``plot_valid``, ``plot_data`` out
      - 4.0 ns
      - specification
-     - 4.539 ns
-     - 0.482 ns
-     - 5.324 ns
-     - 0.128 ns
+     - 4.937 ns
+     - 0.425 ns
+     - 5.446 ns
+     - 0.098 ns
    * - top
      - ``plot_ready`` in
      - 4.0 ns
      - specification
-     - 0.322 ns
-     - 0.701 ns
-     - 3.689 ns
-     - 0.256 ns
+     - 1.867 ns
+     - 0.532 ns
+     - 4.183 ns
+     - 0.193 ns
    * - top
      - ``ring_in_*`` in
      - 16.0 ns
      - specification
-     - 18.146 ns
-     - 0.270 ns
-     - 20.952 ns
-     - 0.090 ns
+     - 19.372 ns
+     - 0.279 ns
+     - 21.426 ns
+     - 0.098 ns
    * - top
      - ``ring_out_*`` out
      - 16.0 ns
      - specification
-     - 20.746 ns
-     - 1.113 ns
-     - 22.041 ns
-     - 0.399 ns
+     - 20.420 ns
+     - 1.123 ns
+     - 21.939 ns
+     - 0.406 ns
    * - top
      - ``scan_in`` in
      - 2.0 ns
      - specification
-     - 4.368 ns
-     - 0.292 ns
-     - 6.488 ns
-     - 0.090 ns
+     - 4.202 ns
+     - 0.574 ns
+     - 6.339 ns
+     - 0.162 ns
    * - top
      - ``scan_out`` out
      - 2.0 ns
      - specification
-     - 3.677 ns
-     - 0.879 ns
-     - 6.182 ns
-     - 0.298 ns
+     - 4.209 ns
+     - 1.158 ns
+     - 6.432 ns
+     - 0.370 ns
    * - partition
      - ``smp_tag``, ``smp_data`` in
      - 5.0 ns
      - implementation plan
-     - 1.880 ns
-     - 1.227 ns
-     - 3.894 ns
-     - 0.402 ns
+     - 2.747 ns
+     - 0.560 ns
+     - 4.307 ns
+     - 0.162 ns
    * - partition
      - ``det_credit`` in
      - 7.0 ns
      - implementation plan
-     - 6.846 ns
-     - 1.494 ns
-     - 8.653 ns
-     - 0.456 ns
+     - 6.668 ns
+     - 1.389 ns
+     - 8.580 ns
+     - 0.443 ns
    * - partition
      - ``det_valid``, ``det_data`` out
      - 7.0 ns
      - implementation plan
-     - 6.351 ns
-     - 0.437 ns
-     - 8.464 ns
-     - 0.149 ns
+     - 5.509 ns
+     - 0.577 ns
+     - 8.157 ns
+     - 0.216 ns
    * - partition
      - ``bist_start`` in
      - 7.0 ns
      - implementation plan
-     - 6.779 ns
-     - 1.495 ns
-     - 8.600 ns
-     - 0.477 ns
+     - 5.197 ns
+     - 2.489 ns
+     - 8.108 ns
+     - 0.840 ns
    * - partition
      - ``bist_done``, ``bist_fail`` out
      - 7.0 ns
      - implementation plan
-     - 7.560 ns
-     - 0.584 ns
-     - 8.817 ns
-     - 0.219 ns
+     - 6.819 ns
+     - 0.883 ns
+     - 8.489 ns
+     - 0.357 ns
    * - partition
      - ``rst_n``, ``ring_rst_n`` in
      - 3.0 ns, 12.0 ns
      - implementation plan
-     - 2.768 ns
-     - 1.620 ns
-     - 7.340 ns
-     - 0.476 ns
+     - 1.537 ns
+     - 1.011 ns
+     - 6.739 ns
+     - 0.259 ns
    * - partition
      - ring in
      - 30.0 ns
      - implementation plan
-     - 31.395 ns
-     - 1.161 ns
-     - 36.099 ns
-     - 0.327 ns
+     - 30.453 ns
+     - 0.808 ns
+     - 35.768 ns
+     - 0.237 ns
    * - partition
      - ring out
      - 30.0 ns
      - implementation plan
-     - 20.746 ns
-     - 1.113 ns
-     - 22.041 ns
-     - 0.399 ns
+     - 20.420 ns
+     - 1.123 ns
+     - 21.939 ns
+     - 0.406 ns
    * - partition
      - ``scan_en``, ``scan_in`` in
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 4.368 ns
-     - 0.739 ns
-     - 6.488 ns
-     - 0.213 ns
+     - 4.202 ns
+     - 0.765 ns
+     - 6.339 ns
+     - 0.209 ns
    * - partition
      - ``scan_out`` out
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 3.677 ns
-     - 0.879 ns
-     - 6.182 ns
-     - 0.298 ns
-Flat timing confirms every budget at both corners (``runs/flat-04.rst``). The closest are hold at ``wx_out`` at the fast corner (0.082 ns) and setup from ``plot_ready`` at the slow corner (0.322 ns). Hold into ``ring_in``, which missed by 0.021 ns in ``runs/flat-03.rst`` while the top's ring registers came 0.32 to 0.45 ns after the partitions', is now +0.090 ns at the fast corner: the post-route repair delays each partition's ``ring_clk`` pin until the partitions' ring registers come within 0.06 ns of the top's (implementation plan, Clock trees).
+     - 4.209 ns
+     - 1.294 ns
+     - 6.432 ns
+     - 0.435 ns
+
+Flat timing confirms every budget at both corners (``runs/flat-06.rst``). The closest are hold at ``wx_out`` at the fast corner (0.058 ns) and setup from the partitions' resets at the slow corner (1.537 ns). Hold into ``ring_in``, which missed by 0.021 ns in ``runs/flat-03.rst`` while the top's ring registers came 0.32 to 0.45 ns after the partitions', is +0.098 ns at the fast corner: the post-route repair delays each partition's ``ring_clk`` pin until the partitions' ring registers come within 0.06 ns of the top's (implementation plan, Clock trees).
 
 Hand-off views
 --------------

@@ -409,12 +409,12 @@ A flop costs about 4.2 uW in its own cells whether it loads or not, and the tree
 
 The flops that load in every cycle without any use are the reason for the RTL enables of this release (Clock gating, above): the Doppler engine's read tokens and multiplier stages, the CFAR's rotating read words, the BIST ports' operation, address and data registers and the sample input's store write fields. The memory wrappers' registers load in every cycle by design and stay so.
 
-**Release 1.1, this pass.** With the gates and the RTL enables, the partition draws 8.87 mW on the workload (``runs/beam-19.rst``): 2,270 of its 2,884 flops sit behind 122 gates, and the 614 flops that stay free, 352 of them the memory wrappers' registers, with the tree that feeds them are most of what is left. Under BIST it draws 28.42 mW, with the static drop at 0.077%. The top with its four partitions draws 56.32 mW, of which 20.86 mW are its own logic (``runs/top-12.rst``). Its 2,528 gated flops load in 27.4% of the cycles, flop-weighted, and 822 flops have no gate, among them the weather stages and the banks' request and capture registers. Both targets of the release (16.0 mW and 83.5 mW) are met by these layouts, which are not yet signed off.
+**Release 1.1.** With the gates and the RTL enables, the partition draws 8.87 mW on the workload (``runs/beam-20.rst``): 2,270 of its 2,884 flops sit behind 122 gates, and the 614 flops that stay free, 352 of them the memory wrappers' registers, with the tree that feeds them are most of what is left (clock tree buffers 4.76 mW, flops 3.47 mW). Under BIST it draws 28.42 mW, with the static drop at 0.077%. The top with its four partitions draws 56.29 mW, of which 20.82 mW are its own logic (``runs/top-13.rst``), and 144.07 mW under BIST with a static drop of 0.295%. Its 2,528 gated flops load in 27.4% of the cycles, flop-weighted, and 822 flops have no gate, among them the weather stages and the banks' request and capture registers. Both targets of the release (16.0 mW and 83.5 mW) are met by these layouts, which give SIGNOFF PASS at both levels. The top's own logic lies 1.3 mW above the release's estimate of about 19.5 mW for it; its clock tree (10.26 mW) is the largest part, with the 13-stage chain at its root that matches the partition's tree.
 
 Cell count
 ----------
 
-The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The layout adds the cells below to what synthesis gives, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted). Release 1.0 is ``beam-14`` and ``top-11``, release 1.1 ``beam-19`` and ``top-12``.
+The requirements plan about 15,000 cells for a partition and 13,000 for the top's own logic, 73,000 in all. The layout adds the cells below to what synthesis gives, counted by ``scripts/cell_kinds.tcl`` from each routed and repaired database (fill and decap cells left out, macros counted). Release 1.0 is ``beam-14`` and ``top-11``, release 1.1 ``beam-20`` and ``top-13``.
 
 .. list-table::
    :header-rows: 1
@@ -427,9 +427,9 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - cause
    * - logic cells and flops from synthesis
      - 17,704
-     - 15,312
+     - 15,309
      - 18,477
-     - 15,471
+     - 15,452
      - the RTL at one Doppler tap; a gated register loses its feedback multiplexer
    * - clock gates
      - 0
@@ -441,13 +441,13 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 2,160
      - 1,891
      - 3,380
-     - 2,900
+     - 2,907
      - the kit's fan-out limit of 8 on every net, and long nets along the 3.7 mm strip and across the die
    * - clock tree
      - 643
-     - 1,042
+     - 1,043
      - 788
-     - 1,287
+     - 1,309
      - fan-out of 8 on the tree, a tree below every gate, and at the top the balance against the partitions
    * - tie cells
      - 483
@@ -459,8 +459,14 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 344
      - 593
      - 56
-     - 312
+     - 336
      - the memories' input hold of up to 0.92 ns at the slow corner, and the skew between gated and free registers
+   * - post-route repair buffers
+     - counted with the logic
+     - 10
+     - counted with the logic
+     - 15
+     - a buffer behind each hold delay cell on a net of over 150 um, and beside macro outputs near their load limit
    * - port buffers
      - 76
      - 77
@@ -475,9 +481,9 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - a lockup latch at every change of clock along a chain
    * - antenna diodes
      - 23
-     - 20
+     - 17
      - 302
-     - 325
+     - 336
      - at the top, a diode beside every partition input and every gate that a partition drives
    * - macros
      - 4
@@ -487,12 +493,12 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - four memories in a partition, four banks and four partitions at the top
    * - total
      - 21,472
-     - 19,548
+     - 19,553
      - 23,923
-     - 21,349
+     - 21,409
      -
 
-The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``). The fan-out buffers are mostly the trees of ``scan_en`` and of the released reset, which the fan-out limit requires. With the gates, a partition has about 19,500 cells and the top about 21,300, about 99,500 in all as placed, with the growth from synthesis held to the causes above.
+The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``). The fan-out buffers are mostly the trees of ``scan_en`` and of the released reset, which the fan-out limit requires. With the gates, a partition has about 19,550 cells and the top about 21,400, about 99,600 in all as placed, with the growth from synthesis held to the causes above.
 
 Floorplan
 ---------
