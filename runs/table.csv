@@ -51,3 +51,4 @@ flat-05,both,78ad814,flat timing of top-12 with beam-19,0.046,,0.019,,,,,flat-05
 beam-20,mtd_beam,1872eb8,repair of beam-18 with delay cells on long nets buffered; sign-off (SIGNOFF PASS),0.132,0.000,0.082,0 (all layers),clean,366590,,beam-20.rst
 top-13,yuhina_mtd,1872eb8,tree with fan-out split and bank taps with room; on the views of beam-20; sign-off (SIGNOFF PASS),0.186,0.000,0.053,0 (all layers),clean,404083,,top-13.rst
 flat-06,both,1872eb8,flat timing of top-13 with beam-20,0.132,,0.053,,,,,flat-06.rst
+release-1.1,both,38b914a,release 1.1 from a clean clone by make -k -j3 signoff SIGNOFF_FLAGS=--release (SIGNOFF PASS at both levels; flat timing no violation),0.132,,0.053,0 (all layers),clean,,,release-1.1.rst

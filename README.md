@@ -8,18 +8,20 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 **Release 1.0** is signed off: both levels gave SIGNOFF PASS in their release runs and flat timing had no violation in any mode (`runs/release-1.0.rst`). It was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`.
 
-**Release 1.1 is in progress and not signed off.** It recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. The layouts of this pass were made in a build folder of their own with the committed flow: the partition (`runs/beam-19.rst`) draws 8.87 mW on the workload against 26.79 mW in release 1.0, and the top with its four partitions (`runs/top-12.rst`) draws 56.32 mW against 139.25 mW, of which 20.86 mW are its own logic against 32.09 mW. Neither level passes sign-off yet: the partition misses the slew limit at two BIST address inputs, and the top misses the fan-out limit on five clock nets, its levels check (which needs the partition's passing run) and the view comparison (its layout used the views of an earlier repair of the partition). Flat timing of the two has no violation in any mode at either corner (`runs/flat-05.rst`). The scan shift simulation of all 20 chains, the gate-level test of the mode changes through the gates (`tests/gating`) and the check of the cells on every macro pin pass. The top's DRC and LVS pass when run again by themselves after the partition's run (`runs/top-12.rst`). The top's power under BIST was not judged in this pass, and neither was the hand-off (`make handoff`). Release 1.1 has not been built from a clean checkout. Each open item stands in `signoff/pending`.
+**Release 1.1** recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. **Release 1.1 is signed off.** It was built from a clean clone of commit 38b914a with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=6`, with no target made again by hand, and both levels gave SIGNOFF PASS in their release runs, whose `record` checks found every figure as the recorded runs of `runs/beam-20.rst` and `runs/top-13.rst` had written it. Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's at both corners. The release build's netlists and DEF files of both levels, in both flow variants, equal those of the recorded runs (`runs/release-1.1.rst`). Release 1.1 is named by commit 38b914a; the repository has no tag for it, and later commits add only its records and documents. It is rebuilt from a checkout of commit 38b914a with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. Besides the figures below, it holds those of release 1.0 in the second table, except the cells as placed (partition 19,553, top 21,409, 99,621 in all, `runs/beam-20.rst`, `runs/top-13.rst`), the clock insertion across the hierarchy (level means of `clk` within 0.041 ns of the top's at the slow corner and 0.071 ns at the fast corner, `ring_clk` within 0.053 and 0.085 ns, `runs/flat-06.rst`), coverage (whole design 99.09% of lines and 98.13% of branches, partition 98.56% and 97.79%) and mutants (partition 90% of all and 80% of control, top 86.7% and 80%).
 
-| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | this pass (commit 78ad814, not a release) | target of release 1.1 |
+| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 |
 |---|---|---|---|
-| partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/beam-19.rst`) | at most 16.0 mW |
-| top with its four partitions, `func` | 139.25 mW | 56.32 mW (`runs/top-12.rst`) | at most 83.5 mW |
-| top's own logic, `func` | 32.09 mW | 20.86 mW (`runs/top-12.rst`) | about 19.5 mW |
+| partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW |
+| top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW |
+| top's own logic, `func` | 32.09 mW | 20.82 mW (`runs/top-13.rst`) | about 19.5 mW |
 | partition power and static drop, `bist` | 45.75 mW, 0.126% | 28.42 mW, 0.077% | no higher than release 1.0 |
+| top power and static drop, `bist` | 224.56 mW, 0.320% | 144.07 mW, 0.295% (each partition counted at 28.4 mW) | no higher than release 1.0 |
 | clock gates | none | partition 122, top 160 | |
-| flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.046 ns, +0.019 ns (fast) (`runs/flat-05.rst`) | no violation |
-| top static drop, `func` | 0.292% | 0.277% | within 1% |
-| sign-off command | SIGNOFF PASS at both levels | partition FAIL (electrical), top FAIL (electrical, levels, macros) | SIGNOFF PASS |
+| setup and hold at sign-off | partition +0.047, +0.016 ns; top +0.127, +0.048 ns | partition +0.132, +0.082 ns; top +0.186, +0.053 ns | no violation |
+| flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.132 ns, +0.053 ns (fast) (`runs/flat-06.rst`) | no violation |
+| top static drop, `func` | 0.292% | 0.254% | within 1% |
+| sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS |
 
 The table below gives the figures of release 1.0.
 
@@ -42,13 +44,12 @@ The table below gives the figures of release 1.0.
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-14.rst`, `runs/top-11.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition SIGNOFF PASS (29 checks with `--record`, 30 in the release run with `--release`), top SIGNOFF PASS (30 and 31) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/release-1.0.rst` |
 
-Open, and what limits each (`signoff/pending`), besides the sign-off items of release 1.1 above:
+Open, and what limits each (`signoff/pending`):
 
 - The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`). Each surviving mutant runs the whole bench, and that limits it.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`. Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it.
-- The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin, and the top still balances against it with a chain at its root; a trunk along the strip was not tried.
-- At the fast corner the partitions' register means lie up to 0.111 ns after the top's in flat timing, against the plan's 0.1 ns, with no timing violation.
+- The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.82 mW, 1.3 mW above the estimate of about 19.5 mW that release 1.1 set for it, 10.26 mW of it in its clock tree.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
 
