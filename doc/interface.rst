@@ -337,14 +337,18 @@ The engine steps the unfolded range ``u`` from 0 to ``UNFOLD_CELLS - 1``, one ce
    near_kb(u)   = B_kb(q_k(u-1)) | B_kb(q_k(u)) | B_kb(q_k(u+1))
    within_b(u)  = number of bursts k with near_kb(u) != 0
    centre_b(u)  = some burst k has B_kb(q_k(u)) != 0
-   passes_b(u)  = within_b(u) >= 3 and centre_b(u)
+   passes_b(u)  = within_b(u) >= PASS_BURSTS and centre_b(u)
+
+``PASS_BURSTS`` (2 to 4, reset value 3) is a field of the coincidence register (see Register ring).
 
 Consecutive passing cells of one beam form one *candidate*, which ends at the first cell that does not pass or at the end of the range. The candidate carries, for each burst, the filter mask ``M_k`` = OR of ``near_kb(u)`` over its cells, its first and last cell ``u_first`` and ``u_last``, its range ``(u_first + u_last) / 2`` rounded down, and its extent ``min(u_last - u_first, 15)``. Candidates that end at the same cell enter the candidate FIFO in beam order. A pass takes at most 512 candidates; the ones after that are counted as dropped, and the closing report carries the candidate cap flag when at least one candidate was dropped for the cap. The stepper stalls while the candidate FIFO is full.
 
 Velocity
 --------
 
-For each candidate the resolver searches the velocity bins ``v = 0`` to ``VEL_BINS - 1``, four bins per cycle. Bin ``v`` predicts the filter ``pred_k(v) = ((v * S_k) >> 13) mod 8`` for burst ``k``, and has ``votes(v)`` = number of bursts ``k`` whose ``M_k`` has bit ``pred_k(v)`` set. The velocity is the lowest ``v`` with ``votes(v) >= 3``, and the candidate is then *resolved*. A candidate with no such bin is sent unresolved.
+For each candidate the resolver searches the velocity bins ``v = 0`` to ``VEL_BINS - 1``, four bins per cycle. Bin ``v`` predicts the filter ``pred_k(v) = ((v * S_k) >> 13) mod 8`` for burst ``k``, and has ``votes(v)`` = number of bursts ``k`` whose ``M_k`` has bit ``pred_k(v)`` set. The velocity is the lowest ``v`` with ``votes(v) >= VOTE_BURSTS``, and the candidate is then *resolved*. A candidate with no such bin is sent unresolved. ``VOTE_BURSTS`` (3 or 4, reset value 3) is a field of the coincidence register. Two votes are not offered: with 256 bins and eight filters, almost every target above the first few bins has a lower bin with two votes, which would be an alias; a candidate found in two bursts therefore leaves unresolved.
+
+Both fields are taken in the cycle in which a pass starts and hold for the whole pass, including the resolution of its candidates. A write of the coincidence register during a pass therefore applies from the next pass on, and a write between dwells applies to the next pass that starts after the write has completed. With both fields at 3 the block behaves as with the fixed rule of three bursts and three votes.
 
 Plot and closing reports
 ------------------------
@@ -526,6 +530,11 @@ Top registers (hop count 0):
      - R/W
      - 256
      - 8:0, 1 to 256
+   * - 0x0026
+     - coincidence
+     - R/W
+     - 3, 3
+     - 2:0 ``PASS_BURSTS``, 2 to 4; 6:4 ``VOTE_BURSTS``, 3 to 4; taken at the start of each pass
    * - 0x0028 + k
      - ``S_k``
      - R/W
@@ -598,7 +607,7 @@ Partition registers (hop count 1 to 4):
      - undefined
      - 31:0 word ``a`` of the weight memory, ``a = {k, f, p}``
 
-A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256) is clamped to the nearest end of the range. Unused bits read 0. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
+A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256, ``PASS_BURSTS`` outside 2 to 4, ``VOTE_BURSTS`` outside 3 to 4) is clamped to the nearest end of the range: a written ``PASS_BURSTS`` of 0 or 1 reads 2 and one of 5 to 7 reads 4; a written ``VOTE_BURSTS`` of 0 to 2 reads 3 and one of 5 to 7 reads 4. Unused bits read 0. The coincidence register is taken at the start of each pass (see Velocity). It is new in release 1.2: in release 1.1, address 0x0026 of the top is not mapped (bad address) and the rule is fixed at three bursts and three votes. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
 
 Memory BIST
 -----------
