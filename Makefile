@@ -210,3 +210,4 @@ clean-top:
 
 include checks.mk
 include tests/scan_shift/scan.mk
+include eco/eco.mk

@@ -83,7 +83,8 @@ ir-bist-top: eco-top $(if $(SIGNOFF_GOAL),signoff-beam)
 	signoff run signoff/yuhina_mtd_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_top
 
 # flat timing of the top with its partitions, every mode at both corners
-FLAT := $(CHECKS)/flat_timing
+FLAT ?= $(CHECKS)/flat_timing
+TOP_SIGNOFF ?= $(CHECKS)/signoff_top
 
 flat-timing: $(if $(SIGNOFF_GOAL),signoff-beam signoff-top)
 	@mkdir -p $(FLAT)
@@ -91,7 +92,7 @@ flat-timing: $(if $(SIGNOFF_GOAL),signoff-beam signoff-top)
 	for mode in func shift bist; do \
 		for corner in slow fast; do \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner PROJECT_DIR=$(CURDIR) \
-			TOP_OUT=$(CHECKS)/signoff_top BEAM_OUT=$(CHECKS)/signoff_beam FLAT_REPORTS=$(FLAT)/$$mode/$$corner \
+			TOP_OUT=$(TOP_SIGNOFF) BEAM_OUT=$(CHECKS)/signoff_beam FLAT_REPORTS=$(FLAT)/$$mode/$$corner \
 				sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || failed=1; \
 			grep -q "^FLAT $$mode $$corner setup" $(FLAT)/$$mode.$$corner.log || failed=1; \
 			grep '^FLAT' $(FLAT)/$$mode.$$corner.log || echo "FLAT $$mode $$corner did not finish"; \

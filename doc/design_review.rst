@@ -242,3 +242,60 @@ Release 1.1 adds clock gates to recover functional power. The job was reviewed o
 The cases that held: each RTL enable loads in every cycle in which a later stage or an output reads the register (the BIST port, whose run enable stays high three cycles past the last read; the BIST sequencer; the Doppler read tokens and multiplier stages; the CFAR's rotating read words; the sample input's store fields; the top's registers, written masks and coincidence pipeline); a core reset in mid-BIST clears the BIST memory enable first and the BIST enable on the next edge; ring writes reach gated registers through the request synchronizer; a gate held open in reset opens after the first low phase of its clock; every gate passes the clock in shift, lockup latches take the launching flop's gated clock, and the timer propagates the clock through a gate whose test enable is held at 1; the reset's release is timed as a clock gating check at each gate; the deepest enable has over 8 ns for the gating setup check.
 
 The reviewer's power estimate put the partition with the RTL enables at about 9 to 10 mW, with the 614 flops that stay free (352 of them the memory wrappers' registers) and their tree as the floor, and noted that the top's target rests on the partitions, since each 1 mW of a partition moves the top's budget by 4 mW. It also noted two figures of the plan: a gate and its tree delay large groups by about 0.8 ns, not 0.2 to 0.4 ns, and sign-off's port skew limit for a block with macros is 0.5 ns, with clock gates not counted as port registers.
+
+Coincidence-rule review
+-----------------------
+
+Release 1.2 makes the coincidence and velocity rules programmable (interface specification, Coincidence, Velocity and Register ring) and is made as a functional ECO on release 1.1's routed top (implementation plan, Release 1.2 ECO). The job was read once against the requirements, the interface specification and the top's RTL before it was started (E1 to E8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With ``S_0`` to ``S_3`` at 8192, 9216, 10240 and 11264, a target at bin 20 has ``M_k`` = {4}, {6}, {1}, {3} and four votes there, while bin 14 predicts 6, 7, 1, 3 and has two. A vote count of two would resolve it at bin 14 with vote mask 1100, where release 1.1 resolves bin 20.
+     - serious
+     - ``VOTE_BURSTS`` takes 3 and 4 only; a candidate found in two bursts leaves unresolved.
+     - the bench runs of ``VOTE_BURSTS`` at 3 and 4 and of clamping
+   * - E2
+     - The resolver's plot fields (velocity, resolved, vote mask, filters) load on a condition that contains the find and sit behind one inferred gate. An ECO that brings in only the changed registers' cones keeps the three-vote find in the gate's enable and in its copies by region, so at a new setting a plot leaves with the previous candidate's fields, while every run at 3 still passes.
+     - serious
+     - Every sequential endpoint is compared, gate enables included (two gates, ``clock_gate_31.gate`` and its copy by region, take the new enable), and the edited netlist is proved equal to the patched RTL before placement.
+     - ``equiv`` on the edited database before placement and at sign-off; the bench runs at 4 on the ECO netlist
+   * - E3
+     - The case generator kept late writes only for partition nodes and ran each partition over the whole case before the top saw a record, so a top write between dwells was dropped by the model while the RTL applied it. A field used as it stands would have no defined outcome at all.
+     - serious
+     - Both fields are taken at the start of each pass; the generator applies top-node writes at pass boundaries, with the top's passes interleaved with the partitions' records.
+     - the model's own tests; the bench runs with a write between dwells and during a pass
+   * - E4
+     - Targets set from the patch's synthesis alone miss what routing and repair add (neighbouring nets rerouted, buffers and diodes on long nets); release 1.1's own repair round rerouted 159 nets. A repair that resizes a start cell whose load grew moves it, which the frozen placement check counts.
+     - serious
+     - The ECO's repair only buffers new nets and neither moves nor resizes start cells; targets come from a trial ECO in a scratch flow variant plus a stated margin.
+     - the ``frozen`` check and the goals of the ECO configuration in the recorded run
+   * - E5
+     - The new register has fewer flops than the eight that get a gate, so their clock pins switch in every cycle, BIST included, and 144.07 mW must rise by a few microwatts.
+     - serious
+     - Power and static drop in both modes may exceed release 1.1's by what the new cells draw, stated from the run's instance report.
+     - the ECO configuration's power and drop, and its BIST power run
+   * - E6
+     - The sign-off command draws its mutants over the whole design, so the few new expressions are seldom mutated.
+     - minor
+     - Planted faults for the new logic (``>=`` turned into ``>``, a clamp end moved, a reset value changed, the start-of-pass capture removed), each required to fail the bench.
+     - the ``faults`` check of the ECO configuration
+   * - E7
+     - No limits file is locked under the ECO configuration's name, and a configuration that includes the base one cannot set its files again.
+     - minor
+     - The ECO configuration includes the locked top limits and sets its own files; it is tried with ``--only lock,design`` before the ECO runs.
+     - that trial run
+   * - E8
+     - The job cited this review before it was written.
+     - minor
+     - This section.
+     - this document
+
+The cases that held: both fields at 3 give release 1.1's pass and vote functions; the top's chains have 586 flops against 700; the top region is about a quarter used; the new compares lie after the bank capture registers, off the macro paths; the core and ring resets need no new mechanism. No path report was read for this review, so the new compare's setup margin was left to the ECO's runs.

@@ -42,7 +42,7 @@ Top data flow
 
 Each beam's records enter a receive FIFO of four records, the depth that the credits bound. The hit bank writer owns the dwell sequence: it assigns a dwell number and a half of the hit banks when a beam starts a dwell, writes each record into bank ``k`` of its burst with the bit mask of the record's byte, and keeps a 16-bit written mask per half.
 
-When a half is complete, the coincidence engine steps the unfolded range one cell per cycle, with a residue counter ``u mod N_k`` beside each bank, reads all four banks in the same cycle and keeps a history of three residues per bank. A beam passes at a cell where some burst has a hit at the cell and at least three bursts have a hit within one cell. Runs of passing cells become candidates in a FIFO. The velocity resolver tests four velocity bins per cycle against the candidate's filter masks, and the plot output sends plots and closing reports through an output FIFO that always keeps room for two closing reports.
+When a half is complete, the coincidence engine steps the unfolded range one cell per cycle, with a residue counter ``u mod N_k`` beside each bank, reads all four banks in the same cycle and keeps a history of three residues per bank. A beam passes at a cell where some burst has a hit at the cell and at least ``PASS_BURSTS`` bursts (three after reset) have a hit within one cell. Runs of passing cells become candidates in a FIFO. The velocity resolver tests four velocity bins per cycle against the candidate's filter masks and takes the lowest bin with ``VOTE_BURSTS`` votes (three after reset), and the plot output sends plots and closing reports through an output FIFO that always keeps room for two closing reports.
 
 The weather bus passes three register stages, ``u_wx_stage1`` to ``u_wx_stage3``, with no reset and no enable.
 
@@ -596,3 +596,32 @@ The partition's port budgets are derived from the top's and count from the mean 
    * - ``scan_in``, ``scan_out`` (``func``, ``bist``)
      - 4.0 ns (2.0 ns at the top)
      - the ports are idle, but the chain ends toggle with functional flops, so they keep a budget
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 makes the coincidence rule programmable through the coincidence register of the top (interface specification, Register ring). Release 1.1 is frozen: its RTL, bench, cases and flow scripts stay as they are, and ``make`` still rebuilds its databases. The change is a patch on a copy of the sources and an ECO on release 1.1's routed and repaired top, and the partitions are not touched.
+
+Change
+~~~~~~
+
+``top_registers`` holds ``PASS_BURSTS`` in three flops, clamped to 2 to 4 when written, and ``VOTE_BURSTS`` in one flop that is set for 4. The coincidence engine takes both in the cycle in which a pass starts, as the flags ``run_pass_two``, ``run_pass_four`` and ``run_vote_all``, beside the other pass context. The pass function selects between two, three and four bursts seen, and the resolver's hit test between three and four votes, by those flags. With both fields at 3 the flags are low and the functions are release 1.1's. The patch is ``eco/rtl.patch``; the bench's new runs and cases are ``eco/bench.patch``. ``scripts/eco_tree.sh`` lays out the patched copy under ``build/eco/src`` and ``scripts/eco_diff.sh`` writes both patches back from an edited copy.
+
+The seven new flops are scan flops. Four stay ungated, since a group smaller than eight gets no gate, and the three pass flags join the gates that synthesis gives the registers loaded at a pass start.
+
+Edit
+~~~~
+
+The patched RTL is synthesized with the project's synthesis script into the flow variant ``eco12`` (``make synth-eco12``). Synthesis of the whole top does not repeat release 1.1's gates outside the change: about two thirds of the new netlist's gates have no structural twin in the old one, and the copy of the four BIST ports' merged registers that it keeps can differ. The edit (``flow/scripts/eco_patch.py``, ``make edit-eco12``) therefore compares functions, not structures.
+
+#. Every net of both netlists is simulated on 4,096 random patterns, with the register outputs, ports and macro outputs as inputs. The patterns come in blocks with a 1 in one of 2 to 64 inputs and their complements, so that wide ORs and ANDs take both values. ``test_mode`` and ``scan_en`` stay free, so that a net matched here also matches in the test modes.
+#. A register of the new netlist that the database lacks is paired with a database register of the same name in another lane of a generate loop (the BIST ports' sequence registers), and the pairing is proved like every other register.
+#. A register's endpoint has changed when its next state (data under its gate's enable) differs, or when a new register reaches its data or its gate's enable through logic. Memory pins, partition pins and output ports are compared as well. A gate takes the new enable in every copy by region that drives its registers.
+#. Each changed endpoint gets the new netlist's cone, taken from an existing net wherever one computes the same function and is neither nearly always 0 nor nearly always 1 (fewer than 64 patterns of the other value), and built from new cells elsewhere. The old logic is swept once nothing reads it.
+#. Each new register goes beside the registers that it feeds, on the nearest clock leaf of its clock and gate that drives fewer than eight pins (the kit's fan-out limit), and into a scan chain ahead of the nearest scan flop of ``clk``.
+#. The edited database is proved against the new synthesis by sign-off's ``equiv``. Random simulation cannot show a change that lies in one address of the ring decode, so registers that the proof finds different have their cones copied whole, without reuse, and the edit is made again from the start database, for up to three rounds.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/eco_functional.tcl`` (``make eco12``) reads the edited database with sign-off's parasitics of release 1.1's top. Every start net is held (dont_touch), so only new nets get buffers, and every start cell is locked around each legalization. Fill cells within 20 um of a new cell are taken out for the legalization and put back afterwards under their own names wherever no new cell sits; new fill goes only into the gaps that remain. The repairs of slew, load, hold and setup may only insert buffers, and the step stops if any start cell has moved or changed size. The nets whose pins changed lose their wires and are routed again with the nets of every new cell, and antenna repair runs as in release 1.1's post-route repair.

@@ -1,0 +1,206 @@
+# placement, repair and routing of a functional ECO on the routed top
+# The edited database holds release 1.1's cells in their places and the new cells at the middle of
+# their pins. Only the new cells move, only new nets get buffers, and only nets whose pins changed
+# lose their wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_edited.odb 6_0_eco_in.sdc
+global start_cells window removed_fill
+
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+# start cells and nets
+# Release 1.1's nets are held, so that only new nets get buffers, and its cells stay where they are
+# and as they are: the placement locks them, and the repairs below may only add buffers.
+set block [ord::get_db_block]
+set start_names [dict create]
+set channel [open $::env(ECO_START_CELLS)]
+foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} {
+        dict set start_names $name 1
+    }
+}
+close $channel
+set start_cells [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_names $name]} continue
+    dict set start_cells $name 1
+    dict set places $name [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set start_nets [dict create]
+set channel [open $::env(ECO_START_NETS)]
+foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} {
+        dict set start_nets $name 1
+    }
+}
+close $channel
+set held_nets 0
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+utl::info FLW 160 "[dict size $start_cells] start cells and $held_nets start nets held"
+report_worst_slack -max
+report_worst_slack -min
+
+# fill under the new cells
+# Fill is taken out only within ECO_FILL_WINDOW of a new cell, so that the placer finds sites beside
+# it, and put back afterwards under its own name wherever no new cell sits.
+set window [expr {[ord::microns_to_dbu $::env(ECO_FILL_WINDOW)]}]
+set removed_fill {}
+proc free_fill_around {} {
+    set block [ord::get_db_block]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        dict set bins [expr {$x / $::window}],[expr {$y / $::window}] 1
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                if {[dict exists $bins [expr {$x / $::window + $dx}],[expr {$y / $::window + $dy}]]} {
+                    set near 1
+                }
+            }
+        }
+        if {!$near} continue
+        lappend ::removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        incr count
+    }
+    utl::info FLW 163 "$count fill cells taken out beside new cells"
+}
+
+proc eco_place {} {
+    free_fill_around
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+eco_place
+
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer
+eco_place
+
+# no start cell may have changed its size or place
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} continue
+    if {[dict get $places $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        utl::warn FLW 164 "start cell $name moved or resized"
+        incr changed
+    }
+}
+if {$changed > 0} {
+    utl::error FLW 165 "$changed start cells moved or resized"
+}
+
+# nets to route again: those whose pins changed in the edit, and those of every cell that is new
+# or not where it was
+set touched [dict create]
+set channel [open $::env(ECO_TOUCHED)]
+foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} {
+        dict set touched $name 1
+    }
+}
+close $channel
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+utl::info FLW 161 "[dict size $touched] nets with new pins or cells, $rerouted of them with wires taken off"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    eco_place
+    detailed_route {*}$route_args
+}
+
+# fill back in place, then in the gaps around the new cells
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set covered {}
+foreach fill $removed_fill {
+    lassign $fill name master location orient
+    set master [[ord::get_db] findMaster $master]
+    lassign $location x y
+    set x_end [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+            if {$x < [lindex $span 1] && [lindex $span 0] < $x_end} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {!$free} {
+        lappend covered $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+utl::info FLW 162 "[llength $removed_fill] fill cells taken out, $restored put back, [llength $covered] covered by new cells"
+filler_placement -prefix ECO12_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,11 @@
+include = "signoff/yuhina_mtd_eco.toml"
+name = "yuhina_mtd_eco_bist"
+
+# static drop in BIST, the worst case, with every memory of the level under its engine
+[power]
+mode = "bist"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_end_ns"
+# each partition under BIST, from its own BIST-mode power run (runs/beam-20.rst)
+macro_mw.mtd_beam = 28.4
