@@ -48,7 +48,7 @@ $(ECO12_RESULTS)/6_0_edited.odb: $(ECO12_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)
 		ECO_NETLIST_JSON=$(ECO12_RESULTS)/1_2_yosys.json ECO_FORCE=$(ECO12_RESULTS)/eco_force.txt \
 		ECO_OUT_DB=$(ECO12_RESULTS)/6_0_edit_round.odb ECO_REPORT=$(ECO12_RESULTS)/eco_edit.txt \
 		ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt \
-		ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
+		ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt \
 			openroad -python -exit flow/scripts/eco_patch.py > $(ECO12_RESULTS)/eco_edit_$$round.log 2>&1 || exit 1; \
 		grep -v '^added \|^removed \|^new data function ' $(ECO12_RESULTS)/eco_edit.txt; \
 		if signoff run signoff/yuhina_mtd_eco.toml -D variant=$(ECO12_VARIANT) -D stage=6_0_edit_round --only equiv \
@@ -74,7 +74,7 @@ $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_f
 	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt \
 		ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
-		ECO_FILL_WINDOW=20
+		ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20
 	cp $(ECO12_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_final.sdc
 	$(ORFS_ECO12) do-6_report do-gds
 
@@ -82,6 +82,15 @@ $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_f
 ECO12_CHECKS = $(CHECKS)/eco12
 
 .PHONY: function-eco12 signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check
+.PHONY: reset-check-eco12 gating-test-eco12
+
+# the four-state reset check on the patched RTL, and the gate-level mode changes on its synthesis
+reset-check-eco12: eco-src
+	$(ECO_SRC)/tests/reset_xcheck/run
+
+gating-test-eco12: $(ECO12_RESULTS)/1_2_yosys.v $(if $(SIGNOFF_GOAL),eco-beam,place-beam)
+	GATING_OUT=$(CHECKS)/gating_eco12 GATING_BEAM_NETLIST=$(BEAM_RESULTS)/1_2_yosys.v GATING_TOP_NETLIST=$< \
+		tests/gating/run
 
 # bench, coverage, mutants and planted faults on the patched RTL
 function-eco12: eco-src
@@ -110,4 +119,5 @@ macro-pins-eco12: eco12
 floorplan-eco12-check: eco12
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO12_VARIANT) --levels yuhina_mtd
 
-signoff: signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check
+signoff: signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check \
+	reset-check-eco12 gating-test-eco12

@@ -120,6 +120,11 @@ if {$changed > 0} {
     utl::error FLW 165 "$changed start cells moved or resized"
 }
 
+# antenna diodes may go on any net, so the hold ends with the repairs
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # nets to route again: those whose pins changed in the edit, and those of every cell that is new
 # or not where it was
 set touched [dict create]
@@ -168,7 +173,7 @@ foreach inst [$block getInsts] {
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
 set restored 0
-set covered {}
+set covered [dict create]
 foreach fill $removed_fill {
     lassign $fill name master location orient
     set master [[ord::get_db] findMaster $master]
@@ -184,7 +189,7 @@ foreach fill $removed_fill {
         }
     }
     if {!$free} {
-        lappend covered $name
+        dict set covered $name 1
         continue
     }
     set inst [odb::dbInst_create $block $master $name]
@@ -193,14 +198,84 @@ foreach fill $removed_fill {
     $inst setPlacementStatus PLACED
     incr restored
 }
-utl::info FLW 162 "[llength $removed_fill] fill cells taken out, $restored put back, [llength $covered] covered by new cells"
-filler_placement -prefix ECO12_FILLER_ $::env(FILL_CELLS)
+utl::info FLW 162 "[llength $removed_fill] fill cells taken out, $restored put back, [dict size $covered] covered by new cells"
+
+# gaps left by swept cells and around the new cells
+# filler_placement does not see fill cells that are already placed and fills over them, so the
+# sites that the ECO freed (covered fill and swept cells) are filled here, widest cells first.
+set freed [dict create]
+foreach fill $removed_fill {
+    lassign $fill name master location orient
+    if {![dict exists $covered $name]} continue
+    lassign $location x y
+    dict lappend freed $y [list $x [expr {$x + [[[ord::get_db] findMaster $master] getWidth]}] $orient]
+}
+set channel [open $::env(ECO_SWEPT)]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 5} continue
+    lassign $line name master x y orient
+    dict lappend freed $y [list $x [expr {$x + [[[ord::get_db] findMaster $master] getWidth]}] $orient]
+}
+close $channel
+set rows_by_y [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $freed [$box yMin]]} {
+        dict lappend rows_by_y [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    lappend fill_masters [list [$master getWidth] $master]
+}
+set fill_masters [lsort -integer -decreasing -index 0 $fill_masters]
+set added_fill 0
+dict for {y spans} $freed {
+    set taken [expr {[dict exists $rows_by_y $y] ? [dict get $rows_by_y $y] : {}}]
+    foreach span $spans {
+        lassign $span span_start span_end orient
+        # free sites of the span: the span less every cell that now overlaps it
+        set cuts [list [list $span_end $span_end]]
+        foreach other $taken {
+            if {[lindex $other 0] < $span_end && $span_start < [lindex $other 1]} {
+                lappend cuts $other
+            }
+        }
+        set x $span_start
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut start end
+            while {$x < $start} {
+                set placed 0
+                foreach entry $fill_masters {
+                    lassign $entry width master
+                    if {$x + $width <= $start} {
+                        set inst [odb::dbInst_create $block $master ECO12_FILL_$added_fill]
+                        $inst setOrient $orient
+                        $inst setLocation $x $y
+                        $inst setPlacementStatus PLACED
+                        lappend taken [list $x [expr {$x + $width}]]
+                        incr added_fill
+                        set x [expr {$x + $width}]
+                        set placed 1
+                        break
+                    }
+                }
+                if {!$placed} {
+                    utl::warn FLW 166 "gap of [expr {$start - $x}] at $x $y narrower than any fill cell"
+                    set x $start
+                }
+            }
+            if {$end > $x} {
+                set x $end
+            }
+        }
+    }
+}
+utl::info FLW 167 "$added_fill fill cells added in gaps"
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

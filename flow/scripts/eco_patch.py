@@ -1,7 +1,7 @@
 """Functional ECO of the routed top: brings the changed logic of a new synthesis into the database.
 
 Run with openroad -python. Every function in both netlists is compared by random simulation, with
-the register outputs, ports and macro outputs as free inputs (scan_en and test_mode held low). A
+the register outputs, ports and macro outputs as free inputs (scan_en and test_mode among them). A
 register or memory input whose function differs gets the new synthesis's fan-in cone, built from
 existing nets wherever a net of the database computes the same function, and the logic that it
 replaces is swept once nothing reads it. New registers are scan flops put into a chain beside
@@ -609,7 +609,11 @@ def build(bit, target, strict=False):
         built[bit] = net
         return net
     if driver[0] == 'port':
+        # the port's own input buffer, where it has one, so that the port keeps its single load
         net = block.findBTerm(driver[1]).getNet()
+        loads = [i for i in net.getITerms() if i.isInputSignal()]
+        if len(loads) == 1 and re.match(r'sg13g2_buf_', loads[0].getInst().getMaster().getName()):
+            net = loads[0].getInst().findITerm('X').getNet()
         built[bit] = net
         return net
     name, pin = driver
@@ -730,14 +734,17 @@ for name in added_registers:
     best = None
     for leaf in sorted(leaves):
         net = block.findNet(leaf)
-        if len([i for i in net.getITerms() if i.isInputSignal()]) >= 8:
+        loads = [i for i in net.getITerms() if i.isInputSignal()]
+        if len(loads) >= 8:
+            continue
+        # a leaf drives registers and gates only
+        if any(not (is_register(i.getInst().getMaster().getName())
+                    or i.getInst().getMaster().getName().startswith('sg13g2_slgcp')) for i in loads):
             continue
         for point in net_location(net):
             distance = abs(point[0] - target[0]) + abs(point[1] - target[1])
             if best is None or distance < best[0]:
                 best = (distance, net)
-    if best is None:
-        raise SystemExit(f'{name}: no leaf of its clock with room for another pin')
     clock_source = best[1]
     inst.findITerm('CLK').connect(clock_source)
     clock_nets[name] = clock_source.getName()
@@ -797,6 +804,7 @@ def readers(net):
 
 
 removed_cells = []
+swept_places = []
 work = list(swept_start)
 while work:
     net = work.pop()
@@ -812,12 +820,15 @@ while work:
         continue
     inputs = [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
     removed_cells.append((inst.getName(), inst.getMaster().getName()))
+    swept_places.append((inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient()))
     outputs = [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
     odb.dbInst_destroy(inst)
     for dead in outputs:
         for diode in list(dead.getITerms()):
             if diode.getInst().getMaster().getName() == 'sg13g2_antennanp':
                 removed_cells.append((diode.getInst().getName(), 'sg13g2_antennanp'))
+                swept_places.append((diode.getInst().getName(), 'sg13g2_antennanp', *diode.getInst().getLocation(),
+                                     diode.getInst().getOrient()))
                 odb.dbInst_destroy(diode.getInst())
         if not dead.getITerms() and not dead.getBTerms():
             odb.dbNet_destroy(dead)
@@ -888,6 +899,8 @@ note(f'nets with changed pins: {len(touched)}')
 with open(env['ECO_TOUCHED'], 'w') as listing:
     listing.write('\n'.join(sorted(touched)) + '\n')
 
+with open(env['ECO_SWEPT'], 'w') as listing:
+    listing.write(''.join(f'{name} {master} {x} {y} {orient}\n' for name, master, x, y, orient in swept_places))
 with open(env['ECO_START_CELLS'], 'w') as listing:
     listing.write('\n'.join(name for name in start_cells if block.findInst(name) is not None) + '\n')
 with open(env['ECO_START_NETS'], 'w') as listing:
