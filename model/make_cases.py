@@ -1,6 +1,8 @@
+import functools
 import math
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -42,7 +44,7 @@ def random_weights_words(seed):
     return [generator.getrandbits(32) for _ in range(256)]
 
 
-def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256, weights=None):
+def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256, weights=None, coincidence=None):
     writes = []
     for k in range(model.BURSTS):
         writes.append((model.BROADCAST, 0x0020 + k, thresholds[k]))
@@ -60,6 +62,8 @@ def ring_writes(prf_cells, thresholds, unfold_cells=4096, vel_bins=256, weights=
     writes.append((0, 0x0025, vel_bins))
     for k, step in enumerate(velocity_steps(prf_cells)):
         writes.append((0, 0x0028 + k, step))
+    if coincidence is not None:
+        writes.append((0, 0x0026, coincidence))
 
     # run bits
     for node in range(1, model.BEAMS + 1):
@@ -282,7 +286,116 @@ READOUT_THRESHOLD = 24
 READOUT_NOISE_SHIFT = 11
 
 
-CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin, random_weights]
+# coincidence register
+
+@dataclass
+class Reflector:
+    unfolded: int
+    velocity: float
+    bursts: tuple
+    off_filter: tuple = ()
+
+
+# echoes of one beam's reflectors in one burst stay this many cells apart, out of each other's CFAR window
+REFLECTOR_SPACING = 24
+
+
+@functools.cache
+def coincidence_plan(beam):
+    """Reflectors found in one, two, three and four bursts, and in four bursts with three votes.
+
+    Each starts at the given cell and moves up until its echoes keep their spacing and an ideal
+    bank gives exactly one candidate for it, in its own bursts. Two reflectors in all four bursts
+    come first, so that a pass with plot_ready low stalls before it reaches the others.
+    """
+    wanted = [
+        (40, 30.5 + 11 * beam, (0, 1, 2, 3), ()),
+        (300, 140.2 + 9 * beam, (0, 1, 2, 3), ()),
+        (900, 50.5, ((beam + 1) % 4,), ()),
+        (1300, 90.3 + 7 * beam, tuple(sorted((beam % 4, (beam + 2) % 4))), ()),
+        (1800, 120.6 + 5 * beam, tuple(k for k in range(model.BURSTS) if k != (beam + 3) % 4), ()),
+        (2300, 200.4 - 9 * beam, (0, 1, 2, 3), ()),
+        (2800, 60.7 + 17 * beam, (0, 1, 2, 3), ((beam + 1) % 4,)),
+    ]
+    placed = []
+    for start, velocity, bursts, off_filter in wanted:
+        unfolded = start + 17 * beam
+        while not fits(placed, Reflector(unfolded, velocity, bursts, off_filter)):
+            unfolded += 1
+        placed.append(Reflector(unfolded, velocity, bursts, off_filter))
+    return tuple(placed)
+
+
+def fits(placed, reflector):
+    cells = WORKLOAD_CELLS
+    for other in placed:
+        for k in set(reflector.bursts) & set(other.bursts):
+            if abs(reflector.unfolded % cells[k] - other.unfolded % cells[k]) < REFLECTOR_SPACING:
+                return False
+
+    trial = placed + [reflector]
+    banks = [[[0] * model.CELLS for _ in range(model.BEAMS)] for _ in range(model.BURSTS)]
+    for item in trial:
+        for k in item.bursts:
+            banks[k][0][item.unfolded % cells[k]] = 1
+    found = model.coincidence(banks, cells, 4096, pass_bursts=2)
+    expected = sorted((item for item in trial if len(item.bursts) >= 2), key=lambda item: item.unfolded)
+    if len(found) != len(expected):
+        return False
+    for candidate, item in zip(found, expected):
+        bursts = tuple(k for k in range(model.BURSTS) if candidate.masks[k])
+        if not candidate.first <= item.unfolded <= candidate.last or bursts != item.bursts:
+            return False
+    return True
+
+
+def coincidence_targets(dwells):
+    steps = velocity_steps(WORKLOAD_CELLS)
+    targets = []
+    for dwell in range(dwells):
+        for beam in range(model.BEAMS):
+            for reflector in coincidence_plan(beam):
+                for k in reflector.bursts:
+                    step = round(reflector.velocity * steps[k] / 256) % 256
+                    if k in reflector.off_filter:
+                        step = (step + 128) % 256
+                    cell = reflector.unfolded % WORKLOAD_CELLS[k]
+                    targets.append(model.Target(beam, dwell, k, cell, 2000, step))
+    return targets
+
+
+def coincidence_case(name, word, dwells=1):
+    return model.Case(
+        name=name,
+        dwells=dwells,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0xC0C1, 0xC0C2, 0xC0C3, 0xC0C4],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(WORKLOAD_CELLS, THRESHOLDS, coincidence=word),
+        targets=coincidence_targets(dwells),
+    )
+
+
+def coincidence_reset():
+    return coincidence_case("coincidence_reset", None)
+
+
+def pass_bursts_2():
+    return coincidence_case("pass_bursts_2", 0x32)
+
+
+# PASS_BURSTS field 7 and VOTE_BURSTS field 0, clamped to 4 and 3, with every unused bit set
+def pass_bursts_4():
+    return coincidence_case("pass_bursts_4", 0xFFFF_FF87)
+
+
+def vote_bursts_4():
+    return coincidence_case("vote_bursts_4", 0x43)
+
+
+CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin, random_weights,
+         coincidence_reset, pass_bursts_2, pass_bursts_4, vote_bursts_4]
 
 
 # cases with ring writes during the stream
@@ -351,44 +464,93 @@ def pulse7_cut():
     return case, late
 
 
+# a top write reaches its register within WRITE_ALLOWANCE cycles of its sample and delay. The
+# records of a burst reach the top from the start of its pulse 7 on, and every pass starts within
+# PASS_WINDOW cycles of that (full mask, time-out, or the end of the other half's pass), so a top
+# write must land outside that window by WRITE_MARGIN to give a defined outcome.
+WRITE_ALLOWANCE = 2000
+PASS_WINDOW = 100000
+WRITE_MARGIN = 10000
+
+
+def sample_cycle(case, sample):
+    return (sample // model.CELLS) * case.pulse_interval + sample % model.CELLS
+
+
+def top_write_slot(case, sample, delay):
+    """The burst of the case before whose records a top write lands."""
+    first = sample_cycle(case, sample) + delay
+    last = first + WRITE_ALLOWANCE
+    slots = case.dwells * model.BURSTS
+    for slot in range(slots):
+        records_from = (slot * model.PULSES + model.PULSES - 1) * case.pulse_interval
+        if last <= records_from - WRITE_MARGIN:
+            return slot
+        if first < records_from + PASS_WINDOW:
+            raise model.TimingDependent(f"top write after sample {sample} lands too close to a pass start")
+    return slots
+
+
 def run_host_case(case, late):
-    """model.run_case, with ring writes that act after a given sample of every beam."""
+    """model.run_case, with ring writes that act after a given sample of every beam.
+
+    The partitions and the top advance one burst of the case at a time, so that a write to the top
+    is applied between the bursts whose records it falls between, and with them between passes.
+    """
     top_registers, beam_registers = model.apply_ring_writes(case.ring_writes)
-    blocks = {}
     partitions = [model.Partition(registers) for registers in beam_registers]
-    for beam, partition in enumerate(partitions):
-        writes = sorted((s, node, address, data) for s, _, node, address, data in late if node in (beam + 1, model.BROADCAST))
-        stream = model.beam_stream(case, beam)
-        sample = next(stream, None)
-        for s in range(case.dwells * model.DWELL_SAMPLES):
-            if sample is not None and sample[0] == s:
-                records = partition.accept(*sample[1:])
-                if records is not None:
-                    blocks.setdefault(s // model.BURST_SAMPLES, {})[beam] = records
-                sample = next(stream, None)
-            while writes and writes[0][0] == s:
-                _, _, address, data = writes.pop(0)
-                partition.registers.write(address, data)
-                if address == 0x0010 and not partition.registers.run:
-                    records = partition.leave()
-                    if records is not None:
-                        blocks.setdefault(s // model.BURST_SAMPLES, {})[beam] = records
+    streams = [model.beam_stream(case, beam) for beam in range(model.BEAMS)]
+    upcoming = [next(stream, None) for stream in streams]
+    beam_writes = []
+    for beam in range(model.BEAMS):
+        addressed = (beam + 1, model.BROADCAST)
+        beam_writes.append(sorted((s, node, address, data) for s, _, node, address, data in late if node in addressed))
+    top_writes = sorted((top_write_slot(case, s, delay), i, address, data)
+                        for i, (s, delay, node, address, data) in enumerate(late) if node == 0)
 
     top = model.Top(top_registers)
     top.partitions = partitions
-    for slot in sorted(blocks):
-        senders = sorted(blocks[slot])
+    for slot in range(case.dwells * model.BURSTS):
+        blocks = {}
+        for s in range(slot * model.BURST_SAMPLES, (slot + 1) * model.BURST_SAMPLES):
+            for beam, partition in enumerate(partitions):
+                sample = upcoming[beam]
+                if sample is not None and sample[0] == s:
+                    records = partition.accept(*sample[1:])
+                    if records is not None:
+                        blocks[beam] = records
+                    upcoming[beam] = next(streams[beam], None)
+                writes = beam_writes[beam]
+                while writes and writes[0][0] == s:
+                    _, _, address, data = writes.pop(0)
+                    partition.registers.write(address, data)
+                    if address == 0x0010 and not partition.registers.run:
+                        records = partition.leave()
+                        if records is not None:
+                            blocks[beam] = records
+
+        while top_writes and top_writes[0][0] <= slot:
+            _, _, address, data = top_writes.pop(0)
+            top.registers.write(address, data)
         for cell in range(model.CELLS):
-            for beam in senders:
-                top.receive(beam, blocks[slot][beam][cell])
+            for beam in sorted(blocks):
+                top.receive(beam, blocks[beam][cell])
         top.fire_timeouts()
+
     for dwell in top.dwells:
         if dwell.state != "done":
             raise model.TimingDependent(f"dwell {dwell.number} is never closed within the case")
     return top.reports, top
 
 
-HOST_CASES = [pulse7_cut]
+def coincidence_write():
+    """Two dwells at the reset rule, with PASS_BURSTS 2 and VOTE_BURSTS 4 written between their passes."""
+    case = coincidence_case("coincidence_write", None, dwells=2)
+    late = [(sample_index(1, 0, 3, 0), 0, 0, 0x0026, 0x42)]
+    return case, late
+
+
+HOST_CASES = [pulse7_cut, coincidence_write]
 
 
 # files
@@ -398,8 +560,8 @@ def write_words(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(case, reports, late=()):
-    folder = CASES_DIR / case.name
+def write_case(cases_dir, case, reports, late=()):
+    folder = cases_dir / case.name
     folder.mkdir(parents=True, exist_ok=True)
 
     params = [case.dwells, case.pulse_interval, case.noise_shift]
@@ -428,7 +590,7 @@ def summary(case, top):
         lines.append(
             f"  dwell {s['number']}: {s['plots']} plots ({s['resolved']} resolved), "
             f"{s['candidates']} candidates, {s['dropped']} dropped, {s['cells']} cells, "
-            f"missing {s['missing']:04x}, early {s['early']}"
+            f"missing {s['missing']:04x}, early {s['early']}, rule {s['pass_bursts']} bursts {s['vote_bursts']} votes"
         )
     for beam, partition in enumerate(top.partitions):
         lines.append(f"  beam {beam}: {partition.tag_errors} tag errors, {partition.dropped_samples} dropped samples")
@@ -436,17 +598,18 @@ def summary(case, top):
 
 
 def main():
-    CASES_DIR.mkdir(parents=True, exist_ok=True)
-    write_words(CASES_DIR / "sine.hex", [v & 0xFFFF for v in model.SINE], 4)
+    cases_dir = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES_DIR
+    cases_dir.mkdir(parents=True, exist_ok=True)
+    write_words(cases_dir / "sine.hex", [v & 0xFFFF for v in model.SINE], 4)
     for build in CASES:
         case = build()
         reports, top = model.run_case(case)
-        write_case(case, reports)
+        write_case(cases_dir, case, reports)
         print(summary(case, top))
     for build in HOST_CASES:
         case, late = build()
         reports, top = run_host_case(case, late)
-        write_case(case, reports, late)
+        write_case(cases_dir, case, reports, late)
         print(summary(case, top))
 
 

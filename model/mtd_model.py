@@ -81,10 +81,19 @@ def clamp(value, low, high):
 
 class TopRegisters:
     def __init__(self):
+        self.reset()
+
+    def reset(self):
         self.prf_cells = [512] * BURSTS
         self.unfold_cells = 4096
         self.vel_bins = 256
         self.vel_steps = [0] * BURSTS
+        self.pass_bursts = 3
+        self.vote_bursts = 3
+
+    @property
+    def coincidence_word(self):
+        return self.pass_bursts | (self.vote_bursts << 4)
 
     def write(self, address, data):
         if address == 0x0010 and data & 1:
@@ -95,6 +104,9 @@ class TopRegisters:
             self.unfold_cells = clamp(data & 0x1FFF, 1, 4096)
         elif address == 0x0025:
             self.vel_bins = clamp(data & 0x1FF, 1, 256)
+        elif address == 0x0026:
+            self.pass_bursts = clamp(data & 7, 2, 4)
+            self.vote_bursts = clamp((data >> 4) & 7, 3, 4)
         elif 0x0028 <= address <= 0x002B:
             self.vel_steps[address - 0x0028] = data & 0xFFFF
 
@@ -357,7 +369,7 @@ class Candidate:
         return min(self.last - self.first, 15)
 
 
-def coincidence(bank_bytes, prf_cells, unfold_cells):
+def coincidence(bank_bytes, prf_cells, unfold_cells, pass_bursts=3):
     """bank_bytes[k][b][q] is the byte of beam b at residue q of bank k, zero when unwritten."""
     def byte(k, b, u):
         if u < 0 or u >= unfold_cells:
@@ -373,7 +385,7 @@ def coincidence(bank_bytes, prf_cells, unfold_cells):
                 near = [byte(k, b, u - 1) | byte(k, b, u) | byte(k, b, u + 1) for k in range(BURSTS)]
                 within = sum(1 for m in near if m)
                 centre = any(byte(k, b, u) for k in range(BURSTS))
-                passes = within >= 3 and centre
+                passes = within >= pass_bursts and centre
 
             if passes:
                 if runs[b] is None:
@@ -393,14 +405,14 @@ def predicted_filter(v, vel_step):
     return ((v * vel_step) >> 13) % FILTERS
 
 
-def resolve_velocity(masks, vel_steps, vel_bins):
-    """Returns (velocity, vote mask), or None when no bin gets three votes."""
+def resolve_velocity(masks, vel_steps, vel_bins, vote_bursts=3):
+    """Returns (velocity, vote mask), or None when no bin gets vote_bursts votes."""
     for v in range(vel_bins):
         votes = 0
         for k in range(BURSTS):
             if (masks[k] >> predicted_filter(v, vel_steps[k])) & 1:
                 votes |= 1 << k
-        if bin(votes).count("1") >= 3:
+        if bin(votes).count("1") >= vote_bursts:
             return v, votes
     return None
 
@@ -441,9 +453,9 @@ def pack_closing(dwell_number, plots, incomplete, cap, aborted, missing, last_ce
     return word
 
 
-def plot_report(candidate, dwell_number, vel_steps, vel_bins):
+def plot_report(candidate, dwell_number, vel_steps, vel_bins, vote_bursts=3):
     burst_mask = sum(1 << k for k in range(BURSTS) if candidate.masks[k])
-    result = resolve_velocity(candidate.masks, vel_steps, vel_bins)
+    result = resolve_velocity(candidate.masks, vel_steps, vel_bins, vote_bursts)
     if result is None:
         filters = [lowest_bit(m) for m in candidate.masks]
         return pack_plot(candidate.beam, dwell_number, candidate.range_cell, 0, 0, burst_mask, 0, filters, candidate.extent)
@@ -534,17 +546,22 @@ class Top:
 
     def run_pass(self, dwell):
         regs = self.registers
+
+        # the rule is taken once, as the pass starts
+        pass_bursts = regs.pass_bursts
+        vote_bursts = regs.vote_bursts
+
         bank_bytes = [[[0] * CELLS for _ in range(BEAMS)] for _ in range(BURSTS)]
         for k in range(BURSTS):
             for b in range(BEAMS):
                 if (dwell.written >> (BURSTS * k + b)) & 1:
                     bank_bytes[k][b] = [int(x) for x in self.banks[k, dwell.half, b]]
 
-        candidates = coincidence(bank_bytes, regs.prf_cells, regs.unfold_cells)
+        candidates = coincidence(bank_bytes, regs.prf_cells, regs.unfold_cells, pass_bursts)
         accepted = candidates[:CANDIDATE_CAP]
         dropped = len(candidates) - len(accepted)
         for candidate in accepted:
-            self.reports.append(plot_report(candidate, dwell.number, regs.vel_steps, regs.vel_bins))
+            self.reports.append(plot_report(candidate, dwell.number, regs.vel_steps, regs.vel_bins, vote_bursts))
 
         missing = ~dwell.written & 0xFFFF
         early = missing != 0
@@ -559,7 +576,9 @@ class Top:
             "missing": missing,
             "early": early,
             "cells": regs.unfold_cells,
-            "resolved": sum(1 for c in accepted if resolve_velocity(c.masks, regs.vel_steps, regs.vel_bins)),
+            "pass_bursts": pass_bursts,
+            "vote_bursts": vote_bursts,
+            "resolved": sum(1 for c in accepted if resolve_velocity(c.masks, regs.vel_steps, regs.vel_bins, vote_bursts)),
         }
 
 

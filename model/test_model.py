@@ -1,3 +1,4 @@
+import subprocess
 import sys
 from pathlib import Path
 
@@ -488,15 +489,45 @@ def read_words(path):
     return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
 
 
-def test_committed_cases_match_the_model():
+# the release 1.2 cases live in eco/bench.patch, so the cases are read from a laid-out tree
+@pytest.fixture(scope="module")
+def case_tree(tmp_path_factory):
+    root = Path(__file__).resolve().parent.parent
+    tree = tmp_path_factory.mktemp("eco") / "src"
+    subprocess.run([str(root / "scripts" / "eco_tree.sh"), str(tree)], check=True)
+    return tree / "tests" / "cases"
+
+
+def test_bench_patch_leaves_the_frozen_cases_alone(case_tree):
+    import make_cases
+
+    frozen = [path for path in make_cases.CASES_DIR.rglob("*") if path.is_file() and path.name != "README.rst"]
+    assert len(frozen) > 30
+    for path in frozen:
+        assert (case_tree / path.relative_to(make_cases.CASES_DIR)).read_bytes() == path.read_bytes(), path
+
+
+def test_committed_cases_match_the_model(case_tree):
     import make_cases
 
     for build in make_cases.CASES:
         case = build()
         reports, _ = model.run_case(case)
-        folder = make_cases.CASES_DIR / case.name
+        folder = case_tree / case.name
         assert read_words(folder / "expect.hex") == reports, case.name
         assert read_words(folder / "params.hex")[-1] == len(reports), case.name
+
+
+def test_committed_host_cases_match_the_model(case_tree):
+    import make_cases
+
+    for build in make_cases.HOST_CASES:
+        case, late = build()
+        reports, _ = make_cases.run_host_case(case, late)
+        folder = case_tree / case.name
+        assert read_words(folder / "expect.hex") == reports, case.name
+        assert read_words(folder / "params.hex")[-2:] == [len(reports), len(late)], case.name
+        assert read_words(folder / "late.hex") == [word for write in late for word in write], case.name
 
 
 def test_expected_reports_see_a_changed_target():
@@ -648,3 +679,167 @@ def test_broadcast_rule_sees_a_top_that_executes_it(monkeypatch):
     assert top.unfold_cells != 4096
     with pytest.raises(NotImplementedError):
         model.apply_ring_writes([(model.BROADCAST, 0x0010, 1)])
+
+
+# coincidence register
+
+@pytest.mark.parametrize("field, pass_bursts, vote_bursts", [
+    (0, 2, 3), (1, 2, 3), (2, 2, 3), (3, 3, 3), (4, 4, 4), (5, 4, 4), (6, 4, 4), (7, 4, 4),
+])
+def test_coincidence_fields_clamp_to_their_ends(field, pass_bursts, vote_bursts):
+    top = model.TopRegisters()
+    top.write(0x0026, 0xFFFF_FF88 | (field << 4) | field)
+    assert (top.pass_bursts, top.vote_bursts) == (pass_bursts, vote_bursts)
+    assert top.coincidence_word == pass_bursts | (vote_bursts << 4)
+
+
+def test_coincidence_fields_are_independent():
+    top = model.TopRegisters()
+    top.write(0x0026, 0x04)
+    assert (top.pass_bursts, top.vote_bursts) == (4, 3)
+    top.write(0x0026, 0x42)
+    assert (top.pass_bursts, top.vote_bursts) == (2, 4)
+
+
+def test_coincidence_reset_values():
+    top = model.TopRegisters()
+    assert top.coincidence_word == 0x33
+    top.write(0x0026, 0x44)
+    top.reset()
+    assert (top.pass_bursts, top.vote_bursts) == (3, 3)
+
+
+def test_broadcast_coincidence_write_skips_the_top():
+    top, beams = model.apply_ring_writes([(model.BROADCAST, 0x0026, 0x142)])
+    assert top.coincidence_word == 0x33
+    assert [b.prf_cells[2] for b in beams] == [0x142] * 4
+
+
+def found_in(bursts, cell=30):
+    banks = empty_banks()
+    for k in bursts:
+        banks[k][0][cell] = 1 << k
+    return banks
+
+
+@pytest.mark.parametrize("pass_bursts, passing", [(2, [2, 3, 4]), (3, [3, 4]), (4, [4])])
+def test_pass_bursts_bound(pass_bursts, passing):
+    prf_cells = [64, 64, 64, 64]
+    for count in range(1, 5):
+        candidates = model.coincidence(found_in(range(count)), prf_cells, 64, pass_bursts)
+        assert (len(candidates) == 1) == (count in passing), count
+    assert model.coincidence(found_in(range(3)), prf_cells, 64) == model.coincidence(found_in(range(3)), prf_cells, 64, 3)
+
+
+def test_two_bursts_still_need_the_centre_cell():
+    banks = empty_banks()
+    banks[0][0][10] = 1
+    banks[1][0][12] = 1
+    assert model.coincidence(banks, [64] * 4, 64, 2) == []
+    banks[1][0][11] = 1
+    assert [(c.first, c.last) for c in model.coincidence(banks, [64] * 4, 64, 2)] == [(10, 11)]
+
+
+def test_vote_bursts_bound():
+    steps = [8192, 8192, 16384, 0]
+    three = [1 << 5, 1 << 5, 1 << 2, 1 << 7]
+    four = [1 << 5, 1 << 5, 1 << 2, 1 << 0]
+    assert model.resolve_velocity(three, steps, 256, 3) == (5, 0x7)
+    assert model.resolve_velocity(three, steps, 256, 4) is None
+    assert model.resolve_velocity(four, steps, 256, 4) == (5, 0xF)
+    two_bursts = model.Candidate(0, 10, 10, [1 << 5, 1 << 5, 0, 0])
+    assert model.decode_report(model.plot_report(two_bursts, 0, steps, 256, 3))["resolved"] == 0
+
+
+def two_burst_dwell(top, bit):
+    for k in range(4):
+        for b in range(4):
+            for record in records(bit, k):
+                if b == 0 and k < 2 and record[2] == 20:
+                    record = record[:3] + (1,)
+                top.receive(b, record)
+
+
+def test_rule_is_taken_as_each_pass_starts():
+    top = quiet_top()
+    two_burst_dwell(top, 0)
+    top.registers.write(0x0026, 0x42)
+    two_burst_dwell(top, 1)
+    top.registers.write(0x0026, 0x33)
+    plots = [model.decode_report(r) for r in top.reports if not r >> 63]
+    assert [(p["dwell"], p["range"], p["resolved"]) for p in plots] == [(1, 20, 0)]
+    assert [d.summary["pass_bursts"] for d in top.dwells] == [3, 2]
+
+
+# top writes during the stream
+
+def test_top_write_lands_between_record_windows():
+    import make_cases
+
+    case = make_cases.coincidence_case("slots", None, dwells=2)
+    index = make_cases.sample_index
+    assert make_cases.top_write_slot(case, index(1, 0, 3, 0), 0) == 4
+    assert make_cases.top_write_slot(case, index(0, 1, 3, 0), 0) == 1
+    assert make_cases.top_write_slot(case, index(1, 3, 7, 511), 200000) == 8
+    for sample, delay in ((index(0, 3, 7, 0), 0), (index(1, 0, 0, 0), 0), (index(0, 3, 6, 0), 30000)):
+        with pytest.raises(model.TimingDependent):
+            make_cases.top_write_slot(case, sample, delay)
+
+
+def test_top_write_applies_from_the_next_pass():
+    import make_cases
+
+    case, late = make_cases.coincidence_write()
+    _, top = make_cases.run_host_case(case, late)
+    assert [(d.summary["pass_bursts"], d.summary["vote_bursts"]) for d in top.dwells] == [(3, 3), (2, 4)]
+    assert top.registers.coincidence_word == 0x42
+
+
+def test_host_case_sees_a_dropped_top_write():
+    import make_cases
+
+    case, late = make_cases.coincidence_write()
+    reports, _ = make_cases.run_host_case(case, late)
+    dropped, _ = make_cases.run_host_case(case, [])
+    assert len(dropped) != len(reports)
+    early = [(make_cases.sample_index(0, 3, 7, 100), 0, 0, 0x0026, 0x42)]
+    with pytest.raises(model.TimingDependent):
+        make_cases.run_host_case(case, early)
+
+
+# coincidence cases
+
+def plots_by_bursts(reports):
+    found = {}
+    for word in reports:
+        fields = model.decode_report(word)
+        if fields["type"] == "plot":
+            count = bin(fields["bursts"]).count("1")
+            found.setdefault(count, []).append(fields["resolved"])
+    return found
+
+
+def test_coincidence_cases_pass_and_reject_at_their_bounds():
+    import make_cases
+
+    found = {}
+    for build in (make_cases.coincidence_reset, make_cases.pass_bursts_2, make_cases.pass_bursts_4, make_cases.vote_bursts_4):
+        case = build()
+        found[case.name] = plots_by_bursts(model.run_case(case)[0])
+
+    # eight early reflectors and one late one in four bursts, per beam
+    assert found["coincidence_reset"] == {3: [1] * 4, 4: [1] * 16}
+    assert found["pass_bursts_2"] == {2: [0] * 4, 3: [1] * 4, 4: [1] * 16}
+    assert found["pass_bursts_4"] == {4: [1] * 16}
+    assert found["vote_bursts_4"][3] == [0] * 4
+    assert sorted(found["vote_bursts_4"][4]) == [0] * 4 + [1] * 12
+
+
+def test_coincidence_plan_keeps_its_reflectors_apart():
+    import make_cases
+
+    for beam in range(4):
+        plan = make_cases.coincidence_plan(beam)
+        assert [len(r.bursts) for r in plan] == [4, 4, 1, 2, 3, 4, 4]
+        assert plan[1].unfolded < plan[3].unfolded
+        assert make_cases.fits(list(plan[:-1]), plan[-1])
