@@ -1,0 +1,84 @@
+{
+  "top": "yuhina_mtd",
+  "files": [
+    "build/eco/src/rtl/common/*.sv",
+    "build/eco/src/rtl/beam/*.sv",
+    "build/eco/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "yuhina_mtd_tb",
+    "files": [
+      "build/eco/src/tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 450,
+    "plusargs": [
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=bist +cases=build/eco/src/tests/cases",
+      "+test=core_reset+coincidence_resets +cases=build/eco/src/tests/cases",
+      "+test=ring_reset +cases=build/eco/src/tests/cases",
+      "+test=ring+registers+coincidence_register +cases=build/eco/src/tests/cases",
+      "+test=plot_stall+coincidence_during +cases=build/eco/src/tests/cases",
+      "+test=candidates+pass_bursts +cases=build/eco/src/tests/cases",
+      "+test=residue511+vote_bursts +cases=build/eco/src/tests/cases",
+      "+test=beam_faults +cases=build/eco/src/tests/cases",
+      "+test=no_burst3 +cases=build/eco/src/tests/cases",
+      "+test=bist_mid_dwell +cases=build/eco/src/tests/cases",
+      "+test=pulse7_cut+coincidence_between +cases=build/eco/src/tests/cases"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mtd_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "mtd_beam"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/yuhina_mtd/config.mk",
+    "sdc": [
+      "sdc/yuhina_mtd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dwell_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The reference paper on ultra-low-voltage cache fault tolerance, Architecture section (chunk-level fault map)"
+    ]
+  }
+}
