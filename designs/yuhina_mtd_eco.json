@@ -39,20 +39,20 @@
     "data": [
       "build/eco/src/tests/cases"
     ],
-    "seconds": 300,
+    "seconds": 450,
     "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring+registers",
-      "+test=plot_stall",
-      "+test=candidates",
-      "+test=residue511",
-      "+test=beam_faults",
-      "+test=no_burst3",
-      "+test=bist_mid_dwell",
-      "+test=pulse7_cut"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=bist +cases=build/eco/src/tests/cases",
+      "+test=core_reset+coincidence_resets +cases=build/eco/src/tests/cases",
+      "+test=ring_reset +cases=build/eco/src/tests/cases",
+      "+test=ring+registers+coincidence_register +cases=build/eco/src/tests/cases",
+      "+test=plot_stall+coincidence_during +cases=build/eco/src/tests/cases",
+      "+test=candidates+pass_bursts +cases=build/eco/src/tests/cases",
+      "+test=residue511+vote_bursts +cases=build/eco/src/tests/cases",
+      "+test=beam_faults +cases=build/eco/src/tests/cases",
+      "+test=no_burst3 +cases=build/eco/src/tests/cases",
+      "+test=bist_mid_dwell +cases=build/eco/src/tests/cases",
+      "+test=pulse7_cut+coincidence_between +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
