@@ -16,8 +16,10 @@ FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 .PHONY: gating-test macro-pins
 
-ci: model-test reset-check bist-fault-test bist-all-test function-top function-beam early-beam early-top supply-beam floorplan-beam-check \
-	gating-test
+# The top's function run takes release 1.2's patched RTL and bench, a superset of release 1.1's runs;
+# release 1.1's own function run stays in its sign-off run.
+ci: model-test reset-check reset-check-eco12 bist-fault-test bist-all-test function-eco12 function-beam early-beam early-top \
+	supply-beam floorplan-beam-check gating-test
 
 model-test:
 	python3 -m pytest model -q

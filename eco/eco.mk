@@ -22,7 +22,7 @@ $(ECO_SRC)/.laid: eco/rtl.patch eco/bench.patch scripts/eco_tree.sh $(shell find
 
 synth-eco12: $(ECO12_RESULTS)/1_2_yosys.v
 
-$(ECO12_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.laid
+$(ECO12_RESULTS)/1_2_yosys.v: eco/rtl.patch $(shell find rtl -type f)
 	$(MAKE) eco-src
 	$(ORFS_ECO12) VIEWS_DIR=$(VIEWS)/base VERILOG_FILES="$(ECO12_SOURCES)" $@
 	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $@
@@ -64,6 +64,10 @@ $(ECO12_RESULTS)/6_0_edited.odb: $(ECO12_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)
 # placement, repair and routing of the edit, then the flow's reports and GDS
 eco12: $(ECO12_RESULTS)/6_final.odb
 
+ECO12_STEP_VARS = ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt \
+	ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
+	ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20
+
 # sign-off's parasitics of release 1.1's top, for the timing of the cells that the ECO keeps
 ECO12_PARASITICS = $(CHECKS)/eco12_parasitics/parasitics
 
@@ -71,10 +75,10 @@ $(ECO12_PARASITICS)/slow_1p08V_125C.spef: $(TOP_ECO_RESULTS)/6_final.odb
 	signoff run signoff/yuhina_mtd.toml -D variant=$(ECO_VARIANT) --only parasitics --out $(CHECKS)/eco12_parasitics
 
 $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_functional.tcl $(ECO12_PARASITICS)/slow_1p08V_125C.spef
-	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt \
-		ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
-		ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20
+	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_place \
+		ECO_PHASE=place $(ECO12_STEP_VARS)
+	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+		ECO_PHASE=route $(ECO12_STEP_VARS)
 	cp $(ECO12_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_final.sdc
 	$(ORFS_ECO12) do-6_report do-gds
 
@@ -92,9 +96,9 @@ gating-test-eco12: $(ECO12_RESULTS)/1_2_yosys.v $(if $(SIGNOFF_GOAL),eco-beam,pl
 	GATING_OUT=$(CHECKS)/gating_eco12 GATING_BEAM_NETLIST=$(BEAM_RESULTS)/1_2_yosys.v GATING_TOP_NETLIST=$< \
 		tests/gating/run
 
-# bench, coverage, mutants and planted faults on the patched RTL
+# bench, coverage and mutants on the patched RTL (the planted faults run in the sign-off run)
 function-eco12: eco-src
-	signoff run signoff/yuhina_mtd_eco.toml --only lock,design,bench,coverage,mutants,faults -j $(FUNCTION_TOP_JOBS) \
+	signoff run signoff/yuhina_mtd_eco.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_TOP_JOBS) \
 		--out $(CHECKS)/function_eco12
 
 signoff-eco12: eco12 eco-src $(if $(SIGNOFF_GOAL),signoff-beam)

@@ -1,4 +1,4 @@
-include = ["signoff/yuhina_mtd.limits.toml", "signoff/yuhina_mtd_supply.toml"]
+include = ["signoff/yuhina_mtd.limits.toml", "signoff/yuhina_mtd_supply.toml", "signoff/yuhina_mtd_eco_frozen.toml"]
 design = "designs/yuhina_mtd_eco.json"
 patience = 8
 
@@ -14,12 +14,53 @@ synth = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/1_2_yosys.v"
 odb = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/$stage.odb"
 gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/6_final.gds"
 
-# release 1.1's repaired top is the start; only the ECO's own cells may differ
+# release 1.1's repaired top is the start; the exceptions, each cell by its name, are in the
+# included file that scripts/eco_frozen.py writes from the trial ECO
 [frozen]
 start = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_engine.run_pass_*", "u_engine.run_vote_all*", "u_registers.pass_bursts*", "u_registers.vote_all*"]
-reason = "the seven registers of the coincidence rule are new clock sinks"
+
+# planted faults of the new logic, each in the patched copy of the sources
+[[fault]]
+name = "pass_rule_strict"
+build = "patch -p1 -s -d build/eco/src < eco/faults/pass_rule_strict.patch"
+fails = "bench"
+
+[[fault]]
+name = "vote_rule_strict"
+build = "patch -p1 -s -d build/eco/src < eco/faults/vote_rule_strict.patch"
+fails = "bench"
+
+[[fault]]
+name = "pass_clamp_low"
+build = "patch -p1 -s -d build/eco/src < eco/faults/pass_clamp_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "vote_clamp_high"
+build = "patch -p1 -s -d build/eco/src < eco/faults/vote_clamp_high.patch"
+fails = "bench"
+
+[[fault]]
+name = "pass_reset"
+build = "patch -p1 -s -d build/eco/src < eco/faults/pass_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "vote_reset"
+build = "patch -p1 -s -d build/eco/src < eco/faults/vote_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "pass_capture"
+build = "patch -p1 -s -d build/eco/src < eco/faults/pass_capture.patch"
+fails = "bench"
+
+[[fault]]
+name = "vote_capture"
+build = "patch -p1 -s -d build/eco/src < eco/faults/vote_capture.patch"
+fails = "bench"
+
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,9 +2,11 @@
 # The edited database holds release 1.1's cells in their places and the new cells at the middle of
 # their pins. Only the new cells move, only new nets get buffers, and only nets whose pins changed
 # lose their wires.
+# The step runs in two phases: place ends after global routing, route starts with detailed routing.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_edited.odb 6_0_eco_in.sdc
-global start_cells window removed_fill
+set phase $::env(ECO_PHASE)
+load_design [expr {$phase eq "place" ? "6_0_edited.odb" : "6_0_placed.odb"}] 6_0_eco_in.sdc
+global start_cells window removed_fill phase
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
@@ -40,16 +42,6 @@ foreach name [split [read $channel] "\n"] {
     }
 }
 close $channel
-set held_nets 0
-foreach net [$block getNets] {
-    if {[dict exists $start_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-        $net setDoNotTouch 1
-        incr held_nets
-    }
-}
-utl::info FLW 160 "[dict size $start_cells] start cells and $held_nets start nets held"
-report_worst_slack -max
-report_worst_slack -min
 
 # fill under the new cells
 # Fill is taken out only within ECO_FILL_WINDOW of a new cell, so that the placer finds sites beside
@@ -98,9 +90,38 @@ proc eco_place {} {
         $inst setPlacementStatus PLACED
     }
 }
+
+if {$phase eq "place"} {
+report_worst_slack -max
+report_worst_slack -min
 eco_place
 
 global_route -start_incremental
+
+# the edit made its nets before the incremental routing started, so their pins are joined again
+# here, which makes the router route them
+set channel [open $::env(ECO_TOUCHED)]
+set edited [split [read $channel] "\n"]
+close $channel
+set rejoined 0
+foreach name $edited {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+        incr rejoined
+    }
+}
+utl::info FLW 168 "$rejoined pins of [llength $edited] edited nets joined again for routing"
+set held_nets 0
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+utl::info FLW 160 "[dict size $start_cells] start cells and $held_nets start nets held"
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer
@@ -156,6 +177,28 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 161 "[dict size $touched] nets with new pins or cells, $rerouted of them with wires taken off"
 global_route -end_incremental
+
+# what the route phase needs of this one
+set channel [open $::env(RESULTS_DIR)/eco_touched_all.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+set channel [open $::env(RESULTS_DIR)/eco_removed_fill.txt w]
+foreach fill $removed_fill {
+    puts $channel $fill
+}
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/6_0_placed.odb
+exit
+}
+
+set removed_fill {}
+set channel [open $::env(RESULTS_DIR)/eco_removed_fill.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 4} {
+        lappend removed_fill $line
+    }
+}
+close $channel
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
