@@ -1,6 +1,6 @@
 """Writes the exceptions of the ECO's frozen check from a trial ECO: every start cell that the trial
-removed (the swept logic, its antenna diodes and the fill under new cells) and every new register,
-which is a new clock sink, each by its exact name.
+removed (the swept logic and its antenna diodes) and every new register, which is a new clock sink,
+each by its exact name. The check does not count fill cells, so the fill under new cells is left out.
 
 Run with openroad -python: eco_frozen.py START.odb TRIAL.odb OUT.toml RECORD
 """
@@ -50,9 +50,7 @@ with open(out_path, 'w') as out:
     out.write('except = [\n')
     out.write(quoted(toml_string(n) for n in new_sinks))
     out.write(quoted(toml_string(n) for n in removed_logic))
-    out.write(quoted(toml_string(n) for n in removed_fill))
     out.write(']\n')
     out.write(f'reason = "the {len(new_sinks)} registers of the coincidence rule are new clock sinks; '
-              f'the {len(removed_logic)} logic cells and antenna diodes are the swept logic that the new cones replace; '
-              f'the {len(removed_fill)} fill cells lay where new cells are placed"\n')
+              f'the {len(removed_logic)} logic cells and antenna diodes are the swept logic that the new cones replace"\n')
 print(f'new clock sinks {len(new_sinks)}, removed logic {len(removed_logic)}, removed fill {len(removed_fill)}')

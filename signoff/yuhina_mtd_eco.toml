@@ -20,6 +20,28 @@ gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/6_final.gds"
 start = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
+# the ECO's own targets, from the trial ECO of runs/eco12-trial.rst with 10% margin (implementation
+# plan, Release 1.2 ECO)
+[[goal]]
+figure = "cells_added"
+max = 730
+
+[[goal]]
+figure = "cells_removed"
+max = 455
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1820
+
 # planted faults of the new logic, each in the patched copy of the sources
 [[fault]]
 name = "pass_rule_strict"
