@@ -45,7 +45,7 @@
       "+test=bist +cases=build/eco/src/tests/cases",
       "+test=core_reset+coincidence_resets +cases=build/eco/src/tests/cases",
       "+test=ring_reset +cases=build/eco/src/tests/cases",
-      "+test=ring+registers+coincidence_register +cases=build/eco/src/tests/cases",
+      "+test=ring+registers+coincidence_register+credit_reset +cases=build/eco/src/tests/cases",
       "+test=plot_stall+coincidence_during +cases=build/eco/src/tests/cases",
       "+test=candidates+pass_bursts +cases=build/eco/src/tests/cases",
       "+test=residue511+vote_bursts +cases=build/eco/src/tests/cases",
