@@ -348,7 +348,7 @@ Velocity
 
 For each candidate the resolver searches the velocity bins ``v = 0`` to ``VEL_BINS - 1``, four bins per cycle. Bin ``v`` predicts the filter ``pred_k(v) = ((v * S_k) >> 13) mod 8`` for burst ``k``, and has ``votes(v)`` = number of bursts ``k`` whose ``M_k`` has bit ``pred_k(v)`` set. The velocity is the lowest ``v`` with ``votes(v) >= VOTE_BURSTS``, and the candidate is then *resolved*. A candidate with no such bin is sent unresolved. ``VOTE_BURSTS`` (3 or 4, reset value 3) is a field of the coincidence register. Two votes are not offered: with 256 bins and eight filters, almost every target above the first few bins has a lower bin with two votes, which would be an alias; a candidate found in two bursts therefore leaves unresolved.
 
-Both fields are taken in the cycle in which a pass starts and hold for the whole pass, including the resolution of its candidates. A write of the coincidence register during a pass therefore applies from the next pass on, and a write between dwells applies to the next pass that starts after the write has completed. With both fields at 3 the block behaves as with the fixed rule of three bursts and three votes.
+Both fields are taken as the register holds them in the cycle in which a pass starts, and hold for the whole pass, including the resolution of its candidates. A write of the coincidence register during a pass therefore applies from the next pass on. A write changes the register one ``clk`` cycle after the ring node hands it to the ``clk`` domain; a pass that starts in that cycle or earlier takes the old value, and every later pass the new one. The host that needs a defined outcome writes the register between dwells, well before the next pass starts. With both fields at 3 the block behaves as with the fixed rule of three bursts and three votes.
 
 Plot and closing reports
 ------------------------

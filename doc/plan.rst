@@ -624,4 +624,30 @@ The patched RTL is synthesized with the project's synthesis script into the flow
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/scripts/eco_functional.tcl`` (``make eco12``) reads the edited database with sign-off's parasitics of release 1.1's top. Every start net is held (dont_touch), so only new nets get buffers, and every start cell is locked around each legalization. Fill cells within 20 um of a new cell are taken out for the legalization and put back afterwards under their own names wherever no new cell sits; new fill goes only into the gaps that remain. The repairs of slew, load, hold and setup may only insert buffers, and the step stops if any start cell has moved or changed size. The nets whose pins changed lose their wires and are routed again with the nets of every new cell, and antenna repair runs as in release 1.1's post-route repair.
+``flow/scripts/eco_functional.tcl`` (``make eco12``) reads the edited database with sign-off's parasitics of release 1.1's top and runs in two phases, placement up to global routing and routing from detailed routing on. Every start net is held (dont_touch), so only new nets get buffers, and every start cell is locked around each legalization. Fill cells within 20 um of a new cell are taken out for the legalization and put back afterwards under their own names wherever no new cell sits; new fill goes only into the gaps that remain. The repairs of slew, load, hold and setup may only insert buffers, and the step stops if any start cell has moved or changed size. The nets whose pins changed lose their wires and are routed again with the nets of every new cell, and antenna repair runs as in release 1.1's post-route repair. Because the edit made its nets before the incremental global routing began, the routing step joins the pins of every edited net again after it starts; without that, 599 new nets of a trial stayed unrouted while the router reported no violation.
+
+The router also moves routed neighbours of the changed nets, clock nets among them. Holding the 546 clock trunks (clock nets that reach no register) as special nets, with copies of their wires as special wires, left 21 violations that did not clear in 20 iterations of the trial, since the held copies can only approximate the wires' end patches. The ECO therefore routes without holding them, and the clock nets that it rerouted are listed with their effect in the run record (an open item).
+
+Targets
+~~~~~~~
+
+The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the trial ECO of ``runs/eco12-trial.rst``, which gave 662 cells added, 413 removed, none moved or resized and 1,651 nets rerouted, with 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - target
+   * - cells added
+     - 662
+     - at most 730
+   * - cells removed
+     - 413
+     - at most 455
+   * - cells moved or resized
+     - 0
+     - 0
+   * - nets rerouted
+     - 1,651
+     - at most 1,820

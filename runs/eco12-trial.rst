@@ -1,0 +1,53 @@
+eco12-trial: trial ECOs of release 1.2
+======================================
+
+Scratch flow variants ``eco12_trial`` to ``eco12_trial6`` of the top, each a functional ECO of release 1.1's repaired top (``runs/top-13.rst``, flow variant ``eco``) with the coincidence register of ``eco/rtl.patch`` (implementation plan, Release 1.2 ECO). All ran at commits between 67ebaf4 and the commit that records this file, on the build of release 1.1 with eight threads for the layout steps. Only the last trial counts for the targets; the earlier ones found the faults below.
+
+Synthesis and edit
+------------------
+
+The patched RTL synthesizes to 16,954 cells against release 1.1's 17,088; 3,789 of the new netlist's 12,037 logic gates have a structural twin in the old one, so the edit compares functions (random simulation on 4,096 patterns). Every trial's edit was proved by sign-off's ``equiv`` in its second round:
+
+.. code-block:: text
+
+   round 1: registers with a new data function 37, clock gates with a new enable 2 (clock_gate_31.gate
+            and its copy clock_gate_31.gate_region_26), registers added 7, kept under another copy's name 13
+   round 1 equiv: FAIL, 29 of 3345 registers differ (u_node.core_addr[*], u_node.crc_out[*], ...)
+   round 2 equiv: PASS  equiv  6 of 6 items passed
+
+The 29 ring-node registers differ only at address 0x0026, which the decode now maps and which random simulation never drew; round 2 copies their cones whole. The configuration was tried with ``signoff run --only lock,design`` before any ECO ran: both passed (2 and 14 items).
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - ``eco12_trial``
+     - first edit and routing step
+     - antenna repair stopped on a net held by dont_touch; then restored fill overlapped the fill that ``filler_placement`` added, since that command does not see placed fill
+   * - ``eco12_trial2``
+     - forced cones stop at the ports' input buffers, new flops only on true clock leaves (review F1, F5), freed sites filled by the step itself
+     - routed with no router violation, but 599 new nets had no guides and stayed unrouted (sign-off ``routing``: 599 nets open)
+   * - ``eco12_trial3``
+     - clock trunks (546 nets) held as special nets during detailed routing
+     - 21 router violations that 20 iterations did not clear; stopped
+   * - ``eco12_trial4``
+     - routing without the hold
+     - no router violation; frozen check PASS (cells added 662, removed 413, moved 0, nets rerouted 1,651), but the same 599 nets open and 18 pins over the fan-out limit
+   * - ``eco12_trial5``
+     - new nets made again after the incremental routing starts; new loads on a start net with eight loads go to a tap buffer
+     - routing, parasitics, frozen, equiv, structure, placement, antenna and clocks PASS; setup -1.211 ns on 16 endpoints of the resolver (``u_resolver.filter_mask[2][4]`` to ``u_resolver.filters[8]``), four slew misses on new gates (3.31 ns against 2.51 ns), four register outputs at 9 and 10 loads (the antenna diodes on them were not counted)
+   * - ``eco12_trial6``
+     - diodes counted as loads; every net estimated from the placement for the repairs
+     - see below
+
+The function checks ran on the patched RTL and bench (``make function-eco12`` and a run with ``gatesim`` on ``eco12_trial2``'s netlist): lock, design, bench (16 items), coverage (3 items), size and gatesim (24 items) passed. The mutant check caught 25 of 30 (83.3%, against 85%) before the bench gained ``credit_reset``.
+
+Clock wires
+-----------
+
+The router moves routed neighbours of the changed nets. In ``eco12_trial5`` 1,272 start nets have new wires, 165 of them clock nets. Holding the trunks failed in ``eco12_trial3``, so the recorded ECO routes without a hold; its clock timing is judged by sign-off's ``clocks`` and ``slack`` checks and by flat timing. This stays an open item.
