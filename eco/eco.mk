@@ -66,7 +66,7 @@ eco12: $(ECO12_RESULTS)/6_final.odb
 
 ECO12_STEP_VARS = ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt \
 	ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
-	ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20
+	ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20 ECO_SIZE_MARGIN=1.0
 
 # sign-off's parasitics of release 1.1's top, for the timing of the cells that the ECO keeps
 ECO12_PARASITICS = $(CHECKS)/eco12_parasitics/parasitics

@@ -98,22 +98,36 @@ eco_place
 
 global_route -start_incremental
 
-# the edit made its nets before the incremental routing started, so their pins are joined again
-# here, which makes the router route them
+# the edit made its nets before the incremental routing started, which routes only the nets that
+# change after it starts: each new net is therefore made again under its own name, and the pins of
+# every other edited net are joined again
 set channel [open $::env(ECO_TOUCHED)]
 set edited [split [read $channel] "\n"]
 close $channel
 set rejoined 0
+set remade 0
 foreach name $edited {
     set net [$block findNet $name]
     if {$name eq "" || $net eq "NULL"} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+        set copy [odb::dbNet_create $block eco12_remade]
+        $copy setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $copy
+        }
+        odb::dbNet_destroy $net
+        $copy rename $name
+        incr remade
+        continue
+    }
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $net
         incr rejoined
     }
 }
-utl::info FLW 168 "$rejoined pins of [llength $edited] edited nets joined again for routing"
+utl::info FLW 168 "$remade new nets made again and $rejoined pins of other edited nets joined again for routing"
 set held_nets 0
 foreach net [$block getNets] {
     if {[dict exists $start_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
@@ -122,9 +136,29 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 160 "[dict size $start_cells] start cells and $held_nets start nets held"
+
+# the new nets have no extracted parasitics, and wire load models miss their length, so every net
+# is estimated from the placement for the repairs
+estimate_parasitics -placement
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence buffer
+
+# sizes of the new cells
+# Synthesis gives the new gates their smallest size, which cannot drive the wires between them and
+# the registers of the cone. The start cells are held for this repair, which may then only size
+# new cells up. The placement's estimate read the resolver's new cone 0.7 ns better than sign-off
+# did after routing (runs/eco12-trial.rst, eco12_trial6), so the sizing aims ECO_SIZE_MARGIN above
+# zero.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+repair_timing -setup -setup_margin $::env(ECO_SIZE_MARGIN) -sequence sizeup
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
 eco_place
 
 # no start cell may have changed its size or place

@@ -638,15 +638,73 @@ def build(bit, target, strict=False):
     for port, bits in cell['connections'].items():
         if cell['port_directions'][port] != 'input':
             continue
-        inst.findITerm(port).connect(build(bits[0], target, strict))
+        attach(inst.findITerm(port), build(bits[0], target, strict))
     return out
 
 
-def reconnect(iterm, net):
-    old = iterm.getNet()
-    iterm.disconnect()
+# fan-out of the start nets
+# A start net keeps its wires and may not be buffered by the ECO's repair, so it takes a new load
+# only while it has fewer than eight (the kit's fan-out limit). Beyond that the new loads hang on
+# a tap buffer of the ECO, which the repair may buffer further, fed from the first net with room
+# up the start net's buffer chain.
+taps = {}
+
+
+def load_count(net):
+    # antenna diodes count, as the timer counts them
+    return len([i for i in net.getITerms() if i.isInputSignal()])
+
+
+def tap(net):
+    name = net.getName()
+    if name in taps:
+        # a full tap net feeds the next tap, so the start net takes one load in all
+        if load_count(taps[name]) < 8:
+            return taps[name]
+        feed = taps[name]
+    else:
+        feed = start_feed(net)
+    counter[0] += 1
+    inst = odb.dbInst_create(block, master_of('sg13g2_buf_2'), f'eco12_tap_{counter[0]}')
+    out = odb.dbNet_create(block, f'eco12_tap_net_{counter[0]}')
+    inst.findITerm('A').connect(feed)
+    inst.findITerm('X').connect(out)
+    created_cells.append(inst)
+    created_nets.append(out)
+    taps[name] = out
+    return out
+
+
+def start_feed(net):
+    """A start net of the same function with room for one more load: an equal net (a fan-out
+    buffer's output, say) or one up the net's buffer chain."""
+    if load_count(net) < 8:
+        return net
+    value = db_value(net)
+    ones = bin(value).count('1')
+    if RARE <= ones <= PATTERNS - RARE:
+        for other in by_value.get(value, []):
+            if other.getName() != net.getName() and load_count(other) < 8:
+                return other
+    feed = net
+    for _ in range(16):
+        if load_count(feed) < 8:
+            break
+        driver = net_driver(feed)
+        if driver is None or isinstance(driver, odb.dbBTerm) or not re.match(r'sg13g2_buf_', driver.getInst().getMaster().getName()):
+            break
+        feed = driver.getInst().findITerm('A').getNet()
+    if load_count(feed) >= 8:
+        note(f'no start net with room ahead of {net.getName()}')
+    return feed
+
+
+def attach(iterm, net):
+    if not net.getName().startswith('eco12_') and load_count(net) >= 8:
+        net = tap(net)
     iterm.connect(net)
-    return old
+
+
 
 
 # new registers first, so that cones may read them
@@ -686,6 +744,13 @@ def load_location(name):
     return xs[len(xs) // 2], ys[len(ys) // 2]
 
 
+def reconnect(iterm, net):
+    old = iterm.getNet()
+    iterm.disconnect()
+    attach(iterm, net)
+    return old
+
+
 swept_start = []
 
 # rewire changed data endpoints
@@ -712,8 +777,8 @@ for name in added_registers:
     target = load_location(name)
     inst.setLocation(*target)
     inst.setPlacementStatus('PLACED')
-    inst.findITerm('D').connect(build(new.pin_bit(name, 'D'), target))
-    inst.findITerm('RESET_B').connect(build(new.pin_bit(name, 'RESET_B'), target))
+    attach(inst.findITerm('D'), build(new.pin_bit(name, 'D'), target))
+    attach(inst.findITerm('RESET_B'), build(new.pin_bit(name, 'RESET_B'), target))
     # the nearest leaf net of the same clock, gated alike, that drives fewer than eight pins
     # (the kit's fanout limit, which binds the tree too)
     gate = gate_of_new(name)
@@ -788,7 +853,7 @@ for name in added_registers:
     successor = best[1]
     scan_in = successor.findITerm('SCD').getNet()
     inst.findITerm('SCD').connect(scan_in)
-    inst.findITerm('SCE').connect(successor.findITerm('SCE').getNet())
+    attach(inst.findITerm('SCE'), successor.findITerm('SCE').getNet())
     successor.findITerm('SCD').disconnect()
     successor.findITerm('SCD').connect(added_outputs[name])
     scan_nets[name] = successor.getName()
@@ -805,34 +870,70 @@ def readers(net):
 
 removed_cells = []
 swept_places = []
-work = list(swept_start)
-while work:
-    net = work.pop()
-    if net is None or readers(net):
+
+
+def sweep(nets):
+    work = list(nets)
+    while work:
+        net = work.pop()
+        if net is None or readers(net):
+            continue
+        driver = net_driver(net)
+        if driver is None or isinstance(driver, odb.dbBTerm):
+            continue
+        inst = driver.getInst()
+        if not removable.match(inst.getMaster().getName()) or inst.getMaster().isBlock():
+            continue
+        if any(readers(i.getNet()) for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None):
+            continue
+        inputs = [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
+        removed_cells.append((inst.getName(), inst.getMaster().getName()))
+        swept_places.append((inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient()))
+        outputs = [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
+        odb.dbInst_destroy(inst)
+        for dead in outputs:
+            for diode in list(dead.getITerms()):
+                if diode.getInst().getMaster().getName() == 'sg13g2_antennanp':
+                    removed_cells.append((diode.getInst().getName(), 'sg13g2_antennanp'))
+                    swept_places.append((diode.getInst().getName(), 'sg13g2_antennanp', *diode.getInst().getLocation(),
+                                         diode.getInst().getOrient()))
+                    odb.dbInst_destroy(diode.getInst())
+            if not dead.getITerms() and not dead.getBTerms():
+                odb.dbNet_destroy(dead)
+        work.extend(inputs)
+
+
+sweep(swept_start)
+
+# start nets over the fan-out limit after the sweep
+# The new loads of such a net move to one tap buffer of the ECO, so the net keeps its old loads and
+# one more.
+over = 0
+for net in list(block.getNets()):
+    if net.getName().startswith('eco12_') or net.getSigType() in ('POWER', 'GROUND', 'CLOCK'):
         continue
-    driver = net_driver(net)
-    if driver is None or isinstance(driver, odb.dbBTerm):
+    if load_count(net) <= 8:
         continue
-    inst = driver.getInst()
-    if not removable.match(inst.getMaster().getName()) or inst.getMaster().isBlock():
+    new_loads = [i for i in net.getITerms() if i.isInputSignal() and i.getInst().getName().startswith('eco12_')
+                 or i.isInputSignal() and plain(i.getInst().getName()) in added_insts]
+    if len(new_loads) < 2:
+        over += 1
+        note(f'start net {net.getName()} has {load_count(net)} loads')
         continue
-    if any(readers(i.getNet()) for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None):
-        continue
-    inputs = [i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None]
-    removed_cells.append((inst.getName(), inst.getMaster().getName()))
-    swept_places.append((inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient()))
-    outputs = [i.getNet() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
-    odb.dbInst_destroy(inst)
-    for dead in outputs:
-        for diode in list(dead.getITerms()):
-            if diode.getInst().getMaster().getName() == 'sg13g2_antennanp':
-                removed_cells.append((diode.getInst().getName(), 'sg13g2_antennanp'))
-                swept_places.append((diode.getInst().getName(), 'sg13g2_antennanp', *diode.getInst().getLocation(),
-                                     diode.getInst().getOrient()))
-                odb.dbInst_destroy(diode.getInst())
-        if not dead.getITerms() and not dead.getBTerms():
-            odb.dbNet_destroy(dead)
-    work.extend(inputs)
+    counter[0] += 1
+    inst = odb.dbInst_create(block, master_of('sg13g2_buf_2'), f'eco12_tap_{counter[0]}')
+    out = odb.dbNet_create(block, f'eco12_tap_net_{counter[0]}')
+    for iterm in new_loads:
+        iterm.disconnect()
+        iterm.connect(out)
+    inst.findITerm('A').connect(net)
+    inst.findITerm('X').connect(out)
+    created_cells.append(inst)
+    created_nets.append(out)
+    if load_count(net) > 8:
+        over += 1
+        note(f'start net {net.getName()} has {load_count(net)} loads')
+note(f'start nets over the fan-out limit: {over}')
 
 # new cells start at the middle of what they connect to, those next to placed cells first
 waiting = [inst for inst in created_cells if not inst.isPlaced()]
