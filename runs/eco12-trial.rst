@@ -42,10 +42,24 @@ Trials
      - new nets made again after the incremental routing starts; new loads on a start net with eight loads go to a tap buffer
      - routing, parasitics, frozen, equiv, structure, placement, antenna and clocks PASS; setup -1.211 ns on 16 endpoints of the resolver (``u_resolver.filter_mask[2][4]`` to ``u_resolver.filters[8]``), four slew misses on new gates (3.31 ns against 2.51 ns), four register outputs at 9 and 10 loads (the antenna diodes on them were not counted)
    * - ``eco12_trial6``
-     - diodes counted as loads; every net estimated from the placement for the repairs
+     - every net estimated from the placement for the repairs
+     - slew misses gone; setup -0.547 ns on 4 endpoints (same path), hold +0.053 ns; the same four register outputs at 9 and 10 loads
+   * - ``eco12_trial7``, ``eco12_trial8``
+     - taps fed from an equal start net with room; then the sweep ahead of the new cones
+     - the second swept logic that the cones would have reused (791 to 883 cells), added 878 to 1,129 cells, and its edit was not proved in three rounds; both stopped, and the order of release 1.1's edit kept
+   * - ``eco12_trial9``
+     - after the sweep, the new loads of each start net over eight move to one tap buffer
+     - five start nets stay over eight loads after the edit (among them ``test_mode`` and ``u_resolver.predicted[37]``), each with fewer than two new loads; routing stopped for the next change
+   * - ``eco12_trial10``
+     - new cells sized up on paths within 1.0 ns after the placement's estimate (six cells sized)
+     - routing, parasitics, frozen, equiv and clocks PASS; setup -0.032 ns on one clock gate enable (``u_engine.accept_index[0]`` to ``clock_gate_36.gate``, release 1.1's own logic, slowed by new loads on its nets); one register output at 9 loads; 2,518 nets rerouted
+   * - ``eco12_trial11``
+     - every start net that the new logic reads feeds it through a tap buffer
      - see below
 
-The function checks ran on the patched RTL and bench (``make function-eco12`` and a run with ``gatesim`` on ``eco12_trial2``'s netlist): lock, design, bench (16 items), coverage (3 items), size and gatesim (24 items) passed. The mutant check caught 25 of 30 (83.3%, against 85%) before the bench gained ``credit_reset``.
+The resolver's worst path in ``eco12_trial6`` runs from ``u_resolver.filter_mask[2][4]`` through 13 new gates to ``u_resolver.filters[8]``; two of them are size-1 gates that drive about 100 fF of routed wire (0.88 and 1.45 ns), and the found lane's select reaches the twelve filter multiplexers through four levels of ``sg13g2_buf_1`` that the slew and fan-out repair added (about 1.6 ns). The placement's estimate had read the same path with slack above 0.15 ns.
+
+The function checks ran on the patched RTL and bench (``make function-eco12`` and a run with ``gatesim`` on ``eco12_trial2``'s netlist): lock, design, bench (16 items), coverage (3 items), size and gatesim (24 items) passed. The mutant check caught 25 of 30 (83.3%, against 85%), both before and after the bench gained ``credit_reset`` (``make function-eco12``, 2,582 s for the mutants on six jobs). The run with the new entry still lists the receiver's credit flop that is never reset as a survivor, although ``credit_reset`` fails when that mutation is applied by hand; the cause was not found.
 
 Clock wires
 -----------
