@@ -632,7 +632,7 @@ The router also moves routed neighbours of the changed nets, clock nets among th
 Targets
 ~~~~~~~
 
-The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the trial ECO of ``runs/eco12-trial.rst``, which gave 662 cells added, 413 removed, none moved or resized and 1,651 nets rerouted, with 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
+The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the last trial ECO of ``runs/eco12-trial.rst`` (``eco12_trial11``), which gave 1,146 cells added (about 430 of them taps), 413 removed, none moved or resized, 1,132 new nets and 1,440 start nets with new wires, counted by ``scripts/eco_record.py``, with about 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
 
 .. list-table::
    :header-rows: 1
@@ -641,8 +641,8 @@ The ECO's own targets stand in its sign-off configuration as goals on the frozen
      - trial
      - target
    * - cells added
-     - 662
-     - at most 730
+     - 1,146
+     - at most 1,260
    * - cells removed
      - 413
      - at most 455
@@ -650,5 +650,5 @@ The ECO's own targets stand in its sign-off configuration as goals on the frozen
      - 0
      - 0
    * - nets rerouted
-     - 1,651
-     - at most 1,820
+     - 2,572 (new nets and start nets with new wires)
+     - at most 2,850

@@ -20,11 +20,11 @@ gds = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$variant/6_final.gds"
 start = "build/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/eco/6_final.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
-# the ECO's own targets, from the trial ECO of runs/eco12-trial.rst with 10% margin (implementation
+# the ECO's own targets, from the last trial ECO of runs/eco12-trial.rst with 10% margin (implementation
 # plan, Release 1.2 ECO)
 [[goal]]
 figure = "cells_added"
-max = 730
+max = 1260
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1820
+max = 2850
 
 # planted faults of the new logic, each in the patched copy of the sources
 [[fault]]
