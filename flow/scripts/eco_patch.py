@@ -513,6 +513,7 @@ if len(added_registers) > 64:
 
 # nets of the database by function
 by_value = defaultdict(list)
+names_by_value = defaultdict(list)
 for net in block.getNets():
     if net.getSigType() in ('POWER', 'GROUND', 'CLOCK'):
         continue
@@ -524,6 +525,7 @@ for net in block.getNets():
     if ones < RARE or PATTERNS - ones < RARE:
         continue
     by_value[value].append(net)
+    names_by_value[value].append(net.getName())
 
 
 def location(inst):
@@ -643,9 +645,9 @@ def build(bit, target, strict=False):
 
 
 # fan-out of the start nets
-# A start net keeps its wires and may not be buffered by the ECO's repair, so it takes a new load
-# only while it has fewer than eight (the kit's fan-out limit). Beyond that the new loads hang on
-# a tap buffer of the ECO, which the repair may buffer further, fed from the first net with room
+# A start net keeps its wires and may not be buffered by the ECO's repair, so the new logic reads it
+# through a tap buffer of the ECO, which the repair may buffer further. A start net with eight
+# loads (the kit's fan-out limit) feeds no tap; the tap then takes an equal net with room, or one
 # up the start net's buffer chain.
 taps = {}
 
@@ -700,7 +702,9 @@ def start_feed(net):
 
 
 def attach(iterm, net):
-    if not net.getName().startswith('eco12_') and load_count(net) >= 8:
+    # every start net that the new logic reads takes one tap buffer, so that its old paths see
+    # one more load at most
+    if not net.getName().startswith('eco12_'):
         net = tap(net)
     iterm.connect(net)
 
@@ -916,9 +920,19 @@ for net in list(block.getNets()):
         continue
     new_loads = [i for i in net.getITerms() if i.isInputSignal() and i.getInst().getName().startswith('eco12_')
                  or i.isInputSignal() and plain(i.getInst().getName()) in added_insts]
+    if len(new_loads) == 1:
+        # the one new load moves to an equal start net with room, where there is one
+        value = db_values.get(net.getName())
+        for name in names_by_value.get(value, []) if value is not None else []:
+            other = block.findNet(name)
+            if other is not None and name != net.getName() and load_count(other) < 8:
+                new_loads[0].disconnect()
+                new_loads[0].connect(other)
+                break
     if len(new_loads) < 2:
-        over += 1
-        note(f'start net {net.getName()} has {load_count(net)} loads')
+        if load_count(net) > 8:
+            over += 1
+            note(f'start net {net.getName()} has {load_count(net)} loads')
         continue
     counter[0] += 1
     inst = odb.dbInst_create(block, master_of('sg13g2_buf_2'), f'eco12_tap_{counter[0]}')
