@@ -298,4 +298,51 @@ Release 1.2 makes the coincidence and velocity rules programmable (interface spe
      - This section.
      - this document
 
+The patch and the plan of the ECO's scripts were then read by one reviewer who had no part in them, working the mode changes, the capture at each pass start, the timing of the new compares and the ECO method (F1 to F7), on the first trial layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Cones copied whole after the proof reached back to the raw port nets: ``ring_in_data[5]`` drove four new cells and ``u_node.core_addr[5]/D`` beside its port buffer, and the hold repair could not buffer that held net (8 endpoints, worst -0.033 ns).
+     - serious
+     - A copied cone stops at a port's input buffer; later every start net that the new logic reads feeds it through a tap buffer of the ECO.
+     - sign-off ``slack`` (hold) of the ECO; ``runs/eco12-trial.rst`` (``eco12_trial2`` on: hold +0.05 ns before repair)
+   * - F2
+     - The new function had no test: no bench run, no model of the register.
+     - serious
+     - The model, the cases and six bench runs of release 1.2, and eight planted faults.
+     - the ECO configuration's ``bench``, ``coverage``, ``mutants`` and ``faults``
+   * - F3
+     - The frozen check would fail on every swept cell, since ``except`` named only the new registers.
+     - moderate
+     - ``scripts/eco_frozen.py`` writes every removed start cell and new clock sink by name from the trial ECO.
+     - the ``frozen`` check (PASS on ``eco12_trial4`` to ``eco12_trial10``)
+   * - F4
+     - The repairs ran on stale parasitics and wire load models for the new nets, so their verdicts meant little.
+     - moderate
+     - Every net is estimated from the placement for the repairs, and the new cells are sized on paths within 1.0 ns; routed timing is sign-off's.
+     - ``runs/eco12-trial.rst`` (setup from -1.211 ns in ``eco12_trial5`` to -0.032 ns in ``eco12_trial10``); the ECO's sign-off ``slack``
+   * - F5
+     - Three new flops went on a level-5 trunk net, not a leaf, taking it to eight loads.
+     - minor
+     - A new flop takes only a net that drives registers and gates alone, with fewer than eight loads.
+     - the edit's report (``clknet_leaf_*`` nets); sign-off ``clocks``
+   * - F6
+     - The gate-level mode-change test and the four-state reset check ran only on release 1.1.
+     - minor
+     - ``make gating-test-eco12`` and ``make reset-check-eco12``, both in ``make signoff``, the latter also in ``make ci``.
+     - 24 of 24 and 114 checks passed on release 1.2's synthesis and RTL
+   * - F7
+     - The edit's header said that the test pins were held low, while the code leaves them free.
+     - minor
+     - The text corrected.
+     - this document
+
 The cases that held: both fields at 3 give release 1.1's pass and vote functions; the top's chains have 586 flops against 700; the top region is about a quarter used; the new compares lie after the bank capture registers, off the macro paths; the core and ring resets need no new mechanism. No path report was read for this review, so the new compare's setup margin was left to the ECO's runs.
