@@ -632,7 +632,7 @@ The router also moves routed neighbours of the changed nets, clock nets among th
 Targets
 ~~~~~~~
 
-The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the last trial ECO of ``runs/eco12-trial.rst`` (``eco12_trial11``), which gave 1,146 cells added (about 430 of them taps), 413 removed, none moved or resized, 1,132 new nets and 1,440 start nets with new wires, counted by ``scripts/eco_record.py``, with about 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
+The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the last trial ECO of ``runs/eco12-trial.rst`` (``eco12_trial11``), which gave 1,146 cells added (about 430 of them taps), 413 removed and none moved or resized by ``scripts/eco_record.py``, and 3,083 nets rerouted by sign-off's frozen check, with about 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
 
 .. list-table::
    :header-rows: 1
@@ -650,5 +650,5 @@ The ECO's own targets stand in its sign-off configuration as goals on the frozen
      - 0
      - 0
    * - nets rerouted
-     - 2,572 (new nets and start nets with new wires)
-     - at most 2,850
+     - 3,083
+     - at most 3,390

@@ -55,7 +55,7 @@ Trials
      - routing, parasitics, frozen, equiv and clocks PASS; setup -0.032 ns on one clock gate enable (``u_engine.accept_index[0]`` to ``clock_gate_36.gate``, release 1.1's own logic, slowed by new loads on its nets); one register output at 9 loads; 2,518 nets rerouted
    * - ``eco12_trial11``
      - every start net that the new logic reads feeds it through a tap buffer
-     - routed with no router violation; 1,146 cells added, 413 removed, none moved or resized, 1,132 new nets, 1,440 start nets with new wires (197 clock nets); its sign-off checks had not run when this record was written
+     - routed with no router violation; 1,146 cells added, 413 removed, none moved or resized, 1,132 new nets, 1,440 start nets with new wires (197 clock nets). Sign-off (``--only frozen,routing,parasitics,electrical,slack,clocks,equiv,goals,antenna,placement``): equiv, placement, frozen (3,083 nets rerouted), antenna, parasitics, routing and clocks PASS; setup -0.257 ns on 5 endpoints of the coincidence engine's per-cycle path (``u_engine.pipe_odd[3][2]`` to ``u_engine.passes[1]``), where the taps add a stage; two slew misses on new gates (2.67 ns against 2.51 ns); ``u_resolver.product[3][14]`` still at 9 loads
 
 The resolver's worst path in ``eco12_trial6`` runs from ``u_resolver.filter_mask[2][4]`` through 13 new gates to ``u_resolver.filters[8]``; two of them are size-1 gates that drive about 100 fF of routed wire (0.88 and 1.45 ns), and the found lane's select reaches the twelve filter multiplexers through four levels of ``sg13g2_buf_1`` that the slew and fan-out repair added (about 1.6 ns). The placement's estimate had read the same path with slack above 0.15 ns.
 
@@ -65,3 +65,8 @@ Clock wires
 -----------
 
 The router moves routed neighbours of the changed nets. In ``eco12_trial5`` 1,272 start nets have new wires, 165 of them clock nets, and in ``eco12_trial11`` 1,440 and 197. Holding the trunks failed in ``eco12_trial3``, so the recorded ECO routes without a hold; its clock timing is judged by sign-off's ``clocks`` and ``slack`` checks and by flat timing. This stays an open item.
+
+State
+-----
+
+No trial has met setup and the fan-out limit together: sizing and buffering on the placement's estimate leave 0.03 to 0.26 ns on the engine's per-cycle path and the clock gate enables, and one start register keeps nine loads. The next step is a repair round of the new cells on sign-off's parasitics of the routed ECO, as release 1.1's post-route repair does for the whole level, followed by the recorded ECO run and its full sign-off.

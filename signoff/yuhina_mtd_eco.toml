@@ -40,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2850
+max = 3390
 
 # planted faults of the new logic, each in the patched copy of the sources
 [[fault]]

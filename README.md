@@ -10,7 +10,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 **Release 1.1** recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. **Release 1.1 is signed off.** It was built from a clean clone of commit 38b914a with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=6`, with no target made again by hand, and both levels gave SIGNOFF PASS in their release runs, whose `record` checks found every figure as the recorded runs of `runs/beam-20.rst` and `runs/top-13.rst` had written it. Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's at both corners. The release build's netlists and DEF files of both levels, in both flow variants, equal those of the recorded runs (`runs/release-1.1.rst`). Release 1.1 is named by commit 38b914a; the repository has no tag for it, and later commits add only its records and documents. It is rebuilt from a checkout of commit 38b914a with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. Besides the figures below, it holds those of release 1.0 in the second table, except the cells as placed (partition 19,553, top 21,409, 99,621 in all, `runs/beam-20.rst`, `runs/top-13.rst`), the clock insertion across the hierarchy (level means of `clk` within 0.041 ns of the top's at the slow corner and 0.071 ns at the fast corner, `ring_clk` within 0.053 and 0.085 ns, `runs/flat-06.rst`), coverage (whole design 99.09% of lines and 98.13% of branches, partition 98.56% and 97.79%) and mutants (partition 90% of all and 80% of control, top 86.7% and 80%).
 
-**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). It has its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets. **Release 1.2 is not yet signed off or recorded.** Eleven trial ECOs (`runs/eco12-trial.rst`) brought the step to a routed database with no router violation that passes the frozen, equivalence, routing, parasitics and clock checks; the tenth still missed setup by 0.032 ns on one clock gate enable of release 1.1's own logic and had one register output at nine loads, which the taps of the eleventh address, and the eleventh's sign-off checks have not run. The release 1.2 bench passes on the patched RTL (all runs, coverage) and catches 25 of 30 mutants, below the bar of 85% (`signoff/pending`). It will be built from a clean checkout by `make -k signoff SIGNOFF_FLAGS=--release`, which rebuilds release 1.1, applies the ECO and runs every sign-off, and named by its commit.
+**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). It has its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets. **Release 1.2 is not yet signed off or recorded.** Eleven trial ECOs (`runs/eco12-trial.rst`) brought the step to a routed database with no router violation that passes the frozen, equivalence, routing, parasitics and clock checks; the tenth still missed setup by 0.032 ns on one clock gate enable of release 1.1's own logic, the eleventh, whose taps keep the new loads off release 1.1's nets, by 0.257 ns on the coincidence engine's per-cycle path, and both leave one register output at nine loads. A repair round of the new cells on sign-off's parasitics of the routed ECO is the next step, before the recorded ECO run. The release 1.2 bench passes on the patched RTL (all runs, coverage) and catches 25 of 30 mutants, below the bar of 85% (`signoff/pending`). It will be built from a clean checkout by `make -k signoff SIGNOFF_FLAGS=--release`, which rebuilds release 1.1, applies the ECO and runs every sign-off, and named by its commit.
 
 | figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 |
 |---|---|---|---|
