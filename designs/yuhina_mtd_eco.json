@@ -44,7 +44,7 @@
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=bist +cases=build/eco/src/tests/cases",
       "+test=core_reset+coincidence_resets +cases=build/eco/src/tests/cases",
-      "+test=ring_reset +cases=build/eco/src/tests/cases",
+      "+test=ring_reset+bist_saturation +cases=build/eco/src/tests/cases +memory_fault=u_beam2.u_weights",
       "+test=ring+registers+coincidence_register+credit_reset +cases=build/eco/src/tests/cases",
       "+test=plot_stall+coincidence_during +cases=build/eco/src/tests/cases",
       "+test=candidates+pass_bursts +cases=build/eco/src/tests/cases",
