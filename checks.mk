@@ -12,14 +12,16 @@ SIGNOFF_JOBS ?= $(THREADS)
 FUNCTION_TOP_JOBS ?= $(SIGNOFF_JOBS)
 FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
 
-.PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-top early-beam early-top
+.PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-beam-ci function-top early-beam early-top
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 .PHONY: gating-test macro-pins
 
 # The top's function run takes release 1.2's patched RTL and bench, a superset of release 1.1's runs;
-# release 1.1's own function run stays in its sign-off run.
-ci: model-test reset-check reset-check-eco12 bist-fault-test bist-all-test function-eco12 function-beam early-beam early-top \
-	supply-beam floorplan-beam-check gating-test
+# release 1.1's own function run stays in its sign-off run. The partition's sources are frozen at
+# release 1.1, so CI runs its bench and coverage and leaves its mutant check to make function-beam and
+# the partition's sign-off run, which keeps CI within release 1.1's time.
+ci: model-test reset-check reset-check-eco12 bist-fault-test bist-all-test function-eco12 function-beam-ci early-beam \
+	early-top supply-beam floorplan-beam-check gating-test
 
 model-test:
 	python3 -m pytest model -q
@@ -39,6 +41,9 @@ function-top:
 
 function-beam:
 	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_BEAM_JOBS) --out $(CHECKS)/function_beam
+
+function-beam-ci:
+	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage -j $(FUNCTION_BEAM_JOBS) --out $(CHECKS)/function_beam
 
 # constraints and taps of the placed partition and of the synthesized top
 early-beam: place-beam

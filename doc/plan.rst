@@ -618,14 +618,16 @@ The patched RTL is synthesized with the project's synthesis script into the flow
 #. A register of the new netlist that the database lacks is paired with a database register of the same name in another lane of a generate loop (the BIST ports' sequence registers), and the pairing is proved like every other register.
 #. A register's endpoint has changed when its next state (data under its gate's enable) differs, or when a new register reaches its data or its gate's enable through logic. Memory pins, partition pins and output ports are compared as well. A gate takes the new enable in every copy by region that drives its registers.
 #. Each changed endpoint gets the new netlist's cone, taken from an existing net wherever one computes the same function and is neither nearly always 0 nor nearly always 1 (fewer than 64 patterns of the other value), and built from new cells elsewhere. The old logic is swept once nothing reads it.
-#. A start net keeps its wires and may not be buffered by the ECO's repair, so the new logic reads each start net through a tap buffer of its own (``sg13g2_buf_2``), and the start net's old paths see one more load at most. A start net that already drives eight loads, the kit's fan-out limit, feeds no tap: the tap takes an equal start net with room (a fan-out buffer's output), or one up the net's buffer chain. In trials without taps the new loads slowed release 1.1's own paths by about 0.2 ns and put start nets at up to 23 loads (``runs/eco12-trial.rst``).
+#. A start net keeps its wires and may not be buffered by the ECO's repair, so the new logic reads each start net through a tap buffer of its own (``sg13g2_buf_2``), and the start net's old paths see one more load at most. A start net that already drives eight loads, the kit's fan-out limit, feeds no tap: the tap takes an equal start net with room (a fan-out buffer's output), or one up the net's buffer chain. Where neither exists, the old load nearest the net's driver moves behind the tap, so that the start net keeps eight loads. In trials without taps the new loads slowed release 1.1's own paths by about 0.2 ns and put start nets at up to 23 loads (``runs/eco12-trial.rst``).
 #. Each new register goes beside the registers that it feeds, on the nearest clock leaf of its clock and gate that drives fewer than eight pins (the kit's fan-out limit), and into a scan chain ahead of the nearest scan flop of ``clk``.
 #. The edited database is proved against the new synthesis by sign-off's ``equiv``. Random simulation cannot show a change that lies in one address of the ring decode, so registers that the proof finds different have their cones copied whole, without reuse, and the edit is made again from the start database, for up to three rounds.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/scripts/eco_functional.tcl`` (``make eco12``) reads the edited database with sign-off's parasitics of release 1.1's top and runs in two phases, placement up to global routing and routing from detailed routing on. Every start net is held (dont_touch), so only new nets get buffers, and every start cell is locked around each legalization. Fill cells within 20 um of a new cell are taken out for the legalization and put back afterwards under their own names wherever no new cell sits; new fill goes only into the gaps that remain. Every net is estimated from the placement for the repairs, since the new nets have no extracted parasitics. The repairs of slew, load, hold and setup may only insert buffers, and then the new cells alone are sized up on every path within 1.0 ns, because the placement's estimate read the resolver's new cone 0.7 ns better than sign-off did after routing. The step stops if any start cell has moved or changed size. The nets whose pins changed lose their wires and are routed again with the nets of every new cell, and antenna repair runs as in release 1.1's post-route repair. Because the edit made its nets before the incremental global routing began, the routing step joins the pins of every edited net again after it starts; without that, 599 new nets of a trial stayed unrouted while the router reported no violation.
+``flow/scripts/eco_functional.tcl`` (``make eco12``) reads the edited database with sign-off's parasitics of release 1.1's top and runs in phases: placement up to global routing, detailed routing, three rounds of repair on sign-off's parasitics of the routed ECO, and fill. Every start net is held (dont_touch), so only new nets get buffers, and every start cell is locked around each legalization. Fill cells within 20 um of a new cell are taken out for the legalization and put back afterwards under their own names wherever no new cell sits; new fill goes only into the gaps that remain. Every net is estimated from the placement for the repairs, since the new nets have no extracted parasitics. The repairs of slew, load, hold and setup may only insert buffers, and then the new cells alone are sized up on every path within 1.0 ns, because the placement's estimate read the resolver's new cone 0.7 ns better than sign-off did after routing. The step stops if any start cell has moved or changed size. The nets whose pins changed lose their wires and are routed again with the nets of every new cell, and antenna repair runs as in release 1.1's post-route repair. Because the edit made its nets before the incremental global routing began, the routing step joins the pins of every edited net again after it starts; without that, 599 new nets of a trial stayed unrouted while the router reported no violation.
+
+The placement's estimate misses the long wires between new cells whose inputs come from distant parts of the engine or resolver: in ``eco12_trial12`` a ``sg13g2_nor4_1`` and a ``sg13g2_nand2_1`` each drove about 110 fF over 360 um, and the engine's per-cycle path missed by 0.69 ns on sign-off's parasitics. Each repair round therefore reads sign-off's parasitics of the routed ECO, holds the start cells and nets as before, and then repairs slew, load, setup (within 0.1 ns) and hold on the new cells and nets alone. Ahead of the repairs, a tap whose new path misses 0.1 ns of slack is taken out when every old load of its start net keeps 0.3 ns and the net stays within eight loads, since the tap's stage then costs more than the extra load. The setup repair only sizes cells, because the resizer's buffering found no global route to the pins of nets that the previous round had routed (RSZ-0074) and pin swaps would rewire held start nets. Instead, on the worst path of each endpoint within the margin, the slowest stage that a new gate drives into more than 60 fF gets a ``sg13g2_buf_8`` beside the gate, as in release 1.1's post-route repair, and sizing runs again. The round routes only the nets that it changed. Three rounds are run, since a round times its own new wires only by their pins and the next round sees them extracted.
 
 The router also moves routed neighbours of the changed nets, clock nets among them. Holding the 546 clock trunks (clock nets that reach no register) as special nets, with copies of their wires as special wires, left 21 violations that did not clear in 20 iterations of the trial, since the held copies can only approximate the wires' end patches. The ECO therefore routes without holding them, and the clock nets that it rerouted are listed with their effect in the run record (an open item).
 

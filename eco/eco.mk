@@ -66,7 +66,14 @@ eco12: $(ECO12_RESULTS)/6_final.odb
 
 ECO12_STEP_VARS = ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS)/eco_touched.txt \
 	ECO_START_CELLS=$(ECO12_RESULTS)/eco_start_cells.txt ECO_START_NETS=$(ECO12_RESULTS)/eco_start_nets.txt \
-	ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20 ECO_SIZE_MARGIN=1.0
+	ECO_SWEPT=$(ECO12_RESULTS)/eco_swept.txt ECO_FILL_WINDOW=20 ECO_SIZE_MARGIN=1.0 \
+	ECO_REPAIR_SETUP_MARGIN=$(ECO12_REPAIR_SETUP_MARGIN) ECO_REPAIR_SLEW_MARGIN=$(ECO12_REPAIR_SLEW_MARGIN) \
+	ECO_UNTAP_SLACK=$(ECO12_UNTAP_SLACK) ECO_UNTAP_KEEP=$(ECO12_UNTAP_KEEP)
+ECO12_REPAIR_SETUP_MARGIN ?= 0.1
+ECO12_REPAIR_ROUNDS ?= 3
+ECO12_REPAIR_SLEW_MARGIN ?= 10
+ECO12_UNTAP_SLACK ?= 0.1
+ECO12_UNTAP_KEEP ?= 0.3
 
 # sign-off's parasitics of release 1.1's top, for the timing of the cells that the ECO keeps
 ECO12_PARASITICS = $(CHECKS)/eco12_parasitics/parasitics
@@ -79,6 +86,16 @@ $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_f
 		ECO_PHASE=place $(ECO12_STEP_VARS)
 	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 		ECO_PHASE=route $(ECO12_STEP_VARS)
+	for round in $$(seq 1 $(ECO12_REPAIR_ROUNDS)); do \
+		stage=$$(if [ $$round -eq 1 ]; then echo 6_0_routed; else echo 6_0_repair_$$((round - 1)); fi); \
+		signoff run signoff/yuhina_mtd_eco.toml -D variant=$(ECO12_VARIANT) -D stage=$$stage --only parasitics \
+			--out $(CHECKS)/$(ECO12_VARIANT)_parasitics_$$round || exit 1; \
+		$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$$round \
+			ECO_PHASE=repair ECO_ROUND=$$round $(ECO12_STEP_VARS) \
+			ECO_ROUTED_PARASITICS=$(CHECKS)/$(ECO12_VARIANT)_parasitics_$$round/parasitics || exit 1; \
+	done
+	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_fill \
+		ECO_PHASE=fill ECO_ROUND=$(ECO12_REPAIR_ROUNDS) $(ECO12_STEP_VARS)
 	cp $(ECO12_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_final.sdc
 	$(ORFS_ECO12) do-6_report do-gds
 

@@ -929,6 +929,25 @@ for net in list(block.getNets()):
                 new_loads[0].disconnect()
                 new_loads[0].connect(other)
                 break
+    if len(new_loads) == 1 and load_count(net) > 8 and new_loads[0].getInst().getName().startswith('eco12_tap_'):
+        # with no equal net, the old load nearest the net's driver moves behind the tap, which is
+        # placed among its pins: the start cell keeps its place and size, and its input reads the
+        # same function one buffer later
+        tap_inst = new_loads[0].getInst()
+        tap_out = tap_inst.findITerm('X').getNet()
+        driver = net_driver(net)
+        tap_x, tap_y = net_location(net)[0] if driver is None or isinstance(driver, odb.dbBTerm) \
+            else location(driver.getInst())
+        old_loads = [i for i in net.getITerms() if i.isInputSignal() and i.getInst() != tap_inst
+                     and i.getInst().getMaster().getName() != 'sg13g2_antennanp'
+                     and not i.getInst().getMaster().isBlock()]
+        if tap_out is not None and load_count(tap_out) < 8 and old_loads:
+            moved = min(old_loads, key=lambda i: (abs(location(i.getInst())[0] - tap_x)
+                                                  + abs(location(i.getInst())[1] - tap_y), i.getInst().getName()))
+            moved.disconnect()
+            moved.connect(tap_out)
+            note(f'start net {net.getName()}: load {moved.getInst().getName()}/{moved.getMTerm().getName()} '
+                 f'moved behind {tap_inst.getName()}')
     if len(new_loads) < 2:
         if load_count(net) > 8:
             over += 1
