@@ -634,23 +634,28 @@ The router also moves routed neighbours of the changed nets, clock nets among th
 Targets
 ~~~~~~~
 
-The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the last trial ECO of ``runs/eco12-trial.rst`` (``eco12_trial11``), which gave 1,146 cells added (about 430 of them taps), 413 removed and none moved or resized by ``scripts/eco_record.py``, and 3,083 nets rerouted by sign-off's frozen check, with about 10% added. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
+The ECO's own targets stand in its sign-off configuration as goals on the frozen check's figures. They come from the trial ECO ``eco12_trial11`` of ``runs/eco12-trial.rst``, which gave 1,146 cells added (about 430 of them taps), 413 removed and none moved or resized by ``scripts/eco_record.py``, and 3,083 nets rerouted by sign-off's frozen check, with about 10% added. The last trial, ``eco12_trial12``, with the repair rounds, gave 1,126 cells added, 413 removed, none moved or resized and 3,047 nets rerouted, within the same targets by 10 to 12%. The margin covers a later change of the cones by a fix of the patch, since the router reroutes neighbours and long new nets take buffers and diodes that the synthesis does not show; the recorded run repeats the trial exactly at the same thread count.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - trial
+     - ``eco12_trial11``
+     - ``eco12_trial12``
      - target
    * - cells added
      - 1,146
+     - 1,126
      - at most 1,260
    * - cells removed
+     - 413
      - 413
      - at most 455
    * - cells moved or resized
      - 0
      - 0
+     - 0
    * - nets rerouted
      - 3,083
+     - 3,047
      - at most 3,390

@@ -57,6 +57,10 @@ Trials
      - every start net that the new logic reads feeds it through a tap buffer
      - routed with no router violation; 1,146 cells added, 413 removed, none moved or resized, 1,132 new nets, 1,440 start nets with new wires (197 clock nets). Sign-off (``--only frozen,routing,parasitics,electrical,slack,clocks,equiv,goals,antenna,placement``): equiv, placement, frozen (3,083 nets rerouted), antenna, parasitics, routing and clocks PASS; setup -0.257 ns on 5 endpoints of the coincidence engine's per-cycle path (``u_engine.pipe_odd[3][2]`` to ``u_engine.passes[1]``), where the taps add a stage; two slew misses on new gates (2.67 ns against 2.51 ns); ``u_resolver.product[3][14]`` still at 9 loads
 
+   * - ``eco12_trial12``
+     - the build of a new machine (release 1.1 rebuilt at commit 118ba11); the edit moves an old load behind the tap where a start net has no room; then three repair rounds on sign-off's parasitics of the routed ECO and fill as a phase of its own (commit 964ca3e)
+     - before repair, setup -0.688 ns on the engine's per-cycle path (``u_engine.pipe_odd[3][2]`` to ``u_engine.passes[1]``), where a ``sg13g2_nor4_1`` and a ``sg13g2_nand2_1`` each drove about 110 fF between two groups of start cells 360 um apart; round 1 took out 11 taps on failing paths and sized 4 cells, round 2 started at -0.317 ns (resolver, ``u_resolver.filter_mask[2][4]`` to ``u_resolver.filters[7]``) and sized 5, round 3 started at +0.06 ns. Sign-off (``--only frozen,routing,parasitics,electrical,slack,clocks,equiv,antenna,placement,corners,macros``): all eleven checks PASS, setup +0.068 ns, hold +0.053 ns; 1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted (frozen check); 166 clock nets with new wires (``scripts/eco_record.py``)
+
 The resolver's worst path in ``eco12_trial6`` runs from ``u_resolver.filter_mask[2][4]`` through 13 new gates to ``u_resolver.filters[8]``; two of them are size-1 gates that drive about 100 fF of routed wire (0.88 and 1.45 ns), and the found lane's select reaches the twelve filter multiplexers through four levels of ``sg13g2_buf_1`` that the slew and fan-out repair added (about 1.6 ns). The placement's estimate had read the same path with slack above 0.15 ns.
 
 The function checks ran on the patched RTL and bench (``make function-eco12`` and a run with ``gatesim`` on ``eco12_trial2``'s netlist): lock, design, bench (16 items), coverage (3 items), size and gatesim (24 items) passed. The mutant check caught 25 of 30 (83.3%, against 85%), both before and after the bench gained ``credit_reset`` (``make function-eco12``, 2,582 s for the mutants on six jobs). The run with the new entry still lists the receiver's credit flop that is never reset as a survivor, although ``credit_reset`` fails when that mutation is applied by hand; the cause was not found.
@@ -69,4 +73,4 @@ The router moves routed neighbours of the changed nets. In ``eco12_trial5`` 1,27
 State
 -----
 
-No trial has met setup and the fan-out limit together: sizing and buffering on the placement's estimate leave 0.03 to 0.26 ns on the engine's per-cycle path and the clock gate enables, and one start register keeps nine loads. The next step is a repair round of the new cells on sign-off's parasitics of the routed ECO, as release 1.1's post-route repair does for the whole level, followed by the recorded ECO run and its full sign-off.
+``eco12_trial12`` is the first trial that meets every layout check of the ECO's sign-off. The resizer's own buffering failed in its second repair round (RSZ-0074, no global route to the pins of a net that the first round had routed), so the rounds size cells and buffer weak new drivers of long nets by script. Its figures lie within the targets of the ECO's configuration, which were set from ``eco12_trial11`` with about 10% margin and stay as they are (1,126 of 1,260 cells added, 413 of 455 removed, 3,047 of 3,390 nets rerouted). The recorded run is ``make eco12`` at the same commit and thread count.

@@ -82,7 +82,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset check (release 1.1 and release 1.2 RTL), BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,coverage,mutants` on the partition and on release 1.2's top (patched RTL and bench), the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check; CI runs these parts side by side with `make -j 10` |
+| `make ci` | the test command: model tests, four-state reset check (release 1.1 and release 1.2 RTL), BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's top (patched RTL and bench) and the same without mutants on the partition, whose sources are frozen at release 1.1 (`make function-beam` and its sign-off run keep its mutant check), the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check; CI runs these parts side by side with `make -j 10` |
 | `make final-beam` | the partition's flow to its routed database and GDS (`place-beam`, `cts-beam` and `route-beam` stop earlier) |
 | `make floorplan-top`, `place-top`, `cts-top`, `route-top`, `final-top` | one stage of the top's flow each, on the routed partition's views; `make eco-top` from a clean build runs them all |
 | `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its repaired database and extracted parasitics (the routed partition's views, on which the top is laid out, go to `build/views/base`) |
