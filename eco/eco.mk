@@ -70,7 +70,6 @@ ECO12_STEP_VARS = ECO_PARASITICS=$(ECO12_PARASITICS) ECO_TOUCHED=$(ECO12_RESULTS
 	ECO_REPAIR_SETUP_MARGIN=$(ECO12_REPAIR_SETUP_MARGIN) ECO_REPAIR_SLEW_MARGIN=$(ECO12_REPAIR_SLEW_MARGIN) \
 	ECO_UNTAP_SLACK=$(ECO12_UNTAP_SLACK) ECO_UNTAP_KEEP=$(ECO12_UNTAP_KEEP)
 ECO12_REPAIR_SETUP_MARGIN ?= 0.1
-ECO12_REPAIR_ROUNDS ?= 3
 ECO12_REPAIR_SLEW_MARGIN ?= 10
 ECO12_UNTAP_SLACK ?= 0.1
 ECO12_UNTAP_KEEP ?= 0.3
@@ -81,21 +80,32 @@ ECO12_PARASITICS = $(CHECKS)/eco12_parasitics/parasitics
 $(ECO12_PARASITICS)/slow_1p08V_125C.spef: $(TOP_ECO_RESULTS)/6_final.odb
 	signoff run signoff/yuhina_mtd.toml -D variant=$(ECO_VARIANT) --only parasitics --out $(CHECKS)/eco12_parasitics
 
-$(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_functional.tcl $(ECO12_PARASITICS)/slow_1p08V_125C.spef
+# each phase writes a database of its own, so that a stopped run goes on from the last one
+$(ECO12_RESULTS)/6_0_placed.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_functional.tcl \
+		$(ECO12_PARASITICS)/slow_1p08V_125C.spef
 	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_place \
 		ECO_PHASE=place $(ECO12_STEP_VARS)
+
+$(ECO12_RESULTS)/6_0_routed.odb: $(ECO12_RESULTS)/6_0_placed.odb
 	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 		ECO_PHASE=route $(ECO12_STEP_VARS)
-	for round in $$(seq 1 $(ECO12_REPAIR_ROUNDS)); do \
-		stage=$$(if [ $$round -eq 1 ]; then echo 6_0_routed; else echo 6_0_repair_$$((round - 1)); fi); \
-		signoff run signoff/yuhina_mtd_eco.toml -D variant=$(ECO12_VARIANT) -D stage=$$stage --only parasitics \
-			--out $(CHECKS)/$(ECO12_VARIANT)_parasitics_$$round || exit 1; \
-		$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$$round \
-			ECO_PHASE=repair ECO_ROUND=$$round $(ECO12_STEP_VARS) \
-			ECO_ROUTED_PARASITICS=$(CHECKS)/$(ECO12_VARIANT)_parasitics_$$round/parasitics || exit 1; \
-	done
+
+# repair round $(1) on sign-off's parasitics of the database $(2)
+define eco12_repair_round
+$$(ECO12_RESULTS)/6_0_repair_$(1).odb: $$(ECO12_RESULTS)/$(2).odb
+	signoff run signoff/yuhina_mtd_eco.toml -D variant=$$(ECO12_VARIANT) -D stage=$(2) --only parasitics \
+		--out $$(CHECKS)/$$(ECO12_VARIANT)_parasitics_$(1)
+	$$(ORFS_ECO12) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$(1) \
+		ECO_PHASE=repair ECO_ROUND=$(1) $$(ECO12_STEP_VARS) \
+		ECO_ROUTED_PARASITICS=$$(CHECKS)/$$(ECO12_VARIANT)_parasitics_$(1)/parasitics
+endef
+$(eval $(call eco12_repair_round,1,6_0_routed))
+$(eval $(call eco12_repair_round,2,6_0_repair_1))
+$(eval $(call eco12_repair_round,3,6_0_repair_2))
+
+$(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_repair_3.odb
 	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_fill \
-		ECO_PHASE=fill ECO_ROUND=$(ECO12_REPAIR_ROUNDS) $(ECO12_STEP_VARS)
+		ECO_PHASE=fill ECO_ROUND=3 $(ECO12_STEP_VARS)
 	cp $(ECO12_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_final.sdc
 	$(ORFS_ECO12) do-6_report do-gds
 
