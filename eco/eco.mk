@@ -113,7 +113,7 @@ $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_repair_3.odb
 ECO12_CHECKS = $(CHECKS)/eco12
 
 .PHONY: function-eco12 signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check
-.PHONY: reset-check-eco12 gating-test-eco12
+.PHONY: reset-check-eco12 gating-test-eco12 power-eco12
 
 # the four-state reset check on the patched RTL, and the gate-level mode changes on its synthesis
 reset-check-eco12: eco-src
@@ -150,5 +150,13 @@ macro-pins-eco12: eco12
 floorplan-eco12-check: eco12
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO12_VARIANT) --levels yuhina_mtd
 
-signoff: signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check \
+# power in both modes against release 1.1's figures plus the new cells' own draw
+# (runs/release-1.1.rst: 56.29 mW in func, 144.07 mW in bist)
+power-eco12: $(if $(SIGNOFF_GOAL),signoff-eco12 ir-bist-eco12)
+	openroad -python -exit scripts/eco_power.py $(TOP_ECO_RESULTS)/6_final.odb $(ECO12_RESULTS)/6_final.odb \
+		$(CHECKS)/signoff_eco12 56.29 func
+	openroad -python -exit scripts/eco_power.py $(TOP_ECO_RESULTS)/6_final.odb $(ECO12_RESULTS)/6_final.odb \
+		$(CHECKS)/ir_bist_eco12 144.07 bist
+
+signoff: power-eco12 signoff-eco12 ir-bist-eco12 flat-timing-eco12 scan-shift-eco12 macro-pins-eco12 floorplan-eco12-check \
 	reset-check-eco12 gating-test-eco12
