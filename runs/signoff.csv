@@ -34,3 +34,21 @@ yuhina_mtd,setup_slack_ns,0.185612
 yuhina_mtd,synth_cells,17088
 yuhina_mtd,timed_endpoints,25702
 yuhina_mtd,wire_length_um,1.99463e+06
+yuhina_mtd_eco,bench_bist_cycles,14718
+yuhina_mtd_eco,bench_bist_end_ns,153210
+yuhina_mtd_eco,bench_bist_start_ns,5650
+yuhina_mtd_eco,bench_dwell_cycles,37298
+yuhina_mtd_eco,cell_area_um2,410951
+yuhina_mtd_eco,core_area_um2,1.11378e+07
+yuhina_mtd_eco,die_area_um2,1.12936e+07
+yuhina_mtd_eco,die_aspect,2.01055
+yuhina_mtd_eco,excepted_endpoints,3950
+yuhina_mtd_eco,exceptions,30
+yuhina_mtd_eco,hold_slack_ns,0.052534
+yuhina_mtd_eco,max_delays_ns,10
+yuhina_mtd_eco,period_ns,10
+yuhina_mtd_eco,power_mw,56.3669
+yuhina_mtd_eco,setup_slack_ns,0.067586
+yuhina_mtd_eco,synth_cells,16954
+yuhina_mtd_eco,timed_endpoints,25767
+yuhina_mtd_eco,wire_length_um,2.07467e+06
