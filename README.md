@@ -16,13 +16,13 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 |---|---|---|---|---|
 | partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW | same partition |
 | top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW | 56.37 mW (0.060 mW over release 1.1 plus the new cells' 0.017 mW) |
-| top's own logic, `func` | 32.09 mW | 20.82 mW (`runs/top-13.rst`) | about 19.5 mW || 20.90 mW (`runs/eco12-01.rst`) |
+| top's own logic, `func` | 32.09 mW | 20.82 mW (`runs/top-13.rst`) | about 19.5 mW | 20.90 mW (`runs/eco12-01.rst`) |
 | partition power and static drop, `bist` | 45.75 mW, 0.126% | 28.42 mW, 0.077% | no higher than release 1.0 | same partition |
 | top power and static drop, `bist` | 224.56 mW, 0.320% | 144.07 mW, 0.295% (each partition counted at 28.4 mW) | no higher than release 1.0 | 144.15 mW, 0.295% (0.058 mW over release 1.1 plus the new cells' 0.026 mW) |
 | clock gates | none | partition 122, top 160 | | top 160, 5 of them with a new enable |
 | setup and hold at sign-off | partition +0.047, +0.016 ns; top +0.127, +0.048 ns | partition +0.132, +0.082 ns; top +0.186, +0.053 ns | no violation | top +0.068, +0.053 ns |
 | flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.132 ns, +0.053 ns (fast) (`runs/flat-06.rst`) | no violation | +0.068 ns, +0.053 ns (fast) |
-| top static drop, `func` | 0.292% | 0.254% | within 1% || 0.254% |
+| top static drop, `func` | 0.292% | 0.254% | within 1% | 0.254% |
 | sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS | SIGNOFF PASS (32 checks, with `--record`) (`signoff/yuhina_mtd_eco.toml`) |
 
 The table below gives the figures of release 1.0.
