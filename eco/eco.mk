@@ -7,8 +7,9 @@ ECO12_VARIANT ?= eco12
 ECO12_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(ECO12_VARIANT)
 ORFS_ECO12 = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
 	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(ECO12_VARIANT)
-ECO12_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/beam/*.sv)) \
-	$(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+# The patched sources are listed by the shell when synthesis starts: make expands a whole recipe
+# before its first line runs, so a make function would see an empty list in a clean build.
+ECO12_SOURCES = $$(for d in common beam top; do ls $(ECO_SRC)/rtl/$$d/*.sv | LC_ALL=C sort; done | tr '\n' ' ')
 ECO12_ROUNDS ?= 3
 LIBERTY_SLOW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
@@ -22,8 +23,7 @@ $(ECO_SRC)/.laid: eco/rtl.patch eco/bench.patch scripts/eco_tree.sh $(shell find
 
 synth-eco12: $(ECO12_RESULTS)/1_2_yosys.v
 
-$(ECO12_RESULTS)/1_2_yosys.v: eco/rtl.patch $(shell find rtl -type f)
-	$(MAKE) eco-src
+$(ECO12_RESULTS)/1_2_yosys.v: $(ECO_SRC)/.laid eco/rtl.patch $(shell find rtl -type f)
 	$(ORFS_ECO12) VIEWS_DIR=$(VIEWS)/base VERILOG_FILES="$(ECO12_SOURCES)" $@
 	perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $@
 
