@@ -70,6 +70,21 @@ Clock wires
 
 The router moves routed neighbours of the changed nets. In ``eco12_trial5`` 1,272 start nets have new wires, 165 of them clock nets, and in ``eco12_trial11`` 1,440 and 197. Holding the trunks failed in ``eco12_trial3``, so the recorded ECO routes without a hold; its clock timing is judged by sign-off's ``clocks`` and ``slack`` checks and by flat timing. This stays an open item.
 
+After the recorded ECO (``runs/eco12-01.rst``), ``scripts/eco_clock_wires.py`` compared the clock wires of release 1.1's top (flow variant ``eco``) with those of the ECO, shape by shape. Of the 198 clock nets whose wires changed in the routed step (``6_0_routed``), 4 gained a new flop, 91 had new wire over a new cell, 23 within 5 um of one, 27 within 20 um, 44 within 100 um and 9 farther; in the final database the figures are 165, 4, 90, 21, 24, 23 and 3. Most moved clock wires therefore sit over the new cells: the placer put new cells under clock wires on Metal2, and the router moved those wires to reach the new pins. Two trials on the recorded edit followed, at commit 5f0dfa0 with the options added after it (both off by default, so the recorded ECO is unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - ``eco12_trial13``
+     - ``ECO_CLOCK_KEEPOUT=0.3``: fill under a clock net's Metal2 and its Via1 and Via2 cuts, widened by 0.3 um, stays in place, so that no new cell takes those sites (3,156 fill cells kept in the place phase); place and route phases only
+     - routed with no violation (five iterations, then two antenna rounds to 0); 116 clock nets with changed wires after routing, against 198 in the recorded ECO's routed step: 4 gained a flop, 13 over a new cell, 17 within 5 um, 27 within 20 um, 46 within 100 um, 9 farther; not repaired or signed off
+   * - ``eco12_trial14``
+     - as ``eco12_trial13``, and every clock net that kept its wires marked special (its guides cleared) while the detailed router runs; route phase only, from ``eco12_trial13``'s placement
+     - the router reached no violation in five iterations and then stopped on signal 11 while writing pin access points back to the database (``drt::io::Writer::updateDbAccessPoints``); no database written
+
 State
 -----
 

@@ -66,6 +66,7 @@ proc free_fill_around {} {
         dict set bins [expr {$x / $::window}],[expr {$y / $::window}] 1
     }
     set count 0
+    set kept 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
@@ -78,11 +79,75 @@ proc free_fill_around {} {
             }
         }
         if {!$near} continue
+        if {$::clock_keepout ne "" && [under_clock_wire $inst]} {
+            incr kept
+            continue
+        }
         lappend ::removed_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         odb::dbInst_destroy $inst
         incr count
     }
     utl::info FLW 163 "$count fill cells taken out beside new cells"
+    if {$::clock_keepout ne ""} {
+        utl::info FLW 178 "$kept fill cells kept under clock wires"
+    }
+}
+
+# sites under clock wires
+# With ECO_CLOCK_KEEPOUT set (um), fill under a clock net's Metal2 or its vias, widened by that
+# margin, stays in place, so that no new cell takes a site whose pins the router could reach only by
+# moving the clock wire above it. Off when unset.
+set clock_keepout [expr {[info exists ::env(ECO_CLOCK_KEEPOUT)] ? $::env(ECO_CLOCK_KEEPOUT) : ""}]
+set clock_bins [dict create]
+if {$clock_keepout ne ""} {
+    set margin [ord::microns_to_dbu $clock_keepout]
+    set shapes 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set itr [odb::dbWirePathItr]
+        $itr begin [$net getWire]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    if {![string match {Via[12]_*} [[$shape getTechVia] getName]]} continue
+                } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+                    continue
+                }
+                set rect [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+                lassign $rect x0 y0 x1 y1
+                for {set bx [expr {$x0 / $window}]} {$bx <= $x1 / $window} {incr bx} {
+                    for {set by [expr {$y0 / $window}]} {$by <= $y1 / $window} {incr by} {
+                        dict lappend clock_bins $bx,$by $rect
+                    }
+                }
+                incr shapes
+            }
+        }
+    }
+    utl::info FLW 179 "$shapes clock wire shapes on Metal2 and its vias kept clear of new cells"
+}
+proc under_clock_wire {inst} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    for {set bx [expr {$x0 / $::window}]} {$bx <= $x1 / $::window} {incr bx} {
+        for {set by [expr {$y0 / $::window}]} {$by <= $y1 / $::window} {incr by} {
+            if {![dict exists $::clock_bins $bx,$by]} continue
+            foreach rect [dict get $::clock_bins $bx,$by] {
+                lassign $rect rx0 ry0 rx1 ry1
+                if {$rx0 < $x1 && $rx1 > $x0 && $ry0 < $y1 && $ry1 > $y0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 proc eco_place {} {
@@ -247,14 +312,39 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# With ECO_HOLD_CLOCK_WIRES set, every clock net that kept its wires is marked special while the
+# detailed router runs, so that it routes the changed nets round those wires instead of moving them.
+# Off when unset: in eco12_trial14 (runs/eco12-trial.rst) the router ended with no violation and then
+# stopped on signal 11 while writing pin access points back to the database.
+proc hold_clock_wires {hold} {
+    if {![info exists ::env(ECO_HOLD_CLOCK_WIRES)]} {
+        return
+    }
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        if {$hold} {
+            # the router takes a special net's guides for wires to be made, and stops on them
+            $net clearGuides
+            $net setSpecial
+        } else {
+            $net clearSpecial
+        }
+        incr count
+    }
+    utl::info FLW 180 "[expr {$hold ? {} : {end of hold: }}]$count clock nets held with their wires"
+}
+
 proc eco_route {} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+    hold_clock_wires 1
     detailed_route {*}$route_args
     for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
         repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
         eco_place
         detailed_route {*}$route_args
     }
+    hold_clock_wires 0
 }
 
 proc eco_write {stem fill_list} {
