@@ -70,7 +70,7 @@ Clock wires
 
 The router moves routed neighbours of the changed nets. In ``eco12_trial5`` 1,272 start nets have new wires, 165 of them clock nets, and in ``eco12_trial11`` 1,440 and 197. Holding the trunks failed in ``eco12_trial3``, so the recorded ECO routes without a hold; its clock timing is judged by sign-off's ``clocks`` and ``slack`` checks and by flat timing. This stays an open item.
 
-After the recorded ECO (``runs/eco12-01.rst``), ``scripts/eco_clock_wires.py`` compared the clock wires of release 1.1's top (flow variant ``eco``) with those of the ECO, shape by shape. Of the 198 clock nets whose wires changed in the routed step (``6_0_routed``), 4 gained a new flop, 91 had new wire over a new cell, 23 within 5 um of one, 27 within 20 um, 44 within 100 um and 9 farther; in the final database the figures are 165, 4, 90, 21, 24, 23 and 3. Most moved clock wires therefore sit over the new cells: the placer put new cells under clock wires on Metal2, and the router moved those wires to reach the new pins. Two trials on the recorded edit followed, at commit 5f0dfa0 with the options added after it (both off by default, so the recorded ECO is unchanged):
+After the recorded ECO (``runs/eco12-01.rst``), ``scripts/eco_clock_wires.py`` compared the clock wires of release 1.1's top (flow variant ``eco``) with those of the ECO, shape by shape. Of the 198 clock nets whose wires changed in the routed step (``6_0_routed``), 4 gained a new flop, 91 had new wire over a new cell, 23 within 5 um of one, 27 within 20 um, 44 within 100 um and 9 farther; in the final database the figures are 165, 4, 90, 21, 24, 23 and 3. Most moved clock wires therefore sit over the new cells: the placer put new cells under clock wires on Metal2, and the router moved those wires to reach the new pins. Two trials on the recorded edit followed, with the flow options of commit 7e8dbb7 (both off by default, so the recorded ECO is unchanged):
 
 .. list-table::
    :header-rows: 1
