@@ -5,6 +5,7 @@
 ECO_SRC := $(BUILD)/eco/src
 ECO12_VARIANT ?= eco12
 ECO12_RESULTS = $(BUILD)/yuhina_mtd/results/ihp-sg13g2/yuhina_mtd/$(ECO12_VARIANT)
+ECO12_LOGS = $(BUILD)/yuhina_mtd/logs/ihp-sg13g2/yuhina_mtd/$(ECO12_VARIANT)
 ORFS_ECO12 = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_mtd/config.mk \
 	WORK_HOME=$(BUILD)/yuhina_mtd NUM_CORES=$(TOP_ECO_THREADS) FLOW_VARIANT=$(ECO12_VARIANT)
 # The patched sources are listed by the shell when synthesis starts: make expands a whole recipe
@@ -80,14 +81,17 @@ ECO12_PARASITICS = $(CHECKS)/eco12_parasitics/parasitics
 $(ECO12_PARASITICS)/slow_1p08V_125C.spef: $(TOP_ECO_RESULTS)/6_final.odb
 	signoff run signoff/yuhina_mtd.toml -D variant=$(ECO_VARIANT) --only parasitics --out $(CHECKS)/eco12_parasitics
 
-# each phase writes a database of its own, so that a stopped run goes on from the last one
+# each phase writes a database of its own, so that a stopped run goes on from the last one; a phase
+# that ends on a signal runs once more on the same input (scripts/eco_crash_retry.sh)
 $(ECO12_RESULTS)/6_0_placed.odb: $(ECO12_RESULTS)/6_0_edited.odb flow/scripts/eco_functional.tcl \
 		$(ECO12_PARASITICS)/slow_1p08V_125C.spef
-	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_place \
+	scripts/eco_crash_retry.sh $(ECO12_LOGS)/6_0_eco_place.log \
+		$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_place \
 		ECO_PHASE=place $(ECO12_STEP_VARS)
 
 $(ECO12_RESULTS)/6_0_routed.odb: $(ECO12_RESULTS)/6_0_placed.odb
-	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	scripts/eco_crash_retry.sh $(ECO12_LOGS)/6_0_eco_route.log \
+		$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 		ECO_PHASE=route $(ECO12_STEP_VARS)
 
 # repair round $(1) on sign-off's parasitics of the database $(2)
@@ -95,7 +99,8 @@ define eco12_repair_round
 $$(ECO12_RESULTS)/6_0_repair_$(1).odb: $$(ECO12_RESULTS)/$(2).odb
 	signoff run signoff/yuhina_mtd_eco.toml -D variant=$$(ECO12_VARIANT) -D stage=$(2) --only parasitics \
 		--out $$(CHECKS)/$$(ECO12_VARIANT)_parasitics_$(1)
-	$$(ORFS_ECO12) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$(1) \
+	scripts/eco_crash_retry.sh $$(ECO12_LOGS)/6_0_eco_repair_$(1).log \
+		$$(ORFS_ECO12) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$(1) \
 		ECO_PHASE=repair ECO_ROUND=$(1) $$(ECO12_STEP_VARS) \
 		ECO_ROUTED_PARASITICS=$$(CHECKS)/$$(ECO12_VARIANT)_parasitics_$(1)/parasitics
 endef
@@ -104,7 +109,8 @@ $(eval $(call eco12_repair_round,2,6_0_repair_1))
 $(eval $(call eco12_repair_round,3,6_0_repair_2))
 
 $(ECO12_RESULTS)/6_final.odb: $(ECO12_RESULTS)/6_0_repair_3.odb
-	$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_fill \
+	scripts/eco_crash_retry.sh $(ECO12_LOGS)/6_0_eco_fill.log \
+		$(ORFS_ECO12) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_fill \
 		ECO_PHASE=fill ECO_ROUND=3 $(ECO12_STEP_VARS)
 	cp $(ECO12_RESULTS)/6_1_fill.sdc $(ECO12_RESULTS)/6_final.sdc
 	$(ORFS_ECO12) do-6_report do-gds
