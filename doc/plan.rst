@@ -633,7 +633,7 @@ The router also moves routed neighbours of the changed nets, clock nets among th
 
 ``scripts/eco_clock_wires.py`` later found most of the moved clock wires over new cells: the legalization put new cells under clock Metal2, and the router moved the wires to reach their pins (``runs/eco12-trial.rst``, Clock wires). Keeping the fill under clock Metal2 and its vias in place (``ECO_CLOCK_KEEPOUT``) cut the clock nets with moved wires from 198 to 116 after routing in a trial, and holding every clock net with wires as a special net as well (``ECO_HOLD_CLOCK_WIRES``) routed clean but stopped the router on writing pin access points. Both options are off in release 1.2's ECO, which was recorded before them; a later ECO would start with the first.
 
-Each layout phase of the ECO runs once more when OpenROAD stops on a signal (``scripts/eco_crash_retry.sh``). The first release build of release 1.2 stopped in its third repair round with ORD-2018 in the timer's threaded search, on an input whose DEF equals that of the recorded ECO, where the same round had passed; a rerun on the same input gives the same database, since every phase repeats exactly at its fixed thread count. The first log is kept as ``NAME.crash.log``. Any other failure, or a second stop, ends the phase.
+Each layout phase of the ECO runs once more when OpenROAD stops on a signal (``scripts/eco_crash_retry.sh``). The timer's threaded search stopped with ORD-2018 (signal 6) twice: in repair round 1 of the recorded ECO (``runs/eco12-01.rst``), which make then ran again by hand, and in repair round 3 of the first release build of release 1.2, on an input whose DEF equals that of the recorded ECO, where the same round had passed. Every phase repeats exactly at its fixed thread count, so a rerun on the same input gives the same database. The first log is kept as ``NAME.crash.log``. Any other failure, or a second stop, ends the phase.
 
 Targets
 ~~~~~~~

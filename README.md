@@ -49,7 +49,7 @@ The table below gives the figures of release 1.0.
 Open, and what limits each (`signoff/pending`):
 
 - The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`. Each surviving mutant runs the whole bench, and that limits it.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the frozen partition's mutant check to its sign-off run, CI took 1,429 s. Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it.
 - The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.82 mW, 1.3 mW above the estimate of about 19.5 mW that release 1.1 set for it, 10.26 mW of it in its clock tree.
 
