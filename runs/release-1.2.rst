@@ -89,20 +89,20 @@ Each verdict as it came (the times are minutes after the start):
    * - ``flat-timing`` (179)
      - no violation in any mode at either corner
      - setup +0.132 ns (slow), hold +0.148 ns (slow) and +0.053 ns (fast), as in ``runs/flat-06.rst``
-   * - ``signoff-eco12`` (``signoff run signoff/yuhina_mtd_eco.toml -j 5 --release``)
-     - not finished: started at 06:45 and in its mutant check at 07:39; the build was stopped with the session at 08:10, before it ended
-     -
-   * - ``flat-timing-eco12``, ``power-eco12``
-     - not run: both wait for ``signoff-eco12``
-     -
+   * - ``signoff-eco12`` (``signoff run signoff/yuhina_mtd_eco.toml -j 5 --release``) (223)
+     - SIGNOFF PASS, 33 checks, ``record`` 20 of 20, ``frozen`` and ``goals`` 11 of 11, ``faults`` 8 of 8, ``levels`` on the partition's release run
+     - 1,126 cells added, 413 removed, 0 moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns (fast); 56.37 mW, IR 0.254%; mutants 86.7% and 85%; 89 minutes (06:45 to 08:14)
+   * - ``power-eco12`` (223)
+     - FAIL (the listed miss, ``signoff/pending`` eco_power): ``func: 56.367 mW, limit 56.29 + 0.017 = 56.307 mW``
+     - the recipe stopped at its first line, so its ``bist`` line did not run in this build; ``ir-bist-eco12`` above gives 144.15 mW against 144.07 + 0.026 mW, over as in ``runs/eco12-01.rst``
+   * - ``flat-timing-eco12`` (229)
+     - no violation in any mode at either corner
+     - setup +0.068 ns (slow), hold +0.148 ns (slow) and +0.053 ns (fast)
 
-**Release 1.2 is therefore not recorded.** Every verdict that came in passed, but the ECO
-configuration's release run, the flat timing of the ECO top and the ECO's power comparison had not
-ended when the session stopped, so the release record of the ECO is still open. The build had run 3 h
-39 min at the stop, against 2 h 21 min for the whole of release 1.1's, because the ECO's sign-off
-starts only after the partition's (its ``levels`` check reads that run; the partition's took 83
-minutes on 5 jobs) and then runs the patched bench at gate level, 30 mutants and 8 planted faults. ``power-eco12`` is expected to fail, as in ``runs/eco12-01.rst`` (``signoff/pending``,
-eco_power).
+``make -k -j3 signoff`` ended at 08:20 UTC with exit status 2, after 3 hours 50 minutes, from the
+failure of ``power-eco12`` alone. Release 1.2 is commit d5dda85: the ECO configuration's release run
+gave SIGNOFF PASS with its frozen table and its own targets met, flat timing of the ECO top had no
+violation, and every other target passed except the power comparison, which stays open.
 
 **Same layout as the recorded runs.** The release build's netlists and DEF files of both flow
 variants (``base`` and ``eco``) of both levels, and the partition's LEF and Liberty views, are byte
@@ -111,7 +111,7 @@ release 1.1 made again at commit 118ba11 whose partition release run gave ``reco
 ECO's final netlist and DEF (flow variant ``eco12``) equal those of ``runs/eco12-01.rst`` by MD5,
 so its run record holds for this build: 1,126 cells added (1,142 with the 16 antenna diodes), 413
 removed, none moved or resized, 3,047 nets rerouted; setup +0.186 ns before (``signoff-top`` above)
-and +0.068 ns after, hold +0.053 ns before and after (the after figures from the sign-off run of
-``runs/eco12-01.rst``, not from this build). The synthesis of the patched sources differs from the recorded one
+and +0.068 ns after, hold +0.053 ns before and after (the after figures from ``signoff-eco12`` of this build,
+equal to those of ``runs/eco12-01.rst``). The synthesis of the patched sources differs from the recorded one
 only in the source paths of its attributes. No ECO phase stopped on a signal in this build (no
 ``*.crash.log``).

@@ -54,4 +54,4 @@ flat-06,both,1872eb8,flat timing of top-13 with beam-20,0.132,,0.053,,,,,flat-06
 release-1.1,both,38b914a,release 1.1 from a clean clone by make -k -j3 signoff SIGNOFF_FLAGS=--release (SIGNOFF PASS at both levels; flat timing no violation),0.132,,0.053,0 (all layers),clean,,,release-1.1.rst
 eco12-trial,yuhina_mtd,964ca3e,trial ECOs of release 1.2; eco12_trial12 meets every layout check of the ECO sign-off,0.068,0.000,0.053,0 (all layers),,410950,,eco12-trial.rst
 eco12-01,yuhina_mtd,66914e3,recorded ECO of release 1.2 on release 1.1's top; sign-off of the ECO configuration (SIGNOFF PASS); flat timing no violation,0.068,0.000,0.053,0 (all layers),clean,410950,,eco12-01.rst
-release-1.2,both,d5dda85,release build of release 1.2 from a clean clone by make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5; stopped with the session during the ECO configuration's release run (every verdict that came in passed; partition and top SIGNOFF PASS; flat timing no violation; ECO layout equal to eco12-01),0.132,,0.053,0 (all layers),clean,,,release-1.2.rst
+release-1.2,both,d5dda85,release 1.2 from a clean clone by make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5 (SIGNOFF PASS of partition top and ECO; flat timing no violation; power-eco12 fails as listed),0.068,,0.053,0 (all layers),clean,410950,,release-1.2.rst

@@ -10,9 +10,9 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 **Release 1.1** recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. **Release 1.1 is signed off.** It was built from a clean clone of commit 38b914a with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=6`, with no target made again by hand, and both levels gave SIGNOFF PASS in their release runs, whose `record` checks found every figure as the recorded runs of `runs/beam-20.rst` and `runs/top-13.rst` had written it. Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's at both corners. The release build's netlists and DEF files of both levels, in both flow variants, equal those of the recorded runs (`runs/release-1.1.rst`). Release 1.1 is named by commit 38b914a; the repository has no tag for it, and later commits add only its records and documents. It is rebuilt from a checkout of commit 38b914a with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. Besides the figures below, it holds those of release 1.0 in the second table, except the cells as placed (partition 19,553, top 21,409, 99,621 in all, `runs/beam-20.rst`, `runs/top-13.rst`), the clock insertion across the hierarchy (level means of `clk` within 0.041 ns of the top's at the slow corner and 0.071 ns at the fast corner, `ring_clk` within 0.053 and 0.085 ns, `runs/flat-06.rst`), coverage (whole design 99.09% of lines and 98.13% of branches, partition 98.56% and 97.79%) and mutants (partition 90% of all and 80% of control, top 86.7% and 80%).
 
-**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is not yet recorded.** Its release build, from a clean clone of commit d5dda85 with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, passed every verdict that came in before the session stopped it (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with their `record` checks equal to release 1.1's figures, flat timing had no violation, and the ECO applied in that build gave a netlist and DEF equal to the recorded ECO's; the ECO configuration's release run was in its mutant check at the stop, and the ECO top's flat timing and power comparison had not run. Release 1.2 will be named by the commit of a release build that ends; the command is the one above.
+**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is commit d5dda85.** It was built from a clean clone with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with `record` 19 of 19 and 20 of 20, the ECO applied in that build equals the recorded one by MD5, the ECO configuration's release run gave SIGNOFF PASS (33 checks, `record` 20 of 20), and flat timing of the ECO top had no violation. Only `power-eco12` failed, the open item above. The repository has no tag for it; later commits add only records and documents.
 
-| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 ECO (`runs/eco12-01.rst`; the release build of commit d5dda85 gave the same layout, `runs/release-1.2.rst`) |
+| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) |
 |---|---|---|---|---|
 | partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW | same partition |
 | top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW | 56.37 mW (0.060 mW over release 1.1 plus the new cells' 0.017 mW) |
@@ -60,7 +60,7 @@ Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = 
 
 ## Building a release
 
-Release 1.1 is commit 38b914a; release 1.2 will be the commit of a release build that ends (the build of commit d5dda85 was stopped before the ECO's sign-off ended, `runs/release-1.2.rst`). From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds either one. At release 1.2's commit, the same command first rebuilds release 1.1's databases from the frozen sources (the partition, its views and the top, flow variants `base` and `eco`), signs them off, and then lays out the patched sources, applies the ECO to release 1.1's top and signs off the ECO configuration with its own checks. `make eco-top` alone rebuilds release 1.1's top, and `make eco12` the ECO on it.
+Release 1.1 is commit 38b914a and release 1.2 is commit d5dda85. From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds either one. At release 1.2's commit, the same command first rebuilds release 1.1's databases from the frozen sources (the partition, its views and the top, flow variants `base` and `eco`), signs them off, and then lays out the patched sources, applies the ECO to release 1.1's top and signs off the ECO configuration with its own checks. `make eco-top` alone rebuilds release 1.1's top, and `make eco12` the ECO on it.
 
 ## Layout of the repository
 
