@@ -75,7 +75,7 @@ reason = "the ring node holds the request fields from before request rises until
 scheme = "qualified"
 from = ["u_ring_bridge.core_rdata"]
 to = ["u_ring_node.read_buffer"]
-reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
+reason = "read data loads on the same clk edge as ack and holds until the next request; ack reaches the ring side through a two-flop synchronizer, the ring node loads the data on the ring_clk edge after the synchronized ack, at least two ring_clk periods after the data changed, and the crossing is bounded to 10 ns"
 
 # Synthesis keeps one register of each set that the RTL loads from the same signals (Yosys's
 # opt_merge), and shares bits of the CFAR's window sums: the memory wrappers' data and mask request

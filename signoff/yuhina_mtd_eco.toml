@@ -163,7 +163,7 @@ reason = "the ring node holds the request fields from before request rises until
 scheme = "qualified"
 from = ["u_bridge.core_rdata"]
 to = ["u_node.read_buffer"]
-reason = "read data is loaded one clk cycle before ack rises and held until the next request, and the ring node loads it on the synchronized ack"
+reason = "read data loads on the same clk edge as ack and holds until the next request; ack reaches the ring side through a two-flop synchronizer, the ring node loads the data on the ring_clk edge after the synchronized ack, at least two ring_clk periods after the data changed, and the crossing is bounded to 10 ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -73,8 +73,11 @@ module ring_bridge (
         .q     (core_bist)
     );
 
-    // read_data is a qualified crossing: it is loaded one clk cycle before ack rises
-    // and holds until the next request, which the ring side issues only after ack has fallen
+    // read_data is a qualified crossing: it loads on the same clk edge as ack rises and
+    // holds until the next request, which the ring side issues only after ack has fallen.
+    // ack reaches the ring side through the two-flop synchronizer u_ack_sync, and the ring
+    // node loads read_data on the ring_clk edge after ack_ring rises, at least two ring_clk
+    // periods after read_data changed; the constraints bound the crossing to 10 ns.
     assign core_pending = request | active_ring | ack_ring;
     assign core_rsp_valid = request & ack_ring & ~core_write;
     assign core_rdata = read_data;
