@@ -23,7 +23,7 @@ First review
    * - R2
      - A node leaving reset inside a frame took a data byte as a command byte and stayed out of step for every later frame.
      - serious
-     - Frames are separated by an idle cycle and start only after an idle cycle seen out of reset. A CRC-8 closes the frame, and a cut or failing frame is not executed, is passed on with its CRC inverted and is counted.
+     - Frames are separated by an idle cycle and start only after an idle cycle seen out of reset. A CRC-8 closes the frame, and a cut or failing frame is not executed, is passed on with the inverse of the recomputed CRC and is counted.
      - ``ring`` and ``ring_reset``: a frame in the first ring cycle after the reset, a truncated frame, a CRC error, back-to-back frames
    * - R3
      - Functional accesses ran in the cycle before or after a change of ``A_BIST_EN``, so the first March write could be lost and logged as a failure.
@@ -33,7 +33,7 @@ First review
    * - R4
      - Patterns left in the hit banks by BIST voted as hits in the next pass, and the weights held the pattern.
      - serious
-     - The top closes every open dwell with the aborted flag and marks both halves unwritten. Each partition drops samples until the weights are written again and the run bit is set, then waits for a tag 3.
+     - The top closes every open dwell with the aborted flag and marks both halves unwritten. Each partition clears its run bit, so it drops samples until the host sets the run bit again, after writing the weights again, and then waits for a tag 3.
      - ``bist_mid_dwell``
    * - R5
      - A reset released one cycle apart in two partitions, a lost tag 3 or a silent beam left dwell numbering inverted for good or held the pass forever.
@@ -43,7 +43,7 @@ First review
    * - R6
      - With ``plot_ready`` low for two dwells, the stalled pass resumed on bank words that the next dwell of the same half had rewritten.
      - serious
-     - Records never wait for ``plot_ready``. Opening a dwell in a half ends that half's running pass with the incomplete flag. The output FIFO keeps room for two closing reports.
+     - Records never wait for ``plot_ready``. Opening a dwell in a half ends that half's running pass with the incomplete flag. The output FIFO holds three reports, the one on ``plot_data`` included, and keeps two entries for closing reports, and one more closing report can wait behind it. A closing report that finds no room is lost and sets sticky bit 3.
      - ``plot_stall``
    * - R7
      - Hits at residues 0 mod 4 in two banks and 2 mod 4 in the other two made 8,192 candidates, and a pass of 2.1 million cycles held the records back.
@@ -106,7 +106,7 @@ Second review
    * - S6
      - An asynchronous ``rst_n`` during a weight access could corrupt a weight that the partition then used without a reload.
      - moderate
-     - The contents of all memories are undefined after ``rst_n``. The run bit clears, and samples are dropped until the weights are written again and the run bit is set.
+     - The contents of all memories are undefined after ``rst_n``. The run bit clears, so samples are dropped until the host sets the run bit again, after writing the weights again.
      - ``core_reset``
 
 Found during implementation

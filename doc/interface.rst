@@ -28,7 +28,9 @@ Clocks, resets and modes
 
 The clocks are asynchronous to each other.
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low, assert asynchronously and are released synchronously inside the top. A reset of one domain alone has these effects:
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low, assert asynchronously and are released synchronously inside the top, through two synchronizer flops and then one retiming flop beside each level. The logic of every level therefore leaves reset on the third rising edge of its own clock after the pin rises, and a transfer on that edge or an earlier one is ignored. At ``ring_in`` the first byte of a frame must come on the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises or later, with ``ring_in_valid`` low on the fourth. A frame that starts earlier is neither executed nor passed on, and it is counted as a framing error when any of its bytes comes on the fourth edge or later.
+
+A reset of one domain alone has these effects:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ The clocks are asynchronous to each other.
    * - reset
      - effect
    * - ``rst_n``
-     - Every ``clk`` register returns to its reset value, including the configuration registers, error counters, fail maps and the dwell number. The contents of all 20 memories become undefined, so each partition clears its run bit and drops samples until the weights are written again and the run bit is set, and then waits for a tag 3. The top marks both hit bank halves unwritten. No plot or closing report is sent for a dwell that was open at the reset. The ring keeps forwarding frames, and every frame that needs a ``clk`` register is answered busy until the domain has left reset. The weather pipeline has no reset and keeps passing data.
+     - Every ``clk`` register returns to its reset value, including the configuration registers, error counters, fail maps and the dwell number. The contents of all 20 memories become undefined. Each partition clears its run bit, so it drops samples until the host sets the run bit again, after writing the weights again, and then waits for a tag 3. The top marks both hit bank halves unwritten. No plot or closing report is sent for a dwell that was open at the reset. The ring keeps forwarding frames, and every frame that needs a ``clk`` register is answered busy until the domain has left reset. The weather pipeline has no reset and keeps passing data.
    * - ``ring_rst_n``
      - Every ring node returns to idle, drops the frame in progress and clears its node counters and read buffer. ``ring_out_valid`` is low during the reset. All ``clk`` logic, including the configuration registers, keeps running. A write that was already handed to the ``clk`` domain is completed there exactly once; a write that was not yet handed over is lost.
    * - test mode
@@ -224,7 +226,7 @@ A beam delivers at most one sample per ``clk`` cycle. The tag gives the meaning 
 
 Inside a dwell the samples are numbered ``s = 0`` to ``16383``: burst ``k = s / 4096``, pulse ``p = (s / 512) mod 8`` and range cell ``r = s mod 512``. Sample 0 carries tag 3, samples 4096, 8192 and 12288 carry tag 2, and every other sample tag 1. A pulse is always 512 samples. When the PRF interval ``N_k`` is shorter than 512 cells, the receiver pads each pulse of that burst to 512 samples, and the partition forces the hits of cells ``N_k`` to 511 to zero.
 
-A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When a tag error or the clearing of the run bit falls in pulse 7 of a burst, after the Doppler engine has started on it, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored are treated as outside the range, like cells from ``N_k`` on. They carry no hits, and the stored cells next to them use only their complete side in the CFAR.
+A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When a tag error or the clearing of the run bit falls in pulse 7 of a burst after cells 0 and 1 of pulse 7 have been stored, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored are treated as outside the range, like cells from ``N_k`` on. They carry no hits, and the stored cells next to them use only their complete side in the CFAR.
 
 The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps.
 
@@ -278,10 +280,12 @@ For each filter and each range cell ``r`` of burst ``k``, the reference cells ar
      - ``16 * L(r) > S_lag + 16 * T_k``
    * - only the leading side complete
      - ``16 * L(r) > S_lead + 16 * T_k``
+   * - no side complete
+     - never
    * - ``r >= N_k``
      - never
 
-``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side. The comparisons are exact integer comparisons. The partition takes ``T_k`` and ``N_k`` when its CFAR starts on cell 0 of a burst, which is a few hundred cycles after the last sample of pulse 7 has been stored. A write that lands after that point applies from the next burst of the same PRF on, and a write that lands before it applies to the burst being processed.
+``N_k`` is at least 64, so every cell below ``N_k`` has at least one complete side unless its burst was cut in pulse 7 (see Samples). The comparisons are exact integer comparisons. The partition takes ``T_k`` and ``N_k`` when its CFAR starts on cell 0 of a burst, which is a few hundred cycles after the last sample of pulse 7 has been stored. A write that lands after that point applies from the next burst of the same PRF on, and a write that lands before it applies to the burst being processed.
 
 Detection link
 --------------
@@ -309,15 +313,18 @@ Hit banks
 
 Hit bank ``k`` (one 512x64 memory) holds burst ``k`` of two dwells, one in each *half*. The record of beam ``b``, burst ``k``, range ``r`` is written into bank ``k`` at address ``{half, r[8:1]}``, into the byte at bit ``32 * r[0] + 8 * b``, using the bit mask of that byte.
 
-The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet and no record of burst 1, 2 or 3 was written into that dwell in an earlier cycle. Otherwise, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. A beam that missed a whole dwell therefore joins the next one and is never left a dwell behind. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of the beam goes to the half of the dwell that the beam joined, and must carry the same dwell bit as the beam's burst 0, range 0 record; a record that does not, or that arrives from a beam that has joined no dwell, is dropped and counted as a link error.
+The top owns the dwell sequence. It counts dwells with a 16-bit *dwell number* that starts at 0 after ``rst_n``. When a beam's record with burst 0 and range 0 arrives, the beam joins the newest dwell if it has not joined it yet and no record of burst 1, 2 or 3 was written into that dwell in an earlier cycle. Otherwise, or if no dwell was opened since the last reset or BIST, a new dwell is *opened* and the beam joins it. A beam that missed a whole dwell therefore joins the next one and is never left a dwell behind. The new dwell gets the next dwell number and the half ``dwell number mod 2``. Each later record of a beam that is still in its dwell goes to the half of that dwell, and must carry the same dwell bit as the beam's burst 0, range 0 record. A record that does not, or that arrives from a beam that is in no dwell, is dropped and counted as a link error.
 
 When a dwell is opened in a half:
 
 #. if the pass of the dwell that used that half before is still running, it ends as incomplete (see Coincidence);
 #. if the pass of the other half's dwell has not started yet, it starts now with the written mask as it stands;
+#. every beam that is still in the dwell that used that half before leaves it, and its later records, up to its next burst 0, range 0 record, are dropped and counted as link errors;
 #. all 16 bits of the half's written mask are cleared before the first record is written.
 
-The written mask of a half has one bit for each beam and burst, bit ``4 * k + b``. It is cleared when the record of range 0 of that beam and burst is written, and set when the record of range 511 is written. A byte whose mask bit is clear reads as no hit during a pass.
+A dwell collects all four beams only when they start it less than one burst apart, that is, when the burst 0, range 0 record of every beam arrives before the first burst 1 record of any beam is written. A beam that starts later opens a dwell of its own. Opening it starts the pass of the earlier dwell, and each of the two dwells is evaluated with only the bursts that are completely written when its pass starts.
+
+The written mask of a half has one bit for each beam and burst, bit ``4 * k + b``. It is cleared when the record of range 0 of that beam and burst is written, and set when the record of range 511 is written. A byte whose mask bit was clear when its pass started reads as no hit during that pass.
 
 Records never wait for ``plot_ready``. In every cycle in which the coincidence engine steps, it reads all four banks and records wait in the receive FIFOs (four records per beam). In other cycles each bank takes one record; when several beams hold a record for the same bank, the lowest beam number goes first.
 
@@ -353,7 +360,7 @@ Both fields are taken as the register holds them in the cycle in which a pass st
 Plot and closing reports
 ------------------------
 
-A report is transferred in each cycle in which ``plot_valid`` and ``plot_ready`` are both high. ``plot_data`` and ``plot_valid`` hold while ``plot_ready`` is low. Reports leave in this order: the plots of a pass in candidate order, then the closing report of its dwell; dwells are closed in the order in which they were opened. The output FIFO holds three reports and always keeps room for two closing reports, so a plot enters it only when it is empty.
+A report is transferred in each cycle in which ``plot_valid`` and ``plot_ready`` are both high. ``plot_data`` and ``plot_valid`` hold while ``plot_ready`` is low. Reports leave in this order: the plots of a pass in candidate order, then the closing report of its dwell; dwells are closed in the order in which they were opened. The output FIFO holds three reports, the one on ``plot_data`` included, and one more closing report can wait behind it in a register. A plot enters the FIFO only when the FIFO is empty, so two entries are always left for closing reports. A closing report that finds no room is lost and sets bit 3 of the sticky errors.
 
 Plot report (type 0):
 
@@ -397,7 +404,7 @@ Closing report (type 1):
    * - 46:37
      - number of plots sent for the dwell
    * - 36
-     - incomplete: the pass did not reach ``UNFOLD_CELLS - 1``
+     - incomplete: the pass ended before it had stepped to ``UNFOLD_CELLS - 1`` and sent every candidate (overtaken, or aborted by BIST)
    * - 35
      - candidate cap reached
    * - 34
@@ -457,11 +464,11 @@ Every node decrements the hop count by one (modulo 8) in the frame that it passe
    * - 3, bad address
      - operation 3, or the address is not mapped at the node; nothing is changed
 
-A node starts a frame only on a valid byte that follows a cycle without valid that it saw after leaving reset. It executes the frame only when exactly nine bytes arrived and the CRC is correct. A frame of fewer or more than nine bytes, or with a wrong CRC, is not executed and is counted. Such a frame is still passed on, with its CRC byte inverted when the node saw a wrong CRC, so that every later node and the host see the error. Bytes that arrive without a frame start that the node saw (for example a frame that was already under way when the node left reset) are dropped and counted.
+A node starts a frame only on a valid byte that follows a cycle without valid that it saw after leaving reset. It executes the frame only when exactly nine bytes arrived and the CRC is correct. A frame of fewer or more than nine bytes, or with a wrong CRC, is not executed and is counted. Such a frame is still passed on, with the inverse of the recomputed CRC when the node saw a wrong CRC, so that every later node and the host see the error. Bytes that arrive without a frame start that the node saw (for example a frame that was already under way when the node left reset) are dropped and counted.
 
 The status bits are ORed in before the node has checked the length and the CRC of the frame, so they mean nothing in a frame that leaves with an inverted CRC or a wrong length.
 
-A write is posted: the node hands the address and data to its ``clk`` domain and answers done. A read is a request frame, answered done once the node has handed the address over, followed by a fetch frame, which carries back in bytes 4 to 7 the data of the last completed read. A fetch before the read has completed returns no data. At most one request is outstanding per node; a read or write while one is outstanding is answered busy. A fetch ignores the address and the broadcast bit, answers done when it returns data and no data otherwise, and leaves the held data in place; the next read replaces it. Registers of the ring domain (address 0x0000) need no hand-over and are read and written at once, even while a request is outstanding or the ``clk`` domain is in reset; a read of them loads the held data at once. Bad address takes priority over busy. Weight reads and writes are both refused busy while BIST runs.
+A write is posted: the node hands the address and data to its ``clk`` domain and answers done. A read is a request frame, answered done once the node has handed the address over, followed by a fetch frame, which carries back in bytes 4 to 7 the data of the last completed read. A fetch before the read has completed returns no data. At most one request is outstanding per node; a read or write while one is outstanding is answered busy. A fetch ignores the address and the broadcast bit, answers done when it returns data and no data otherwise, and leaves the held data in place; the next read replaces it. A fetch that answers no data passes bytes 4 to 7 unchanged. Registers of the ring domain (address 0x0000) need no hand-over and are read and written at once, even while a request is outstanding or the ``clk`` domain is in reset; a read of them loads the held data at once. Bad address takes priority over busy. Weight reads and writes are both refused busy while BIST runs.
 
 Node registers, at every node:
 
@@ -499,7 +506,7 @@ Top registers (hop count 0):
      - sticky errors
      - R, write 1 to clear
      - 0
-     - 0 link error, 1 candidate cap, 2 incomplete pass, 3 overrun of the plot FIFO room
+     - 0 link error, 1 candidate cap, 2 incomplete pass, 3 closing report lost
    * - 0x0013
      - dwell number
      - R
@@ -565,7 +572,7 @@ Partition registers (hop count 1 to 4):
      - status
      - R
      - 0
-     - 0 run, 1 in a dwell, 3:2 burst being received (the last one when no dwell is open), 4 BIST done, 5 BIST fail, 6 BIST running
+     - 0 run, 1 in a dwell, 3:2 burst of the next sample position in the dwell (the last one when no dwell is open), 4 BIST done, 5 BIST fail, 6 BIST running
    * - 0x0012
      - sticky errors
      - R, write 1 to clear
@@ -607,7 +614,7 @@ Partition registers (hop count 1 to 4):
      - undefined
      - 31:0 word ``a`` of the weight memory, ``a = {k, f, p}``
 
-A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256, ``PASS_BURSTS`` outside 2 to 4, ``VOTE_BURSTS`` outside 3 to 4) is clamped to the nearest end of the range: a written ``PASS_BURSTS`` of 0 or 1 reads 2 and one of 5 to 7 reads 4; a written ``VOTE_BURSTS`` of 0 to 2 reads 3 and one of 5 to 7 reads 4. Unused bits read 0. The coincidence register is taken at the start of each pass (see Velocity). It is new in release 1.2: in release 1.1, address 0x0026 of the top is not mapped (bad address) and the rule is fixed at three bursts and three votes. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
+A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256, ``PASS_BURSTS`` outside 2 to 4, ``VOTE_BURSTS`` outside 3 to 4) is clamped to the nearest end of the range: a written ``PASS_BURSTS`` of 0 or 1 reads 2 and one of 5 to 7 reads 4; a written ``VOTE_BURSTS`` of 0 to 2 reads 3 and one of 5 to 7 reads 4. Unused bits read 0. A write to a read-only register is answered done and changes nothing. The coincidence register is taken at the start of each pass (see Velocity). It is new in release 1.2: in release 1.1, address 0x0026 of the top is not mapped (bad address) and the rule is fixed at three bursts and three votes. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
 
 Memory BIST
 -----------
@@ -630,7 +637,7 @@ A write of 1 to bit 0 of the top's control register starts the BIST engine of th
 
 Two cycles before a macro's BIST enable rises, the engine raises a hold that stops every functional access to its macros. Samples, records and weight writes that arrive under the hold are dropped and counted, or refused busy. The BIST memory enable is low in the cycle before and after each change of the BIST enable, and the hold is released one cycle after the BIST enable falls. A ``rst_n`` during BIST clears the BIST memory enable first and the BIST enable one cycle later.
 
-When BIST starts, each partition clears its run bit, discards the burst in progress in its Doppler engine, CFAR and transmit FIFO without sending it, and drops samples until the weights are written again and the run bit is set; it then waits for a tag 3. The top closes every open dwell with the aborted flag and marks both halves unwritten. Records that arrive during BIST are dropped, and their credits are returned.
+When BIST starts, each partition discards the burst in progress in its Doppler engine, CFAR and transmit FIFO without sending it. It clears its run bit, so it drops samples until the host sets the run bit again, after writing the weights again, and then waits for a tag 3. The top closes every open dwell with the aborted flag and marks both halves unwritten. Records that arrive during BIST are dropped, and their credits are returned.
 
 ``bist_done`` rises when the partition's engine finishes and stays high until the next start or reset; ``bist_fail`` is high with it when any of its macros failed.
 

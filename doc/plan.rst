@@ -42,7 +42,7 @@ Top data flow
 
 Each beam's records enter a receive FIFO of four records, the depth that the credits bound. The hit bank writer owns the dwell sequence: it assigns a dwell number and a half of the hit banks when a beam starts a dwell, writes each record into bank ``k`` of its burst with the bit mask of the record's byte, and keeps a 16-bit written mask per half.
 
-When a half is complete, the coincidence engine steps the unfolded range one cell per cycle, with a residue counter ``u mod N_k`` beside each bank, reads all four banks in the same cycle and keeps a history of three residues per bank. A beam passes at a cell where some burst has a hit at the cell and at least ``PASS_BURSTS`` bursts (three after reset) have a hit within one cell. Runs of passing cells become candidates in a FIFO. The velocity resolver tests four velocity bins per cycle against the candidate's filter masks and takes the lowest bin with ``VOTE_BURSTS`` votes (three after reset), and the plot output sends plots and closing reports through an output FIFO that always keeps room for two closing reports.
+When a half is complete, the coincidence engine steps the unfolded range one cell per cycle, with a residue counter ``u mod N_k`` beside each bank, reads all four banks in the same cycle and keeps a history of three residues per bank. A beam passes at a cell where some burst has a hit at the cell and at least ``PASS_BURSTS`` bursts (three after reset) have a hit within one cell. Runs of passing cells become candidates in a FIFO. The velocity resolver tests four velocity bins per cycle against the candidate's filter masks and takes the lowest bin with ``VOTE_BURSTS`` votes (three after reset), and the plot output sends plots and closing reports through an output FIFO of three reports, of which a plot may take only the first, so two entries are kept for closing reports.
 
 The weather bus passes three register stages, ``u_wx_stage1`` to ``u_wx_stage3``, with no reset and no enable.
 
