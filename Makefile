@@ -9,6 +9,7 @@ BEAM_ECO_THREADS := 6
 TOP_THREADS := 8
 TOP_ECO_THREADS := 8
 VIEWS := $(BUILD)/views
+BENCH_TREE := $(BUILD)/bench
 
 # The flow's own targets run one at a time, also when make ci runs its parts side by side.
 ORFS_BEAM = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/mtd_beam/config.mk \
@@ -49,7 +50,7 @@ ECO_RESULTS = $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ECO_VARIANT)
 
 eco-beam: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(BEAM_RESULTS)/6_final.odb flow/scripts/eco.tcl
+$(ECO_RESULTS)/6_final.odb: $(BEAM_RESULTS)/6_final.odb flow/scripts/eco.tcl | $(BENCH_TREE)/.laid
 	signoff run signoff/mtd_beam.toml -D variant=base --only parasitics --out $(CHECKS)/eco_parasitics
 	mkdir -p $(ECO_RESULTS)
 	cp $(BEAM_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
@@ -100,10 +101,10 @@ define write_views
 	done
 endef
 
-$(VIEWS)/mtd_beam.lef: $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ABSTRACT_VARIANT)/$(ABSTRACT_SOURCE).odb
+$(VIEWS)/mtd_beam.lef: $(BUILD)/mtd_beam/results/ihp-sg13g2/mtd_beam/$(ABSTRACT_VARIANT)/$(ABSTRACT_SOURCE).odb | $(BENCH_TREE)/.laid
 	$(call write_views,$(ABSTRACT_VARIANT),$(ABSTRACT_SOURCE),$(VIEWS))
 
-$(VIEWS)/base/mtd_beam.lef: $(BEAM_RESULTS)/6_final.odb
+$(VIEWS)/base/mtd_beam.lef: $(BEAM_RESULTS)/6_final.odb | $(BENCH_TREE)/.laid
 	$(call write_views,base,6_final,$(VIEWS)/base)
 
 # top
@@ -152,7 +153,8 @@ ORFS_TOP_ECO = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/yuhina_m
 
 eco-top: $(TOP_ECO_RESULTS)/6_final.odb
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl $(ECO_RESULTS)/6_final.odb $(VIEWS)/mtd_beam.lef
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl $(ECO_RESULTS)/6_final.odb $(VIEWS)/mtd_beam.lef \
+		| $(BENCH_TREE)/.laid
 	signoff run signoff/yuhina_mtd.toml -D variant=$(TOP_VARIANT) --only parasitics --out $(CHECKS)/eco_top_parasitics
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/1_2_yosys.v
@@ -210,4 +212,3 @@ clean-top:
 
 include checks.mk
 include tests/scan_shift/scan.mk
-include eco/eco.mk

@@ -16,12 +16,18 @@ FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
 .PHONY: gating-test macro-pins
 
-# The top's function run takes release 1.2's patched RTL and bench, a superset of release 1.1's runs;
-# release 1.1's own function run stays in its sign-off run. The partition's sources are frozen at
-# release 1.1, so CI runs its bench and coverage and leaves its mutant check to make function-beam and
-# the partition's sign-off run, which keeps CI within release 1.1's time.
-ci: model-test reset-check reset-check-eco12 bist-fault-test bist-all-test function-eco12 function-beam-ci early-beam \
+# The partition's mutant check runs in make function-beam and its sign-off run, which keeps CI short.
+ci: model-test reset-check bist-fault-test bist-all-test credit-hold-test function-top function-beam-ci early-beam \
 	early-top supply-beam floorplan-beam-check gating-test
+
+# the project's bench: the released bench and cases with bench/bench.patch, under BENCH_TREE
+.PHONY: bench-tree credit-hold-test
+
+bench-tree: $(BENCH_TREE)/.laid
+
+$(BENCH_TREE)/.laid: bench/bench.patch scripts/bench_tree.sh $(shell find tb tests/cases -type f)
+	scripts/bench_tree.sh $(BENCH_TREE)
+	touch $@
 
 model-test:
 	python3 -m pytest model -q
@@ -35,22 +41,26 @@ bist-fault-test:
 bist-all-test:
 	TB_OUT=$(CHECKS)/bist_all tests/bist_all/run
 
+# the partition alone at its shortest pulse intervals, with the detection link held
+credit-hold-test:
+	TB_OUT=$(CHECKS)/credit_hold tests/credit_hold/run
+
 # bench, coverage and mutants on the RTL; a failing item that is not in signoff/pending fails the target
-function-top:
+function-top: bench-tree
 	signoff run signoff/yuhina_mtd.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_TOP_JOBS) --out $(CHECKS)/function_top
 
-function-beam:
+function-beam: bench-tree
 	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_BEAM_JOBS) --out $(CHECKS)/function_beam
 
-function-beam-ci:
+function-beam-ci: bench-tree
 	signoff run signoff/mtd_beam.toml --only lock,design,bench,coverage -j $(FUNCTION_BEAM_JOBS) --out $(CHECKS)/function_beam
 
 # constraints and taps of the placed partition and of the synthesized top
-early-beam: place-beam
+early-beam: place-beam bench-tree
 	signoff run signoff/mtd_beam.toml -D variant=base --early $(BEAM_RESULTS)/3_place.odb --out $(CHECKS)/early_beam
 
 # the top's netlist alone, since its floorplan needs the partition's views
-early-top:
+early-top: bench-tree
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 	! grep -q 'mtd_beam *#(' $(TOP_RESULTS)/1_2_yosys.v || \
 		perl -0pi -e 's/\bmtd_beam\s*#\((?:[^()]|\([^()]*\))*\)\s*/mtd_beam /g' $(TOP_RESULTS)/1_2_yosys.v
@@ -75,18 +85,18 @@ floorplan-beam-check: place-beam
 # runs/signoff.csv instead of writing it.
 SIGNOFF_FLAGS ?= --record
 
-signoff-beam: eco-beam
+signoff-beam: eco-beam bench-tree
 	signoff run signoff/mtd_beam.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_beam
 
-signoff-top: eco-top signoff-beam
+signoff-top: eco-top signoff-beam bench-tree
 	signoff run signoff/yuhina_mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CHECKS)/signoff_top
 
 
 # static drop with every macro under BIST
-ir-bist-beam: eco-beam
+ir-bist-beam: eco-beam bench-tree
 	signoff run signoff/mtd_beam_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_beam
 
-ir-bist-top: eco-top $(if $(SIGNOFF_GOAL),signoff-beam)
+ir-bist-top: eco-top bench-tree $(if $(SIGNOFF_GOAL),signoff-beam)
 	signoff run signoff/yuhina_mtd_bist.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(CHECKS)/ir_bist_top
 
 # flat timing of the top with its partitions, every mode at both corners
@@ -119,5 +129,5 @@ macro-pins: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 floorplan-final-check: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO_VARIANT)
 
-signoff: reset-check bist-fault-test bist-all-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
+signoff: reset-check bist-fault-test bist-all-test credit-hold-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
 	scan-shift-beam scan-shift-top gating-test macro-pins

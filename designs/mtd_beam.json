@@ -33,27 +33,27 @@
     "top": "yuhina_mtd_tb",
     "files": [
       "rtl/top/*.sv",
-      "tb/*.sv"
+      "build/bench/tb/*.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 300,
     "instance": "dut.u_beam0",
     "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring+registers",
-      "+test=plot_stall",
-      "+test=candidates",
-      "+test=residue511",
-      "+test=beam_faults",
-      "+test=no_burst3",
-      "+test=bist_mid_dwell",
-      "+test=pulse7_cut"
+      "+test=workload +cases=build/bench/tests/cases",
+      "+test=bist +cases=build/bench/tests/cases",
+      "+test=core_reset +cases=build/bench/tests/cases",
+      "+test=ring_reset +cases=build/bench/tests/cases",
+      "+test=ring+registers +cases=build/bench/tests/cases",
+      "+test=plot_stall +cases=build/bench/tests/cases",
+      "+test=candidates +cases=build/bench/tests/cases",
+      "+test=residue511 +cases=build/bench/tests/cases",
+      "+test=beam_faults +cases=build/bench/tests/cases",
+      "+test=no_burst3 +cases=build/bench/tests/cases",
+      "+test=bist_mid_dwell +cases=build/bench/tests/cases",
+      "+test=pulse7_cut +cases=build/bench/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,26 +33,26 @@
   "bench": {
     "top": "yuhina_mtd_tb",
     "files": [
-      "tb/*.sv"
+      "build/bench/tb/*.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
-    "seconds": 300,
+    "seconds": 450,
     "plusargs": [
-      "+test=workload",
-      "+test=bist",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring+registers",
-      "+test=plot_stall",
-      "+test=candidates",
-      "+test=residue511",
-      "+test=beam_faults",
-      "+test=no_burst3",
-      "+test=bist_mid_dwell",
-      "+test=pulse7_cut"
+      "+test=workload +cases=build/bench/tests/cases",
+      "+test=bist +cases=build/bench/tests/cases",
+      "+test=core_reset+coincidence_resets +cases=build/bench/tests/cases",
+      "+test=ring_reset+bist_saturation +cases=build/bench/tests/cases +memory_fault=u_beam2.u_weights",
+      "+test=ring+registers+coincidence_register+credit_reset +cases=build/bench/tests/cases",
+      "+test=plot_stall+coincidence_during+spread_pulse7 +cases=build/bench/tests/cases",
+      "+test=candidates+pass_bursts+cap_pass_length +cases=build/bench/tests/cases",
+      "+test=residue511+vote_bursts +cases=build/bench/tests/cases",
+      "+test=beam_faults +cases=build/bench/tests/cases",
+      "+test=no_burst3 +cases=build/bench/tests/cases",
+      "+test=bist_mid_dwell +cases=build/bench/tests/cases",
+      "+test=pulse7_cut+coincidence_between +cases=build/bench/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -228,19 +228,22 @@ Inside a dwell the samples are numbered ``s = 0`` to ``16383``: burst ``k = s / 
 
 A partition accepts samples only when its run bit is set and it is not in BIST. An accepted tag 3 starts a dwell. The partition then checks every tag against the position ``s``. A tag 2 or 3 where tag 1 is due, or a tag 1 or 3 where tag 2 is due, is a *tag error*: that sample and the rest of the dwell are dropped, the tag error counter is incremented, and the partition waits for the next tag 3. The sample that causes a tag error is not counted as a dropped sample. Samples that arrive while no dwell is open (before the first tag 3 after a reset or BIST, after a tag error, after the last sample of a dwell, or while the run bit is clear) are dropped and counted as dropped samples, except a tag 3 that starts a dwell. Clearing the run bit inside a dwell ends the dwell without a tag error. Bursts that were completely received before a tag error are processed and sent normally. When a tag error or the clearing of the run bit falls in pulse 7 of a burst after cells 0 and 1 of pulse 7 have been stored, that burst is still completed: records are sent for all 512 cells, and the cells of pairs whose pulse 7 was not stored are treated as outside the range, like cells from ``N_k`` on. They carry no hits, and the stored cells next to them use only their complete side in the CFAR.
 
-The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps.
+The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` by at least the shortest pulse interval below. The samples inside a pulse may have idle gaps, but pulse 7 must come at least as fast as an even spread over the shortest interval: its sample ``r`` comes at most the time in the last column after its first sample.
 
 .. list-table::
    :header-rows: 1
 
    * - ``DOPPLER_TAPS``
      - shortest pulse interval accepted
+     - latest sample ``r`` of pulse 7
    * - 1 (built)
      - 39,000 ``clk`` cycles
+     - ``76 (r + 1)`` cycles
    * - 2
      - 22,000 ``clk`` cycles
+     - ``42 (r + 1)`` cycles
 
-A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented for every such write, up to 512 in a burst, and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete.
+A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented for every such write, up to 512 in a burst, and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete. Under the rules above a partition has no overrun while its credits are held back once in a burst for up to 1,000 cycles. The top never holds them that long (Detection link).
 
 Doppler filter
 --------------
@@ -306,7 +309,7 @@ The partition sends one record per range cell, for cells 0 to 511 of every burst
    * - 7:0
      - hits, bit ``f`` for filter ``f``
 
-A record is transferred in each cycle in which ``det_valid`` is high. The partition starts with four credits after ``rst_n``, spends one for each record and gets one back for each cycle in which ``det_credit`` is high. It never sends without a credit. Its credit count saturates at 7. The top returns a credit for every record that leaves its receive FIFO, whether the record was written into a hit bank or dropped. Credits are never reset except by ``rst_n``, which resets both ends together. A record that the partition cannot send waits in its transmit FIFO, and the CFAR and Doppler engine stall behind it.
+A record is transferred in each cycle in which ``det_valid`` is high. The partition starts with four credits after ``rst_n``, spends one for each record and gets one back for each cycle in which ``det_credit`` is high. It never sends without a credit. Its credit count saturates at 7. The top returns a credit for every record that leaves its receive FIFO, whether the record was written into a hit bank or dropped. Credits are never reset except by ``rst_n``, which resets both ends together. A record that the partition cannot send waits in its transmit FIFO, and the CFAR and Doppler engine stall behind it. The top takes every record from its receive FIFO within five cycles of its arrival and returns its credit in the next cycle, whatever ``plot_ready`` does.
 
 Hit banks
 ---------
@@ -326,7 +329,7 @@ A dwell collects all four beams only when they start it less than one burst apar
 
 The written mask of a half has one bit for each beam and burst, bit ``4 * k + b``. It is cleared when the record of range 0 of that beam and burst is written, and set when the record of range 511 is written. A byte whose mask bit was clear when its pass started reads as no hit during that pass.
 
-Records never wait for ``plot_ready``. In every cycle in which the coincidence engine steps, it reads all four banks and records wait in the receive FIFOs (four records per beam). In other cycles each bank takes one record; when several beams hold a record for the same bank, the lowest beam number goes first.
+Records never wait for ``plot_ready`` or for a pass. In every cycle in which the coincidence engine steps, it reads all four banks, and it does not step while a receive FIFO holds a record. In the other cycles each bank takes one record; when several beams hold a record for the same bank, the lowest beam number goes first.
 
 Coincidence
 -----------
@@ -348,7 +351,7 @@ The engine steps the unfolded range ``u`` from 0 to ``UNFOLD_CELLS - 1``, one ce
 
 ``PASS_BURSTS`` (2 to 4, reset value 3) is a field of the coincidence register (see Register ring).
 
-Consecutive passing cells of one beam form one *candidate*, which ends at the first cell that does not pass or at the end of the range. The candidate carries, for each burst, the filter mask ``M_k`` = OR of ``near_kb(u)`` over its cells, its first and last cell ``u_first`` and ``u_last``, its range ``(u_first + u_last) / 2`` rounded down, and its extent ``min(u_last - u_first, 15)``. Candidates that end at the same cell enter the candidate FIFO in beam order. A pass takes at most 512 candidates; the ones after that are counted as dropped, and the closing report carries the candidate cap flag when at least one candidate was dropped for the cap. The stepper stalls while the candidate FIFO is full.
+Consecutive passing cells of one beam form one *candidate*, which ends at the first cell that does not pass or at the end of the range. The candidate carries, for each burst, the filter mask ``M_k`` = OR of ``near_kb(u)`` over its cells, its first and last cell ``u_first`` and ``u_last``, its range ``(u_first + u_last) / 2`` rounded down, and its extent ``min(u_last - u_first, 15)``. Candidates that end at the same cell enter the candidate FIFO in beam order. A pass takes at most 512 candidates; the ones after that are counted as dropped, and the closing report carries the candidate cap flag when at least one candidate was dropped for the cap. The stepper stalls while the candidate FIFO is full and while a receive FIFO holds a record. Once the cap is reached, later candidates are counted as their last cell is evaluated and never stall the stepper.
 
 Velocity
 --------
@@ -614,7 +617,7 @@ Partition registers (hop count 1 to 4):
      - undefined
      - 31:0 word ``a`` of the weight memory, ``a = {k, f, p}``
 
-A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256, ``PASS_BURSTS`` outside 2 to 4, ``VOTE_BURSTS`` outside 3 to 4) is clamped to the nearest end of the range: a written ``PASS_BURSTS`` of 0 or 1 reads 2 and one of 5 to 7 reads 4; a written ``VOTE_BURSTS`` of 0 to 2 reads 3 and one of 5 to 7 reads 4. Unused bits read 0. A write to a read-only register is answered done and changes nothing. The coincidence register is taken at the start of each pass (see Velocity). It is new in release 1.2: in release 1.1, address 0x0026 of the top is not mapped (bad address) and the rule is fixed at three bursts and three votes. ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
+A register takes the bits of its field from the written word (bits 9:0 of ``N_k``, for example) and ignores the others. A field value outside the register's range (``N_k`` outside 64 to 512, ``UNFOLD_CELLS`` outside 1 to 4096, ``VEL_BINS`` outside 1 to 256, ``PASS_BURSTS`` outside 2 to 4, ``VOTE_BURSTS`` outside 3 to 4) is clamped to the nearest end of the range: a written ``PASS_BURSTS`` of 0 or 1 reads 2 and one of 5 to 7 reads 4; a written ``VOTE_BURSTS`` of 0 to 2 reads 3 and one of 5 to 7 reads 4. Unused bits read 0. A write to a read-only register is answered done and changes nothing. The coincidence register is taken at the start of each pass (see Velocity). ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and ``S_k`` are used as they stand, so a write during a pass takes effect at an undefined point of it; the host writes them between dwells.
 
 Memory BIST
 -----------
@@ -828,7 +831,7 @@ Resources shared by two requests
      - the ring access wins and the engine waits one cycle. Which burst first uses a new weight is free; the host writes weights while the run bit is clear when it needs a defined result
    * - hit bank port
      - record write and pass read
-     - the pass read wins in its stepping cycles; records wait in the receive FIFOs
+     - the record write wins, and the pass steps again in the first cycle in which no receive FIFO holds a record
    * - hit bank port
      - two beams' records for the same bank
      - the lower beam number first
@@ -840,4 +843,4 @@ Resources shared by two requests
      - refused busy
    * - CFAR window, Doppler engine
      - a full transmit FIFO
-     - both stall; samples keep being written, so a long stall ends in an overrun
+     - both stall; samples keep being written, so a stall of over 1,000 cycles in a burst can end in an overrun

@@ -172,15 +172,35 @@ Sizes and margins
 
 **SRAM read.** At the slow corner the 1024x64 macro gives its data 7.3 ns after the clock edge and the 512x64 macro 6.4 ns (datasheet Liberty, so these are estimates until the extracted run). With the capture register's setup, the 0.3 ns uncertainty and 5% derating of the access time, a 1024-word read leaves about 1.9 ns of the 10 ns for the wire from the macro pin to the capture register and for clock skew. Every capture register is therefore placed at its macro's pins, and the macros may take their clock early from the tree.
 
-**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst. It falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, and by at most 3,584 cycles when a coincidence pass holds the records back (4,096 stepping cycles less the 512 cycles that the eight buffered records cover). The engine finishes pair ``m`` about ``126 m + 128`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of at least 32,258 + 4,096 = 36,354 cycles, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives 20,098 cycles and a shortest interval of 22,000 cycles. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
+**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst. It starts a pair once pulse 7 of both cells is stored. With pulse 7 at full rate it falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, finishes pair ``m`` about ``128 (m + 1)`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of 32,258 cycles plus stalls, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives 20,098 cycles and a shortest interval of 22,000 cycles. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
 
-**Dwell latency.** From the last sample of a dwell, the engine needs about 31,800 cycles to finish the burst, the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles plus the velocity search of the candidates left when stepping ends. With a few candidates the closing report leaves about 36,500 cycles after the last sample, against the specification's limit of 45,000.
+A pulse 7 that comes slowly moves the engine's work towards the end of the interval, since the engine cannot get ahead of the samples, and pulse 7 bunched at the end of its interval cannot be processed before pulse 0 of the next burst overwrites store A. The interface specification therefore bounds pulse 7 by an even spread over the shortest interval (sample ``r`` at most ``76 (r + 1)`` cycles after the first at one tap, ``42 (r + 1)`` at two). The engine's stalls come only from the detection link. The partition bench ``tests/credit_hold`` measures the longest credit hold, placed anywhere in a burst at the shortest interval, that leaves no overrun:
 
-**Pass length.** A pass steps at most 4,096 cells and resolves at most 512 candidates at 64 cycles each, 36,864 cycles plus output stalls, far inside a dwell of 32 pulse intervals.
+.. list-table::
+   :header-rows: 1
+
+   * - pulse 7
+     - one tap
+     - two taps
+   * - at full rate (one sample every 3 cycles)
+     - 7,980 cycles
+     - 6,723 cycles
+   * - one sample every 75 or 42 cycles
+     - 2,755 cycles
+     - 2,356 cycles
+   * - one sample every 76 or 43 cycles, at the bound
+     - 2,257 cycles
+     - 1,857 cycles
+
+With pulse 7 at the bound a hold late in the interval is never recovered, and the specification states 1,000 cycles, which the bench's default runs hold at both tap counts. The top takes each record within five cycles of its arrival, since the coincidence engine yields the banks to the hit bank writer (Credits and FIFOs), so no pass and no output stall holds a partition's link.
+
+**Dwell latency.** From the last sample of a dwell, the engine needs about 32,300 cycles to finish the burst when pulse 7 comes at full rate (less when it comes slowly, since the engine follows it), the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles plus the velocity search of its candidates, ``VEL_BINS / 4`` cycles each, part of which overlaps the stepping. The closing report leaves within the specification's 45,000 cycles of the last sample when the candidates of the pass need at most about 9,000 search cycles together (140 candidates at 256 bins, or all 512 at 70 bins) and the plot port does not stall. The bench run ``workload`` gives 37,298 cycles with a few candidates. At the cap, 512 candidates searched through 256 bins, the pass takes up to about 36,864 cycles and the closing report leaves 69,639 cycles after the last sample in the same bench run.
+
+**Pass length.** A pass steps at most 4,096 cells and resolves at most 512 candidates at 64 cycles each, since the resolver takes the next candidate in the cycle in which a search ends and hands the plot to a register of its own. Once the cap is reached, a cell that ends a run is counted as a dropped candidate at once and no longer waits for an earlier candidate, so the stepper runs at one cell a cycle. A pass therefore takes about 36,864 cycles at most, plus output stalls and one cycle for each record written during it (at most four records in 64 cycles from the four partitions), far inside a dwell of 32 pulse intervals. The bench run ``cap_pass_length`` (8,192 candidates, 512 of them searched through 256 bins and the rest dropped, no output stall) measures 36,421 cycles from the pass's first plot to its closing report.
 
 **BIST time.** March C- takes 10N operations and the checkerboard 4N, one per cycle. With N = 1024 for the pulse stores, every engine finishes in 14,336 cycles plus a few cycles of hold and enable guard, about 14,400 cycles against the specification's limit of 25,000. The other macros finish earlier because their ports idle outside their address range.
 
-**Credits and FIFOs.** A partition produces one record every 64 cycles at most. Four credits cover the round trip of a record and its credit across the partition boundary (about six cycles) with room to spare, and the top's receive FIFOs of four records never overflow because the credits bound them.
+**Credits and FIFOs.** A partition produces one record every 64 cycles at most. Four credits cover the round trip of a record and its credit across the partition boundary (about six cycles) with room to spare, and the top's receive FIFOs of four records never overflow because the credits bound them. A record is visible at the head of its receive FIFO in the cycle after it arrives. The coincidence engine does not step while any receive FIFO shows a record, so the hit bank writer has the banks in that cycle and takes one record a bank. An opening record is taken alone and records of several beams for one bank go one a cycle, so a record leaves its FIFO at most five cycles after it arrives.
 
 **Scan chains.** Each level has four chains of at most 700 flops, so each level may hold at most 2,800 scan flops. Three groups of flops stay off the chains. The SRAM wrappers' request flops and capture registers sit on a macro's address, control or read-data path, where no test logic may go. The three weather stages are tested functionally from ``wx_in`` to ``wx_out`` in every mode but shift, and a scan multiplexer would lengthen their long hops across the die.
 

@@ -394,8 +394,48 @@ def vote_bursts_4():
     return coincidence_case("vote_bursts_4", 0x43)
 
 
+# link and pass timing
+
+def spread_pulse7():
+    # one target near the start of every beam, so that each pass soon has a plot to send. The
+    # testbench sets the sample timing and ends the stream after pulse 0 of burst 1 of dwell 2
+    cells = [model.CELLS] * model.BURSTS
+    targets = []
+    for dwell in range(3):
+        for beam in range(model.BEAMS):
+            targets += echoes(beam, dwell, 2 + 3 * beam, 12.5 + 4 * beam, 4000, cells)
+    return model.Case(
+        name="spread_pulse7",
+        dwells=3,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0x5B7001, 0x5B7002, 0x5B7003, 0x5B7004],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(cells, THRESHOLDS),
+        targets=targets,
+    )
+
+
+def cap_pass_length():
+    # a hit in every even cell of bursts 0 to 2 and none in burst 3 make every even unfolded cell a
+    # candidate in every beam, 8,192 in all, and VOTE_BURSTS 4 leaves each one unresolved
+    cells = [model.CELLS] * model.BURSTS
+    targets = [model.Target(beam, 0, k, cell, 16000, 40)
+               for beam in range(model.BEAMS) for k in range(3) for cell in range(0, model.CELLS, 2)]
+    return model.Case(
+        name="cap_pass_length",
+        dwells=1,
+        pulse_interval=model.SHORTEST_PULSE_INTERVAL,
+        noise_shift=7,
+        seeds=[0xCA9001, 0xCA9002, 0xCA9003, 0xCA9004],
+        controls=[0, 0, 0, 0],
+        ring_writes=ring_writes(cells, [20, 20, 20, 255], coincidence=0x43),
+        targets=targets,
+    )
+
+
 CASES = [workload, candidates, residue511, beam_faults, no_burst3, rejoin, random_weights,
-         coincidence_reset, pass_bursts_2, pass_bursts_4, vote_bursts_4]
+         coincidence_reset, pass_bursts_2, pass_bursts_4, vote_bursts_4, spread_pulse7, cap_pass_length]
 
 
 # cases with ring writes during the stream

@@ -489,16 +489,16 @@ def read_words(path):
     return [int(line, 16) for line in path.read_text().split("\n") if line and not line.startswith("//")]
 
 
-# the release 1.2 cases live in eco/bench.patch, so the cases are read from a laid-out tree
+# the cases beyond the released ones live in bench/bench.patch, so the cases are read from a laid-out tree
 @pytest.fixture(scope="module")
 def case_tree(tmp_path_factory):
     root = Path(__file__).resolve().parent.parent
-    tree = tmp_path_factory.mktemp("eco") / "src"
-    subprocess.run([str(root / "scripts" / "eco_tree.sh"), str(tree)], check=True)
+    tree = tmp_path_factory.mktemp("bench") / "tree"
+    subprocess.run([str(root / "scripts" / "bench_tree.sh"), str(tree)], check=True)
     return tree / "tests" / "cases"
 
 
-def test_bench_patch_leaves_the_frozen_cases_alone(case_tree):
+def test_bench_patch_leaves_the_released_cases_alone(case_tree):
     import make_cases
 
     frozen = [path for path in make_cases.CASES_DIR.rglob("*") if path.is_file() and path.name != "README.rst"]

@@ -4,6 +4,9 @@ module coincidence_engine (
 
     input  logic [3:0][8:0]  prf_last,
     input  logic [12:0]      unfold_cells,
+    input  logic [2:0]       pass_bursts,
+    input  logic             vote_all,
+    output logic             run_vote_all,
 
     input  logic [31:0]      written,
     input  logic             open_valid,
@@ -12,6 +15,7 @@ module coincidence_engine (
     input  logic             last_burst_valid,
     input  logic             last_burst_half,
     input  logic             receivers_empty,
+    input  logic             records_waiting,
     input  logic             bist_start,
 
     output logic             read_valid,
@@ -21,7 +25,7 @@ module coincidence_engine (
     output logic             candidate_valid,
     output logic [49:0]      candidate,
     input  logic             candidate_take,
-    input  logic             resolver_busy,
+    input  logic [1:0]       resolver_busy,
     output logic             resolver_flush,
     input  logic             plot_sent,
     output logic [15:0]      pass_dwell,
@@ -69,6 +73,8 @@ module coincidence_engine (
     logic [4:0]  run_dropped;
     logic [9:0]  run_taken;
     logic [11:0] run_last;
+    logic        run_pass_two;
+    logic        run_pass_four;
 
     logic [1:0]       pending;
     logic [1:0]       start_request;
@@ -156,13 +162,13 @@ module coincidence_engine (
                           || (open_valid && open_half != h[0]);
             start_ready[h] = pending[h] && (early_cause[h] || full_ready[h]);
         end
-        complete = run_active && tracked_end && !(|waiting) && !candidate_filled[0] && !resolver_busy;
+        complete = run_active && tracked_end && !(|waiting) && !candidate_filled[0] && !(|resolver_busy);
         abort_open = run_active && open_valid && open_half == run_half;
         stop = run_active && (complete || abort_open || bist_start);
         start = (!run_active || stop) && !bist_start && (|start_ready);
         start_half = start_ready[0] ? 1'b0 : 1'b1;
         clear_pass = stop || start;
-        aborted_count = 4'($countones(waiting)) + 4'($countones(candidate_filled)) + 4'(resolver_busy);
+        aborted_count = 4'($countones(waiting)) + 4'($countones(candidate_filled)) + 4'($countones(resolver_busy));
     end
 
     assign resolver_flush = stop && !complete;
@@ -223,6 +229,19 @@ module coincidence_engine (
         end
     end
 
+    // coincidence rule of the pass, taken at its start
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_pass_two <= 1'b0;
+            run_pass_four <= 1'b0;
+            run_vote_all <= 1'b0;
+        end else if (start) begin
+            run_pass_two <= pass_bursts == 3'd2;
+            run_pass_four <= pass_bursts == 3'd4;
+            run_vote_all <= vote_all;
+        end
+    end
+
     // pass context
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -254,7 +273,7 @@ module coincidence_engine (
                 end
                 if (drain && cap_reached) begin
                     run_cap <= 1'b1;
-                    run_dropped <= saturate_add(run_dropped, 4'd1);
+                    run_dropped <= saturate_add(run_dropped, 4'($countones(waiting)));
                 end
                 if (candidate_push) begin
                     run_taken <= run_taken + 10'd1;
@@ -269,8 +288,10 @@ module coincidence_engine (
     assign pass_dwell = dwell_of[run_half];
 
     // stepper
-    // a refused cell and the reads behind it are dropped and issued again from the accepted cell, so no cell buffer is needed
-    assign step = run_active && !steps_done && !replay_hold && !candidate_filled[CANDIDATE_DEPTH-1];
+    // a refused cell and the reads behind it are dropped and issued again from the accepted cell, so no cell buffer is needed;
+    // the stepper yields the banks to the hit bank writer while a receiver holds a record, so that a pass never holds a
+    // partition's link
+    assign step = run_active && !steps_done && !replay_hold && !candidate_filled[CANDIDATE_DEPTH-1] && !records_waiting;
     assign read_valid = step && !issue_flush;
 
     // The read pipeline below shifts only while it holds a read. A stage that holds no
@@ -394,6 +415,9 @@ module coincidence_engine (
         for (int b = 0; b < 4; b++) begin
             logic [3:0] seen;
             logic       centre;
+            logic       two_seen;
+            logic       three_seen;
+            logic       four_seen;
             centre = 1'b0;
             for (int k = 0; k < 4; k++) begin
                 near[32 * k + 8 * b +: 8] = arriving[32 * k + 8 * b +: 8] | history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8];
@@ -401,10 +425,20 @@ module coincidence_engine (
                 centre = centre | (|history0[32 * k + 8 * b +: 8]);
                 cell_mask[32 * b + 8 * k +: 8] = history0[32 * k + 8 * b +: 8] | history1[32 * k + 8 * b +: 8] | history2[32 * k + 8 * b +: 8];
             end
-            passes_next[b] = centre && ((seen[0] && seen[1] && seen[2])
-                                     || (seen[0] && seen[1] && seen[3])
-                                     || (seen[0] && seen[2] && seen[3])
-                                     || (seen[1] && seen[2] && seen[3]));
+            two_seen = (seen[0] && seen[1]) || (seen[0] && seen[2]) || (seen[0] && seen[3])
+                    || (seen[1] && seen[2]) || (seen[1] && seen[3]) || (seen[2] && seen[3]);
+            three_seen = (seen[0] && seen[1] && seen[2])
+                      || (seen[0] && seen[1] && seen[3])
+                      || (seen[0] && seen[2] && seen[3])
+                      || (seen[1] && seen[2] && seen[3]);
+            four_seen = &seen;
+            if (run_pass_two) begin
+                passes_next[b] = centre && two_seen;
+            end else if (run_pass_four) begin
+                passes_next[b] = centre && four_seen;
+            end else begin
+                passes_next[b] = centre && three_seen;
+            end
         end
         evaluate = pipe_valid[3] && accept_index != 13'd0;
         evaluated_cell = 12'(accept_index - 13'd1);
@@ -417,12 +451,13 @@ module coincidence_engine (
     end
 
     // candidate runs
-    // a cell that closes a run waits until every earlier candidate has left, which keeps the end-cell and beam order
+    // a cell that closes a run waits until every earlier candidate has left, which keeps the end-cell and beam order;
+    // once the pass has taken its 512 candidates, every later one is dropped, so no order is kept and no cell waits
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             closes[b] = (run_open[b] && !passes[b]) || (passes[b] && accept_flush);
         end
-        conflict = evaluate && (|waiting) && ((|closes) || (|(passes & waiting)));
+        conflict = evaluate && (|waiting) && !cap_reached && ((|closes) || (|(passes & waiting)));
         cell_accept = pipe_valid[3] && !conflict && !clear_pass;
         replay = pipe_valid[3] && conflict && !clear_pass;
     end
@@ -463,7 +498,9 @@ module coincidence_engine (
             waiting <= '0;
             tracked_end <= 1'b0;
         end else begin
-            if (drain) begin
+            if (drain && cap_reached) begin
+                waiting <= '0;
+            end else if (drain) begin
                 waiting[drain_beam] <= 1'b0;
             end
             if (cell_accept && evaluate) begin
@@ -498,6 +535,7 @@ module coincidence_engine (
     end
 
     // drain and cap
+    // after the cap, every waiting candidate is dropped and counted in the cycle after it closed
     always_comb begin
         drain_beam = 2'd0;
         for (int b = 3; b >= 0; b--) begin
@@ -619,7 +657,7 @@ module coincidence_engine (
             if (stop && !complete) begin
                 dropped_candidates <= aborted_count;
             end else begin
-                dropped_candidates <= 4'(drain && cap_reached);
+                dropped_candidates <= (drain && cap_reached) ? 4'($countones(waiting)) : 4'd0;
             end
         end
     end

@@ -19,6 +19,8 @@ module top_registers (
     output logic [12:0]      unfold_cells,
     output logic [8:0]       velocity_bins,
     output logic [3:0][15:0] velocity_step,
+    output logic [2:0]       pass_bursts,
+    output logic             vote_all,
 
     output logic             bist_start,
     output logic             engine_start,
@@ -44,6 +46,7 @@ module top_registers (
     localparam logic [15:0] CANDIDATES = 16'h0015;
     localparam logic [15:0] UNFOLD = 16'h0024;
     localparam logic [15:0] VELOCITY = 16'h0025;
+    localparam logic [15:0] COINCIDENCE = 16'h0026;
 
     function automatic logic [12:0] clamp(input logic [12:0] value, input logic [12:0] low, input logic [12:0] high);
         if (value < low) begin
@@ -79,7 +82,7 @@ module top_registers (
             if (addr[5:3] == 3'b010) begin
                 mapped = addr[2:0] <= 3'd5;
             end else if (addr[5:3] == 3'b100) begin
-                mapped = addr[2:0] <= 3'd5;
+                mapped = addr[2:0] <= 3'd6;
             end else if (addr[5:3] == 3'b101) begin
                 mapped = addr[2:0] <= 3'd3;
             end
@@ -132,6 +135,18 @@ module top_registers (
             if (reg_addr == VELOCITY) begin
                 velocity_bins <= 9'(clamp(13'(reg_wdata[8:0]), 13'd1, 13'd256));
             end
+        end
+    end
+
+    // coincidence rule
+    // PASS_BURSTS is kept as written after clamping to 2 to 4, and VOTE_BURSTS as one bit, set for 4
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_bursts <= 3'd3;
+            vote_all <= 1'b0;
+        end else if (write && reg_addr == COINCIDENCE) begin
+            pass_bursts <= 3'(clamp(13'(reg_wdata[2:0]), 13'd2, 13'd4));
+            vote_all <= reg_wdata[6:4] >= 3'd4;
         end
     end
 
@@ -218,6 +233,7 @@ module top_registers (
                 CANDIDATES: reg_rdata <= {16'd0, candidates_dropped};
                 UNFOLD: reg_rdata <= {19'd0, unfold_cells};
                 VELOCITY: reg_rdata <= {23'd0, velocity_bins};
+                COINCIDENCE: reg_rdata <= {25'd0, vote_all ? 3'd4 : 3'd3, 1'b0, pass_bursts};
                 default: begin
                     if (reg_addr[15:2] == 14'h0008) begin
                         reg_rdata <= {22'd0, 10'(prf_last[reg_addr[1:0]]) + 10'd1};

@@ -5,12 +5,13 @@ module velocity_resolver (
     input  logic [8:0]       velocity_bins,
     input  logic [3:0][15:0] velocity_step,
     input  logic [15:0]      dwell,
+    input  logic             vote_all,
 
     input  logic             candidate_valid,
     input  logic [49:0]      candidate,
     output logic             candidate_take,
     input  logic             flush,
-    output logic             busy,
+    output logic [1:0]       busy,
 
     output logic             plot_valid,
     output logic [63:0]      plot,
@@ -18,6 +19,8 @@ module velocity_resolver (
 );
 
     logic        searching;
+    logic        search_end;
+    logic        finish;
     logic [1:0]  beam;
     logic [11:0] range_cell;
     logic [3:0]  extent;
@@ -46,6 +49,10 @@ module velocity_resolver (
     logic [7:0]  velocity;
     logic [3:0]  vote_mask;
     logic [11:0] filters;
+    logic [1:0]  plot_beam;
+    logic [11:0] plot_range;
+    logic [3:0]  plot_extent;
+    logic [3:0]  plot_bursts;
 
     for (genvar k = 0; k < 4; k++) begin : gen_step
         assign step_size[k] = velocity_step[k];
@@ -53,8 +60,8 @@ module velocity_resolver (
 
     // four bins per cycle
     // product holds base * S_k modulo 2^16, so no multiplier is needed; of the other three
-    // lanes only the predicted filter is kept, computed a cycle ahead. The search state steps on
-    // in the cycle of a find as well, so that the vote does not gate its own registers
+    // lanes only the predicted filter is kept, computed a cycle ahead. The search state holds once
+    // the search has ended, so that a search waiting for the plot register keeps its result
     always_comb begin
         for (int k = 0; k < 4; k++) begin
             next_product[k] = product[k] + {step_size[k][13:0], 2'b00};
@@ -73,11 +80,15 @@ module velocity_resolver (
             for (int k = 0; k < 4; k++) begin
                 vote[4 * i + k] = filter_mask[k][predicted[i][k]];
             end
-            hit[i] = remaining > 10'(i)
-                  && ((vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 2])
-                   || (vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 3])
-                   || (vote[4 * i] && vote[4 * i + 2] && vote[4 * i + 3])
-                   || (vote[4 * i + 1] && vote[4 * i + 2] && vote[4 * i + 3]));
+            if (vote_all) begin
+                hit[i] = remaining > 10'(i) && (&vote[4 * i +: 4]);
+            end else begin
+                hit[i] = remaining > 10'(i)
+                      && ((vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 2])
+                       || (vote[4 * i] && vote[4 * i + 1] && vote[4 * i + 3])
+                       || (vote[4 * i] && vote[4 * i + 2] && vote[4 * i + 3])
+                       || (vote[4 * i + 1] && vote[4 * i + 2] && vote[4 * i + 3]));
+            end
         end
         found = |hit;
         found_lane = 2'd0;
@@ -104,28 +115,32 @@ module velocity_resolver (
         lowest_filters = {lowest_filter[3], lowest_filter[2], lowest_filter[1], lowest_filter[0]};
     end
 
-    assign candidate_take = candidate_valid && !busy && !flush;
+    // a search that ends hands its plot to the plot register and takes the next candidate in the
+    // same cycle, so that a candidate searched through all bins takes 64 cycles; while the plot
+    // register still holds the previous plot, a search that has ended waits with its state held
+    assign search_end = searching && (found || exhausted);
+    assign finish = search_end && !plot_valid;
+    assign candidate_take = candidate_valid && !flush && (!searching || finish);
+    assign busy = {plot_valid, searching};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy <= 1'b0;
             searching <= 1'b0;
             plot_valid <= 1'b0;
         end else if (flush) begin
-            busy <= 1'b0;
             searching <= 1'b0;
             plot_valid <= 1'b0;
-        end else if (candidate_take) begin
-            busy <= 1'b1;
-            searching <= 1'b1;
-        end else if (searching) begin
-            if (found || exhausted) begin
+        end else begin
+            if (candidate_take) begin
+                searching <= 1'b1;
+            end else if (finish) begin
                 searching <= 1'b0;
-                plot_valid <= 1'b1;
             end
-        end else if (plot_valid && plot_taken) begin
-            plot_valid <= 1'b0;
-            busy <= 1'b0;
+            if (finish) begin
+                plot_valid <= 1'b1;
+            end else if (plot_valid && plot_taken) begin
+                plot_valid <= 1'b0;
+            end
         end
     end
 
@@ -143,7 +158,7 @@ module velocity_resolver (
             end
             base <= '0;
             remaining <= {1'b0, velocity_bins};
-        end else if (searching) begin
+        end else if (searching && !search_end) begin
             for (int k = 0; k < 4; k++) begin
                 product[k] <= next_product[k];
                 for (int i = 0; i < 3; i++) begin
@@ -156,9 +171,14 @@ module velocity_resolver (
     end
 
     // plot report
-    // the candidate fields hold until the plot is taken, so only the search result is registered
+    // the plot register holds the candidate fields and the search result, so the search side is free
+    // for the next candidate
     always_ff @(posedge clk) begin
-        if (searching && (found || exhausted)) begin
+        if (finish) begin
+            plot_beam <= beam;
+            plot_range <= range_cell;
+            plot_extent <= extent;
+            plot_bursts <= burst_mask;
             resolved <= found;
             if (found) begin
                 velocity <= base + 8'(found_lane);
@@ -172,6 +192,6 @@ module velocity_resolver (
         end
     end
 
-    assign plot = {1'b0, beam, dwell, range_cell, velocity, resolved, burst_mask, vote_mask, filters, extent};
+    assign plot = {1'b0, plot_beam, dwell, plot_range, velocity, resolved, plot_bursts, vote_mask, filters, plot_extent};
 
 endmodule

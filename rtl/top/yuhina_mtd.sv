@@ -101,6 +101,9 @@ module yuhina_mtd (
     logic [3:0][8:0]  prf_last;
     logic [12:0]      unfold_cells;
     logic [8:0]       velocity_bins;
+    logic [2:0]       pass_bursts;
+    logic             vote_all;
+    logic             run_vote_all;
     logic [3:0][15:0] velocity_step;
 
     logic             read_valid;
@@ -108,7 +111,7 @@ module yuhina_mtd (
     logic             candidate_valid;
     logic [49:0]      candidate;
     logic             candidate_take;
-    logic             resolver_busy;
+    logic [1:0]       resolver_busy;
     logic             resolver_flush;
     logic [15:0]      pass_dwell;
     logic             closing_valid;
@@ -446,6 +449,9 @@ module yuhina_mtd (
         .rst_n              (top_rst_n),
         .prf_last           (prf_last),
         .unfold_cells       (unfold_cells),
+        .pass_bursts        (pass_bursts),
+        .vote_all           (vote_all),
+        .run_vote_all       (run_vote_all),
         .written            (written),
         .open_valid         (open_valid),
         .open_half          (open_half),
@@ -453,6 +459,7 @@ module yuhina_mtd (
         .last_burst_valid   (last_burst_valid),
         .last_burst_half    (last_burst_half),
         .receivers_empty    (&receiver_empty),
+        .records_waiting    (|record_valid),
         .bist_start         (engine_start),
         .read_valid         (read_valid),
         .read_addr          (read_addr),
@@ -480,6 +487,7 @@ module yuhina_mtd (
         .velocity_bins   (velocity_bins),
         .velocity_step   (velocity_step),
         .dwell           (pass_dwell),
+        .vote_all        (run_vote_all),
         .candidate_valid (candidate_valid),
         .candidate       (candidate),
         .candidate_take  (candidate_take),
@@ -618,6 +626,8 @@ module yuhina_mtd (
         .prf_last           (prf_last),
         .unfold_cells       (unfold_cells),
         .velocity_bins      (velocity_bins),
+        .pass_bursts        (pass_bursts),
+        .vote_all           (vote_all),
         .velocity_step      (velocity_step),
         .bist_start         (bist_start),
         .engine_start       (engine_start),
