@@ -18,7 +18,7 @@ Bringing the block up
 
 After ``rst_n`` and ``ring_rst_n`` are released, the host configures the block through the ring, in this order:
 
-#. the top's PRF intervals ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and velocity steps ``S_k``, and from release 1.2 on the coincidence register where the rule is not three bursts and three votes;
+#. the top's PRF intervals ``N_k``, ``UNFOLD_CELLS``, ``VEL_BINS`` and velocity steps ``S_k``, and the coincidence register where the rule is not three bursts and three votes;
 #. in each partition, the 256 Doppler weights, the CFAR thresholds ``T_k`` and the PRF intervals ``N_k`` (the same values as at the top); a broadcast write reaches all four partitions at once;
 #. the run bit of each partition.
 
@@ -31,7 +31,7 @@ Register ring
 
 The ring is a byte-wide valid/data chain through five nodes: the top, then ``u_beam0`` to ``u_beam3``. The host sends nine-byte frames with a CRC-8 and an idle cycle between them, and reads each frame back at ``ring_out`` 20 ``ring_clk`` cycles later with the status of the node that executed it. A write is posted and answered done. A read takes two frames: a read request, then a fetch that returns the data. A frame answered busy is repeated by the host. A frame that comes back with a wrong CRC was damaged on the way and is repeated.
 
-The coincidence register of release 1.2 may be written at any time. It applies from the next pass that starts after the write, so a dwell is never evaluated with a mix of two rules.
+The coincidence register may be written at any time. It applies from the next pass that starts after the write, so a dwell is never evaluated with a mix of two rules.
 
 Memory BIST and the fail map
 ----------------------------
@@ -226,7 +226,7 @@ Flat timing confirms every budget at both corners (``runs/flat-06.rst``). The cl
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``): the partition of ``runs/beam-14.rst`` and the top of ``runs/top-11.rst``, both on the outline fixed at RTL freeze. The build of release 1.0 (``runs/release-1.0.rst``) gave the same databases byte for byte, and its hand-off the same Liberty and LEF views. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-04.rst``). The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze: for release 1.3 the partition of ``runs/beam-21.rst`` and the top of ``runs/top-14.rst``. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). ``make handoff`` was not run on release 1.3's build. The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1
@@ -274,4 +274,4 @@ A chip-level figure taken on these views inherits what they leave out. The top's
 Later ECOs
 ----------
 
-Release 1.2 is an all-layer ECO on release 1.1's top: its new cells sit in rows that held fill, and every start cell stays where it was (implementation plan, Release 1.2 ECO). The frozen layout has no spare cells, so a change of the base layers cannot be avoided today. A metal-only ECO would need spare cells placed with the design: a few of each of the kit's common gates (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``) and some scan flops, spread over the top region at about one group in each 100 um square around the coincidence engine, the resolver and the registers, created after global placement with their inputs tied and held by dont_touch. The spare flops must stay free of dont_touch, since the tree builder stops on such a flop, and they would have to be left out of the scan chains or stitched as ordinary flops. The change would then reconnect spares by wiring alone, and sign-off's frozen check would add ``base_layers`` to what it keeps.
+Release 1.2 was an all-layer ECO on release 1.1's top: its new cells sat in rows that held fill, and every start cell stayed where it was (implementation plan, Release 1.2 ECO). Release 1.3 is laid out afresh, and like every layout so far it has no spare cells, so a later change of the base layers cannot be avoided today. A metal-only ECO would need spare cells placed with the design: a few of each of the kit's common gates (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``) and some scan flops, spread over the top region at about one group in each 100 um square around the coincidence engine, the resolver and the registers, created after global placement with their inputs tied and held by dont_touch. The spare flops must stay free of dont_touch, since the tree builder stops on such a flop, and they would have to be left out of the scan chains or stitched as ordinary flops. The change would then reconnect spares by wiring alone, and sign-off's frozen check would add ``base_layers`` to what it keeps.

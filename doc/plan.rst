@@ -620,7 +620,7 @@ The partition's port budgets are derived from the top's and count from the mean 
 Release 1.2 ECO
 ---------------
 
-Release 1.2 makes the coincidence rule programmable through the coincidence register of the top (interface specification, Register ring). Release 1.1 is frozen: its RTL, bench, cases and flow scripts stay as they are, and ``make`` still rebuilds its databases. The change is a patch on a copy of the sources and an ECO on release 1.1's routed and repaired top, and the partitions are not touched.
+Release 1.2 made the coincidence rule programmable through the coincidence register of the top (interface specification, Register ring), as a patch on a copy of release 1.1's sources and an ECO on release 1.1's routed and repaired top, with the partitions untouched. This section describes that ECO, whose scripts run at commit d5dda85. From release 1.3 on the change is part of the sources, and both levels are laid out afresh with the flow of the sections above.
 
 Change
 ~~~~~~
