@@ -19,21 +19,23 @@ mtd_beam,wire_length_um,1.23898e+06
 yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650
+yuhina_mtd,bench_cap_dwell_cycles,69639
+yuhina_mtd,bench_cap_pass_cycles,36421
 yuhina_mtd,bench_dwell_cycles,37298
-yuhina_mtd,cell_area_um2,404083
+yuhina_mtd,cell_area_um2,402588
 yuhina_mtd,core_area_um2,1.11378e+07
 yuhina_mtd,die_area_um2,1.12936e+07
 yuhina_mtd,die_aspect,2.01055
-yuhina_mtd,excepted_endpoints,3932
+yuhina_mtd,excepted_endpoints,3952
 yuhina_mtd,exceptions,30
-yuhina_mtd,hold_slack_ns,0.052835
+yuhina_mtd,hold_slack_ns,0.048083
 yuhina_mtd,max_delays_ns,10
 yuhina_mtd,period_ns,10
-yuhina_mtd,power_mw,56.2923
-yuhina_mtd,setup_slack_ns,0.185612
-yuhina_mtd,synth_cells,17088
-yuhina_mtd,timed_endpoints,25702
-yuhina_mtd,wire_length_um,1.99463e+06
+yuhina_mtd,power_mw,55.9111
+yuhina_mtd,setup_slack_ns,0.00867
+yuhina_mtd,synth_cells,17218
+yuhina_mtd,timed_endpoints,25891
+yuhina_mtd,wire_length_um,1.99223e+06
 yuhina_mtd_eco,bench_bist_cycles,14718
 yuhina_mtd_eco,bench_bist_end_ns,153210
 yuhina_mtd_eco,bench_bist_start_ns,5650

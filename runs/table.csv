@@ -55,3 +55,6 @@ release-1.1,both,38b914a,release 1.1 from a clean clone by make -k -j3 signoff S
 eco12-trial,yuhina_mtd,964ca3e,trial ECOs of release 1.2; eco12_trial12 meets every layout check of the ECO sign-off,0.068,0.000,0.053,0 (all layers),,410950,,eco12-trial.rst
 eco12-01,yuhina_mtd,66914e3,recorded ECO of release 1.2 on release 1.1's top; sign-off of the ECO configuration (SIGNOFF PASS); flat timing no violation,0.068,0.000,0.053,0 (all layers),clean,410950,,eco12-01.rst
 release-1.2,both,d5dda85,release 1.2 from a clean clone by make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5 (SIGNOFF PASS of partition top and ECO; flat timing no violation; power-eco12 fails as listed),0.068,,0.053,0 (all layers),clean,410950,,release-1.2.rst
+beam-21,mtd_beam,769f37d,partition of release 1.3 laid out afresh; SIGNOFF PASS (29 checks; every recorded figure as beam-20),0.132,0.000,0.082,0 (all layers),clean,366590,,beam-21.rst
+top-14,yuhina_mtd,769f37d,top of release 1.3 laid out afresh; SIGNOFF PASS (30 checks),0.009,0.000,0.048,0 (all layers),clean,402590,,top-14.rst
+flat-07,both,769f37d,flat timing of release 1.3; no violation in any mode,0.009,,0.012,,,,,flat-07.rst

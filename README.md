@@ -6,24 +6,33 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 ## State
 
+**Release 1.3** lays both levels out afresh from the sources, which now hold release 1.2's programmable coincidence rule in `rtl/`, and mends two faults of release 1.2 (interface specification, Samples, Detection link and Coincidence; implementation plan, Sizes and margins):
+
+- A pass no longer holds the partitions' detection links. The coincidence engine does not step while a receive FIFO holds a record, so the top takes every record within five cycles of its arrival and returns its credit. With pulse 7 spread over its interval and `plot_ready` held low, release 1.2 counted 16 overruns in every partition in the bench run `spread_pulse7`, and release 1.3 counts none. The specification now bounds how slowly pulse 7 may come, and states that a partition tolerates its credits held back for 1,000 cycles in a burst (`tests/credit_hold`).
+- A pass over the candidate cap steps at one cell a cycle, and the velocity resolver takes 64 cycles a candidate. In the bench run `cap_pass_length` the pass takes 36,421 cycles from its first plot to its closing report (54,715 in release 1.2), and the closing report leaves 69,639 cycles after the last sample (87,933).
+
+Both levels of release 1.3 are laid out and signed off in the recorded runs of one build. The partition gave SIGNOFF PASS with 29 checks, and every figure that it records equals release 1.1's (`runs/beam-21.rst`). The top gave SIGNOFF PASS with 30 checks: setup +0.009 ns, hold +0.048 ns and 55.91 mW with its partitions (`runs/top-14.rst`). Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's (`runs/flat-07.rst`). The top's setup margin is thin, on one path into a bank address, and is described in its record. Static drop under BIST gives 28.42 mW and 0.077% for the partition and 143.79 mW and 0.289% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, and `make handoff` gives sixteen files for each level. No release build of release 1.3 from a clean clone has been made yet.
+
+Release 1.2's ECO flow (`eco/`, `signoff/yuhina_mtd_eco*.toml`, `designs/yuhina_mtd_eco.json` and the `scripts/eco_*` files) stays in the tree outside the build and CI. It runs at commit d5dda85.
+
 **Release 1.0** is signed off: both levels gave SIGNOFF PASS in their release runs and flat timing had no violation in any mode (`runs/release-1.0.rst`). It was built from a clean clone of commit fe8ab4d with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release`. Four of its targets stopped on faults of the Makefile under `make -j`, and they and the targets behind them were made again by name in the same build after fixes up to commit 432f3e6; the flow, RTL, constraints and sign-off configuration are the same at both commits. Release 1.0 is named by these commits; the repository has no tag for it. It is rebuilt from a checkout of commit 432f3e6 with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`.
 
 **Release 1.1** recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. **Release 1.1 is signed off.** It was built from a clean clone of commit 38b914a with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=6`, with no target made again by hand, and both levels gave SIGNOFF PASS in their release runs, whose `record` checks found every figure as the recorded runs of `runs/beam-20.rst` and `runs/top-13.rst` had written it. Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's at both corners. The release build's netlists and DEF files of both levels, in both flow variants, equal those of the recorded runs (`runs/release-1.1.rst`). Release 1.1 is named by commit 38b914a; the repository has no tag for it, and later commits add only its records and documents. It is rebuilt from a checkout of commit 38b914a with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. Besides the figures below, it holds those of release 1.0 in the second table, except the cells as placed (partition 19,553, top 21,409, 99,621 in all, `runs/beam-20.rst`, `runs/top-13.rst`), the clock insertion across the hierarchy (level means of `clk` within 0.041 ns of the top's at the slow corner and 0.071 ns at the fast corner, `ring_clk` within 0.053 and 0.085 ns, `runs/flat-06.rst`), coverage (whole design 99.09% of lines and 98.13% of branches, partition 98.56% and 97.79%) and mutants (partition 90% of all and 80% of control, top 86.7% and 80%).
 
 **Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is commit d5dda85.** It was built from a clean clone with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with `record` 19 of 19 and 20 of 20, the ECO applied in that build equals the recorded one by MD5, the ECO configuration's release run gave SIGNOFF PASS (33 checks, `record` 20 of 20), and flat timing of the ECO top had no violation. Only `power-eco12` failed, the open item above. The repository has no tag for it; later commits add only records and documents.
 
-| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) |
-|---|---|---|---|---|
-| partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW | same partition |
-| top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW | 56.37 mW (0.060 mW over release 1.1 plus the new cells' 0.017 mW) |
-| top's own logic, `func` | 32.09 mW | 20.82 mW (`runs/top-13.rst`) | about 19.5 mW | 20.90 mW (`runs/eco12-01.rst`) |
-| partition power and static drop, `bist` | 45.75 mW, 0.126% | 28.42 mW, 0.077% | no higher than release 1.0 | same partition |
-| top power and static drop, `bist` | 224.56 mW, 0.320% | 144.07 mW, 0.295% (each partition counted at 28.4 mW) | no higher than release 1.0 | 144.15 mW, 0.295% (0.058 mW over release 1.1 plus the new cells' 0.026 mW) |
-| clock gates | none | partition 122, top 160 | | top 160, 5 of them with a new enable |
-| setup and hold at sign-off | partition +0.047, +0.016 ns; top +0.127, +0.048 ns | partition +0.132, +0.082 ns; top +0.186, +0.053 ns | no violation | top +0.068, +0.053 ns |
-| flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.132 ns, +0.053 ns (fast) (`runs/flat-06.rst`) | no violation | +0.068 ns, +0.053 ns (fast) |
-| top static drop, `func` | 0.292% | 0.254% | within 1% | 0.254% |
-| sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS | SIGNOFF PASS (32 checks, with `--record`) (`signoff/yuhina_mtd_eco.toml`) |
+| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) | release 1.3 (`runs/beam-21.rst`, `runs/top-14.rst`, `runs/flat-07.rst`) |
+|---|---|---|---|---|---|
+| partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW | same partition | 8.87 mW, the same partition layout |
+| top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW | 56.37 mW (0.060 mW over release 1.1 plus the new cells' 0.017 mW) | 55.91 mW |
+| top's own logic, `func` | 32.09 mW | 20.82 mW (`runs/top-13.rst`) | about 19.5 mW | 20.90 mW (`runs/eco12-01.rst`) | 20.44 mW (`scripts/power_table.py`) |
+| partition power and static drop, `bist` | 45.75 mW, 0.126% | 28.42 mW, 0.077% | no higher than release 1.0 | same partition | 28.42 mW, 0.077% |
+| top power and static drop, `bist` | 224.56 mW, 0.320% | 144.07 mW, 0.295% (each partition counted at 28.4 mW) | no higher than release 1.0 | 144.15 mW, 0.295% (0.058 mW over release 1.1 plus the new cells' 0.026 mW) | 143.79 mW, 0.289% |
+| clock gates | none | partition 122, top 160 | | top 160, 5 of them with a new enable | not counted |
+| setup and hold at sign-off | partition +0.047, +0.016 ns; top +0.127, +0.048 ns | partition +0.132, +0.082 ns; top +0.186, +0.053 ns | no violation | top +0.068, +0.053 ns | partition +0.132, +0.082 ns; top +0.009, +0.048 ns |
+| flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.132 ns, +0.053 ns (fast) (`runs/flat-06.rst`) | no violation | +0.068 ns, +0.053 ns (fast) | +0.009 ns, +0.012 ns (fast) |
+| top static drop, `func` | 0.292% | 0.254% | within 1% | 0.254% | 0.246% |
+| sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS | SIGNOFF PASS (32 checks, with `--record`) (`signoff/yuhina_mtd_eco.toml`) | SIGNOFF PASS at both levels: partition 29 checks, top 30, with `--record` |
 
 The table below gives the figures of release 1.0.
 
@@ -48,34 +57,36 @@ The table below gives the figures of release 1.0.
 
 Open, and what limits each (`signoff/pending`):
 
-- The bench's twelve runs take about 500 s of processor time together, against the 40 s that keeps gate-level runs and mutants short, because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the frozen partition's mutant check to its sign-off run, CI took 1,429 s. Each surviving mutant runs the whole bench, and that limits it.
-- The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it.
-- The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.82 mW, 1.3 mW above the estimate of about 19.5 mW that release 1.1 set for it, 10.26 mW of it in its clock tree.
+- The bench's runs take far longer than the 40 s that keeps gate-level runs and mutants short (release 1.3's 21 runs, in the twelve entries of the sign-off bench, took 541 s at four jobs), because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, which does not measure its own time. Each surviving mutant runs the whole bench, and that limits it.
+- The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it, and the partition bench `tests/credit_hold` has no run for it yet.
+- The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.44 mW in release 1.3, 0.9 mW above the estimate of about 19.5 mW that release 1.1 set for it, 9.79 mW of it in clock buffers.
 
-- Release 1.2's ECO routing moves clock nets next to the changed nets (166 in `runs/eco12-01.rst`), most of them because the legalization put new cells under clock Metal2 (`scripts/eco_clock_wires.py`). Keeping those sites free cut the count from 198 to 116 after routing in a trial, and holding the clock nets as special nets as well routed clean but crashed the router (`runs/eco12-trial.rst`); release 1.2's ECO uses neither. With the new flops on running clock leaves and the moved clock wires, the ECO's power in `bist` is 0.058 mW over release 1.1's figure plus what the new cells draw themselves; without the moved wires it would still be about 0.028 mW over.
-- Release 1.2's bench run `credit_reset` lands its core reset at an offset fitted to the RTL's present latency, and catches the lost credit reset only behind runs that leave the hit banks untouched. Four mutants of release 1.2's draw change nothing that a bench run can show (listed in `signoff/pending`). The bench run `ring_reset+bist_saturation` takes a fault model of the 256x32 memory (`eco/models`, the kit's function otherwise) that fails every BIST read of beam 2's weights, since the sign-off bench may not reach inside the design.
+- The shortest pulse intervals hold only while pulse 7 comes at least as fast as an even spread over the shortest interval, which the interface specification now requires. The Doppler engine cannot get ahead of pulse 7, so a pulse 7 bunched at the end of its interval overruns with no credit hold at all (a probe of the partition bench gave 18 overruns at one tap and 16 at two). Taking any idle gaps would need room for the next burst's pulse 0 beside store A.
+- The bench run `credit_reset` lands its core reset at an offset fitted to release 1.2's RTL latency, and catches the lost credit reset only behind runs that leave the hit banks untouched. Nine mutants of the top's draw survive, five of them in control logic, and none has an answering test yet (listed with their causes in `signoff/pending`). The bench run `ring_reset+bist_saturation` takes a fault model of the 256x32 memory (`bench/models`, the kit's function otherwise) that fails every BIST read of beam 2's weights, since the sign-off bench may not reach inside the design.
+- The top's setup slack at sign-off is +0.009 ns, on one path into a bank address whose last gate drives 146 fF (`runs/top-14.rst`). It passes, but it leaves no room for a later change of that path.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
 
 ## Building a release
 
-Release 1.1 is commit 38b914a and release 1.2 is commit d5dda85. From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds either one. At release 1.2's commit, the same command first rebuilds release 1.1's databases from the frozen sources (the partition, its views and the top, flow variants `base` and `eco`), signs them off, and then lays out the patched sources, applies the ECO to release 1.1's top and signs off the ECO configuration with its own checks. `make eco-top` alone rebuilds release 1.1's top, and `make eco12` the ECO on it.
+From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds the current sources: the partition, its views and the top, each with its post-route repair (flow variants `base` and `eco`), the sign-off runs of both levels and the project's own checks of the final databases. Release 1.1 is commit 38b914a and release 1.2 is commit d5dda85, and the same command builds either one from a checkout of its commit. At release 1.2's commit it first rebuilds release 1.1's databases from the frozen sources, signs them off, and then lays out the patched sources under `build/eco/src`, applies the ECO to release 1.1's top (`make eco12`) and signs off the ECO configuration with its own checks.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `beam/` the partition, `top/` the top level, `common/` units of both (SRAM wrappers, register ring, BIST) |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the released self-checking top-level testbench, kept as released |
+| `bench/` | the project's additions to the released bench and cases (`bench.patch`, laid out with `tb/` and `tests/` under `build/bench` by `scripts/bench_tree.sh`) and the fault model of the 256x32 memory |
 | `model/` | the bit-exact reference model, its tests and the generator of `tests/cases/` |
-| `tests/` | generated cases, the BIST fail-map tests with faulty memories (one partition, and the whole block with a fault in every macro), the four-state reset check, the scan shift simulation |
+| `tests/` | generated cases, the BIST fail-map tests with faulty memories (one partition, and the whole block with a fault in every macro), the four-state reset check, the scan shift simulation, the partition alone with its credits held back at the shortest pulse interval (`credit_hold`) |
 | `sdc/` | constraints of each level in the `func`, `shift` and `bist` modes |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's own floorplan, power-grid, scan, clock and repair hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items (`pending`) |
 | `scripts/` | the project's own checks: floorplan, utilization, channel and chain targets, flat timing across both levels, the top's supply feed points |
 | `doc/` | the implementation plan, the interface specification, the design review and the integration notes |
-| `eco/` | release 1.2's patches of the RTL and the bench, its planted faults and its make rules |
+| `eco/` | release 1.2's ECO: its patch of the RTL, its planted faults and its make rules, outside the build (they run at commit d5dda85) |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv`, the figures that `signoff run --record` writes and the `record` check compares |
 
 ## Tools
@@ -86,7 +97,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset check (release 1.1 and release 1.2 RTL), BIST fail-map tests of a partition and of the whole block, `signoff run --only lock,design,bench,coverage,mutants` on release 1.2's top (patched RTL and bench) and the same without mutants on the partition, whose sources are frozen at release 1.1 (`make function-beam` and its sign-off run keep its mutant check), the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan check; CI runs these parts side by side with `make -j 10` |
+| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, the credit-hold test of a partition, `signoff run --only lock,design,bench,coverage,mutants` on the top and the same without mutants on the partition (`make function-beam` and its sign-off run keep its mutant check), the partition flow through global placement, `signoff run --early` at both levels, the floorplan and scan check and the gate-level gating test; CI runs these parts side by side with `make -j 10` |
 | `make final-beam` | the partition's flow to its routed database and GDS (`place-beam`, `cts-beam` and `route-beam` stop earlier) |
 | `make floorplan-top`, `place-top`, `cts-top`, `route-top`, `final-top` | one stage of the top's flow each, on the routed partition's views; `make eco-top` from a clean build runs them all |
 | `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its repaired database and extracted parasitics (the routed partition's views, on which the top is laid out, go to `build/views/base`) |
@@ -98,8 +109,8 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, final database, netlist, LEF, Liberty and latency files at three corners, SPEF at three corners, SDC of each mode), as the integration notes list them |
 | `make gating-test` | the gate-level test of BIST entry and exit, a core reset in mid-BIST, each reset alone and ring writes into gated registers, on the synthesized netlists of both levels (`tests/gating`, also in `make ci`; `tests/gating/run selftest` must fail on three broken netlists) |
 | `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
-| `make eco-src`, `make synth-eco12`, `make edit-eco12`, `make eco12` | release 1.2: the patched sources under `build/eco/src`, their synthesis (flow variant `eco12`), the functional edit of release 1.1's top proved by `equiv`, and its placement, repair and routing |
-| `make function-eco12`, `make signoff-eco12` | the function checks and the whole sign-off of release 1.2 (`signoff/yuhina_mtd_eco.toml`); `make signoff` runs the latter with the ECO's BIST drop, power against release 1.1 (`make power-eco12`), flat timing, scan shift, macro-pin, floorplan, reset and gating checks |
+| `make bench-tree` | the project's bench under `build/bench`: the released bench and cases with `bench/bench.patch` (every target that runs the bench makes it first) |
+| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at the slowest rate allowed and its credits held back for 1,000 cycles at eight points of a burst (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
 | `python3 scripts/power_table.py FOLDER` | a level's power by kind and unit and its clock gate activity, from one sign-off run's folder |
 | `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
