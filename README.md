@@ -19,7 +19,7 @@ Release 1.2's ECO flow (`eco/`, `signoff/yuhina_mtd_eco*.toml`, `designs/yuhina_
 
 **Release 1.1** recovers functional power with clock gates (implementation plan, Clock gating and Power). Synthesis gates every set of eight or more flops that share an enable with the kit's gate with a test enable, the RTL gained enables on the units that idle, and the flow builds the gates into the clock tree. **Release 1.1 is signed off.** It was built from a clean clone of commit 38b914a with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=6`, with no target made again by hand, and both levels gave SIGNOFF PASS in their release runs, whose `record` checks found every figure as the recorded runs of `runs/beam-20.rst` and `runs/top-13.rst` had written it. Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's at both corners. The release build's netlists and DEF files of both levels, in both flow variants, equal those of the recorded runs (`runs/release-1.1.rst`). Release 1.1 is named by commit 38b914a; the repository has no tag for it, and later commits add only its records and documents. It is rebuilt from a checkout of commit 38b914a with an empty build folder by `make -k signoff SIGNOFF_FLAGS=--release`. Besides the figures below, it holds those of release 1.0 in the second table, except the cells as placed (partition 19,553, top 21,409, 99,621 in all, `runs/beam-20.rst`, `runs/top-13.rst`), the clock insertion across the hierarchy (level means of `clk` within 0.041 ns of the top's at the slow corner and 0.071 ns at the fast corner, `ring_clk` within 0.053 and 0.085 ns, `runs/flat-06.rst`), coverage (whole design 99.09% of lines and 98.13% of branches, partition 98.56% and 97.79%) and mutants (partition 90% of all and 80% of control, top 86.7% and 80%).
 
-**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). Release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is commit d5dda85.** It was built from a clean clone with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with `record` 19 of 19 and 20 of 20, the ECO applied in that build equals the recorded one by MD5, the ECO configuration's release run gave SIGNOFF PASS (33 checks, `record` 20 of 20), and flat timing of the ECO top had no violation. Only `power-eco12` failed, the open item above. The repository has no tag for it; later commits add only records and documents.
+**Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). At release 1.2's commit, release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is commit d5dda85.** It was built from a clean clone with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with `record` 19 of 19 and 20 of 20, the ECO applied in that build equals the recorded one by MD5, the ECO configuration's release run gave SIGNOFF PASS (33 checks, `record` 20 of 20), and flat timing of the ECO top had no violation. Only `power-eco12` failed, the open item above. The repository has no tag for it; later commits add only records and documents.
 
 | figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) | release 1.3 (`runs/beam-21.rst`, `runs/top-14.rst`, `runs/flat-07.rst`) |
 |---|---|---|---|---|---|
@@ -41,7 +41,7 @@ The table below gives the figures of release 1.0.
 | core clock, setup at the slow corner with 5% OCV and extracted parasitics | 10 ns | partition +0.047 ns; top +0.127 ns; flat across both levels +0.047 ns in every mode | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/flat-04.rst` |
 | hold at every corner | no violation | partition +0.016 ns, top +0.048 ns, flat +0.015 ns (fast corner) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/flat-04.rst` |
 | clock insertion across the hierarchy | registers at ports within 2% of the period of the mean | level means of `clk` within 0.056 ns of the top's at the slow corner (top 3.575 ns, partitions 3.519 to 3.621 ns) and 0.073 ns at the fast corner; `ring_clk` within 0.055 and 0.067 ns | `runs/flat-04.rst` |
-| dwell latency, last sample to closing report | at most 45,000 cycles | 37,298 cycles | bench run `workload` |
+| dwell latency, last sample to closing report | at most 45,000 cycles while the candidates of a pass need at most about 9,000 search cycles together and the plot port does not stall (implementation plan, Dwell latency) | 37,298 cycles with a few candidates; at the cap, 512 candidates searched through 256 bins, 69,639 cycles in release 1.3 (87,933 in release 1.2) | bench runs `workload` and `cap_pass_length` |
 | memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done, on the RTL and on the final netlists of both levels (the gate-level runs of `gatesim`, four starts each); 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all`, `runs/beam-14.rst`, `runs/top-11.rst` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
 | scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 27 latches; top 4 x 586 with 12; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-14.rst`, `runs/top-11.rst` |
