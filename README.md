@@ -58,7 +58,7 @@ The table below gives the figures of release 1.0.
 Open, and what limits each (`signoff/pending`):
 
 - The bench's runs take far longer than the 40 s that keeps gate-level runs and mutants short (release 1.3's 21 runs, in the twelve entries of the sign-off bench, took 541 s at four jobs), because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, which does not measure its own time. Each surviving mutant runs the whole bench, and that limits it.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, and 2,152 s with nothing else running (commit 98cd7f0). Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it, and the partition bench `tests/credit_hold` has no run for it yet.
 - The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.44 mW in release 1.3, 0.9 mW above the estimate of about 19.5 mW that release 1.1 set for it, 9.79 mW of it in clock buffers.
 
