@@ -48,7 +48,7 @@ First review
    * - R7
      - Hits at residues 0 mod 4 in two banks and 2 mod 4 in the other two made 8,192 candidates, and a pass of 2.1 million cycles held the records back.
      - serious
-     - Four velocity bins per cycle, at most 512 candidates a pass with the rest counted and flagged, and bank reads only in stepping cycles. The longest pass is 36,864 cycles plus output stalls.
+     - Four velocity bins per cycle, at most 512 candidates a pass with the rest counted and flagged, and bank reads only in stepping cycles. The longest pass is about 36,864 cycles plus output stalls and one cycle for each record written during it.
      - ``candidates``
    * - R8
      - The pass started on receipt of the last burst-3 records while bank 3 was still writing them, so three beams lost their vote at residue 511.

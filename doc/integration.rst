@@ -11,7 +11,7 @@ The block is a rectangle of about 2:1, long side west to east, with the beam sam
 Clocks and resets
 -----------------
 
-``clk`` (100 MHz) and ``ring_clk`` (25 MHz) are independent and may come from unrelated sources. Both resets may be asserted at any time and alone; the block synchronizes their release itself. The clocks must run while a reset is asserted, because the BIST enables of the macros clear on the first ``clk`` edge in reset. From release 1.1 most registers of both levels are clocked through clock gates whose test enable is ``scan_en``, so ``scan_en`` must be low in functional operation, as it already must for the scan multiplexers. A gate whose registers take an asynchronous reset is open while that reset is asserted. The hand-off files listed below are those of release 1.0 until release 1.1 is built.
+``clk`` (100 MHz) and ``ring_clk`` (25 MHz) are independent and may come from unrelated sources. Both resets may be asserted at any time and alone; the block synchronizes their release itself. The clocks must run while a reset is asserted, because the BIST enables of the macros clear on the first ``clk`` edge in reset. From release 1.1 most registers of both levels are clocked through clock gates whose test enable is ``scan_en``, so ``scan_en`` must be low in functional operation, as it already must for the scan multiplexers. A gate whose registers take an asynchronous reset is open while that reset is asserted.
 
 Bringing the block up
 ---------------------
@@ -226,7 +226,7 @@ Flat timing confirms every budget at both corners (``runs/flat-06.rst``). The cl
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze: for release 1.3 the partition of ``runs/beam-21.rst`` and the top of ``runs/top-14.rst``. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). ``make handoff`` was not run on release 1.3's build. The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze. Release 1.3's views come from the build of the recorded runs ``runs/beam-21.rst`` (partition) and ``runs/top-14.rst`` (top), in which ``make handoff`` wrote them. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1

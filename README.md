@@ -41,7 +41,7 @@ The table below gives the figures of release 1.0.
 | core clock, setup at the slow corner with 5% OCV and extracted parasitics | 10 ns | partition +0.047 ns; top +0.127 ns; flat across both levels +0.047 ns in every mode | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/flat-04.rst` |
 | hold at every corner | no violation | partition +0.016 ns, top +0.048 ns, flat +0.015 ns (fast corner) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/flat-04.rst` |
 | clock insertion across the hierarchy | registers at ports within 2% of the period of the mean | level means of `clk` within 0.056 ns of the top's at the slow corner (top 3.575 ns, partitions 3.519 to 3.621 ns) and 0.073 ns at the fast corner; `ring_clk` within 0.055 and 0.067 ns | `runs/flat-04.rst` |
-| dwell latency, last sample to closing report | at most 45,000 cycles while the candidates of a pass need at most about 9,000 search cycles together and the plot port does not stall (implementation plan, Dwell latency) | 37,298 cycles with a few candidates; at the cap, 512 candidates searched through 256 bins, 69,639 cycles in release 1.3 (87,933 in release 1.2) | bench runs `workload` and `cap_pass_length` |
+| dwell latency, last sample to closing report | at most 45,000 cycles while the search cycles of a pass's candidates (`VEL_BINS / 4` each, rounded up) and the records written during the pass come to at most 7,900 cycles together and the plot port does not stall (implementation plan, Dwell latency) | 37,298 cycles with a few candidates; at the cap, 512 candidates searched through 256 bins, 69,639 cycles in release 1.3 (87,933 in release 1.2) | bench runs `workload` and `cap_pass_length` |
 | memory BIST, all 20 macros | under 25,000 cycles | 14,718 cycles from the start frame to the status poll that shows all done, on the RTL and on the final netlists of both levels (the gate-level runs of `gatesim`, four starts each); 14,346 cycles from the start pulse to the last macro's BIST enable, with a stuck bit in each of the 20 macros found at its word and lane | bench run `bist`, `tests/bist_all`, `runs/beam-14.rst`, `runs/top-11.rst` |
 | weather bus | exactly 3 cycles pin to pin | checked in every cycle of every bench run | bench |
 | scan chains | 20, at most 700 flops each, lockup latch at every clock change | partition 612, 612, 612, 610 with 27 latches; top 4 x 586 with 12; every chain shifted in simulation | `tests/scan_shift`, `runs/beam-14.rst`, `runs/top-11.rst` |
@@ -110,7 +110,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make gating-test` | the gate-level test of BIST entry and exit, a core reset in mid-BIST, each reset alone and ring writes into gated registers, on the synthesized netlists of both levels (`tests/gating`, also in `make ci`; `tests/gating/run selftest` must fail on three broken netlists) |
 | `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
 | `make bench-tree` | the project's bench under `build/bench`: the released bench and cases with `bench/bench.patch` (every target that runs the bench makes it first) |
-| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at the slowest rate allowed and its credits held back for 1,000 cycles at eight points of a burst (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
+| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at one sample every 76 cycles (one tap, the bound) or 43 (two taps, beyond the bound) and its credits held back for 1,000 cycles at eight points of a burst (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
 | `python3 scripts/power_table.py FOLDER` | a level's power by kind and unit and its clock gate activity, from one sign-off run's folder |
 | `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
