@@ -11,7 +11,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 - A pass no longer holds the partitions' detection links. The coincidence engine does not step while a receive FIFO holds a record, so the top takes every record within five cycles of its arrival and returns its credit. With pulse 7 spread over its interval and `plot_ready` held low, release 1.2 counted 16 overruns in every partition in the bench run `spread_pulse7`, and release 1.3 counts none. The specification now bounds how slowly pulse 7 may come, and states that a partition tolerates its credits held back for 1,000 cycles in a burst (`tests/credit_hold`).
 - A pass over the candidate cap steps at one cell a cycle, and the velocity resolver takes 64 cycles a candidate. In the bench run `cap_pass_length` the pass takes 36,421 cycles from its first plot to its closing report (54,715 in release 1.2), and the closing report leaves 69,639 cycles after the last sample (87,933).
 
-Both levels of release 1.3 are laid out and signed off in the recorded runs of one build. The partition gave SIGNOFF PASS with 29 checks, and every figure that it records equals release 1.1's (`runs/beam-21.rst`). The top gave SIGNOFF PASS with 30 checks: setup +0.009 ns, hold +0.048 ns and 55.91 mW with its partitions (`runs/top-14.rst`). Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's (`runs/flat-07.rst`). The top's setup margin is thin, on one path into a bank address, and is described in its record. Static drop under BIST gives 28.42 mW and 0.077% for the partition and 143.79 mW and 0.289% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, and `make handoff` gives sixteen files for each level. No release build of release 1.3 from a clean clone has been made yet.
+Both levels of release 1.3 are laid out and signed off in the recorded runs of one build. The partition gave SIGNOFF PASS with 29 checks, and every figure that it records equals release 1.1's (`runs/beam-21.rst`). The top gave SIGNOFF PASS with 30 checks: setup +0.009 ns, hold +0.048 ns and 55.91 mW with its partitions (`runs/top-14.rst`). Flat timing had no violation in any mode at either corner, and every level mean of both clocks lay within 0.1 ns of the top's (`runs/flat-07.rst`). The top's setup margin is thin, on one path into a bank address, and is described in its record. Static drop under BIST gives 28.42 mW and 0.077% for the partition and 143.79 mW and 0.289% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, and `make handoff` gives sixteen files for each level. **Release 1.3 is signed off.** It was built from a clean clone of commit ea8a9bb with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand: both levels gave SIGNOFF PASS in their release runs (partition 30 checks, top 31), whose `record` checks found every figure as the recorded runs had written it, flat timing had no violation in any mode, and the netlists and DEF files of both levels equal those of the recorded runs (`runs/release-1.3.rst`). Release 1.3 is named by commit ea8a9bb; the repository has no tag for it, and later commits add only records, documents and comments.
 
 Release 1.2's ECO flow (`eco/`, `signoff/yuhina_mtd_eco*.toml`, `designs/yuhina_mtd_eco.json` and the `scripts/eco_*` files) stays in the tree outside the build and CI. It runs at commit d5dda85.
 
@@ -21,7 +21,7 @@ Release 1.2's ECO flow (`eco/`, `signoff/yuhina_mtd_eco*.toml`, `designs/yuhina_
 
 **Release 1.2** makes the coincidence rule programmable: the top's coincidence register (0x0026) sets `PASS_BURSTS` (2 to 4) and `VOTE_BURSTS` (3 or 4), taken at the start of each pass, with release 1.1's rule of three bursts and three votes after reset (interface specification, Coincidence, Velocity and Register ring). At release 1.2's commit, release 1.1 stays frozen: its RTL, bench, cases and flow scripts are as they were, and `make` still rebuilds its databases. The change is `eco/rtl.patch` and `eco/bench.patch` on a copy of the sources under `build/eco/src`, and an all-layer ECO on release 1.1's repaired top (flow variant `eco12`, `make eco12`) that keeps every start cell in place and size and takes release 1.1's partition views (implementation plan, Release 1.2 ECO). Its own sign-off configuration, `signoff/yuhina_mtd_eco.toml`, with a frozen check against release 1.1's top and its own targets, gave SIGNOFF PASS (32 checks, with `--record`) on the ECO of `runs/eco12-01.rst` (1,126 cells added, 413 removed, none moved or resized, 3,047 nets rerouted; setup +0.068 ns, hold +0.053 ns), and flat timing of the ECO top with its four partitions had no violation in any mode. Its power is 0.060 mW (`func`) and 0.058 mW (`bist`) over release 1.1's figures plus the new cells' own draw, an open item (`signoff/pending`, eco_power). **Release 1.2 is commit d5dda85.** It was built from a clean clone with an empty build folder by `make -k -j3 signoff SIGNOFF_FLAGS=--release THREADS=5`, with no target made again by hand (`runs/release-1.2.rst`): release 1.1's databases were rebuilt with netlists and DEF files equal to those of the build of `runs/eco12-01.rst`, the partition's and the top's release runs gave SIGNOFF PASS with `record` 19 of 19 and 20 of 20, the ECO applied in that build equals the recorded one by MD5, the ECO configuration's release run gave SIGNOFF PASS (33 checks, `record` 20 of 20), and flat timing of the ECO top had no violation. Only `power-eco12` failed, the open item above. The repository has no tag for it; later commits add only records and documents.
 
-| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) | release 1.3 (`runs/beam-21.rst`, `runs/top-14.rst`, `runs/flat-07.rst`) |
+| figure | release 1.0 (commit 432f3e6, `runs/release-1.0.rst`) | release 1.1 (commit 38b914a, `runs/release-1.1.rst`) | target of release 1.1 | release 1.2 (commit d5dda85, `runs/release-1.2.rst`, the ECO of `runs/eco12-01.rst`) | release 1.3 (commit ea8a9bb, `runs/release-1.3.rst`, as `runs/beam-21.rst`, `runs/top-14.rst`, `runs/flat-07.rst`) |
 |---|---|---|---|---|---|
 | partition power, `func`, workload | 26.79 mW | 8.87 mW (`runs/release-1.1.rst`, as `runs/beam-20.rst`) | at most 16.0 mW | same partition | 8.87 mW, the same partition layout |
 | top with its four partitions, `func` | 139.25 mW | 56.29 mW (`runs/release-1.1.rst`, as `runs/top-13.rst`) | at most 83.5 mW | 56.37 mW (0.060 mW over release 1.1 plus the new cells' 0.017 mW) | 55.91 mW |
@@ -32,7 +32,7 @@ Release 1.2's ECO flow (`eco/`, `signoff/yuhina_mtd_eco*.toml`, `designs/yuhina_
 | setup and hold at sign-off | partition +0.047, +0.016 ns; top +0.127, +0.048 ns | partition +0.132, +0.082 ns; top +0.186, +0.053 ns | no violation | top +0.068, +0.053 ns | partition +0.132, +0.082 ns; top +0.009, +0.048 ns |
 | flat setup and hold, every mode | +0.047 ns, +0.015 ns (fast) | +0.132 ns, +0.053 ns (fast) (`runs/flat-06.rst`) | no violation | +0.068 ns, +0.053 ns (fast) | +0.009 ns, +0.012 ns (fast) |
 | top static drop, `func` | 0.292% | 0.254% | within 1% | 0.254% | 0.246% |
-| sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS | SIGNOFF PASS (32 checks, with `--record`) (`signoff/yuhina_mtd_eco.toml`) | SIGNOFF PASS at both levels: partition 29 checks, top 30, with `--record` |
+| sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 | SIGNOFF PASS | SIGNOFF PASS (32 checks, with `--record`) (`signoff/yuhina_mtd_eco.toml`) | SIGNOFF PASS at both levels: partition 29 checks with `--record` and 30 with `--release`, top 30 and 31 |
 
 The table below gives the figures of release 1.0.
 
@@ -58,7 +58,7 @@ The table below gives the figures of release 1.0.
 Open, and what limits each (`signoff/pending`):
 
 - The bench's runs take far longer than the 40 s that keeps gate-level runs and mutants short (release 1.3's 21 runs, in the twelve entries of the sign-off bench, took 541 s at four jobs), because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
-- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, and 2,152 s with nothing else running (commit 98cd7f0). Each surviving mutant runs the whole bench, and that limits it.
+- CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, and 2,152 s with nothing else running (commit 98cd7f0); the CI of the landing of commit ea8a9bb took 1,948 s. Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it, and the partition bench `tests/credit_hold` has no run for it yet.
 - The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.44 mW in release 1.3, 0.9 mW above the estimate of about 19.5 mW that release 1.1 set for it, 9.79 mW of it in clock buffers.
 
@@ -70,7 +70,7 @@ Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = 
 
 ## Building a release
 
-From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds the current sources: the partition, its views and the top, each with its post-route repair (flow variants `base` and `eco`), the sign-off runs of both levels and the project's own checks of the final databases. Release 1.1 is commit 38b914a and release 1.2 is commit d5dda85, and the same command builds either one from a checkout of its commit. At release 1.2's commit it first rebuilds release 1.1's databases from the frozen sources, signs them off, and then lays out the patched sources under `build/eco/src`, applies the ECO to release 1.1's top (`make eco12`) and signs off the ECO configuration with its own checks.
+From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--release` builds the current sources: the partition, its views and the top, each with its post-route repair (flow variants `base` and `eco`), the sign-off runs of both levels and the project's own checks of the final databases. Release 1.1 is commit 38b914a, release 1.2 is commit d5dda85 and release 1.3 is commit ea8a9bb, and the same command builds each one from a checkout of its commit. At release 1.2's commit it first rebuilds release 1.1's databases from the frozen sources, signs them off, and then lays out the patched sources under `build/eco/src`, applies the ECO to release 1.1's top (`make eco12`) and signs off the ECO configuration with its own checks.
 
 ## Layout of the repository
 
