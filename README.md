@@ -110,7 +110,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make gating-test` | the gate-level test of BIST entry and exit, a core reset in mid-BIST, each reset alone and ring writes into gated registers, on the synthesized netlists of both levels (`tests/gating`, also in `make ci`; `tests/gating/run selftest` must fail on three broken netlists) |
 | `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
 | `make bench-tree` | the project's bench under `build/bench`: the released bench and cases with `bench/bench.patch` (every target that runs the bench makes it first) |
-| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at one sample every 76 cycles (one tap, the bound) or 43 (two taps, beyond the bound) and its credits held back for 1,000 cycles at eight points of a burst (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
+| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at one sample every 76 cycles (one tap, the bound) or 43 (two taps, beyond the bound) and its credits held back for 1,000 cycles at four points of a burst at each tap count (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
 | `python3 scripts/power_table.py FOLDER` | a level's power by kind and unit and its clock gate activity, from one sign-off run's folder |
 | `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
