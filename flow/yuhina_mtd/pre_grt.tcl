@@ -1,4 +1,4 @@
-source $::env(PROJECT_DIR)/flow/scripts/partition_antennas.tcl
+source $::env(PROJECT_DIR)/flow/scripts/block_antennas.tcl
 source $::env(PROJECT_DIR)/flow/scripts/layer_adjustments.tcl
 
 # Metal2 in the west gaps
