@@ -14,11 +14,11 @@ FUNCTION_BEAM_JOBS ?= $(SIGNOFF_JOBS)
 
 .PHONY: ci model-test reset-check bist-fault-test bist-all-test function-beam function-beam-ci function-top early-beam early-top
 .PHONY: supply-beam floorplan-beam-check signoff signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check
-.PHONY: gating-test macro-pins
+.PHONY: gating-test macro-pins antenna-gds antenna-gds-test
 
 # The partition's mutant check runs in make function-beam and its sign-off run, which keeps CI short.
 ci: model-test reset-check bist-fault-test bist-all-test credit-hold-test function-top function-beam-ci early-beam \
-	early-top supply-beam floorplan-beam-check gating-test
+	early-top supply-beam floorplan-beam-check gating-test antenna-gds-test
 
 # the project's bench: the released bench and cases with bench/bench.patch, under BENCH_TREE
 .PHONY: bench-tree credit-hold-test
@@ -125,9 +125,21 @@ macro-pins: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 	CHECK_DB=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/macro_pins.tcl > $(CHECKS)/macro_pins_top.log 2>&1; \
 		status=$$?; tail -5 $(CHECKS)/macro_pins_top.log; test $$status -eq 0
 
+# antenna ratios of the top's GDS, which holds the partitions' and memories' layouts, under the
+# kit's rule with a driver or diode counted only from the metal that joins it (scripts/antenna_gds.py);
+# the test runs the same script on two small probe layouts, one of which must fail
+ANTENNA_THREADS ?= 4
+
+antenna-gds: $(if $(SIGNOFF_GOAL),eco-top)
+	$(PYTHON_EXE) scripts/antenna_gds.py --gds $(TOP_ECO_RESULTS)/6_final.gds --top yuhina_mtd \
+		--out $(CHECKS)/antenna_gds --threads $(ANTENNA_THREADS)
+
+antenna-gds-test:
+	TB_OUT=$(CHECKS)/antenna_gds_test tests/antenna_gds/run
+
 # floorplan, utilization, channel and chain targets of the final databases
 floorplan-final-check: $(if $(SIGNOFF_GOAL),eco-beam eco-top)
 	$(PYTHON_EXE) scripts/check_floorplan.py --stage 6_final --variant $(ECO_VARIANT)
 
 signoff: reset-check bist-fault-test bist-all-test credit-hold-test signoff-beam signoff-top ir-bist-beam ir-bist-top flat-timing floorplan-final-check \
-	scan-shift-beam scan-shift-top gating-test macro-pins
+	scan-shift-beam scan-shift-top gating-test macro-pins antenna-gds
