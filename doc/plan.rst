@@ -504,7 +504,7 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 17
      - 302
      - 336
-     - at the top, a diode beside every partition input and every gate that a partition drives
+     - at the top, a diode beside every partition input and every gate that a partition drives (and, after release 1.3, beside every memory input but the clocks), and the flow's antenna repair
    * - macros
      - 4
      - 4

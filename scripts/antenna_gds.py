@@ -112,6 +112,9 @@ def main():
     parser.add_argument('--threads', type=int, default=4)
     args = parser.parse_args()
 
+    # KLayout takes a relative report path from the layout's folder
+    args.gds = os.path.abspath(args.gds)
+    args.out = os.path.abspath(args.out)
     if not os.path.isfile(args.gds):
         fail(f'no GDS at {args.gds}')
     os.makedirs(args.out, exist_ok=True)
