@@ -563,6 +563,11 @@ The 131 rows hold the 336.46 um pulse stores with their 20 um halos and a 118.7 
 
 The 20.16 um column between the die's west edge and the strips holds the sample ports' buffers, beside the short stubs to the strips' sample pins. It lies inside the strips' 20 um row halo, so the flow gives it rows of its own after the rows are cut (594 rows of 37 sites), fed by the core grid's first TopMetal1 strap, which is placed in the column. In the first full pass the column had no rows, the buffers sat in the channels about 200 um from their pins, and their nets ran up and down the column, where one of them broke the antenna rule (``runs/top-09.rst``). In the second pass every sample port's buffer sits in the column (``runs/top-10.rst``).
 
+Antennas
+~~~~~~~~
+
+The flow's antenna check and repair read the routed database by the technology LEF's rules, where a hardened block shows only what its LEF states, and the partition's abstract states no antenna figures. On the GDS, the kit's rule counts a driver or diode only from the metal that joins it to a gate, and a memory's own wire takes up to 41% of its limit, so a net into a memory can pass the flow's check and break the rule on the GDS. So before global routing the top places an ``sg13g2_antennanp`` beside each partition input but the west-edge sample pins (whose stubs from the column are short), beside each top gate that a partition output drives, and beside each memory input but the clocks, whose tap stage sits beside the pin (``flow/scripts/block_antennas.tcl``). A memory input's diode is placed against the bank's pin edge and legalized to the first free site outside the 20 um row halo. The gates that a memory's outputs drive get no diode, and neither do the inputs of the partition's own memories. ``make antenna-gds`` checks the top's GDS, which holds the partitions' and memories' layouts, with a stricter copy of the kit's antenna deck (``scripts/antenna_gds.py``), so it covers those nets too; a gate up to 220 against the limit of 200 stands there.
+
 Power grid
 ----------
 

@@ -8,7 +8,9 @@ folder with three edits:
     diode) is joined to it by the metal up to that layer, instead of once it is joined by any metal;
   - every gate is then judged against the ratio for gates without a diode (Ant.b, 200);
   - the deck finds its rule values in the kit's folder.
-Every gate over the limit of 200 is listed with the cell that holds it. A gate at 220 or below
+Every gate over the limit of 200 is listed once for each cell that holds it, in that cell's
+coordinates, with the path down to the cell that draws it; a gate inside the partition stands for
+the same gate in all four instances. A gate at 220 or below
 stands, the allowance that the sign-off command's notes on closing (ihp-sg13g2) give with this
 copy of the deck; one above 220 fails. Every other rule of the deck (gate poly, contacts, vias,
 diode size and wells) must report nothing.
@@ -72,34 +74,39 @@ def read_value(item, key):
 
 
 def gate_of(item):
+    """the item's cell and the bounding box of its gate polygon, in that cell's coordinates"""
+    cell = (item.findtext('cell') or '').strip()
     for value in item.iter('value'):
         text = value.text or ''
         if text.startswith('polygon: '):
             points = re.findall(r'(-?[\d.]+),(-?[\d.]+)', text)
-            if not points:
+            if not points or not cell:
                 break
             xs = [float(x) for x, _ in points]
             ys = [float(y) for _, y in points]
-            return (min(xs), min(ys), max(xs), max(ys))
+            return (cell, min(xs), min(ys), max(xs), max(ys))
     return None
 
 
-def owners(gds, top, gates):
-    """the cell path down to the cell that holds each gate's poly"""
+def owners(gds, gates):
+    """the cell path from the item's cell down to the cell that holds each gate's poly or diffusion"""
     import klayout.db as db
     layout = db.Layout()
     layout.read(gds)
-    cell = layout.cell(top)
-    poly = layout.find_layer(5, 0)
+    layers = [layout.find_layer(5, 0), layout.find_layer(1, 0)]
     found = {}
     for gate in gates:
-        box = db.DBox(*gate)
+        cell_name, x0, y0, x1, y1 = gate
+        cell = layout.cell(cell_name)
         path = '?'
-        iterator = cell.begin_shapes_rec_touching(poly, box)
-        while not iterator.at_end():
-            names = [layout.cell(element.cell_inst().cell_index).name for element in iterator.path()]
-            path = '/'.join(names) if names else top
-            break
+        box = db.DBox(x0, y0, x1, y1).enlarged(layout.dbu, layout.dbu)
+        for layer in layers:
+            if cell is None or layer is None or path != '?':
+                continue
+            iterator = cell.begin_shapes_rec_touching(layer, box)
+            if not iterator.at_end():
+                path = '/'.join([cell_name] + [layout.cell(element.cell_inst().cell_index).name
+                                               for element in iterator.path()])
         found[gate] = path
     return found
 
@@ -110,6 +117,8 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--reread', action='store_true',
+                        help='judge the report and log of an earlier run in --out, without running KLayout')
     args = parser.parse_args()
 
     # KLayout takes a relative report path from the layout's folder
@@ -121,19 +130,23 @@ def main():
     deck = os.path.join(args.out, 'strict.drc')
     report = os.path.join(args.out, 'antenna.lyrdb')
     log = os.path.join(args.out, 'antenna.log')
-    for stale in (report, log):
-        if os.path.exists(stale):
-            os.remove(stale)
-    write_deck(deck)
-    command = ['klayout', '-b', '-r', deck, '-rd', f'input={args.gds}', '-rd', f'topcell={args.top}',
-               '-rd', f'report={report}', '-rd', f'threads={args.threads}']
-    print('antenna: ' + ' '.join(command))
-    with open(log, 'w') as out:
-        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        fail(f'klayout exited with {status} (see {log})')
-    if 'Executing rule Ant.i' not in open(log).read():
+    if not args.reread:
+        for stale in (report, log):
+            if os.path.exists(stale):
+                os.remove(stale)
+        write_deck(deck)
+        command = ['klayout', '-b', '-r', deck, '-rd', f'input={args.gds}', '-rd', f'topcell={args.top}',
+                   '-rd', f'report={report}', '-rd', f'threads={args.threads}']
+        print('antenna: ' + ' '.join(command))
+        with open(log, 'w') as out:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            fail(f'klayout exited with {status} (see {log})')
+    if not os.path.isfile(log) or 'Executing rule Ant.i' not in open(log).read():
         fail(f'the deck did not reach its last rule (see {log})')
+    errors = [line.strip() for line in open(log) if line.startswith('ERROR')]
+    if errors:
+        fail(f'klayout reported {errors[0]} (see {log})')
     if not os.path.isfile(report):
         fail('klayout wrote no report')
 
@@ -161,13 +174,13 @@ def main():
         gates[gate] = (first, max(highest, ratio))
 
     over = sorted(gates.items(), key=lambda entry: -entry[1][1])
-    paths = owners(args.gds, args.top, [gate for gate, _ in over]) if over else {}
+    paths = owners(args.gds, [gate for gate, _ in over]) if over else {}
     failed = False
     for gate, (first, ratio) in over:
         verdict = 'over 220' if ratio > STANDS else 'stands'
         failed |= ratio > STANDS
-        x0, y0, x1, y1 = gate
-        print(f'antenna: gate at ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) in {paths[gate]}: '
+        cell, x0, y0, x1, y1 = gate
+        print(f'antenna: gate at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) of {cell}, in {paths[gate]}: '
               f'{ratio:.1f} from {first} on, against {LIMIT:.0f}: {verdict}')
     for category, count in sorted(other.items()):
         print(f'antenna: {count} items of {category}')

@@ -2,13 +2,14 @@
 # The partition's abstract carries no antenna figures, so the router cannot see the gates behind
 # its inputs or the gates that its outputs drive. A diode is placed beside each partition input
 # pin and beside each top gate that a partition output drives.
-# The flow's antenna check also passes nets into a memory that break the kit's rule as it is
+# The flow's antenna check can also pass nets into a memory that break the kit's rule as it is
 # measured on the GDS, with the macro's own metal and gates, and with a driver or diode counted only
-# from the metal that joins it to the gate; a memory's own wire takes up to 41% of the limit. A diode
-# is therefore placed beside each memory input too, just outside the macro's row halo, so that the
-# wire leaving the pin joins it first. A memory's clock pins are left out: each is driven by its own tap stage beside
-# the pin (post_cts.tcl). A memory's outputs join their drivers on the pin's layer, Metal2, so the
-# gates that they drive get no diode.
+# from the metal that joins it to the gate; a memory's own wire takes up to 41% of the limit. A
+# diode is therefore placed beside each memory input too, against the pin's edge of the macro, and
+# legalization takes it to the first free site outside the macro's row halo, so that the wire
+# leaving the pin joins it first. A memory's clock pins are left out: each is driven by its own tap
+# stage beside the pin (post_cts.tcl). The gates that a memory's outputs drive get no diode (an
+# open item in signoff/pending, antenna_gds).
 # All diodes are then legalized with the rest of the placement.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
