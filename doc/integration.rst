@@ -262,6 +262,7 @@ Hand-off views
 The views leave out the following, and a figure that rests on them is an estimate:
 
 * The GDS has no metal density fill. Its DRC left out the kit's extra rules, and density was not checked.
+* The sign-off command's antenna check reads the routed database, where a hardened block shows only what its LEF states. Antenna ratios on the GDS, with the memories' own metal and gates and a driver or diode counted only from the metal that joins it to a gate, come from ``make antenna-gds`` on the top's GDS. A measurement of release 1.3's GDS with that check's deck, not repeated in this project's builds, put one net over the limit there: the net into bank 1's BIST address pin 7, at 228 against 200 on Metal3. The top laid out after it with a diode beside every memory input (``runs/top-15.rst``) has none over 220 and six gates between 200 and 220, listed in ``signoff/pending`` (antenna_gds); its views were not written by ``make handoff``.
 * The netlists leave out the fill cells and the supply connections.
 * The abstracts obstruct every layer that the level uses over its whole area. A partition leaves only TopMetal2 free above it, and the block leaves no layer free, so the chip routes around it.
 * The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are sign-off's extraction of the repaired database (for the top, its sign-off run's files), so they share that extraction's limits given below. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.

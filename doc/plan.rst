@@ -518,7 +518,7 @@ The requirements plan about 15,000 cells for a partition and 13,000 for the top'
      - 21,409
      -
 
-The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``). The fan-out buffers are mostly the trees of ``scan_en`` and of the released reset, which the fan-out limit requires. With the gates, a partition has about 19,550 cells and the top about 21,400, about 99,600 in all as placed, with the growth from synthesis held to the causes above.
+The share that had no cause was the tie cells: the floorplan gave every tied pin a tie cell of its own, 2,212 in the partition and 2,134 at the top, nearly all on the reset pins of scan flops. From ``beam-13`` and ``top-10`` on, the loads within each 40 um square share one tie cell for every eight pins (``flow/scripts/tie_merge.tcl``). The fan-out buffers are mostly the trees of ``scan_en`` and of the released reset, which the fan-out limit requires. With the gates, a partition has about 19,550 cells and the top about 21,400, about 99,600 in all as placed, with the growth from synthesis held to the causes above. With a diode beside every memory input, the top of ``runs/top-15.rst`` has 22,667 cells other than fill, 1,474 of them diodes (``scripts/cell_kinds.tcl``).
 
 Floorplan
 ---------

@@ -22,20 +22,20 @@ yuhina_mtd,bench_bist_start_ns,5650
 yuhina_mtd,bench_cap_dwell_cycles,69639
 yuhina_mtd,bench_cap_pass_cycles,36421
 yuhina_mtd,bench_dwell_cycles,37298
-yuhina_mtd,cell_area_um2,402588
+yuhina_mtd,cell_area_um2,409198
 yuhina_mtd,core_area_um2,1.11378e+07
 yuhina_mtd,die_area_um2,1.12936e+07
 yuhina_mtd,die_aspect,2.01055
-yuhina_mtd,excepted_endpoints,3952
+yuhina_mtd,excepted_endpoints,3960
 yuhina_mtd,exceptions,30
-yuhina_mtd,hold_slack_ns,0.048083
+yuhina_mtd,hold_slack_ns,0.04638
 yuhina_mtd,max_delays_ns,10
 yuhina_mtd,period_ns,10
-yuhina_mtd,power_mw,55.9111
-yuhina_mtd,setup_slack_ns,0.00867
+yuhina_mtd,power_mw,55.9777
+yuhina_mtd,setup_slack_ns,0.100274
 yuhina_mtd,synth_cells,17218
-yuhina_mtd,timed_endpoints,25891
-yuhina_mtd,wire_length_um,1.99223e+06
+yuhina_mtd,timed_endpoints,25895
+yuhina_mtd,wire_length_um,2.01165e+06
 yuhina_mtd_eco,bench_bist_cycles,14718
 yuhina_mtd_eco,bench_bist_end_ns,153210
 yuhina_mtd_eco,bench_bist_start_ns,5650

@@ -58,3 +58,4 @@ release-1.2,both,d5dda85,release 1.2 from a clean clone by make -k -j3 signoff S
 beam-21,mtd_beam,769f37d,partition of release 1.3 laid out afresh; SIGNOFF PASS (29 checks; every recorded figure as beam-20),0.132,0.000,0.082,0 (all layers),clean,366590,,beam-21.rst
 top-14,yuhina_mtd,769f37d,top of release 1.3 laid out afresh; SIGNOFF PASS (30 checks),0.009,0.000,0.048,0 (all layers),clean,402590,,top-14.rst
 flat-07,both,769f37d,flat timing of release 1.3; no violation in any mode,0.009,,0.012,,,,,flat-07.rst
+top-15,yuhina_mtd,769f37d,top with a diode beside every memory input but the clocks; SIGNOFF PASS (30 checks); make antenna-gds passes (6 gates over 200; none over 220); partition re-signed with every recorded figure as beam-21; flat timing no violation,0.100,0.000,0.046,0 (all layers),clean,409198,,top-15.rst

@@ -6,6 +6,8 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 ## State
 
+**After release 1.3** the top places a diode beside every memory input but the clocks, as it does beside every partition input, and `make antenna-gds` measures the antenna ratios on the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate (implementation plan, Antennas). The sign-off command's antenna check reads the routed database and cannot judge that rule, so this check stands in for it (`signoff/pending`, antenna_gds). A measurement of release 1.3's GDS with the same deck, not repeated in this build, put the net into bank 1's BIST address pin 7 at 228 against the limit of 200 on Metal3. The top laid out with the new diodes on release 1.3's partition (`runs/top-15.rst`) passes the check with no gate over the allowance of 220 and six gates (three inputs) over 200: two inputs inside the partition's weight memory, in its row address register and column decoder cells, at 217.4 and 204.5, whose nets inside the partition have no diode since the partition was not laid out again, and a bank's read-data capture flop at 202.4, since the gates that a memory drives get no diode. The top's sign-off run gave SIGNOFF PASS with 30 checks: setup +0.100 ns, hold +0.046 ns and 55.98 mW with its partitions, and the partition's run in the same build gave SIGNOFF PASS with every recorded figure as release 1.3's. Flat timing of the two levels had no violation in any mode at either corner (setup +0.100 ns, hold +0.040 ns at the fast corner), with every level mean of both clocks within 0.1 ns of the top's. This layout is not a release: it was built in a working build folder, not from a clean clone by the release command.
+
 **Release 1.3** lays both levels out afresh from the sources, which now hold release 1.2's programmable coincidence rule in `rtl/`, and mends two faults of release 1.2 (interface specification, Samples, Detection link and Coincidence; implementation plan, Sizes and margins):
 
 - A pass no longer holds the partitions' detection links. The coincidence engine does not step while a receive FIFO holds a record, so the top takes every record within five cycles of its arrival and returns its credit. With pulse 7 spread over its interval and `plot_ready` held low, release 1.2 counted 16 overruns in every partition in the bench run `spread_pulse7`, and release 1.3 counts none. The specification now bounds how slowly pulse 7 may come, and states that a partition tolerates its credits held back for 1,000 cycles in a burst (`tests/credit_hold`).
@@ -50,7 +52,7 @@ The table below gives the figures of release 1.0.
 | outline | about 2:1, fixed at RTL freeze | 4765.12 x 2370.06 um (11.29 mm2, 2.01:1) | `runs/top-11.rst` |
 | channels between partitions | at most 100 um | 79.38 um | floorplan check |
 | static IR drop, `func` and `bist` | 2% partition, 1% top | partition 0.125% in `func` (26.8 mW) and 0.126% in `bist` (45.8 mW); top 0.292% in `func` (139.3 mW) and 0.320% in `bist` (224.6 mW), fed only at both ends of its TopMetal2 straps | `runs/beam-14.rst`, `runs/top-11.rst` |
-| DRC, LVS, antennas, routing | clean | clean at both levels (DRC without the kit's extra rules, see below) | `runs/beam-14.rst`, `runs/top-11.rst` |
+| DRC, LVS, antennas, routing | clean | clean at both levels in the sign-off command's checks (DRC without the kit's extra rules, see below; antennas read from the routed database, not measured on the GDS) | `runs/beam-14.rst`, `runs/top-11.rst` |
 | coverage over all bench runs | 90% of lines and branches | whole design 99.09% of lines and 98.05% of branches; partition 98.55% and 97.68% | `runs/top-11.rst`, `runs/beam-14.rst` |
 | mutants caught by the bench | 85% of all, 70% of control | partition 90% and 80%, top 86.7% and 85% | `runs/beam-14.rst`, `runs/top-11.rst` |
 | sign-off command at each level | SIGNOFF PASS | partition SIGNOFF PASS (29 checks with `--record`, 30 in the release run with `--release`), top SIGNOFF PASS (30 and 31) | `runs/beam-14.rst`, `runs/top-11.rst`, `runs/release-1.0.rst` |
@@ -64,7 +66,8 @@ Open, and what limits each (`signoff/pending`):
 
 - The shortest pulse intervals hold only while pulse 7 comes at least as fast as an even spread over the shortest interval, which the interface specification now requires. The Doppler engine cannot get ahead of pulse 7, so a pulse 7 bunched at the end of its interval overruns with no credit hold at all (a probe of the partition bench gave 18 overruns at one tap and 16 at two). Taking any idle gaps would need room for the next burst's pulse 0 beside store A.
 - The bench run `credit_reset` lands its core reset at an offset fitted to release 1.2's RTL latency, and catches the lost credit reset only behind runs that leave the hit banks untouched. Nine mutants of the top's draw survive, five of them in control logic, and none has an answering test yet (listed with their causes in `signoff/pending`). The bench run `ring_reset+bist_saturation` takes a fault model of the 256x32 memory (`bench/models`, the kit's function otherwise) that fails every BIST read of beam 2's weights, since the sign-off bench may not reach inside the design.
-- The top's setup slack at sign-off is +0.009 ns, on one path into a bank address whose last gate drives 146 fF (`runs/top-14.rst`). It passes, but it leaves no room for a later change of that path.
+- Antennas on the GDS (`make antenna-gds`, standing in for the sign-off command's check): in `runs/top-15.rst` six gates lie over the limit of 200 and within the allowance of 220, two inputs inside the partition's weight memory, in its row address register and column decoder cells (217.4 and 204.5, in all four partitions, whose own memory inputs have no diode) and a bank's read-data capture flop (202.4, since the gates that a memory drives get no diode).
+- Release 1.3's top has a setup slack of +0.009 ns at sign-off, on one path into a bank address whose last gate drives 146 fF (`runs/top-14.rst`). It passes, but it leaves no room for a later change of that path. The top of `runs/top-15.rst`, placed again with the memory diodes, has +0.100 ns on a path into a receive FIFO.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
 
@@ -80,11 +83,11 @@ From a clean clone with an empty build folder, `make -k signoff SIGNOFF_FLAGS=--
 | `tb/` | the released self-checking top-level testbench, kept as released |
 | `bench/` | the project's additions to the released bench and cases (`bench.patch`, laid out with `tb/` and `tests/` under `build/bench` by `scripts/bench_tree.sh`) and the fault model of the 256x32 memory |
 | `model/` | the bit-exact reference model, its tests and the generator of `tests/cases/` |
-| `tests/` | generated cases, the BIST fail-map tests with faulty memories (one partition, and the whole block with a fault in every macro), the four-state reset check, the scan shift simulation, the partition alone with its credits held back at the shortest pulse interval (`credit_hold`) |
+| `tests/` | generated cases, the BIST fail-map tests with faulty memories (one partition, and the whole block with a fault in every macro), the four-state reset check, the scan shift simulation, the partition alone with its credits held back at the shortest pulse interval (`credit_hold`), the probe layouts of the GDS antenna check (`antenna_gds`) |
 | `sdc/` | constraints of each level in the `func`, `shift` and `bist` modes |
 | `flow/` | OpenROAD-flow-scripts configurations and the project's own floorplan, power-grid, scan, clock and repair hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the list of open items (`pending`) |
-| `scripts/` | the project's own checks: floorplan, utilization, channel and chain targets, flat timing across both levels, the top's supply feed points |
+| `scripts/` | the project's own checks: floorplan, utilization, channel and chain targets, flat timing across both levels, antenna ratios on the top's GDS, the top's supply feed points |
 | `doc/` | the implementation plan, the interface specification, the design review and the integration notes |
 | `eco/` | release 1.2's ECO: its patch of the RTL, its planted faults and its make rules, outside the build (they run at commit d5dda85) |
 | `runs/` | the table of runs, a record of each run that decided something, the layout pictures, and `signoff.csv`, the figures that `signoff run --record` writes and the `record` check compares |
@@ -97,17 +100,18 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, the credit-hold test of a partition, `signoff run --only lock,design,bench,coverage,mutants` on the top and the same without mutants on the partition (`make function-beam` and its sign-off run keep its mutant check), the partition flow through global placement, `signoff run --early` at both levels, the floorplan and scan check and the gate-level gating test; CI runs these parts side by side with `make -j 10` |
+| `make ci` | the test command: model tests, four-state reset check, BIST fail-map tests of a partition and of the whole block, the credit-hold test of a partition, `signoff run --only lock,design,bench,coverage,mutants` on the top and the same without mutants on the partition (`make function-beam` and its sign-off run keep its mutant check), the partition flow through global placement, `signoff run --early` at both levels, the floorplan and scan check, the gate-level gating test and the test of the GDS antenna check on probe layouts; CI runs these parts side by side with `make -j 10` |
 | `make final-beam` | the partition's flow to its routed database and GDS (`place-beam`, `cts-beam` and `route-beam` stop earlier) |
 | `make floorplan-top`, `place-top`, `cts-top`, `route-top`, `final-top` | one stage of the top's flow each, on the routed partition's views; `make eco-top` from a clean build runs them all |
 | `make abstract-beam` | the partition's LEF and Liberty views, one corner per session, from its repaired database and extracted parasitics (the routed partition's views, on which the top is laid out, go to `build/views/base`) |
 | `make eco-beam`, `make eco-top` | post-route repair of each level on sign-off's parasitics of its routed database, as the flow variant `eco`, which sign-off and the hand-off take |
-| `make signoff` | every level to GDS, the sign-off command at both levels (`SIGNOFF_FLAGS=--release` for the release runs), static IR drop under BIST at both levels, flat timing, the scan shift simulation and the floorplan check of the final databases; run it with `make -k`, since each failing item is reported by its own target |
+| `make signoff` | every level to GDS, the sign-off command at both levels (`SIGNOFF_FLAGS=--release` for the release runs), static IR drop under BIST at both levels, flat timing, the scan shift simulation, the floorplan check and the GDS antenna check of the final databases; run it with `make -k`, since each failing item is reported by its own target |
 | `make flat-timing` | flat timing of the top with its four partitions in every mode at both corners, from the netlists and parasitics of the two sign-off runs |
 | `make scan-shift-beam`, `make scan-shift-top` | the scan shift simulation through every chain of a level (`tests/scan_shift`) |
 | `make pictures` | the layout pictures in `runs/` from the flow's final reports |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, final database, netlist, LEF, Liberty and latency files at three corners, SPEF at three corners, SDC of each mode), as the integration notes list them |
 | `make gating-test` | the gate-level test of BIST entry and exit, a core reset in mid-BIST, each reset alone and ring writes into gated registers, on the synthesized netlists of both levels (`tests/gating`, also in `make ci`; `tests/gating/run selftest` must fail on three broken netlists) |
+| `make antenna-gds` | antenna ratios of the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate: a stricter copy of the kit's KLayout deck, written at run time, about 30 minutes (`scripts/antenna_gds.py`, in `make signoff`). It stands in for the sign-off command's antenna check, which reads the routed database and cannot see these nets (`signoff/pending`, antenna_gds). It fails on a gate over 220, lists every gate over the limit of 200, and fails on any item of the deck's other antenna rules; `make antenna-gds-test` (in `make ci`) runs it on two small probe layouts, one of which must fail |
 | `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
 | `make bench-tree` | the project's bench under `build/bench`: the released bench and cases with `bench/bench.patch` (every target that runs the bench makes it first) |
 | `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at one sample every 76 cycles (one tap, the bound) or 43 (two taps, beyond the bound) and its credits held back for 1,000 cycles at four points of a burst at each tap count (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
