@@ -50,7 +50,7 @@
       "+test=plot_stall +cases=build/bench/tests/cases",
       "+test=candidates +cases=build/bench/tests/cases",
       "+test=residue511 +cases=build/bench/tests/cases",
-      "+test=beam_faults +cases=build/bench/tests/cases",
+      "+test=beam_faults+bound_pulse7 +cases=build/bench/tests/cases",
       "+test=no_burst3 +cases=build/bench/tests/cases",
       "+test=bist_mid_dwell +cases=build/bench/tests/cases",
       "+test=pulse7_cut +cases=build/bench/tests/cases"

@@ -49,7 +49,7 @@
       "+test=plot_stall+coincidence_during+spread_pulse7 +cases=build/bench/tests/cases",
       "+test=candidates+pass_bursts+cap_pass_length +cases=build/bench/tests/cases",
       "+test=residue511+vote_bursts +cases=build/bench/tests/cases",
-      "+test=beam_faults +cases=build/bench/tests/cases",
+      "+test=beam_faults+bound_pulse7 +cases=build/bench/tests/cases",
       "+test=no_burst3 +cases=build/bench/tests/cases",
       "+test=bist_mid_dwell +cases=build/bench/tests/cases",
       "+test=pulse7_cut+coincidence_between +cases=build/bench/tests/cases"

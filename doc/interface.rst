@@ -243,7 +243,7 @@ The first sample of pulse ``p + 1`` must follow the first sample of pulse ``p`` 
      - 22,000 ``clk`` cycles
      - ``42 (r + 1)`` cycles
 
-A write of pulse 0 of the next burst that reaches a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented for every such write, up to 512 in a burst, and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete. Under the rules above a partition has no overrun while its credits are held back once in a burst for up to 1,000 cycles. The top never holds them that long (Detection link).
+A sample of pulse 0 of the next burst that is written into a cell pair that the Doppler engine has not yet finished is an *overrun*: the overrun counter is incremented for every such sample, two for each pair, up to 512 in a burst, and the sticky overrun bit is set. The burst being processed then gives wrong detections, but the record stream stays complete. Under the rules above a partition has no overrun while its credits are held back once in a burst for up to 1,000 cycles. The top never holds them that long (Detection link).
 
 Doppler filter
 --------------

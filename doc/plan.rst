@@ -29,7 +29,7 @@ Every memory is the kit's single-port macro with a BIST port, ``RM_IHPSG13_1P_<w
 Partition data flow
 -------------------
 
-Samples enter at the west edge and are registered there. The sample input checks each tag against the sample position in the dwell and writes accepted samples into the pulse stores: store A holds pulses 0 to 3 and store B pulses 4 to 7, each word holding two adjacent range cells of one pulse. A sample is written alone through the bit mask, and a write always wins its store's port.
+Samples enter at the west edge and are registered there. The sample input checks each tag against the sample position in the dwell and writes accepted samples into the pulse stores: store A holds pulses 0 to 3 and store B pulses 4 to 7, each word holding two adjacent range cells of one pulse. The sample of the even cell is held in the sample input until its odd neighbour arrives, and the two are written as one word, so a pulse at one sample a cycle takes its store's port in every other cycle at most. A write always wins its store's port.
 
 The Doppler engine works on range-cell pairs once pulse 7 of both cells is stored. For each filter and pulse it reads one store word and one weight and performs two complex multiply-accumulates that share the weight. The parameter ``DOPPLER_TAPS`` sets how many of them run in one cycle. The partition is built with one tap, so a pair takes 128 cycles and a range cell 64; the first synthesis gave about 17,300 cells at one tap and 20,800 at two (yosys with the slow Liberty, before buffering), and one tap is the nearer to the planned 15,000. The multipliers are pipelined over several register stages for 10 ns at the slow corner.
 
@@ -172,9 +172,9 @@ Sizes and margins
 
 **SRAM read.** At the slow corner the 1024x64 macro gives its data 7.3 ns after the clock edge and the 512x64 macro 6.4 ns (datasheet Liberty, so these are estimates until the extracted run). With the capture register's setup, the 0.3 ns uncertainty and 5% derating of the access time, a 1024-word read leaves about 1.9 ns of the 10 ns for the wire from the macro pin to the capture register and for clock skew. Every capture register is therefore placed at its macro's pins, and the macros may take their clock early from the tree.
 
-**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst. It starts a pair once pulse 7 of both cells is stored. With pulse 7 at full rate it falls behind the sample writes by at most 512 cycles for each pulse written into the store it reads, finishes pair ``m`` about ``128 (m + 1)`` cycles plus stalls after the start of pulse 7, and pulse 0 of the next burst writes pair ``m`` at ``PRI + 2 m``. Pair 255 then needs a pulse interval of 32,258 cycles plus stalls, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives 20,098 cycles and a shortest interval of 22,000 cycles. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
+**Doppler time and the shortest pulse interval.** At one tap the engine needs 128 cycles for each of the 256 pairs, 32,768 cycles for a burst, and issues a store read in every other cycle. It starts a pair once pulse 7 of both cells is stored. A pulse at one sample a cycle writes its store in every other cycle, since each write carries both cells of a pair, and the engine reads that store in the cycles between: at one tap it loses at most a cycle for each pulse written into the store it reads, and at two taps, where it reads in every cycle, it reads the written store at half rate, so a pulse written into it costs up to 171 cycles of the engine's 512. With pulse 7 at one sample a cycle the engine finishes pair ``m`` about ``128 (m + 1)`` cycles after the start of pulse 7, and pulse 0 of the next burst, also at one sample a cycle, writes pair ``m`` at ``PRI + 2 m + 2``. Pair 255 then needs a pulse interval of about 32,260 cycles, so the design accepts pulse intervals from 39,000 cycles on. At two taps the same derivation gives about 15,900 cycles, plus up to 171 cycles for pulse 7's writes and some for the reads at half rate while pulse 0 writes store A, and the design accepts intervals from 22,000 cycles on. Both are inside the radar's shortest interval of 0.5 ms (50,000 cycles).
 
-A pulse 7 that comes slowly moves the engine's work towards the end of the interval, since the engine cannot get ahead of the samples, and pulse 7 bunched at the end of its interval cannot be processed before pulse 0 of the next burst overwrites store A. The interface specification therefore bounds pulse 7 by an even spread over the shortest interval (sample ``r`` at most ``76 (r + 1)`` cycles after the first at one tap, ``42 (r + 1)`` at two). The engine's stalls come only from the detection link. The partition bench ``tests/credit_hold`` measures the longest credit hold, placed anywhere in a burst at the shortest interval, that leaves no overrun:
+A pulse 7 that comes slowly moves the engine's work towards the end of the interval, since the engine cannot get ahead of the samples, and pulse 7 bunched at the end of its interval cannot be processed before pulse 0 of the next burst overwrites store A. The interface specification therefore bounds pulse 7 by an even spread over the shortest interval (sample ``r`` at most ``76 (r + 1)`` cycles after the first at one tap, ``42 (r + 1)`` at two). At the bound the last sample of pulse 7 comes 38,912 cycles after its first at one tap, 88 cycles before the next pulse 0, and the engine finishes pair 255 about 130 cycles later, while pulse 0 writes in every other cycle and reaches pair 255 only 512 cycles after its start. At two taps the last sample comes 21,504 cycles after the first, and the engine finishes before the next pulse 0 begins. Besides the writes, the engine's stalls come only from the detection link: a credit hold stalls it once the four credits, the transmit FIFO of four records and the CFAR's pair are spent. The partition bench ``tests/credit_hold`` measures the longest credit hold, placed in a burst at the shortest interval with pulses 0 to 6 and the next burst's pulse 0 at one sample a cycle, that leaves no overrun. Each figure is the least over hold starts every 250 cycles from 5,000 cycles before the end of the pulse interval to 500 after it, found by bisection to within 32 cycles, and for the last two rows also over starts every 25 or 50 cycles through the worst 1,000 cycles, to within 8 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -182,17 +182,17 @@ A pulse 7 that comes slowly moves the engine's work towards the end of the inter
    * - pulse 7
      - one tap
      - two taps
-   * - at full rate (one sample every 3 cycles)
-     - 7,980 cycles
-     - 6,723 cycles
-   * - one sample every 75 cycles at one tap, every 42 (the bound) at two
-     - 2,755 cycles
-     - 2,356 cycles
-   * - one sample every 76 cycles (the bound) at one tap, every 43 (beyond the bound from sample 43 on) at two
-     - 2,257 cycles
-     - 1,857 cycles
+   * - at one sample a cycle
+     - over 4,000 cycles
+     - over 4,000 cycles
+   * - one sample every 76 cycles at one tap, every 42 at two (sample ``r`` at ``76 r`` or ``42 r``)
+     - 1,262 cycles (hold from 38,100 cycles after pulse 7's first sample)
+     - 1,287 cycles (from 20,650)
+   * - at the bound, sample ``r`` at ``76 (r + 1)`` or ``42 (r + 1)``
+     - 1,187 cycles (from 38,175)
+     - 1,237 cycles (from 20,700)
 
-With pulse 7 at the bound a hold late in the interval is never recovered, and the specification states 1,000 cycles, which the bench's default runs hold with one sample every 76 cycles at one tap and every 43 at two. The top takes each record within five cycles of its arrival, since the coincidence engine yields the banks to the hit bank writer (Credits and FIFOs), so no pass and no output stall holds a partition's link.
+Holds earlier in the burst leave more: at the bound at one tap, a hold from the first sample of pulse 7 may last over 8,000 cycles, and one from 34,000 cycles after it 1,888. The specification states 1,000 cycles, and the bench's default runs hold that long at the worst starts above, across the end of pulse 7 and at the next pulse 0, with pulse 7 at the bound and at one sample every 76 or 42 cycles. The top takes each record within five cycles of its arrival, since the coincidence engine yields the banks to the hit bank writer (Credits and FIFOs), so no pass and no output stall holds a partition's link.
 
 **Dwell latency.** From the last sample of a dwell, the engine needs about 32,300 cycles to finish the burst when pulse 7 comes at full rate (less when it comes slowly, since the engine follows it), the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles, one more for each record written during it, plus the velocity search of its candidates, ``VEL_BINS / 4`` cycles each, rounded up. A search overlaps the stepping only while cells beyond its candidate remain to be stepped, so with the candidates at the end of the range the closing report leaves about 37,000 cycles plus the search cycles after the last sample. Wherever the candidates lie, it leaves within the specification's 45,000 cycles when their search cycles and the records written during the pass come to at most 7,900 cycles together (123 candidates at 256 bins, or all 512 at 60 bins, with no record) and the plot port does not stall. The bench run ``workload`` gives 37,298 cycles with a few candidates. At the cap, 512 candidates searched through 256 bins, the pass takes up to about 36,864 cycles and the closing report leaves 69,639 cycles after the last sample in the bench run ``cap_pass_length``.
 

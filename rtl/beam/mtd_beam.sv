@@ -458,8 +458,7 @@ module mtd_beam #(
     logic        write_valid;
     logic        write_store;
     logic [9:0]  write_address;
-    logic        write_lane;
-    logic [31:0] write_data;
+    logic [63:0] write_data;
     logic        burst_ready;
     logic [1:0]  ready_burst;
     logic        ready_dwell;
@@ -477,7 +476,6 @@ module mtd_beam #(
         .write_valid     (write_valid),
         .write_store     (write_store),
         .write_address   (write_address),
-        .write_lane      (write_lane),
         .write_data      (write_data),
         .burst_ready     (burst_ready),
         .ready_burst     (ready_burst),
@@ -503,7 +501,6 @@ module mtd_beam #(
         .write_valid     (write_valid),
         .write_store     (write_store),
         .write_address   (write_address),
-        .write_lane      (write_lane),
         .write_data      (write_data),
         .read_valid      (read_valid),
         .read_store      (read_store),

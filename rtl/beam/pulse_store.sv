@@ -5,8 +5,7 @@ module pulse_store (
     input  logic        write_valid,
     input  logic        write_store,
     input  logic [9:0]  write_address,
-    input  logic        write_lane,
-    input  logic [31:0] write_data,
+    input  logic [63:0] write_data,
 
     input  logic        read_valid,
     input  logic        read_store,
@@ -40,12 +39,15 @@ module pulse_store (
     assign store_b_valid = write_b || (read_valid && read_store);
     assign store_b_write = write_b;
     assign store_b_address = write_b ? write_address : read_address;
-    assign store_data = {write_data, write_data};
-    assign store_mask = write_lane ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    assign store_data = write_data;
+    assign store_mask = {64{1'b1}};
 
-    // pulse 0 of the next burst reaching a pair that the engine has not finished
+    // pulse 0 of the next burst reaching a pair that the engine has not finished: the word holds
+    // two samples, and each counts as an overrun, in this cycle and the next (writes come at least
+    // two cycles apart)
     logic pulse0_write;
     logic unfinished;
+    logic overrun_second;
 
     assign pulse0_write = write_a && write_address[9:8] == 2'd0;
     assign unfinished = engine_pending || (engine_active && write_address[7:0] >= engine_pair);
@@ -53,8 +55,10 @@ module pulse_store (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_event <= 1'b0;
+            overrun_second <= 1'b0;
         end else begin
-            overrun_event <= pulse0_write && unfinished;
+            overrun_second <= pulse0_write && unfinished;
+            overrun_event <= (pulse0_write && unfinished) || overrun_second;
         end
     end
 

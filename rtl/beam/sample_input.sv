@@ -12,8 +12,7 @@ module sample_input (
     output logic        write_valid,
     output logic        write_store,
     output logic [9:0]  write_address,
-    output logic        write_lane,
-    output logic [31:0] write_data,
+    output logic [63:0] write_data,
 
     output logic        burst_ready,
     output logic [1:0]  ready_burst,
@@ -105,28 +104,31 @@ module sample_input (
         end
     end
 
-    // store write, one sample through its lane mask
+    // store write, one word for the two cells of a pair: cell 2m is kept in the low half until
+    // cell 2m+1 arrives, so a pulse at one sample a cycle takes the store's port in every other
+    // cycle and leaves the others to the doppler engine
+    logic pair_complete;
+
+    assign pair_complete = accept && range_cell[0];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
         end else begin
-            write_valid <= start || accept;
+            write_valid <= pair_complete;
         end
     end
 
-    // the write fields are read only with write_valid
+    // the write fields are read only with write_valid; the low half of the next pair is loaded
+    // at the earliest in the cycle of the write, and the store's request flops take the old word
     always_ff @(posedge clk) begin
-        if (start || accept) begin
-            write_data <= data_q;
-            if (start) begin
-                write_store <= 1'b0;
-                write_address <= 10'd0;
-                write_lane <= 1'b0;
-            end else begin
-                write_store <= pulse[2];
-                write_address <= {pulse[1:0], range_cell[8:1]};
-                write_lane <= range_cell[0];
-            end
+        if (start || (accept && !range_cell[0])) begin
+            write_data[31:0] <= data_q;
+        end
+        if (pair_complete) begin
+            write_data[63:32] <= data_q;
+            write_store <= pulse[2];
+            write_address <= {pulse[1:0], range_cell[8:1]};
         end
     end
 

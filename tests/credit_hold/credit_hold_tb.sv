@@ -4,9 +4,8 @@ module credit_hold_tb #(
     parameter int DOPPLER_TAPS = 1
 );
 
-    // shortest pulse interval of the specification, and pulse 7 spread over it
+    // shortest pulse interval of the specification
     localparam int INTERVAL = (DOPPLER_TAPS == 1) ? 39000 : 22000;
-    localparam int DENSE_STEP = 3;
 
     logic clk = 0;
     logic ring_clk = 0;
@@ -86,10 +85,14 @@ module credit_hold_tb #(
     int hold = 0;
     int offset = 0;
     bit dense = 0;
-    int spread_step = (DOPPLER_TAPS == 1) ? 75 : 42;
+    int spread_step = (DOPPLER_TAPS == 1) ? 76 : 42;
+    int sample_step = 1;
+    bit bound = 0;
     int credit_delay = 2;
 
-    // sample source: pulses 0 to 6 dense, pulse 7 spread over its interval unless +dense
+    // sample source: pulses 0 to 6 dense (one sample every sample_step cycles), pulse 7 spread over its
+    // interval unless +dense: sample r spread_step * r cycles after its first, or spread_step * (r + 1)
+    // with +bound, the latest that the interface specification allows when spread_step is its figure
     bit sending = 0;
     bit samples_done = 0;
     logic [63:0] start_cycle = 0;
@@ -123,7 +126,10 @@ module credit_hold_tb #(
                     samples_done = 1;
                 end
             end else begin
-                next_sample = next_sample + ((pulse_count % 8 == 7 && !dense) ? spread_step : DENSE_STEP);
+                if (pulse_count % 8 == 7 && !dense)
+                    next_sample = next_sample + 64'((bound && sample_index == 1) ? 2 * spread_step : spread_step);
+                else
+                    next_sample = next_sample + 64'(sample_step);
             end
         end
     end
@@ -213,9 +219,12 @@ module credit_hold_tb #(
         void'($value$plusargs("offset=%d", offset));
         void'($value$plusargs("spread_step=%d", spread_step));
         void'($value$plusargs("credit_delay=%d", credit_delay));
+        void'($value$plusargs("sample_step=%d", sample_step));
         dense = $test$plusargs("dense");
-        $display("taps %0d, interval %0d, pulse 7 samples every %0d cycles, %0d bursts, hold %0d cycles at offset %0d of burst %0d",
-                 DOPPLER_TAPS, INTERVAL, dense ? DENSE_STEP : spread_step, bursts, hold, offset, hold_burst);
+        bound = $test$plusargs("bound");
+        $display("taps %0d, interval %0d, pulses 0 to 6 one sample every %0d cycles, pulse 7 %s every %0d cycles, %0d bursts, hold %0d cycles at offset %0d of burst %0d",
+                 DOPPLER_TAPS, INTERVAL, sample_step, bound ? "at the bound, sample r at (r + 1) times" : "one sample",
+                 dense ? sample_step : spread_step, bursts, hold, offset, hold_burst);
         if (hold_burst >= bursts)
             $fatal(1, "the hold must fall in one of the %0d bursts", bursts);
 
@@ -251,7 +260,7 @@ module credit_hold_tb #(
         sending = 1;
 
         // after pulse 0 of the next burst is written
-        wait_until(start_cycle + 64'(8 * hold_burst + 8) * INTERVAL + 512 * DENSE_STEP + 8);
+        wait_until(start_cycle + 64'(8 * hold_burst + 8) * INTERVAL + 64'(512 * sample_step) + 8);
         check_registers($sformatf("after pulse 0 of burst %0d", hold_burst + 1), hold_burst + 1);
 
         // at the end, with every record of the complete bursts received
@@ -269,9 +278,9 @@ module credit_hold_tb #(
         if (hold > 200 && out_of_credit == 0)
             fail($sformatf("the partition never ran out of credit in the hold of %0d cycles", hold));
 
-        pattern = dense ? "dense" : "spread";
-        $display("FIGURE taps %0d %s hold %0d offset %0d overruns %0d out of credit %0d cycles %0d",
-                 DOPPLER_TAPS, pattern, hold, offset, overruns, out_of_credit, cycle);
+        pattern = dense ? "dense" : bound ? $sformatf("bound%0d", spread_step) : $sformatf("step%0d", spread_step);
+        $display("FIGURE taps %0d sample_step %0d pulse7 %s hold %0d offset %0d overruns %0d out of credit %0d cycles %0d",
+                 DOPPLER_TAPS, sample_step, pattern, hold, offset, overruns, out_of_credit, cycle);
         if (errors + u_host.errors == 0)
             $display("BENCH PASS");
         else
