@@ -39,11 +39,6 @@ report_dft_config
 report_dft_plan -verbose
 execute_dft_plan
 
-# lockup latches
-# The stitcher mixes clk and ring_clk flops in a chain. At each hop from one clock to the other a
-# latch that is open while the launching clock is low passes the bit half a period late, so the
-# hop holds whatever the two trees' skew. The ring_clk flops are those that the timer finds on
-# that clock, and every other scan flop is on clk.
 proc scan_next {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -52,12 +47,80 @@ proc scan_next {net} {
     }
     return NULL
 }
-# The timer escapes no brackets in its names and the database does, so flops are keyed by the
+
+proc scan_after {flop} {
+    foreach pin {Q Q_N} {
+        set iterm [$flop findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set next [scan_next [$iterm getNet]]
+            if {$next ne "NULL"} {
+                return $next
+            }
+        }
+    }
+    return NULL
+}
+
+# The ring_clk flops are those that the timer finds on that clock, and every other scan flop is on
+# clk. The timer escapes no brackets in its names and the database does, so flops are keyed by the
 # database's name.
 set ring_flops {}
 foreach cell [all_registers -clock ring_clk] {
     dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
+
+# chain ends
+# scan_out is timed on clk in every mode, and in the functional modes it shows the last flop of its
+# chain. A chain therefore may not end on a ring_clk flop, nor on a clk flop that takes data from a
+# ring_clk flop through logic (a synchronizer's first stage or a register of a handshake), since that
+# crossing would reach a port. Such flops at the end of a chain move, in their order, to its start,
+# where scan_en holds their scan input off in the functional modes.
+set receivers {}
+foreach pin [get_fanout -flat -endpoints_only -from [all_registers -clock ring_clk -output_pins]] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} continue
+    set name [[$iterm getInst] getName]
+    if {![dict exists $ring_flops $name]} {
+        dict set receivers $name 1
+    }
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set flops {}
+    set flop [scan_next [[$block findBTerm "dft_scan_in_$chain"] getNet]]
+    while {$flop ne "NULL"} {
+        lappend flops $flop
+        set flop [scan_after $flop]
+    }
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && ([dict exists $ring_flops [[lindex $flops $last] getName]]
+                          || [dict exists $receivers [[lindex $flops $last] getName]])} {
+        incr last -1
+    }
+    if {$last < 0} {
+        utl::error FLW 117 "chain $chain has no flop that may end it"
+    }
+    if {$last == [llength $flops] - 1} {
+        continue
+    }
+    set head [lindex $flops 0]
+    set end [lindex $flops $last]
+    set first_moved [lindex $flops [expr {$last + 1}]]
+    set scan_out [$block findBTerm "dft_scan_out_$chain"]
+    set head_net [[$head findITerm SCD] getNet]
+    set end_net [[$first_moved findITerm SCD] getNet]
+    set moved_net [$scan_out getNet]
+    [$first_moved findITerm SCD] disconnect
+    [$first_moved findITerm SCD] connect $head_net
+    [$head findITerm SCD] disconnect
+    [$head findITerm SCD] connect $moved_net
+    $scan_out disconnect
+    $scan_out connect $end_net
+    utl::info FLW 118 "chain $chain: [expr {[llength $flops] - 1 - $last}] flops moved from its end to its start, which now ends at [$end getName]"
+}
+
+# lockup latches
+# The stitcher mixes clk and ring_clk flops in a chain. At each hop from one clock to the other a
+# latch that is open while the launching clock is low passes the bit half a period late, so the
+# hop holds whatever the two trees' skew.
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latches 0
@@ -91,14 +154,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         }
         incr hops
         set previous $flop
-        set next NULL
-        foreach pin {Q Q_N} {
-            set iterm [$flop findITerm $pin]
-            if {$next eq "NULL" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                set next [scan_next [$iterm getNet]]
-            }
-        }
-        set flop $next
+        set flop [scan_after $flop]
     }
     utl::info FLW 114 "chain $chain: $hops flops"
 }
