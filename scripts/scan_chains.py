@@ -67,7 +67,7 @@ def scan_targets(net):
 
 
 def clock_root(inst, pin):
-    # clock port behind the tree's buffers and inverters
+    # clock port behind the tree's buffers and inverters and the clock gates
     iterm = inst.findITerm(pin)
     net = iterm.getNet() if iterm is not None else None
     for _ in range(100):
@@ -77,9 +77,15 @@ def clock_root(inst, pin):
         if bterms:
             return bterms[0].getName()
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if not drivers or kind(drivers[0].getInst()) != "buffer":
+        if not drivers:
             return "other"
-        net = drivers[0].getInst().findITerm("A").getNet()
+        driver = drivers[0].getInst()
+        if kind(driver) == "buffer":
+            net = driver.findITerm("A").getNet()
+        elif re.fullmatch(r"sg13g2_s?lgcp_\d+", driver.getMaster().getName()):
+            net = driver.findITerm("CLK").getNet()
+        else:
+            return "other"
     return "other"
 
 

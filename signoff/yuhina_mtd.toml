@@ -94,6 +94,17 @@ from = ["u_bridge.core_rdata"]
 to = ["u_node.read_buffer"]
 reason = "read data loads on the same clk edge as ack and holds until the next request; ack reaches the ring side through a two-flop synchronizer, the ring node loads the data on the ring_clk edge after the synchronized ack, at least two ring_clk periods after the data changed, and the crossing is bounded to 10 ns"
 
+# The first flops of each partition's chain 0 are ring_clk flops, since the stitcher moves them from
+# the chain's end (Scan and memory BIST, Chains). Inside the partition scan_en = 0
+# holds their scan inputs off in these modes, but its timing view checks scan_in[0] against
+# ring_clk whatever scan_en does, so the top reads a crossing from its clk-timed scan_in ports.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_beam*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan input of a partition's chain 0, whose first flops are on ring_clk; scan_en = 0 holds every scan input of the partition off in func and bist, so no data crosses there, and the partition's own run finds no crossing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
