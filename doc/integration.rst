@@ -55,7 +55,7 @@ The block has 20 scan chains, four in each partition (``scan_in[4b+3:4b]`` to ``
 Port budgets
 ------------
 
-Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (``runs/flat-06.rst``, release 1.1; release 1.0's figures are in ``runs/flat-04.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
+Every port group of both levels is listed below with its budget and the worst slack that flat timing gives through it in the ``func`` mode, with extracted parasitics of both levels (the flat timing of the build of ``runs/beam-22.rst`` and ``runs/top-16.rst``, recorded in ``runs/top-16.rst``; release 1.1's figures are in ``runs/flat-06.rst`` and release 1.0's in ``runs/flat-04.rst``). The top's budgets are the specification's. The partition's are derived in the implementation plan (Partition port budgets) and are the partition's own constraints, not the specification's. A partition group's slack is that of the worst path through the partitions' pins, which runs on into the top. The table is printed by ``scripts/port_budgets.py`` from the flat timing reports (``build/checks/flat_timing``).
 
 .. list-table::
    :header-rows: 1
@@ -72,161 +72,161 @@ Every port group of both levels is listed below with its budget and the worst sl
      - ``beam<n>_tag``, ``beam<n>_data`` in
      - 4.5 ns
      - specification
-     - 2.747 ns
-     - 0.560 ns
-     - 4.307 ns
-     - 0.162 ns
+     - 2.355 ns
+     - 0.487 ns
+     - 4.151 ns
+     - 0.129 ns
    * - top
      - ``wx_in`` in
      - 5.0 ns
      - specification
-     - 2.003 ns
-     - 0.431 ns
-     - 3.372 ns
-     - 0.212 ns
+     - 1.729 ns
+     - 0.495 ns
+     - 3.214 ns
+     - 0.213 ns
    * - top
      - ``wx_out`` out
      - 5.0 ns
      - specification
-     - 2.976 ns
-     - 0.336 ns
-     - 4.162 ns
-     - 0.058 ns
+     - 2.790 ns
+     - 0.375 ns
+     - 4.085 ns
+     - 0.089 ns
    * - top
      - ``plot_valid``, ``plot_data`` out
      - 4.0 ns
      - specification
-     - 4.937 ns
-     - 0.425 ns
-     - 5.446 ns
-     - 0.098 ns
+     - 4.529 ns
+     - 0.371 ns
+     - 5.303 ns
+     - 0.091 ns
    * - top
      - ``plot_ready`` in
      - 4.0 ns
      - specification
-     - 1.867 ns
-     - 0.532 ns
-     - 4.183 ns
-     - 0.193 ns
+     - 1.508 ns
+     - 0.725 ns
+     - 4.089 ns
+     - 0.253 ns
    * - top
      - ``ring_in_*`` in
      - 16.0 ns
      - specification
-     - 19.372 ns
-     - 0.279 ns
-     - 21.426 ns
-     - 0.098 ns
+     - 17.241 ns
+     - 0.382 ns
+     - 20.738 ns
+     - 0.120 ns
    * - top
      - ``ring_out_*`` out
      - 16.0 ns
      - specification
-     - 20.420 ns
-     - 1.123 ns
-     - 21.939 ns
-     - 0.406 ns
+     - 19.835 ns
+     - 1.091 ns
+     - 21.697 ns
+     - 0.400 ns
    * - top
      - ``scan_in`` in
      - 2.0 ns
      - specification
-     - 4.202 ns
-     - 0.574 ns
-     - 6.339 ns
-     - 0.162 ns
+     - 4.158 ns
+     - 0.602 ns
+     - 5.761 ns
+     - 0.174 ns
    * - top
      - ``scan_out`` out
      - 2.0 ns
      - specification
-     - 4.209 ns
-     - 1.158 ns
-     - 6.432 ns
-     - 0.370 ns
+     - 4.523 ns
+     - 0.934 ns
+     - 6.545 ns
+     - 0.301 ns
    * - partition
      - ``smp_tag``, ``smp_data`` in
      - 5.0 ns
      - implementation plan
-     - 2.747 ns
-     - 0.560 ns
-     - 4.307 ns
-     - 0.162 ns
+     - 2.355 ns
+     - 0.487 ns
+     - 4.151 ns
+     - 0.129 ns
    * - partition
      - ``det_credit`` in
      - 7.0 ns
      - implementation plan
-     - 6.668 ns
-     - 1.389 ns
-     - 8.580 ns
-     - 0.443 ns
+     - 6.550 ns
+     - 1.128 ns
+     - 8.525 ns
+     - 0.384 ns
    * - partition
      - ``det_valid``, ``det_data`` out
      - 7.0 ns
      - implementation plan
-     - 5.509 ns
-     - 0.577 ns
-     - 8.157 ns
-     - 0.216 ns
+     - 5.999 ns
+     - 0.261 ns
+     - 8.335 ns
+     - 0.126 ns
    * - partition
      - ``bist_start`` in
      - 7.0 ns
      - implementation plan
-     - 5.197 ns
-     - 2.489 ns
-     - 8.108 ns
-     - 0.840 ns
+     - 6.948 ns
+     - 1.744 ns
+     - 8.626 ns
+     - 0.586 ns
    * - partition
      - ``bist_done``, ``bist_fail`` out
      - 7.0 ns
      - implementation plan
-     - 6.819 ns
-     - 0.883 ns
-     - 8.489 ns
-     - 0.357 ns
+     - 7.314 ns
+     - 0.920 ns
+     - 8.765 ns
+     - 0.323 ns
    * - partition
      - ``rst_n``, ``ring_rst_n`` in
      - 3.0 ns, 12.0 ns
      - implementation plan
-     - 1.537 ns
-     - 1.011 ns
-     - 6.739 ns
-     - 0.259 ns
+     - 1.583 ns
+     - 0.832 ns
+     - 6.684 ns
+     - 0.220 ns
    * - partition
      - ring in
      - 30.0 ns
      - implementation plan
-     - 30.453 ns
-     - 0.808 ns
-     - 35.768 ns
-     - 0.237 ns
+     - 30.979 ns
+     - 0.852 ns
+     - 36.002 ns
+     - 0.259 ns
    * - partition
      - ring out
      - 30.0 ns
      - implementation plan
-     - 20.420 ns
-     - 1.123 ns
-     - 21.939 ns
-     - 0.406 ns
+     - 19.835 ns
+     - 1.091 ns
+     - 21.697 ns
+     - 0.400 ns
    * - partition
      - ``scan_en``, ``scan_in`` in
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 4.202 ns
-     - 0.765 ns
-     - 6.339 ns
-     - 0.209 ns
+     - 4.158 ns
+     - 0.767 ns
+     - 5.761 ns
+     - 0.233 ns
    * - partition
      - ``scan_out`` out
      - 15.0 ns (shift), 4.0 ns
      - implementation plan
-     - 4.209 ns
-     - 1.294 ns
-     - 6.432 ns
-     - 0.435 ns
+     - 4.523 ns
+     - 0.981 ns
+     - 6.545 ns
+     - 0.365 ns
 
-Flat timing confirms every budget at both corners (``runs/flat-06.rst``). The closest are hold at ``wx_out`` at the fast corner (0.058 ns) and setup from the partitions' resets at the slow corner (1.537 ns). Hold into ``ring_in``, which missed by 0.021 ns in ``runs/flat-03.rst`` while the top's ring registers came 0.32 to 0.45 ns after the partitions', is +0.098 ns at the fast corner: the post-route repair delays each partition's ``ring_clk`` pin until the partitions' ring registers come within 0.06 ns of the top's (implementation plan, Clock trees).
+Flat timing confirms every budget at both corners (``runs/top-16.rst``). The closest are hold at ``wx_out`` at the fast corner (0.089 ns) and setup from ``plot_ready`` at the slow corner (1.508 ns). Hold into ``ring_in``, which missed by 0.021 ns in ``runs/flat-03.rst`` while the top's ring registers came 0.32 to 0.45 ns after the partitions', is +0.120 ns at the fast corner: the post-route repair delays each partition's ``ring_clk`` pin until the partitions' ring registers come within 0.06 ns of the top's (implementation plan, Clock trees).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze. Release 1.3's views come from the build of the recorded runs ``runs/beam-21.rst`` (partition) and ``runs/top-14.rst`` (top), in which ``make handoff`` wrote them. Both levels are signed off: each gives SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze. Release 1.3's views come from the build of the recorded runs ``runs/beam-21.rst`` (partition) and ``runs/top-14.rst`` (top), in which ``make handoff`` wrote them; both levels of release 1.3 are signed off, each with SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). The views of the current sources, with the partition's pair writes, come from the build of ``runs/beam-22.rst`` and ``runs/top-16.rst``, in which ``make handoff`` wrote them. The partition of that build is signed off (SIGNOFF PASS), and flat timing across both levels passes in every mode (``runs/top-16.rst``); the top's full sign-off run had not ended when this was written. The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +262,7 @@ Hand-off views
 The views leave out the following, and a figure that rests on them is an estimate:
 
 * The GDS has no metal density fill. Its DRC left out the kit's extra rules, and density was not checked.
-* The sign-off command's antenna check reads the routed database, where a hardened block shows only what its LEF states. Antenna ratios on the GDS, with the memories' own metal and gates and a driver or diode counted only from the metal that joins it to a gate, come from ``make antenna-gds`` on the top's GDS. A measurement of release 1.3's GDS with that check's deck, not repeated in this project's builds, put one net over the limit there: the net into bank 1's BIST address pin 7, at 228 against 200 on Metal3. The top laid out after it with a diode beside every memory input (``runs/top-15.rst``) has none over 220 and six gates between 200 and 220, listed in ``signoff/pending`` (antenna_gds); its views were not written by ``make handoff``.
+* The sign-off command's antenna check reads the routed database, where a hardened block shows only what its LEF states. Antenna ratios on the GDS, with the memories' own metal and gates and a driver or diode counted only from the metal that joins it to a gate, come from ``make antenna-gds`` on the top's GDS. A measurement of release 1.3's GDS with that check's deck, not repeated in this project's builds, put one net over the limit there: the net into bank 1's BIST address pin 7, at 228 against 200 on Metal3. The top laid out with a diode beside every memory input on the partition with pair writes (``runs/top-16.rst``) has no gate over 200.
 * The netlists leave out the fill cells and the supply connections.
 * The abstracts obstruct every layer that the level uses over its whole area. A partition leaves only TopMetal2 free above it, and the block leaves no layer free, so the chip routes around it.
 * The Liberty views carry timing only, with no power, and leave out the input drivers, so the chip adds its own drivers at the ports. They are written under the flow's constraints, which are the ``func`` mode with ``scan_en`` timed as an idle input, so no view describes the ``shift`` or ``bist`` mode. Their parasitics are sign-off's extraction of the repaired database (for the top, its sign-off run's files), so they share that extraction's limits given below. The top's views hold each partition through the partition's Liberty view, so every arc of the top that passes through a partition rests on an abstract and is an estimate.

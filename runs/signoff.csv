@@ -2,20 +2,21 @@ name,figure,value
 mtd_beam,bench_bist_cycles,14718
 mtd_beam,bench_bist_end_ns,153210
 mtd_beam,bench_bist_start_ns,5650
-mtd_beam,bench_dwell_cycles,37298
-mtd_beam,cell_area_um2,366590
+mtd_beam,bench_bound_pulse7_overruns,0
+mtd_beam,bench_dwell_cycles,36798
+mtd_beam,cell_area_um2,368907
 mtd_beam,core_area_um2,1.83446e+06
 mtd_beam,die_area_um2,1.92892e+06
-mtd_beam,excepted_endpoints,596
+mtd_beam,excepted_endpoints,616
 mtd_beam,exceptions,18
-mtd_beam,hold_slack_ns,0.081946
+mtd_beam,hold_slack_ns,0.096787
 mtd_beam,max_delays_ns,10
 mtd_beam,period_ns,10
-mtd_beam,power_mw,8.86772
-mtd_beam,setup_slack_ns,0.131889
-mtd_beam,synth_cells,16610
-mtd_beam,timed_endpoints,21573
-mtd_beam,wire_length_um,1.23898e+06
+mtd_beam,power_mw,8.93754
+mtd_beam,setup_slack_ns,0.210941
+mtd_beam,synth_cells,16437
+mtd_beam,timed_endpoints,21486
+mtd_beam,wire_length_um,1.20519e+06
 yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650

@@ -7,5 +7,5 @@ mode = "bist"
 workload = "test=bist,cases=cases"
 from_ns = "bist_start_ns"
 to_ns = "bist_end_ns"
-# each partition under BIST, from its own BIST-mode power run (runs/beam-20.rst)
-macro_mw.mtd_beam = 28.4
+# each partition under BIST, from its own BIST-mode power run (28.46 mW in runs/beam-22.rst, rounded up)
+macro_mw.mtd_beam = 28.5

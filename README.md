@@ -6,7 +6,13 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 
 ## State
 
-**After release 1.3** the top places a diode beside every memory input but the clocks, as it does beside every partition input, and `make antenna-gds` measures the antenna ratios on the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate (implementation plan, Antennas). The sign-off command's antenna check reads the routed database and cannot judge that rule, so this check stands in for it (`signoff/pending`, antenna_gds). A measurement of release 1.3's GDS with the same deck, not repeated in this build, put the net into bank 1's BIST address pin 7 at 228 against the limit of 200 on Metal3. The top laid out with the new diodes on release 1.3's partition (`runs/top-15.rst`) passes the check with no gate over the allowance of 220 and six gates (three inputs) over 200: two inputs inside the partition's weight memory, in its row address register and column decoder cells, at 217.4 and 204.5, whose nets inside the partition have no diode since the partition was not laid out again, and a bank's read-data capture flop at 202.4, since the gates that a memory drives get no diode. The top's sign-off run gave SIGNOFF PASS with 30 checks: setup +0.100 ns, hold +0.046 ns and 55.98 mW with its partitions, and the partition's run in the same build gave SIGNOFF PASS with every recorded figure as release 1.3's. Flat timing of the two levels had no violation in any mode at either corner (setup +0.100 ns, hold +0.040 ns at the fast corner), with every level mean of both clocks within 0.1 ns of the top's. This layout is not a release: it was built in a working build folder, not from a clean clone by the release command.
+**After release 1.3** three changes are in the sources, and both levels were laid out afresh with them in one build (`runs/beam-22.rst`, `runs/top-16.rst`). This build is not a release: it was made in a working build folder, not from a clean clone by the release command.
+
+- The partition writes the two cells of a pair into its pulse store as one word, so a pulse at one sample a cycle takes its store's port in every other cycle and the Doppler engine reads between the writes (implementation plan, Samples and Doppler time). In release 1.3 each sample was written alone, pulse 0 of the next burst at one sample a cycle held store A's port for 512 cycles, and with pulse 7 at the latest that the interface specification allows every partition overran pair 255 at every burst boundary, with no credit hold at all. The bench run `bound_pulse7` (the workload case at the shortest interval with pulse 7 at its bound and every other pulse at one sample a cycle) counted 14 overruns in every partition on release 1.3's RTL and counts none now, with reports equal to the model's. The credit-hold test `tests/credit_hold` now runs at the full rate of the sample port, with holds of 1,000 cycles across the end of pulse 7 at both tap counts; 11 of its 14 full-rate runs fail on release 1.3's RTL and all pass now. The longest credit hold with no overrun, at the worst start found, is 1,187 cycles at one tap and 1,237 at two with pulse 7 at its bound, against the 1,000 that the specification states (`runs/rtl-03-pair-writes.rst`). The overrun count still counts each sample, two for each overrun write.
+- The top places a diode beside every memory input but the clocks, as it does beside every partition input, and `make antenna-gds` measures the antenna ratios on the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate (implementation plan, Antennas). The sign-off command's antenna check reads the routed database and cannot judge that rule, so this check stands in for it (`signoff/pending`, antenna_gds). A measurement of release 1.3's GDS with the same deck, not repeated in this build, put the net into bank 1's BIST address pin 7 at 228 against the limit of 200 on Metal3. The top of this build passes the check with no gate over the limit of 200 (`runs/top-16.rst`); the earlier top of `runs/top-15.rst`, on release 1.3's partition, had six gates between 200 and 220.
+- The scan stitcher ends no chain on a `ring_clk` flop or on a `clk` flop that takes data from one, since `scan_out` is timed on `clk` in every mode: such flops at a chain's end move to its start (Scan and memory BIST, Chains). The partition's first layout with the pair writes ended chain 0 on the ring node's `valid_s1`, and its sign-off run failed `crossings` there. Chain 0 of the partition now starts with six `ring_clk` flops, and the partition's timing view checks its `scan_in[0]` against `ring_clk` whatever `scan_en` does, so the top's configuration lists that input as a crossing of scheme `other` in `func` and `bist`, which the sign-off command prints as not verified; inside the partition `scan_en` holds every scan input off in those modes, and the partition's own run finds no crossing. A stitch that starts every chain on a `clk` flop would need both levels laid out again (`signoff/pending`, scan_chain_start).
+
+In this build the partition gave SIGNOFF PASS with 29 checks: setup +0.211 ns, hold +0.097 ns, 8.94 mW on the top's workload, mutants 27 of 30 and 17 of 20 (`runs/beam-22.rst`). The top's sign-off run (`signoff run signoff/yuhina_mtd.toml -j 14 --record`) had passed every check that had ended, among them crossings with the listed scan input, slack (setup +0.205 ns, hold +0.045 ns), bench, gatesim, power, ir, lvs and drc, when this state was committed; its mutant check had not ended, so the top of this build is not yet signed off (`runs/top-16.rst`). Flat timing of the two levels had no violation in any mode at either corner (setup +0.205 ns, hold +0.045 ns at the fast corner), with every level mean of both clocks within 0.07 ns of the top's. Static drop under BIST is 28.46 mW and 0.081% for the partition and 144.29 mW and 0.293% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, the gating test passes, and `make handoff` gives sixteen files for each level.
 
 **Release 1.3** lays both levels out afresh from the sources, which now hold release 1.2's programmable coincidence rule in `rtl/`, and mends two faults of release 1.2 (interface specification, Samples, Detection link and Coincidence; implementation plan, Sizes and margins):
 
@@ -59,15 +65,16 @@ The table below gives the figures of release 1.0.
 
 Open, and what limits each (`signoff/pending`):
 
-- The bench's runs take far longer than the 40 s that keeps gate-level runs and mutants short (release 1.3's 21 runs, in the twelve entries of the sign-off bench, took 541 s at four jobs), because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
+- The bench's runs take far longer than the 40 s that keeps gate-level runs and mutants short (release 1.3's 21 runs, in the twelve entries of the sign-off bench, took 541 s at four jobs; with `bound_pulse7` the 22 runs took 591 s in the partition's sign-off run of `runs/beam-22.rst` beside the top's layout, and 971 s in the top's sign-off run on fourteen jobs), because every case needs whole dwells of 1.25 million cycles at the shortest pulse interval.
 - CI runs its parts side by side. `.ci/run` on a clean clone took 1,595 s on a quiet machine, against the 20 minutes aimed at, and 2,318 to 2,404 s beside layout runs (`runs/ci-00.rst`); the CI run after the first landing of release 1.1's work took 2,050 s, with the gate-level gating test added to `make ci`, and release 1.1's CI 1,983 s. With release 1.2's function checks, the first CI took 2,508 s; since `make ci` leaves the partition's mutant check to its sign-off run, CI took 1,429 s, and 1,194 s at release 1.2's last landing. `.ci/run` on a clean clone of release 1.3's sources (commit 769f37d) took 3,214 s at the lowest priority beside the partition's sign-off run, and 2,152 s with nothing else running (commit 98cd7f0); the CI of the landing of commit ea8a9bb took 1,948 s. Each surviving mutant runs the whole bench, and that limits it.
 - The partition's credit count saturating at 7 cannot be reached from the top's ports, since the top returns exactly one credit per record; only a bench of the partition alone could show it, and the partition bench `tests/credit_hold` has no run for it yet.
 - The partition's register tree still runs the 3.7 mm strip from its east-edge clock pin (register mean of `clk` 2.32 ns at the slow corner against 2.37 ns in release 1.0), and the top still balances against it with a chain of 13 stages at its root; a trunk along the strip was not tried. The top's own logic draws 20.44 mW in release 1.3, 0.9 mW above the estimate of about 19.5 mW that release 1.1 set for it, 9.79 mW of it in clock buffers.
 
-- The shortest pulse intervals hold only while pulse 7 comes at least as fast as an even spread over the shortest interval, which the interface specification now requires. The Doppler engine cannot get ahead of pulse 7, so a pulse 7 bunched at the end of its interval overruns with no credit hold at all (a probe of the partition bench gave 18 overruns at one tap and 16 at two). Taking any idle gaps would need room for the next burst's pulse 0 beside store A.
+- The shortest pulse intervals hold only while pulse 7 comes at least as fast as an even spread over the shortest interval, which the interface specification requires. The Doppler engine cannot get ahead of pulse 7, so a pulse 7 bunched at the end of its interval overruns with no credit hold at all (a probe of the partition bench on release 1.3's RTL gave 18 overruns at one tap and 16 at two; not repeated on the current RTL). Taking any idle gaps would need room for the next burst's pulse 0 beside store A. With pulse 7 at its bound, a credit hold of 1,187 cycles at one tap and 1,237 at two, at the worst start found, leaves no overrun, against the 1,000 stated (`runs/rtl-03-pair-writes.rst`).
 - The bench run `credit_reset` lands its core reset at an offset fitted to release 1.2's RTL latency, and catches the lost credit reset only behind runs that leave the hit banks untouched. Nine mutants of the top's draw survive, five of them in control logic, and none has an answering test yet (listed with their causes in `signoff/pending`). The bench run `ring_reset+bist_saturation` takes a fault model of the 256x32 memory (`bench/models`, the kit's function otherwise) that fails every BIST read of beam 2's weights, since the sign-off bench may not reach inside the design.
-- Antennas on the GDS (`make antenna-gds`, standing in for the sign-off command's check): in `runs/top-15.rst` six gates lie over the limit of 200 and within the allowance of 220, two inputs inside the partition's weight memory, in its row address register and column decoder cells (217.4 and 204.5, in all four partitions, whose own memory inputs have no diode) and a bank's read-data capture flop (202.4, since the gates that a memory drives get no diode).
-- Release 1.3's top has a setup slack of +0.009 ns at sign-off, on one path into a bank address whose last gate drives 146 fF (`runs/top-14.rst`). It passes, but it leaves no room for a later change of that path. The top of `runs/top-15.rst`, placed again with the memory diodes, has +0.100 ns on a path into a receive FIFO.
+- Antennas on the GDS (`make antenna-gds`, standing in for the sign-off command's check, which cannot judge the rule on the GDS): the top of `runs/top-16.rst` has no gate over the limit of 200. The partition's own memory inputs have no diode and the gates that a memory drives get none, so a later layout can bring such gates over 200 again, as in `runs/top-15.rst` (six gates between 200 and 220).
+- Chain 0 of the partition starts with six `ring_clk` flops, which the stitch moves there from the chain's end. The top's configuration lists the partitions' `scan_in` as a crossing of scheme `other` in `func` and `bist`, which the sign-off command takes on its reason and does not verify (`signoff/pending`, scan_chain_start); starting every chain on a `clk` flop needs both levels laid out again.
+- Release 1.3's top has a setup slack of +0.009 ns at sign-off, on one path into a bank address whose last gate drives 146 fF (`runs/top-14.rst`). The top of `runs/top-16.rst` has +0.205 ns.
 
 Every sign-off run leaves out the kit's extra DRC rules (`[decks] extra_rules = false`), as a release of over 10,000 cells does, because they run on one core for over an hour on these dies. The hand-off views (`make handoff`) and what each leaves out are listed in the integration notes.
 
@@ -114,7 +121,7 @@ The build needs the tools of the `chip` machine: OpenROAD-flow-scripts with Open
 | `make antenna-gds` | antenna ratios of the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate: a stricter copy of the kit's KLayout deck, written at run time, about 30 minutes (`scripts/antenna_gds.py`, in `make signoff`). It stands in for the sign-off command's antenna check, which reads the routed database and cannot see these nets (`signoff/pending`, antenna_gds). It fails on a gate over 220, lists every gate over the limit of 200, and fails on any item of the deck's other antenna rules; `make antenna-gds-test` (in `make ci`) runs it on two small probe layouts, one of which must fail |
 | `make macro-pins` | the cells between every functional macro pin and its register in both final databases (`scripts/macro_pins.tcl`, in `make signoff`) |
 | `make bench-tree` | the project's bench under `build/bench`: the released bench and cases with `bench/bench.patch` (every target that runs the bench makes it first) |
-| `make credit-hold-test` | the partition alone at one and two Doppler taps, pulse 7 at one sample every 76 cycles (one tap, the bound) or 43 (two taps, beyond the bound) and its credits held back for 1,000 cycles at four points of a burst at each tap count (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
+| `make credit-hold-test` | the partition alone at one and two Doppler taps at the shortest pulse interval, 22 runs side by side: pulses 0 to 6 and the next burst's pulse 0 at one sample a cycle, pulse 7 at the bound of the interface specification or one sample every 76 or 42 cycles, with no hold and with the credits held back for 1,000 cycles across the end of pulse 7, at the next pulse 0 and at the worst starts found; and the earlier runs with pulses 0 to 6 at one sample every 3 cycles and holds at four points of a burst (`tests/credit_hold`; `tests/credit_hold/run selftest` must fail on a hold of 4,096 cycles) |
 | `python3 scripts/power_table.py FOLDER` | a level's power by kind and unit and its clock gate activity, from one sign-off run's folder |
 | `tests/bist_all/run selftest` | the whole-block BIST test against two wrong expectations (a lane moved by one, and no fault where faults are planted); both runs must fail, which shows that the test can fail |
 
