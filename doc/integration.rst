@@ -226,7 +226,7 @@ Flat timing confirms every budget at both corners (``runs/top-16.rst``). The clo
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze. Release 1.3's views come from the build of the recorded runs ``runs/beam-21.rst`` (partition) and ``runs/top-14.rst`` (top), in which ``make handoff`` wrote them; both levels of release 1.3 are signed off, each with SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). The views of the current sources, with the partition's pair writes, come from the build of ``runs/beam-22.rst`` and ``runs/top-16.rst``, in which ``make handoff`` wrote them. The partition of that build is signed off (SIGNOFF PASS), and flat timing across both levels passes in every mode (``runs/top-16.rst``); the top's full sign-off run had not ended when this was written. The views leave out what the list below names.
+``make handoff`` collects the views of both levels under ``build/handoff``, sixteen files in each of the folders ``mtd_beam/`` and ``yuhina_mtd/``. Every file comes from the repaired layout of its level (the flow variant ``eco``), both on the outline fixed at RTL freeze. Release 1.3's views come from the build of the recorded runs ``runs/beam-21.rst`` (partition) and ``runs/top-14.rst`` (top), in which ``make handoff`` wrote them; both levels of release 1.3 are signed off, each with SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/flat-07.rst``). The views of the current sources, with the partition's pair writes, come from the build of ``runs/beam-22.rst`` and ``runs/top-16.rst``, in which ``make handoff`` wrote them. Both levels of that build give SIGNOFF PASS in one full run of the sign-off command, and flat timing across both passes in every mode (``runs/top-16.rst``); the build is not a release. The views leave out what the list below names.
 
 .. list-table::
    :header-rows: 1

@@ -194,7 +194,7 @@ A pulse 7 that comes slowly moves the engine's work towards the end of the inter
 
 Holds earlier in the burst leave more: at the bound at one tap, a hold from the first sample of pulse 7 may last over 8,000 cycles, and one from 34,000 cycles after it 1,888. The specification states 1,000 cycles, and the bench's default runs hold that long at the worst starts above, across the end of pulse 7 and at the next pulse 0, with pulse 7 at the bound and at one sample every 76 or 42 cycles. The top takes each record within five cycles of its arrival, since the coincidence engine yields the banks to the hit bank writer (Credits and FIFOs), so no pass and no output stall holds a partition's link.
 
-**Dwell latency.** From the last sample of a dwell, the engine needs about 32,300 cycles to finish the burst when pulse 7 comes at full rate (less when it comes slowly, since the engine follows it), the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles, one more for each record written during it, plus the velocity search of its candidates, ``VEL_BINS / 4`` cycles each, rounded up. A search overlaps the stepping only while cells beyond its candidate remain to be stepped, so with the candidates at the end of the range the closing report leaves about 37,000 cycles plus the search cycles after the last sample. Wherever the candidates lie, it leaves within the specification's 45,000 cycles when their search cycles and the records written during the pass come to at most 7,900 cycles together (123 candidates at 256 bins, or all 512 at 60 bins, with no record) and the plot port does not stall. The bench run ``workload`` gives 36,798 cycles with a few candidates (``runs/beam-22.rst``). At the cap, 512 candidates searched through 256 bins, the pass takes up to about 36,864 cycles and the closing report leaves 69,639 cycles after the last sample in the bench run ``cap_pass_length``.
+**Dwell latency.** From the last sample of a dwell, the engine needs about 32,300 cycles to finish the burst when pulse 7 comes at full rate (less when it comes slowly, since the engine follows it), the CFAR a few more cycles for its last 17 cells, and the pass 4,096 stepping cycles, one more for each record written during it, plus the velocity search of its candidates, ``VEL_BINS / 4`` cycles each, rounded up. A search overlaps the stepping only while cells beyond its candidate remain to be stepped, so with the candidates at the end of the range the closing report leaves about 37,000 cycles plus the search cycles after the last sample. Wherever the candidates lie, it leaves within the specification's 45,000 cycles when their search cycles and the records written during the pass come to at most 7,900 cycles together (123 candidates at 256 bins, or all 512 at 60 bins, with no record) and the plot port does not stall. The bench run ``workload`` gives 36,798 cycles with a few candidates (``runs/beam-22.rst``). At the cap, 512 candidates searched through 256 bins, the pass takes up to about 36,864 cycles and the closing report leaves 69,139 cycles after the last sample in the bench run ``cap_pass_length`` (``runs/top-16.rst``).
 
 **Pass length.** A pass steps at most 4,096 cells and resolves at most 512 candidates at 64 cycles each, since the resolver takes the next candidate in the cycle in which a search ends and hands the plot to a register of its own. Once the cap is reached, a cell that ends a run is counted as a dropped candidate at once and no longer waits for an earlier candidate, so the stepper runs at one cell a cycle. A pass therefore takes about 36,864 cycles at most, plus output stalls and one cycle for each record written during it (at most four records in 64 cycles from the four partitions), far inside a dwell of 32 pulse intervals. The bench run ``cap_pass_length`` (8,192 candidates, 512 of them searched through 256 bins and the rest dropped, no output stall) measures 36,421 cycles from the pass's first plot to its closing report.
 

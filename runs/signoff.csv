@@ -20,23 +20,24 @@ mtd_beam,wire_length_um,1.20519e+06
 yuhina_mtd,bench_bist_cycles,14718
 yuhina_mtd,bench_bist_end_ns,153210
 yuhina_mtd,bench_bist_start_ns,5650
-yuhina_mtd,bench_cap_dwell_cycles,69639
+yuhina_mtd,bench_bound_pulse7_overruns,0
+yuhina_mtd,bench_cap_dwell_cycles,69139
 yuhina_mtd,bench_cap_pass_cycles,36421
-yuhina_mtd,bench_dwell_cycles,37298
-yuhina_mtd,cell_area_um2,409198
+yuhina_mtd,bench_dwell_cycles,36798
+yuhina_mtd,cell_area_um2,408815
 yuhina_mtd,core_area_um2,1.11378e+07
 yuhina_mtd,die_area_um2,1.12936e+07
 yuhina_mtd,die_aspect,2.01055
-yuhina_mtd,excepted_endpoints,3960
+yuhina_mtd,excepted_endpoints,3958
 yuhina_mtd,exceptions,30
-yuhina_mtd,hold_slack_ns,0.04638
+yuhina_mtd,hold_slack_ns,0.045306
 yuhina_mtd,max_delays_ns,10
 yuhina_mtd,period_ns,10
-yuhina_mtd,power_mw,55.9777
-yuhina_mtd,setup_slack_ns,0.100274
+yuhina_mtd,power_mw,56.2433
+yuhina_mtd,setup_slack_ns,0.205092
 yuhina_mtd,synth_cells,17218
-yuhina_mtd,timed_endpoints,25895
-yuhina_mtd,wire_length_um,2.01165e+06
+yuhina_mtd,timed_endpoints,25890
+yuhina_mtd,wire_length_um,2.03175e+06
 yuhina_mtd_eco,bench_bist_cycles,14718
 yuhina_mtd_eco,bench_bist_end_ns,153210
 yuhina_mtd_eco,bench_bist_start_ns,5650

@@ -60,4 +60,4 @@ top-14,yuhina_mtd,769f37d,top of release 1.3 laid out afresh; SIGNOFF PASS (30 c
 flat-07,both,769f37d,flat timing of release 1.3; no violation in any mode,0.009,,0.012,,,,,flat-07.rst
 top-15,yuhina_mtd,769f37d,top with a diode beside every memory input but the clocks; SIGNOFF PASS (30 checks); make antenna-gds passes (6 gates over 200; none over 220); partition re-signed with every recorded figure as beam-21; flat timing no violation,0.100,0.000,0.046,0 (all layers),clean,409198,,top-15.rst
 beam-22,mtd_beam,a60859f,partition with pair writes into the pulse store and the chain-end rule of the scan stitch; SIGNOFF PASS (29 checks; mutants 27 of 30 and 17 of 20),0.211,0.000,0.097,0 (all layers),clean,368907,,beam-22.rst
-top-16,yuhina_mtd,a60859f,top on the partition of beam-22; layout and timing checks pass (setup from the top's check run); make antenna-gds passes (no gate over 200); flat timing no violation; full sign-off run not ended when recorded,0.205,0.000,0.045,0 (all layers),clean,408815,,top-16.rst
+top-16,yuhina_mtd,a60859f,top on the partition of beam-22; layout and timing checks pass (setup from the top's check run); make antenna-gds passes (no gate over 200); flat timing no violation; SIGNOFF PASS (30 checks),0.205,0.000,0.045,0 (all layers),clean,408815,,top-16.rst

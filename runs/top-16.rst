@@ -70,20 +70,50 @@ memory inputs still have no diode, and the gates that a memory drives get none.
 Sign-off
 --------
 
-``signoff run signoff/yuhina_mtd.toml -j 14 --record`` (``build/checks/signoff_top``), started at
-18:15 when the partition's run had ended. By 18:47 it had passed every layout, timing and
-function check that had ended::
+``signoff run signoff/yuhina_mtd.toml -j 14 --record`` (``build/checks/signoff_top``, 69 minutes),
+started when the partition's run had ended::
 
    PASS  crossings    11 of 11 items passed, 74 s
            note: listed with a reason, and not verified: other/scan_in
    PASS  equiv        6 of 6 items passed, 104 s
    PASS  slack        60 of 60 items passed, 382 s
    PASS  bench        16 of 16 items passed, 585 s
-   PASS  rtl          6 of 6 items passed, 989 s
-   PASS  routing      6 of 6 items passed, 1214 s
+   PASS  power        4 of 4 items passed, 2008 s
+   PASS  coverage     3 of 3 items passed, 2013 s
+   PASS  gatesim      24 of 24 items passed, 2265 s
+   PASS  lvs          11 of 11 items passed, 2532 s
+   PASS  drc          3 of 3 items passed, 3494 s
+   PASS  mutants      2 of 2 items passed, 4083 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_dwell_cycles=36798 ... bench_cap_dwell_cycles=69139 bench_cap_pass_cycles=36421 bench_bound_pulse7_overruns=0 ... cell_area_um2=4.0882e+05 wire_length_um=2.0317e+06 power_mw=56.243 period_ns=10 setup_slack_ns=0.20509 hold_slack_ns=0.045306 ...
+   SIGNOFF PASS yuhina_mtd: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-with lvs, drc, gatesim, coverage, power, ir, mutants, levels, goals and record still running.
-When this record was committed the run had also passed macros, power, coverage, ir, gatesim (2,265 s), lvs (2,532 s) and drc (3,494 s), and its mutant check was still running: every mutant of both draws but four of all and six in control logic had been caught, which is at the bars (26 of 30, 14 of 20) if those ten survive. The top of this build is therefore not yet signed off.
+``record`` wrote its 21 figures to ``runs/signoff.csv``. Coverage is 99.89% of lines and 99.34% of
+branches, and mutants 86.7% of all and 75% of control (26 of 30 and 15 of 20, one control mutant
+set aside by rule as changing only a RAM's idle pins), with the nine survivors of release 1.3 that
+``signoff/pending`` lists (top_mutant_survivors). Static drop in ``func`` is 0.25%. The cap case's
+closing report leaves 69,139 cycles after the last sample (69,639 in release 1.3), and its pass
+takes 36,421 cycles, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-15``
+     - ``top-16``
+   * - setup, hold at sign-off
+     - +0.100 ns, +0.046 ns
+     - +0.205 ns, +0.045 ns
+   * - power, ``func`` (top with its partitions)
+     - 55.98 mW
+     - 56.24 mW
+   * - cell area
+     - 409,198 um2
+     - 408,815 um2
+   * - wire length
+     - 2,011,650 um
+     - 2,031,749 um
 
 Flat timing
 -----------

@@ -12,7 +12,7 @@ Yuhina-MTD is the four-beam moving-target detector and range-velocity resolver o
 - The top places a diode beside every memory input but the clocks, as it does beside every partition input, and `make antenna-gds` measures the antenna ratios on the top's GDS, which holds the partitions' and memories' layouts, under the kit's rule with a driver or diode counted only from the metal that joins it to a gate (implementation plan, Antennas). The sign-off command's antenna check reads the routed database and cannot judge that rule, so this check stands in for it (`signoff/pending`, antenna_gds). A measurement of release 1.3's GDS with the same deck, not repeated in this build, put the net into bank 1's BIST address pin 7 at 228 against the limit of 200 on Metal3. The top of this build passes the check with no gate over the limit of 200 (`runs/top-16.rst`); the earlier top of `runs/top-15.rst`, on release 1.3's partition, had six gates between 200 and 220.
 - The scan stitcher ends no chain on a `ring_clk` flop or on a `clk` flop that takes data from one, since `scan_out` is timed on `clk` in every mode: such flops at a chain's end move to its start (Scan and memory BIST, Chains). The partition's first layout with the pair writes ended chain 0 on the ring node's `valid_s1`, and its sign-off run failed `crossings` there. Chain 0 of the partition now starts with six `ring_clk` flops, and the partition's timing view checks its `scan_in[0]` against `ring_clk` whatever `scan_en` does, so the top's configuration lists that input as a crossing of scheme `other` in `func` and `bist`, which the sign-off command prints as not verified; inside the partition `scan_en` holds every scan input off in those modes, and the partition's own run finds no crossing. A stitch that starts every chain on a `clk` flop would need both levels laid out again (`signoff/pending`, scan_chain_start).
 
-In this build the partition gave SIGNOFF PASS with 29 checks: setup +0.211 ns, hold +0.097 ns, 8.94 mW on the top's workload, mutants 27 of 30 and 17 of 20 (`runs/beam-22.rst`). The top's sign-off run (`signoff run signoff/yuhina_mtd.toml -j 14 --record`) had passed every check that had ended, among them crossings with the listed scan input, slack (setup +0.205 ns, hold +0.045 ns), bench, gatesim, power, ir, lvs and drc, when this state was committed; its mutant check had not ended, so the top of this build is not yet signed off (`runs/top-16.rst`). Flat timing of the two levels had no violation in any mode at either corner (setup +0.205 ns, hold +0.045 ns at the fast corner), with every level mean of both clocks within 0.07 ns of the top's. Static drop under BIST is 28.46 mW and 0.081% for the partition and 144.29 mW and 0.293% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, the gating test passes, and `make handoff` gives sixteen files for each level.
+In this build the partition gave SIGNOFF PASS with 29 checks: setup +0.211 ns, hold +0.097 ns, 8.94 mW on the top's workload, mutants 27 of 30 and 17 of 20 (`runs/beam-22.rst`). The top gave SIGNOFF PASS with 30 checks: setup +0.205 ns, hold +0.045 ns and 56.24 mW with its partitions, mutants 26 of 30 and 15 of 20, the same nine survivors as release 1.3 (`runs/top-16.rst`). Flat timing of the two levels had no violation in any mode at either corner (setup +0.205 ns, hold +0.045 ns at the fast corner), with every level mean of both clocks within 0.07 ns of the top's. Static drop under BIST is 28.46 mW and 0.081% for the partition and 144.29 mW and 0.293% for the top, the scan shift simulation passes through all 4 and 20 chains, the macro-pin and floorplan checks pass, the gating test passes, and `make handoff` gives sixteen files for each level.
 
 **Release 1.3** lays both levels out afresh from the sources, which now hold release 1.2's programmable coincidence rule in `rtl/`, and mends two faults of release 1.2 (interface specification, Samples, Detection link and Coincidence; implementation plan, Sizes and margins):
 
